@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The reader alternates bank pairs every cycle and the writer every line, so every second line needs the pair being read. The drain falls to a page per 30 cycles or the slice exceeds 34.
+     - The reader has priority. Each column writes its half line in its own cycle and waits one cycle in a holding register when its pair is read.
+     - ``virus`` (both throughput figures)
+   * - DR-2
+     - serious
+     - A store loop with a 32 KB stride sends a non-merging notify every cycle. Clears steal write cycles, the queue overflows and a notify is dropped, so a written page is skipped in the frozen pass.
+     - Clears only while the queue has two free entries, so it cannot overflow. No notify is dropped outside the map fill.
+     - ``notify_stress``, both Murphi models
+   * - DR-3
+     - serious
+     - A capture started right after reset runs during the 128-write map fill, notifies overflow the queue, and a written page is skipped.
+     - A start waits for the fill. Notifies during the fill are discarded, because the fill sets every bit.
+     - ``reset_core``, ``mbist``
+   * - DR-4
+     - serious
+     - MBIST started from the TAP during a live pass rewrites banks that are draining, and the walker's clears collide with the march.
+     - BIST and capture exclude each other. A refused start sets a status bit that AXI and the TAP can read.
+     - ``mbist``
+   * - DR-5
+     - serious
+     - With port data alternating per word, every data line is {B, A}, so banks, columns and drain see a constant value and the virus is light.
+     - Line *d* carries A, C, the inverse of A and the inverse of C as *d* modulo 4 is 0 to 3, with C differing from A in half its bits.
+     - ``virus`` power report
+   * - DR-6
+     - serious
+     - The kit's bank model ORs writes into the word, so a march reads ones and every bank fails. The register file's view has single-port pins.   m
+     - Behavioural models of both macros from their Liberty pins, named as the ``mbist`` on RTL and netlists, acros' models.
+     - ``virus`` (wraps the banks)
+   * - DR-7
+     - serious
+     - A 32-bit descriptor at base page 2048 needs more than 18 address bits, and a 32-bit page takes 130 cycles, not 34.
+     - The request carries a 22-bit byte address and the width. 34 cycles holds for 128-bit words, 66 and 130 for 64 and 32.
+     - ``widths``
+   * - DR-8
+     - serious
+     - A read on the spine when ``core_rst_n`` is asserted never returns. Writes during core reset were lost with ``OKAY``. After ``cfg_rst_n`` an old response answered a new read.
+     - Slice accesses during or across a core reset complete with ``SLVERR``. After a configuration reset the bridge waits until the spine is empty.
+     - ``reset_core``, ``reset_cfg``
+   * - DR-9
+     - serious
+     - Responses to reads issued before a core reset arrive after it and shift every later record.
+     - After a core reset the requester waits the port's maximum latency, and drops a response with nothing outstanding.
+     - ``reset_core``
+   * - DR-10
+     - serious
+     - With ``tck`` stopped, a ``trst_n`` pulse does not reset a TAP with synchronous reset, so an MBIST instruction can be active at power-up.
+     - The TAP's flops reset asynchronously from ``trst_n``.
+     - ``tap``, four-state simulation
+   * - DR-11
+     - serious
+     - A 6 um north band at 56% holds less than the units' flops and too few M4 tracks for a 128-bit crossing.
+     - The cluster interface fills the north ends of the columns and the north band is kept at least 8 um clear. Outlines grow.
+     - slice placement and global route
+   * - DR-12
+     - serious
+     - Slice port budgets derived without the top's clock latency pass in the slice and fail flat. East-region registers on an early branch put a    b 300 ps hold step on every east-to-spine path.
+     - Clock latency plan: slice insertion stated in its views, the top alanced against the slices' registers, slice pins listed as offsets.  le
+     - flat timing, clock check at both vels
+   * - DR-13
+     - serious
+     - One source point per bump reads about 2.7% of drop, above the top's first share of 1.8%. The rail with fewer bump rows is 70 um from the die edge.
+     - Shares of 0.4% (slice) and 2.0% (top). Bumps modeled as 16 um pads. The rail with fewer rows gets wider edge straps.                       c
+     - grid-only analysis of the top, IR heck at both levels
+   * - DR-14
+     - minor
+     - Done and fail set in one cycle can be sampled by the TAP as done without fail.
+     - Done rises one cycle after fail is final.
+     - ``mbist`` through the TAP; a failing macro in the fault simulation
+   * - DR-15
+     - minor
+     - A core reset in mid-packet leaves the host without a packet boundary.
+     - ``drain_first``, and the host drops an interrupted packet.
+     - ``reset_core``
+   * - DR-16
+     - minor
+     - Four top chains over about 6,000 top flops are longer than a slice's chains and set the shift time.
+     - The top has as many chains as keep each no longer than a slice's.
+     - scan shift simulation
+   * - DR-17
+     - serious
+     - A notify every cycle to a new map word keeps the queue one entry short of the two that a clear needs, so the walker waits for ever and the capture hangs.
+     - A live-pass clear that finds no room is skipped and its pages copied. Their bits stay set and the frozen pass recopies them.
+     - ``notify_stress``, pipeline model
+   * - DR-18
+     - serious
+     - An asynchronously asserted reset reaches a running domain's registers at different times, so a reset of one domain can create a transfer in the other.
+     - Both edges of each raw reset are synchronized, so a domain's reset changes only on its own clock. Minimum pulse of four cycles.
+     - ``reset_core``, ``reset_cfg``
+   * - DR-19
+     - serious
+     - With both 128-bit words of a line equal, the response bus and coalescer switch 25% of their bits, a third of what real data can.
+     - The second word of each line is the inverse of the first.
+     - ``virus`` power report
+   * - DR-20
+     - serious
+     - A slice that stalls mid-page after offering its first beats holds a merge grant, so the drain idles while the other slices fill.
+     - A record is offered only when all 17 of its lines are in the banks.
+     - ``backpressure``
+   * - DR-21
+     - serious
+     - A capture start and a BIST start that reach a slice in one cycle are both accepted, and the march overwrites the capture.
+     - Every start is decided by one arbiter on ``core_clk`` at the top. On a tie the capture is taken and the BIST start refused.
+     - ``mbist``
+   * - DR-22
+     - serious
+     - A release synchronizer on ``trst_n`` makes the TAP miss the first two ``tck`` edges, so a Shift-IR sequence ends in Run-Test/Idle.
+     - ``trst_n`` reaches the TAP flops directly. ``tms`` must be high while ``trst_n`` rises.
+     - ``tap``

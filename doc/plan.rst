@@ -1,0 +1,181 @@
+Quarry-MCE design plan
+======================
+
+Quarry-MCE copies the modeled memories of the emulator's eight clusters into on-chip page buffers while the emulated design runs, and streams them to host DMA. Each cluster has one capture slice, ``quarry_slice``, a hardened partition that is placed eight times. The top level, ``quarry_mce``, holds the AXI4-Lite register block, the configuration bridge, the TAP, the capture controller with the freeze handshake, and the eight-way drain merge. The kit is ASAP7 and the target is 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The sign-off levels are ``quarry_slice`` and ``quarry_mce``.
+
+Ports, registers and the outcome of every request that can meet another are specified in the interface specification. This document gives the structure, the clocking, the floorplan and the derived sizes and margins.
+
+Capture operation
+-----------------
+
+Software writes up to ``DESCRIPTOR_ENTRIES`` descriptors per slice (base page, page count, word width of 32, 64 or 128 bits) and starts a capture for a set of slices. Each slice then makes two passes over its descriptors.
+
+In the live pass the walker visits every page of every descriptor. Before it reads the first page that a descriptor copies from a map word, it clears the dirty bits of exactly the pages that it will copy from that word. The requester reads each page on the cluster's spare port, on cycles that live accesses leave free. The coalescer packs the returned words behind a page header into 256-bit wide lines, and the bank buffer stores each page as a record and drains it to the top.
+
+When every enabled slice has issued its last live request, the top raises ``freeze_request``. The emulation clock controller stops the emulation clock and raises ``freeze_acknowledge``. Every notify of a live write reaches a cluster port no later than that edge. In the frozen pass the walker scans the dirty map over each descriptor's range, clears each set bit and recopies its page. The top then drops ``freeze_request`` and reports the capture done once every record has drained.
+
+A live write to a page after its clear sets the page's dirty bit, whether it lands before, during or after the page's copy. The page is then copied again in the frozen pass, so the last copy of every page that the host receives equals the memory at freeze. A write between a clear and the page's copy costs a recopy but loses nothing.
+
+Slice structure
+---------------
+
+=============================== ============================ =====================================================================
+Unit                            Module                       Function
+=============================== ============================ =====================================================================
+Spare-port requester            ``quarry_spare_requester``   word read requests, response buffer with credits
+Page walker                     ``quarry_page_walker``       live and frozen passes, clears, map scan
+Descriptor table                ``quarry_descriptor_table``  ``DESCRIPTOR_ENTRIES`` descriptors, the sizing parameter
+Slice registers                 ``quarry_slice_registers``   the slice's register window on the configuration bus
+Dirty tracker                   ``quarry_dirty_tracker``     notify stream, pending-word queue, map writes, forwarding, map fill
+Coalescer                       ``quarry_coalescer``         packs 32-, 64- and 128-bit words and the header into half lines
+Bank buffer                     ``quarry_bank_buffer``       write and read scheduler of the four banks, drain output
+BIST controller                 ``quarry_slice_bist``        march test of the four banks and the map
+=============================== ============================ =====================================================================
+
+Every macro is placed behind a wrapper that also carries its BIST port:
+
+================= ========================== ====================== ==========================================================
+Instance          Wrapper                    Macro                  Use
+================= ========================== ====================== ==========================================================
+``u_bank0``       ``quarry_sram_bank``       ``fakeram_256x128``    pair 0, bits 127:0 (column A)
+``u_bank1``       ``quarry_sram_bank``       ``fakeram_256x128``    pair 1, bits 127:0 (column A)
+``u_bank2``       ``quarry_sram_bank``       ``fakeram_256x128``    pair 0, bits 255:128 (column B)
+``u_bank3``       ``quarry_sram_bank``       ``fakeram_256x128``    pair 1, bits 255:128 (column B)
+``u_dirty_map``   ``quarry_sram_dirty_map``  ``fakeregfile_128x64`` 8192 dirty bits, read port for the walker, masked write port for the tracker
+================= ========================== ====================== ==========================================================
+
+The kit's Verilog views of both macros cannot be used for simulation. The bank's view ORs each write into the stored word, and the register file's view has single-port pins. The project therefore has behavioural models of both, written from their Liberty pins, which the testbench and the sign-off runs name as the macros' models. Clock gates and synchronizers are also behind wrappers (``quarry_clock_gate``, ``quarry_synchronizer``, ``quarry_reset_synchronizer``).
+
+Bank buffer
+~~~~~~~~~~~
+
+A page record is 17 wide lines of 256 bits: one header line and sixteen data lines. Wide line *i* of the circular buffer lives in bank pair *i* mod 2 at address *i* / 2. Its low half is written to the pair's column-A bank and its high half to the column-B bank, each in its own cycle, so one bank is written in every cycle. The reader reads both banks of one pair in a cycle, has priority, and never reads one pair in two consecutive cycles. A half line whose pair is being read waits one cycle in its column's holding register, which costs the writer nothing because that column's next write comes two cycles later. The reader moves the header line into the ``drain_header`` sideband and sends the sixteen data lines as 256-bit beats, so the header costs no drain beat.
+
+A record is offered to the drain only when all 17 of its lines are in the banks. A slice whose spare port stalls in the middle of a page therefore never holds a merge node's grant while the other slices wait.
+
+Dirty tracker
+~~~~~~~~~~~~~
+
+The tracker owns the map's write port. Every update is a masked write: a notify sets one bit, and a clear writes zeros under its mask. Updates wait in a four-entry queue of pending map words, and one entry is written in each cycle. An update to a word that already has an entry merges into it, so a run of notifies to one word costs one write. Map reads by the walker are returned with every pending and in-flight update applied.
+
+Under a notify every cycle to a new word, the queue gains one entry and loses one in each cycle, so a clear, which adds an entry, cannot always be taken. The walker issues a clear only while two entries are free, so the queue cannot overflow. In the live pass a clear that finds no room is skipped and its pages are copied anyway. Their bits stay set, and the frozen pass copies them again. The capture therefore always progresses, at the cost of recopies under such a stream. In the frozen pass no notify arrives, so every clear finds room.
+
+After a core reset and after every BIST run the tracker writes ones to all 128 map words. Notifies that arrive during this fill are discarded, because the fill sets every bit. A capture start that arrives during the fill is held until the fill ends.
+
+Top structure
+-------------
+
+=============================== ============================ ============================================================================
+Unit                            Module                       Function
+=============================== ============================ ============================================================================
+Register block                  ``quarry_axi_lite``          AXI4-Lite slave on ``cfg_clk``, global registers, slice windows
+Configuration bridge            ``quarry_config_bridge``     ``cfg_clk`` to a pipelined ``core_clk`` configuration bus along the spine
+TAP                             ``quarry_tap``               IEEE 1149.1 controller with IDCODE, BYPASS, MBIST control and status
+Capture controller              ``quarry_freeze``            decides every capture and BIST start, freeze handshake and distribution
+Drain merge                     ``quarry_drain_merge``       2:1 packet round-robin node with a skid buffer, seven in a tree
+Spine stage                     ``quarry_spine_stage``       valid/ready pipeline register along the spine
+=============================== ============================ ============================================================================
+
+Node *c* (0 to 3) merges slices *c* and *c* + 4 in column *c*. Nodes 4 and 5 merge nodes 0 and 1, and 2 and 3. Node 6 merges nodes 4 and 5 in the east region and feeds the drain output. Every node alternates between its inputs at packet boundaries, so each busy slice gets one page in eight.
+
+Every capture and BIST start, from AXI or from the TAP, is decided by the capture controller in one place on ``core_clk``. A start that is still on its way to the slices is therefore already counted as running, and a capture start and a BIST start that meet in one cycle resolve to the capture.
+
+Throughput
+----------
+
+A 512-byte page is 32 words of 128 bits. The coalescer spends two cycles on the header line and one cycle on each data word, so a slice copies a page of 128-bit words in 34 cycles with its port free. Pages of 64-bit and 32-bit words take 66 and 130 cycles, because the port returns one word per cycle.
+
+The drain carries 256 bits per cycle, so a page of 16 beats leaves in 16 cycles. Eight slices at 34 cycles a page offer 8 / 34 pages per cycle, more than the drain's 1 / 16. With every slice busy the drain is the limit, and each slice gets one page per 128 cycles.
+
+The banks hold 512 wide lines, so 512 / 17 = 30 records. In the 1,000-cycle power virus a slice writes at most 1,000 / 34 = 29 records while the drain removes some, so the banks never fill and the slices run at their full rate for the whole window.
+
+Clocks
+------
+
+============= ============================================= ========== ==================================================
+Clock         Source                                        Period     Domain
+============= ============================================= ========== ==================================================
+``core_clk``  port                                          1.0 ns     slices, merge, configuration bus, capture controller
+``cfg_clk``   port, divided from ``core_clk`` outside       2.0 ns     AXI4-Lite register block, bridge's configuration side
+``tck``       port, asynchronous                            50 ns      TAP
+============= ============================================= ========== ==================================================
+
+``cfg_clk`` rises on every second rising edge of ``core_clk``, and the two form one synchronous family whose paths are timed. A path from ``core_clk`` to ``cfg_clk`` can have only one core period. The bridge therefore uses request and response toggles that each side samples on its own clock, with no synchronizers. Paths between ``tck`` and the other clocks pass through two-flop synchronizers and are bounded to one core period by maximum-delay constraints.
+
+Uncertainty is 30 ps for setup and 8 ps for hold, and on-chip variation is 5% early and late. Setup is signed off at SS with maximum RC, and hold at SS and at FF with minimum RC.
+
+Modes
+~~~~~
+
+========= ================================================================================
+Mode      Setting
+========= ================================================================================
+``func``  ``scan_en`` and ``test_mode`` low, ``core_clk`` 1.0 ns, ``cfg_clk`` 2.0 ns
+``shift`` ``scan_en`` and ``test_mode`` high, ``core_clk`` and ``cfg_clk`` 10 ns
+``mbist`` as ``func``, with the BIST controllers driving the memories at 1.0 ns
+========= ================================================================================
+
+Clock latency plan
+~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at each level's registers, and every register on a port path must lie within 30 ps of that mean at every corner. The slice's tree is balanced with an insertion delay at SS of about 200 ps, stated in its timing views. The top balances its own registers against the slices' registers, so it clocks each slice's clock pin early by the slice's insertion delay, and lists the slice pins as clock offsets for that reason.
+
+The slice's port budgets are derived from the top's against the same mean arrival. A cluster port of the slice is wired straight to the top's cluster port at the die edge, so it keeps the top's 400 ps less a 20 ps wire allowance. Every other slice port faces a register of the top's spine in the same column, so the cycle is split between the slice and the top's register and wire. Flat timing across the hierarchy checks the whole.
+
+Resets
+------
+
+Each domain has its own reset: ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. A raw core or configuration reset is sampled by two flops of its own clock on both its edges, so that the domain's registers, which reset synchronously, see the reset rise and fall only on their own clock. An asynchronously asserted reset would reach the data logic of a running domain at different times and could create a transfer in the other domain. A reset pulse must therefore last at least four cycles of its domain's clock. The core reset then runs along the spine as a pipelined synchronous reset to each slice.
+
+The TAP's flops reset asynchronously and directly from ``trst_n``, as IEEE 1149.1 requires, because ``tck`` may be stopped. A release synchronizer would make the TAP miss its first two ``tck`` edges, so the tester must hold ``tms`` high while ``trst_n`` rises instead.
+
+What each reset does alone, and what is seen at the ports, is given in the interface specification (Resets).
+
+Test
+----
+
+Scan is full: every flop except the synchronizers and the TAP is swapped for an ``SDFH`` scan flop after synthesis and stitched by location after placement, as described in *Scan Design: DFT Implementation for Manufacturing Test*, section Scan Insertion Flow. Each slice has four balanced chains. The top has eight chains of its own, so that none is longer than a slice's. Lock-up latches sit where a chain passes from one clock to another. Clock gates are explicit ``quarry_clock_gate`` instances whose test enable is ``scan_en``. In ``test_mode`` the synchronizers are bypassed, so that scan controls the resets directly. The TAP sets up the test modes and is tested through its own port.
+
+Each slice's five macros are mapped to that slice's BIST controller only, and their done and fail bits are readable through AXI4-Lite and the TAP, following *Memory, JTAG, Compression, and Handoff*, the memory inventory table. BIST and capture exclude each other, since the march test destroys the banks and the map.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is drawn as a north slice. The south copies are placed mirrored about the x axis. The first outline is about 140 x 106 um and is fixed at RTL freeze from the measured cell area at 56% utilization (standard cells over the core less the macros and their halos).
+
+The banks stand in one row across the middle. Bank 0 (MY, pins east) is at the west edge, bank 1 (R0, pins west) faces it, bank 2 (MY) is back to back with bank 1, and bank 3 (R0) is at the east edge. Column A, between banks 0 and 1, faces two banks' pins and carries bits 127:0 of every wide line and drain beat. Column B, between banks 2 and 3, carries bits 255:128.
+
+The cluster interface (requester, walker, descriptor table, tracker and coalescer) fills the north ends of columns A and B. The map macro stands at the north end of column B beside the tracker. A north band at least 8 um clear of halos carries the coalescer's 128-bit line to column B on M2 and M4, because nothing can signal over a bank. The south band holds the drain output registers, the BIST controller and the configuration interface, and the clock pin is at the middle of the south edge.
+
+Signals use M1 to M5. M6 carries the slice's grid and its supply pins, with M5 straps over the banks.
+
+Top
+~~~
+
+The top is a long rectangle of about 650 x 260 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. A spine about 30 um high between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries.
+
+``core_clk`` enters on the east edge and runs as a trunk along the spine to its middle, then splits to the four column taps, which feed both slices' clock pins and the column's spine registers. Signals use up to M7. M7 straps cross the slices' M6 pins, and M8 and M9 carry power from the bumps.
+
+Bumps are 16 um pads on a 50 um grid. VDD and VSS alternate by row, and the spine's centre line is a bump row, so every slice, normal or mirrored, sees one bump pattern. The rail with fewer rows gets wider M8 and M9 straps along the die's north and south edges.
+
+Power and IR drop
+-----------------
+
+The power virus is the testbench run ``+test=virus``: every slice's port returns data every cycle, the map is updated every cycle and the drain is always ready, for 1,000 cycles from empty banks. Both words of data line *d* are P and its inverse, where P is A, C, the inverse of A and the inverse of C as *d* modulo 4 is 0, 1, 2 and 3, and C differs from A in half its bits. Every bank write then inverts that bank's data, the column buses and drain change half their bits on every beat, and the response bus and coalescer change 75% of their bits per cycle on average. The run prints ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, and power is averaged between them at SS, 0.63 V. Each SRAM counts at no less than 4 mW (256x128) or 1.5 mW (128x64), which are estimates.
+
+The limit is a static drop of 3% of 0.63 V per rail at 1.25 times the virus power. Static drop scales with current, so this is 3% / 1.25 = 2.4% at virus power, or 15.1 mV. The drops of the levels add, so the limit is shared: 0.4% (2.5 mV) inside a slice, fed at its M6 pins, and 2.0% (12.6 mV) in the top, fed at the bump pads.
+
+Sizes and budgets
+-----------------
+
+========================== ============================= ============ ======== ======================
+Level                      Cells (estimate)              Macros       IR share Signal layers
+========================== ============================= ============ ======== ======================
+``quarry_slice``           24,000                        4 + 1        0.4%     M1 to M5, grid M6
+``quarry_mce``             15,000 of its own             8 slices     2.0%     up to M7, power M8, M9
+========================== ============================= ============ ======== ======================
+
+``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate. It does not change throughput. SLVT cells are at most 35% of each level.
