@@ -117,7 +117,7 @@ The requester issues one read of one word per request, at byte address ``{page, 
 
 Live accesses have priority on the cluster's spare port. The cluster holds ``request_ready`` low on cycles that the live design uses, which can last any number of cycles.
 
-A notify is sampled at every edge at which ``notify_valid`` is high. It has no ready: the tracker takes one notify every cycle. The emulation clock controller guarantees that the notify of every live write is sampled at the cluster port no later than the edge at which ``freeze_acknowledge`` is first sampled high at the top port.
+A notify is sampled at every edge at which ``notify_valid`` is high. It has no ready: the tracker takes one notify every cycle. The emulation clock controller guarantees that the notify of every live write is sampled at the cluster port no later than the edge at which ``freeze_acknowledge`` is first sampled high at the top port. The cluster must also make a live write visible to every spare-port read that it accepts at or after the edge at which the write's notify is sampled. A notify that ran ahead of its write could otherwise be cleared before a copy that still reads the old data.
 
 After a core reset ends, the requester issues no request for 8 cycles, and a response that arrives with no request outstanding is dropped. During a core reset, ``request_valid`` is low and notifies and responses are ignored.
 

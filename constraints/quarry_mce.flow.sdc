@@ -1,0 +1,2 @@
+set timing_mode flow
+source [file join [file dirname [info script]] quarry_mce.common.tcl]

@@ -1,0 +1,2 @@
+set timing_mode shift
+source [file join [file dirname [info script]] quarry_slice.common.tcl]

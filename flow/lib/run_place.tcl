@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] session.tcl]
+source $flow_dir/lib/report.tcl
+suppress_message STA 1212
+
+load_stage 03_gpl
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_placement 04_place
+save_stage 04_place
+save_picture runs/pictures/${design_name}_placed.png

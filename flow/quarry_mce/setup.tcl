@@ -1,0 +1,43 @@
+set design_name quarry_mce
+set clock_period_ps 1000
+
+# synthesis
+set macro_names {}
+set block_master quarry_slice
+set block_views [list build/quarry_slice/quarry_slice.lib]
+set block_view_cells [list $block_master]
+set block_lefs [list build/quarry_slice/quarry_slice.lef]
+set synth_blackboxes [list $block_master]
+
+# floorplan
+set die_width 650.0
+set die_height 260.0
+set core_margin 0.54
+set slice_west 10.0
+set slice_step 150.0
+set spine_height 30.0
+set macro_halo 1.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set scan_exclude_patterns {*synchronizer.stage_* u_tap.*}
+set scan_chain_ports {32 8}
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_column_offset 25.0
+set strap_top_width 1.6
+# pdngen drops M8 and M9 straps that stand closer than about 2.2 um to their neighbours
+set strap_top_gap 2.4
+
+# placement and routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70

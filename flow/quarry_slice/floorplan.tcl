@@ -1,0 +1,104 @@
+# outline
+set die_width [snap_up $die_width $site_width]
+set die_height [snap_up $die_height [expr {2 * $row_height}]]
+set core_west $core_margin
+set core_east [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_west $core_margin $core_east $core_top]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# bank row
+lassign [master_size $bank_master] bank_width bank_height
+lassign [master_size $map_master] map_width map_height
+set banks [macros_by_master $bank_master]
+set map [lindex [macros_by_master $map_master] 0]
+if {[llength $banks] != 4 || $map eq ""} {
+  error "expected four $bank_master and one $map_master"
+}
+set bank_y [expr {$core_top - $north_band_clear - $macro_halo - $bank_height}]
+set bank_top [expr {$bank_y + $bank_height}]
+
+# column B is wider by the map and its halos, so both columns keep the same free area
+set free_width [expr {$core_east - $core_west - 4 * $bank_width}]
+set column_a [expr {($free_width - $map_width - 2 * $macro_halo) / 2}]
+set column_a_west [expr {$core_west + $bank_width}]
+set column_a_east [expr {$column_a_west + $column_a}]
+set column_b_west [expr {$column_a_east + 2 * $bank_width}]
+set column_b_east [expr {$core_east - $bank_width}]
+
+place_macro_instance [lindex $banks 0] $core_west $bank_y MY
+place_macro_instance [lindex $banks 1] $column_a_east $bank_y R0
+place_macro_instance [lindex $banks 2] [expr {$column_a_east + $bank_width}] $bank_y MY
+place_macro_instance [lindex $banks 3] $column_b_east $bank_y R0
+
+# the map stands off bank 3, whose write pins face it across column B
+set map_x [expr {$column_b_east - $map_channel - $map_width}]
+place_macro_instance $map $map_x [expr {$bank_top - $map_height}] R0
+
+foreach inst [concat $banks [list $map]] {
+  set_macro_halo $inst $macro_halo
+}
+
+# north band over banks 1 and 2 is kept for the coalescer's line to column B, so it has no rows
+cut_rows_in_region [expr {$column_a_east - $macro_halo}] $bank_top [expr {$column_b_west + $macro_halo}] $die_height
+
+# pins
+set cluster_ports [port_names cluster_*]
+set notify_ports [port_names cluster_notify_*]
+set request_ports [ports_except $cluster_ports $notify_ports]
+set drain_low {}
+set drain_high {}
+foreach name [port_names drain_data*] {
+  regexp {\[(\d+)\]} $name -> bit
+  if {$bit < 128} {
+    lappend drain_low $name
+  } else {
+    lappend drain_high $name
+  }
+}
+set south_ports [ports_except [port_names *] [concat $cluster_ports $drain_low $drain_high core_clk]]
+
+set middle [expr {($column_a_east + $column_b_west) / 2}]
+set half [expr {[llength $south_ports] / 2}]
+set clock_gap 2.0
+place_pin_row [list core_clk] $pin_layer_vertical bottom [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+place_pin_row [lrange $south_ports 0 [expr {$half - 1}]] $pin_layer_vertical bottom \
+  $column_a_east [expr {$middle - $clock_gap}]
+place_pin_row [lrange $south_ports $half end] $pin_layer_vertical bottom \
+  [expr {$middle + $clock_gap}] $column_b_west
+place_pin_row $drain_low $pin_layer_vertical bottom $core_west $column_a_east
+place_pin_row $drain_high $pin_layer_vertical bottom $column_b_west $core_east
+place_pin_row $request_ports $pin_layer_vertical top $core_west $column_a_east
+place_pin_row $notify_ports $pin_layer_vertical top $column_b_west $map_x
+
+# taps and endcaps, with rows cut back to the halos
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops
+stage_log "scan flops swapped: [swap_scan_flops scan_en $scan_exclude_patterns]"
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name slice -voltage_domains Core -pins M6
+add_pdn_stripe -grid slice -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid slice -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid slice -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 0.5
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# macro power pins on M4 get their own M5 straps, clear of the macro edges
+define_pdn_grid -name memories -macro -cells [list $bank_master $map_master] -voltage_domains Core \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+pdngen

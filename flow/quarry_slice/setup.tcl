@@ -1,0 +1,36 @@
+set design_name quarry_slice
+set clock_period_ps 1000
+
+# synthesis
+set macro_names {fakeram_256x128 fakeregfile_128x64}
+set block_views {}
+set block_view_cells {}
+set block_lefs {}
+set synth_blackboxes {}
+
+# floorplan
+set scan_exclude_patterns {}
+set scan_chain_ports {0 4}
+set die_width 140.0
+set die_height 106.0
+set core_margin 0.54
+set utilization_target 0.56
+set bank_master fakeram_256x128
+set map_master fakeregfile_128x64
+set macro_halo 2.0
+set north_band_clear 8.1
+set map_channel 10.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+
+# placement and routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+set place_density 0.70

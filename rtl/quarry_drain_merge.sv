@@ -1,0 +1,121 @@
+module quarry_drain_merge (
+  input  logic         core_clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+  input  logic         input0_valid,
+  output logic         input0_ready,
+  input  logic [255:0] input0_data,
+  input  logic [31:0]  input0_header,
+  input  logic         input0_first,
+  input  logic         input0_last,
+  input  logic         input1_valid,
+  output logic         input1_ready,
+  input  logic [255:0] input1_data,
+  input  logic [31:0]  input1_header,
+  input  logic         input1_first,
+  input  logic         input1_last,
+  output logic         output_valid,
+  input  logic         output_ready,
+  output logic [255:0] output_data,
+  output logic [31:0]  output_header,
+  output logic         output_first,
+  output logic         output_last,
+  output logic         occupied
+);
+
+  logic         grant;
+  logic         grant_next;
+  logic         in_packet;
+  logic         in_packet_next;
+  logic         granted_valid;
+  logic         other_valid;
+  logic         incoming;
+  logic         incoming_last;
+  logic         main_free;
+  logic         main_load;
+  logic         skid_load;
+  logic         skid_valid;
+  logic         skid_valid_next;
+  logic         main_clock;
+  logic         skid_clock;
+  logic [289:0] incoming_beat;
+  logic [289:0] main_beat;
+  logic [289:0] skid_beat;
+
+  // selected input
+  assign incoming = (input0_valid && input0_ready) || (input1_valid && input1_ready);
+  assign incoming_beat = grant ? {input1_first, input1_last, input1_header, input1_data} : {input0_first, input0_last, input0_header, input0_data};
+  assign incoming_last = grant ? input1_last : input0_last;
+  assign granted_valid = grant ? input1_valid : input0_valid;
+  assign other_valid = grant ? input0_valid : input1_valid;
+
+  // packet round robin
+  assign in_packet_next = incoming ? !incoming_last : in_packet;
+
+  always_comb begin
+    grant_next = grant;
+    if (!in_packet_next && other_valid && ((incoming && incoming_last) || !granted_valid)) begin
+      grant_next = !grant;
+    end
+  end
+
+  // output register with skid
+  assign main_free = !output_valid || output_ready;
+  assign main_load = main_free && (skid_valid || incoming);
+  assign skid_load = incoming && !main_free;
+  assign skid_valid_next = (skid_valid || incoming) && !main_free;
+
+  quarry_clock_gate u_main_gate (
+    .clock       (core_clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clock (main_clock)
+  );
+
+  quarry_clock_gate u_skid_gate (
+    .clock       (core_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge main_clock) begin
+    main_beat <= skid_valid ? skid_beat : incoming_beat;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_beat <= incoming_beat;
+  end
+
+  // the readies are registered, so the grant is decided one cycle ahead
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      grant <= 1'b0;
+      in_packet <= 1'b0;
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      input0_ready <= 1'b0;
+      input1_ready <= 1'b0;
+    end else begin
+      grant <= grant_next;
+      in_packet <= in_packet_next;
+      output_valid <= !main_free || skid_valid || incoming;
+      skid_valid <= skid_valid_next;
+      input0_ready <= !skid_valid_next && !grant_next;
+      input1_ready <= !skid_valid_next && grant_next;
+    end
+  end
+
+  assign {output_first, output_last, output_header, output_data} = main_beat;
+  assign occupied = output_valid || skid_valid;
+
+  // one input at a time
+  assert property (@(posedge core_clk) disable iff (core_reset) !(input0_ready && input1_ready));
+
+  // skid register never overwritten
+  assert property (@(posedge core_clk) disable iff (core_reset) !incoming || !skid_valid);
+
+  // no switch inside a packet
+  assert property (@(posedge core_clk) disable iff (core_reset) !in_packet || grant == $past(grant));
+
+endmodule
