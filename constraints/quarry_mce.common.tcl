@@ -22,6 +22,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The slice's timing view is written at SS only, so the slices take twice the standard cells' derate.
+set slices [get_cells u_slice*]
+set_timing_derate -early 0.90 -cell_delay $slices
+set_timing_derate -late 1.10 -cell_delay $slices
+
 # test controls
 if {$timing_mode eq "shift"} {
   # shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open
@@ -145,6 +150,10 @@ if {$timing_mode eq "shift" || $timing_mode eq "flow"} {
 }
 
 if {$timing_mode eq "flow"} {
+  # scan_en switches between the shift and capture cycles of the 10 ns scan clock, so the flow gives its
+  # paths that cycle. Their hold check stays.
+  set_max_delay 10000 -from [get_ports scan_en]
+
   # test_mode is left free in the flow but only changes while the tester holds the clocks. Its paths get one
   # scan cycle, which keeps the reset bypass into the AXI ready outputs from posing as a 1 ns path.
   set_max_delay -ignore_clock_latency 10000 -from [get_ports test_mode]

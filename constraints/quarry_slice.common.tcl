@@ -33,10 +33,10 @@ if {$timing_mode eq "shift"} {
 }
 
 # drivers and loads
-# The top's clock tree drives core_clk, so the pin gets no driving cell. Timing views are written with
-# timing_views set, because write_timing_model folds every driving cell into the arcs of the view.
+# Timing views are written with timing_views set, because write_timing_model folds every driving cell,
+# the clock's too, into the arcs of the view. The top then times its own buffers into the pins.
 if {!([info exists ::timing_views] && $::timing_views)} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 
@@ -47,10 +47,12 @@ set core [at_mean_arrival core_clk]
 # cluster port, north edge
 # These pins are wired straight to the top's cluster ports at the die edge. The top allows 400 ps outside
 # and 20 ps for its wire to the pin, which leaves the slice 580 ps.
-set_input_delay {*}$core -max 420 [get_ports cluster_* -filter "direction == input"]
-set_input_delay {*}$core -min 0 [get_ports cluster_* -filter "direction == input"]
-set_output_delay {*}$core -max 420 [get_ports cluster_* -filter "direction == output"]
-set_output_delay {*}$core -min 0 [get_ports cluster_* -filter "direction == output"]
+set cluster_inputs [get_ports cluster_* -filter "direction == input"]
+set cluster_outputs [get_ports cluster_* -filter "direction == output"]
+set_input_delay {*}$core -max 420 $cluster_inputs
+set_input_delay {*}$core -min 0 $cluster_inputs
+set_output_delay {*}$core -max 420 $cluster_outputs
+set_output_delay {*}$core -min 0 $cluster_outputs
 
 # spine ports, south edge
 # These pins face registers on the top's spine. The top keeps 450 ps for its register, wire and buffers, and
@@ -70,3 +72,9 @@ set_input_delay {*}$core -max $scan_delay [get_ports {scan_in* scan_en test_mode
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+if {$timing_mode eq "flow"} {
+  # scan_en switches between the shift and capture cycles of the 10 ns scan clock, so the flow gives its
+  # paths that cycle. Their hold check stays.
+  set_max_delay 10000 -from [get_ports scan_en]
+}

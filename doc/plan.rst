@@ -62,6 +62,32 @@ Under a notify every cycle to a new word, the queue gains one entry and loses on
 
 After a core reset and after every BIST run the tracker writes ones to all 128 map words. Notifies that arrive during this fill are discarded, because the fill sets every bit. A capture start that arrives during the fill is held until the fill ends.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+The tracker, the map and the walker follow a memory-ordering protocol, so the protocol was model-checked in Murphi before their RTL was written. ``make model`` runs both models with rumur.
+
+================== ========== ======== ==================================================================================================
+Model              States     Time     What it checks
+================== ========== ======== ==================================================================================================
+``dirty_message``  392,024    3 s      messages of live writes, notifies, clears, copies, fill and freeze; the captured image equals memory at freeze; the capture ends
+``dirty_pipeline`` 1,170,212  83 s     the tracker's queue, merges, map writes and forwarding cycle by cycle; no notify lost outside the fill; no overflow; progress under a notify every cycle
+================== ========== ======== ==================================================================================================
+
+The message model uses two pages per descriptor and small maps. The pipeline model needs eight map words, because with fewer words a rotating notify stream returns to a word whose clear is still queued, merges with it and frees room, which hides the case in which the walker waits for ever. Each model states at its top what it leaves out.
+
+Removing any one of the following rules made a model fail, so each is part of the design:
+
+- The cluster makes a live write visible to every spare-port read that it accepts at or after the edge at which the write's notify is sampled. Otherwise a notify that runs ahead of its write can be cleared before a copy that still reads old data.
+- The walker sends the first read of a page only after the clear of its map word has been sampled, and the tracker applies a clear at the edge at which it samples it, ahead of every later notify.
+- A notify sampled at edge *t* and a clear sampled at edge *t* + 1 leave the bit clear, and a notify and a clear sampled at one edge leave it set. An older notify held in the merge stage must not win over the clear.
+- ``clear_room`` is a register that is high only when at most two entries will be pending after the edge. A rule of one free entry overflows the four entries, because a slot cannot be reused at the edge at which it is written out.
+- A live-pass clear that finds no room is skipped. Without the skip the walker never finishes under a notify every cycle.
+- A read and a write of one map word at one edge return the old word, so the tracker keeps the write of that edge and applies it to the read.
+- A capture start is held until the map fill ends, and notifies are dropped during the fill and during BIST.
+
+In the RTL a notify sampled at edge *t* is seen by every map read issued at edge *t* + 1 or later, two cycles inside the specified *t* + 3. A frozen-pass read from edge *F* would already see every notify, so the specified first read at *F* + 2 leaves two cycles of margin.
+
 Top structure
 -------------
 
@@ -120,7 +146,7 @@ Clock latency plan
 
 Port budgets count from the mean clock arrival at each level's registers, and every register on a port path must lie within 30 ps of that mean at every corner. The slice's tree is balanced with an insertion delay at SS of about 200 ps, stated in its timing views. The top balances its own registers against the slices' registers, so it clocks each slice's clock pin early by the slice's insertion delay, and lists the slice pins as clock offsets for that reason.
 
-The slice's port budgets are derived from the top's against the same mean arrival. A cluster port of the slice is wired straight to the top's cluster port at the die edge, so it keeps the top's 400 ps less a 20 ps wire allowance. Every other slice port faces a register of the top's spine in the same column, so the cycle is split between the slice and the top's register and wire. Flat timing across the hierarchy checks the whole.
+The slice's port budgets are derived from the top's against the same mean arrival. A cluster port of the slice is wired straight to the top's cluster port at the die edge. Its delay outside the slice is the top's 400 ps plus a 20 ps allowance for the top's wire to the pin, 420 ps, which leaves 580 ps inside. Every other slice port faces a register on the top's spine. The top keeps 450 ps of the cycle for that register, its wire and buffers, so the slice port's outside delay is 450 ps and the slice keeps 550 ps. Flat timing across the hierarchy checks the whole.
 
 Resets
 ------

@@ -4,8 +4,8 @@ MODEL_SECONDS ?= 300
 
 MODELS := dirty_message dirty_pipeline
 
-# the message model has no clock, so a state with no enabled rule is a deadlock;
-# the pipeline model always has its edge rule and checks progress with a liveness property
+# A message-model state with no enabled rule is a deadlock. The pipeline model
+# always has its edge rule, so it checks progress with a liveness property instead.
 DEADLOCK_dirty_message := stuck
 DEADLOCK_dirty_pipeline := off
 

@@ -1,6 +1,6 @@
 -- Message model of dirty tracking over captures: live writes and their notifies,
 -- the walker's clears, map reads and page copies, BIST, the map fill and the freeze.
--- Left out: cycle timing and the pending-word queue (dirty_pipeline.m), core reset
+-- Left out: cycle timing and the pending-word queue (the pipeline model), core reset
 -- (its fill is the one that follows BIST), descriptors of other than two pages,
 -- more than one copy on the spare port at a time, and headers and the drain,
 -- which deliver copies in order.

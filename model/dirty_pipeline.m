@@ -370,7 +370,6 @@ ruleset n: notify_t; free: boolean; ack: boolean; probe: probe_t do
     first_word: word_t;
     first_data: bits_t;
     first_mask: bits_t;
-    hit: boolean;
     hits: 0..QUEUE;
     moving: boolean;
     found: boolean;
@@ -688,7 +687,6 @@ ruleset n: notify_t; free: boolean; ack: boolean; probe: probe_t do
         freeze_age := freeze_age + 1;
       end;
     end;
-
   end;
 end;
 

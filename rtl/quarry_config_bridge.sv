@@ -3,7 +3,6 @@ module quarry_config_bridge (
   input  logic             cfg_reset,
   input  logic             core_clk,
   input  logic             core_reset,
-  input  logic [3:0]       column_reset,
 
   // register block side, cfg_clk
   input  logic             access_valid,
@@ -88,7 +87,7 @@ module quarry_config_bridge (
 
   // access travels west, one column per cycle
   always_ff @(posedge core_clk) begin
-    if (column_reset[3]) begin
+    if (core_reset) begin
       config_valid[3] <= 1'b0;
       config_valid[7] <= 1'b0;
       travel[3] <= 1'b0;
@@ -98,7 +97,7 @@ module quarry_config_bridge (
       travel[3] <= request_event;
     end
     for (int c = 0; c < 3; c++) begin
-      if (column_reset[c]) begin
+      if (core_reset) begin
         config_valid[c] <= 1'b0;
         config_valid[c + 4] <= 1'b0;
       end else begin
@@ -107,7 +106,7 @@ module quarry_config_bridge (
       end
     end
     for (int c = 1; c < 3; c++) begin
-      if (column_reset[c]) begin
+      if (core_reset) begin
         travel[c] <= 1'b0;
       end else begin
         travel[c] <= travel[c + 1];
@@ -137,7 +136,7 @@ module quarry_config_bridge (
   // answers travel east, merged by OR since one access is outstanding
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (column_reset[c]) begin
+      if (core_reset) begin
         return_valid[c] <= 1'b0;
         return_error[c] <= 1'b0;
       end else if (c == 0) begin

@@ -134,10 +134,10 @@ module quarry_dirty_tracker (
     end
   end
 
-  // a free slot loads every cycle, so its select comes from flops and not from the word compare
+  // a free slot loads every cycle, which keeps the clear compare out of its select
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (!entry_valid[i] && notify_allocate && tail == 2'(i)) begin
+      if (notify_into[i]) begin
         entry_word[i] <= notify_word;
         entry_data[i] <= notify_bit & ~joined_mask;
         entry_mask[i] <= notify_bit | joined_mask;
@@ -247,8 +247,8 @@ module quarry_dirty_tracker (
   end
 
   // queue never overflows
-  assert property (@(posedge core_clk) disable iff (core_reset || fill_busy) !(notify_allocate && entry_valid[tail]));
-  assert property (@(posedge core_clk) disable iff (core_reset || fill_busy) !(clear_allocate && entry_valid[clear_slot]));
+  assert property (@(posedge core_clk) disable iff (core_reset) !(notify_allocate && entry_valid[tail]));
+  assert property (@(posedge core_clk) disable iff (core_reset) !(clear_allocate && entry_valid[clear_slot]));
 
   // at most three entries pending
   assert property (@(posedge core_clk) disable iff (core_reset) entry_valid != '1);
@@ -259,7 +259,7 @@ module quarry_dirty_tracker (
   // one entry per word
   assert property (@(posedge core_clk) disable iff (core_reset) (notify_hit & (notify_hit - 1'b1)) == '0 && (clear_hit & (clear_hit - 1'b1)) == '0);
 
-  // an entry waits at most three cycles, so a notify reaches the map five cycles after it is sampled
+  // an entry waits at most three cycles, so a notify reaches the map within five cycles
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_age
     assert property (@(posedge core_clk) disable iff (core_reset)
       !(entry_valid[i] && $past(entry_valid[i]) && $past(entry_valid[i], 2) && $past(entry_valid[i], 3)));

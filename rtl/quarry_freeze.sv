@@ -1,7 +1,6 @@
 module quarry_freeze (
   input  logic            core_clk,
   input  logic            core_reset,
-  input  logic [3:0]      column_reset,
   input  logic            test_mode,
 
   // starts from the register block, launched on cfg_clk
@@ -35,7 +34,7 @@ module quarry_freeze (
   // slices
   output logic [7:0]      capture_start,
   output logic [3:0][7:0] capture_sequence,
-  output logic [3:0]      column_freeze_acknowledge,
+  output logic            slice_freeze_acknowledge,
   output logic [3:0]      column_bist_start,
   input  logic [7:0]      capture_live_done,
   input  logic [7:0]      capture_frozen_done,
@@ -79,6 +78,7 @@ module quarry_freeze (
   logic            all_idle;
   logic            drained;
   logic            finish;
+  logic            macros_all_done;
   logic [3:0]      event_now;
   logic [3:0]      event_last;
   logic [3:0]      event_hold;
@@ -224,16 +224,16 @@ module quarry_freeze (
 
   assign {capture_done, bist_refused, capture_refused, start_answer} = event_hold;
 
-  // freeze acknowledge: the port register, then one register per column
+  // freeze acknowledge: the port register, then one spine register that reaches column 0 in one cycle
   always_ff @(posedge core_clk) begin
     freeze_acknowledge_seen <= freeze_acknowledge;
-    column_freeze_acknowledge <= {4{freeze_acknowledge_seen}};
+    slice_freeze_acknowledge <= freeze_acknowledge_seen;
   end
 
   // starts travel west, one column per cycle
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (column_reset[c]) begin
+      if (core_reset) begin
         start_stage[c] <= 8'd0;
         bist_stage[c] <= 1'b0;
       end else if (c == 3) begin
@@ -258,7 +258,7 @@ module quarry_freeze (
   // status travels east, one column per cycle
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (column_reset[c]) begin
+      if (core_reset) begin
         live_stage[c] <= 8'd0;
         frozen_stage[c] <= 8'd0;
         idle_stage[c] <= 8'd0;
@@ -286,13 +286,16 @@ module quarry_freeze (
     end
   end
 
+  // done bits of the last run reach the controller only after the new start, so a running test hides them
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      bist_all_done <= 1'b0;
+      macros_all_done <= 1'b0;
     end else begin
-      bist_all_done <= &done_stage[3];
+      macros_all_done <= &done_stage[3];
     end
   end
+
+  assign bist_all_done = macros_all_done && !bist_running;
 
   assign macro_done = done_stage[3];
   assign macro_fail = fail_stage[3];

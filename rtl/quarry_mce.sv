@@ -129,14 +129,8 @@ module quarry_mce (
 
   // resets
   logic             core_reset_root;
+  logic             core_reset;
   logic             cfg_reset;
-  logic [3:0]       spine_reset;
-  logic [2:0]       column3_delay;
-  logic [1:0]       column2_delay;
-  logic             column1_delay;
-  logic [3:0]       east_delay;
-  logic [3:0]       column_reset;
-  logic             east_reset;
 
   // slice ports
   logic [7:0]        slice_drain_valid;
@@ -158,7 +152,7 @@ module quarry_mce (
   logic [7:0][31:0]  status_read_data;
   logic [7:0]        capture_start;
   logic [3:0][7:0]   capture_sequence;
-  logic [3:0]        column_freeze_acknowledge;
+  logic              slice_freeze_acknowledge;
   logic [3:0]        column_bist_start;
   logic [7:0]        capture_live_done;
   logic [7:0]        capture_frozen_done;
@@ -232,18 +226,11 @@ module quarry_mce (
     .reset_out  (cfg_reset)
   );
 
-  // core reset runs west along the spine, one column per cycle. Each column and the east region pad it to
-  // four registers, so that every core register enters and leaves reset at the same edge.
+  // one register after the synchronizer feeds every core register and slice, so that a reset of four cycles
+  // reaches the whole core domain before it ends. Its net crosses the spine in one cycle.
   always_ff @(posedge core_clk) begin
-    spine_reset <= {core_reset_root, spine_reset[3:1]};
-    column3_delay <= {column3_delay[1:0], spine_reset[3]};
-    column2_delay <= {column2_delay[0], spine_reset[2]};
-    column1_delay <= spine_reset[1];
-    east_delay <= {east_delay[2:0], core_reset_root};
+    core_reset <= core_reset_root;
   end
-
-  assign column_reset = {column3_delay[2], column2_delay[1], column1_delay, spine_reset[0]};
-  assign east_reset = east_delay[3];
 
   // configuration
   quarry_axi_lite u_axi_lite (
@@ -298,8 +285,7 @@ module quarry_mce (
     .cfg_clk           (cfg_clk),
     .cfg_reset         (cfg_reset),
     .core_clk          (core_clk),
-    .core_reset        (east_reset),
-    .column_reset      (column_reset),
+    .core_reset        (core_reset),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_slice      (access_slice),
@@ -323,8 +309,7 @@ module quarry_mce (
   // capture controller and freeze handshake
   quarry_freeze u_freeze (
     .core_clk                  (core_clk),
-    .core_reset                (east_reset),
-    .column_reset              (column_reset),
+    .core_reset                (core_reset),
     .test_mode                 (test_mode),
     .capture_request           (capture_request),
     .bist_request              (bist_request),
@@ -348,7 +333,7 @@ module quarry_mce (
     .freeze_acknowledge        (freeze_acknowledge),
     .capture_start             (capture_start),
     .capture_sequence          (capture_sequence),
-    .column_freeze_acknowledge (column_freeze_acknowledge),
+    .slice_freeze_acknowledge  (slice_freeze_acknowledge),
     .column_bist_start         (column_bist_start),
     .capture_live_done         (capture_live_done),
     .capture_frozen_done       (capture_frozen_done),
@@ -384,7 +369,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node0 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[0]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[0]),
     .input0_ready  (slice_drain_ready[0]),
@@ -409,7 +394,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node1 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[1]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[1]),
     .input0_ready  (slice_drain_ready[1]),
@@ -434,7 +419,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node2 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[2]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[2]),
     .input0_ready  (slice_drain_ready[2]),
@@ -459,7 +444,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node3 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[3]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[3]),
     .input0_ready  (slice_drain_ready[3]),
@@ -484,7 +469,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node4 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[1]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (node_valid[0]),
     .input0_ready  (node_ready[0]),
@@ -509,7 +494,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node5 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[3]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (node_valid[2]),
     .input0_ready  (node_ready[2]),
@@ -534,7 +519,7 @@ module quarry_mce (
 
   quarry_spine_stage u_drain_stage2 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[2]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input_valid   (node_valid[4]),
     .input_ready   (node_ready[4]),
@@ -553,7 +538,7 @@ module quarry_mce (
 
   quarry_spine_stage u_drain_stage3 (
     .core_clk      (core_clk),
-    .core_reset    (column_reset[3]),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input_valid   (stage_valid[2]),
     .input_ready   (stage_ready[2]),
@@ -572,7 +557,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node6 (
     .core_clk      (core_clk),
-    .core_reset    (east_reset),
+    .core_reset    (core_reset),
     .scan_en       (scan_en),
     .input0_valid  (stage_valid[3]),
     .input0_ready  (stage_ready[3]),
@@ -603,7 +588,7 @@ module quarry_mce (
   // slices: north 0 to 3, south 4 to 7, column s mod 4
   quarry_slice u_slice0 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[0]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster0_request_valid),
     .cluster_request_ready   (cluster0_request_ready),
     .cluster_request_address (cluster0_request_address),
@@ -628,7 +613,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[0]),
     .capture_start           (capture_start[0]),
     .capture_sequence        (capture_sequence[0]),
-    .freeze_acknowledge      (column_freeze_acknowledge[0]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[0]),
     .capture_frozen_done     (capture_frozen_done[0]),
     .capture_idle            (capture_idle[0]),
@@ -644,7 +629,7 @@ module quarry_mce (
 
   quarry_slice u_slice1 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[1]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster1_request_valid),
     .cluster_request_ready   (cluster1_request_ready),
     .cluster_request_address (cluster1_request_address),
@@ -669,7 +654,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[1]),
     .capture_start           (capture_start[1]),
     .capture_sequence        (capture_sequence[1]),
-    .freeze_acknowledge      (column_freeze_acknowledge[1]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[1]),
     .capture_frozen_done     (capture_frozen_done[1]),
     .capture_idle            (capture_idle[1]),
@@ -685,7 +670,7 @@ module quarry_mce (
 
   quarry_slice u_slice2 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[2]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster2_request_valid),
     .cluster_request_ready   (cluster2_request_ready),
     .cluster_request_address (cluster2_request_address),
@@ -710,7 +695,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[2]),
     .capture_start           (capture_start[2]),
     .capture_sequence        (capture_sequence[2]),
-    .freeze_acknowledge      (column_freeze_acknowledge[2]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[2]),
     .capture_frozen_done     (capture_frozen_done[2]),
     .capture_idle            (capture_idle[2]),
@@ -726,7 +711,7 @@ module quarry_mce (
 
   quarry_slice u_slice3 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[3]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster3_request_valid),
     .cluster_request_ready   (cluster3_request_ready),
     .cluster_request_address (cluster3_request_address),
@@ -751,7 +736,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[3]),
     .capture_start           (capture_start[3]),
     .capture_sequence        (capture_sequence[3]),
-    .freeze_acknowledge      (column_freeze_acknowledge[3]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[3]),
     .capture_frozen_done     (capture_frozen_done[3]),
     .capture_idle            (capture_idle[3]),
@@ -767,7 +752,7 @@ module quarry_mce (
 
   quarry_slice u_slice4 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[0]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster4_request_valid),
     .cluster_request_ready   (cluster4_request_ready),
     .cluster_request_address (cluster4_request_address),
@@ -792,7 +777,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[4]),
     .capture_start           (capture_start[4]),
     .capture_sequence        (capture_sequence[0]),
-    .freeze_acknowledge      (column_freeze_acknowledge[0]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[4]),
     .capture_frozen_done     (capture_frozen_done[4]),
     .capture_idle            (capture_idle[4]),
@@ -808,7 +793,7 @@ module quarry_mce (
 
   quarry_slice u_slice5 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[1]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster5_request_valid),
     .cluster_request_ready   (cluster5_request_ready),
     .cluster_request_address (cluster5_request_address),
@@ -833,7 +818,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[5]),
     .capture_start           (capture_start[5]),
     .capture_sequence        (capture_sequence[1]),
-    .freeze_acknowledge      (column_freeze_acknowledge[1]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[5]),
     .capture_frozen_done     (capture_frozen_done[5]),
     .capture_idle            (capture_idle[5]),
@@ -849,7 +834,7 @@ module quarry_mce (
 
   quarry_slice u_slice6 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[2]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster6_request_valid),
     .cluster_request_ready   (cluster6_request_ready),
     .cluster_request_address (cluster6_request_address),
@@ -874,7 +859,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[6]),
     .capture_start           (capture_start[6]),
     .capture_sequence        (capture_sequence[2]),
-    .freeze_acknowledge      (column_freeze_acknowledge[2]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[6]),
     .capture_frozen_done     (capture_frozen_done[6]),
     .capture_idle            (capture_idle[6]),
@@ -890,7 +875,7 @@ module quarry_mce (
 
   quarry_slice u_slice7 (
     .core_clk                (core_clk),
-    .core_reset              (column_reset[3]),
+    .core_reset              (core_reset),
     .cluster_request_valid   (cluster7_request_valid),
     .cluster_request_ready   (cluster7_request_ready),
     .cluster_request_address (cluster7_request_address),
@@ -915,7 +900,7 @@ module quarry_mce (
     .status_read_data        (status_read_data[7]),
     .capture_start           (capture_start[7]),
     .capture_sequence        (capture_sequence[3]),
-    .freeze_acknowledge      (column_freeze_acknowledge[3]),
+    .freeze_acknowledge      (slice_freeze_acknowledge),
     .capture_live_done       (capture_live_done[7]),
     .capture_frozen_done     (capture_frozen_done[7]),
     .capture_idle            (capture_idle[7]),

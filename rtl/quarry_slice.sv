@@ -95,6 +95,9 @@ module quarry_slice #(
   logic         half_ready;
   logic [127:0] half_data;
   logic         requester_empty;
+  logic         request_idle;
+  logic         walker_live_done;
+  logic         walker_frozen_done;
   logic         coalescer_empty;
   logic         banks_empty;
 
@@ -134,8 +137,8 @@ module quarry_slice #(
     .capture_start       (capture_start),
     .capture_sequence    (capture_sequence),
     .freeze_acknowledge  (freeze_acknowledge),
-    .capture_live_done   (capture_live_done),
-    .capture_frozen_done (capture_frozen_done),
+    .capture_live_done   (walker_live_done),
+    .capture_frozen_done (walker_frozen_done),
     .walker_busy         (walker_busy),
     .live_pass           (live_pass),
     .frozen_pass         (frozen_pass),
@@ -272,6 +275,7 @@ module quarry_slice #(
     .read_valid              (read_valid),
     .read_ready              (read_ready),
     .read_data               (read_data),
+    .request_idle            (request_idle),
     .empty                   (requester_empty)
   );
 
@@ -403,6 +407,18 @@ module quarry_slice #(
 
   // status to the top
   assign bist_busy = bist_active || fill_busy;
+
+  // A pass is reported done only once its last request has left for the
+  // cluster, because the top unfreezes the emulation clock on the frozen one.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      capture_live_done <= 1'b0;
+      capture_frozen_done <= 1'b0;
+    end else begin
+      capture_live_done <= walker_live_done && request_idle;
+      capture_frozen_done <= walker_frozen_done && request_idle;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset)

@@ -15,6 +15,7 @@ module quarry_spare_requester (
   output logic         read_valid,
   input  logic         read_ready,
   output logic [127:0] read_data,
+  output logic         request_idle,
   output logic         empty
 );
 
@@ -25,31 +26,33 @@ module quarry_spare_requester (
   localparam int STORE_ENTRIES = CREDITS - 1;
   localparam int POINTER_WIDTH = $clog2(STORE_ENTRIES);
 
-  logic [2:0]  quiet_count;
-  logic        quiet_done;
-  logic [3:0]  credits;
-  logic        word_take;
-  logic        request_free;
-  logic        port_take;
-  logic        skid_valid;
-  logic [23:0] skid_payload;
-  logic [3:0]  outstanding;
-  logic        response_valid_q;
-  logic        response_clock;
-  logic [127:0] response_data_q;
-  logic        response_keep;
-  logic        read_take;
-  logic        head_free;
-  logic [3:0]  store_count;
+  logic [2:0]               quiet_count;
+  logic                     quiet_done;
+  logic [3:0]               credits;
+  logic                     word_take;
+  logic                     request_free;
+  logic                     port_take;
+  logic                     skid_valid;
+  logic [23:0]              skid_payload;
+  logic [3:0]               outstanding;
+  logic                     response_valid_q;
+  logic                     response_clock;
+  logic [127:0]             response_data_q;
+  logic                     response_keep;
+  logic                     read_take;
+  logic                     head_free;
+  logic [3:0]               store_count;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic        to_head;
-  logic        to_store;
-  logic        from_store;
-  logic        head_clock;
-  logic [127:0] store_data [STORE_ENTRIES];
+  logic                     to_head;
+  logic                     to_store;
+  logic                     from_store;
+  logic                     head_clock;
+  logic [127:0]             store_data [STORE_ENTRIES];
 
   // quiet time after reset
+  // The first request leaves 8 cycles after a reset, later than any
+  // response to a request taken before it.
   assign quiet_done = quiet_count == 3'd7;
 
   always_ff @(posedge core_clk) begin
@@ -97,6 +100,7 @@ module quarry_spare_requester (
   end
 
   assign empty = credits == 4'(CREDITS);
+  assign request_idle = !cluster_request_valid && !skid_valid;
 
   // response input register
   quarry_clock_gate u_response_gate (

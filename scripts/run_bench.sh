@@ -29,7 +29,9 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$build/obj/quarry_mce_tb" $run "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+  # Verilator's own summary follows the bench's last line
+  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] &&
+     ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
     printf "pass  %-32s %6.1f s\n" "$name" "$seconds"
   else
     printf "FAIL  %-32s %6.1f s  %s\n" "$name" "$seconds" "$(grep -m 1 -e ERROR -e "%Error" -e "BENCH FAIL" "$log")"

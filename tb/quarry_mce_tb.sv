@@ -1,29 +1,6 @@
 `timescale 1ns / 1ps
 
-module quarry_mce_tb;
-  import quarry_reference_model::*;
-
-  localparam bit [15:0] IDENTITY = 16'h000;
-  localparam bit [15:0] CAPTURE_CONTROL = 16'h004;
-  localparam bit [15:0] CAPTURE_STATUS = 16'h008;
-  localparam bit [15:0] MBIST_CONTROL = 16'h00c;
-  localparam bit [15:0] MBIST_DONE_LOW = 16'h010;
-  localparam bit [15:0] MBIST_DONE_HIGH = 16'h014;
-  localparam bit [15:0] MBIST_FAIL_LOW = 16'h018;
-  localparam bit [15:0] MBIST_FAIL_HIGH = 16'h01c;
-  localparam int SLICE_STATUS = 'h80;
-  localparam int PAGES_COPIED = 'h84;
-  localparam int PAGES_RECOPIED = 'h88;
-  localparam int CLEARS_SKIPPED = 'h8c;
-  localparam bit [1:0] OKAY = 2'd0;
-  localparam bit [1:0] SLVERR = 2'd2;
-  localparam bit [31:0] IDENTITY_VALUE = 32'h514d4345;
-  localparam bit [31:0] IDCODE_VALUE = 32'h1514d001;
-
-  // a raw reset reaches every register of its domain within this many edges
-  localparam int RESET_REACH = 10;
-
-  // ports
+interface quarry_mce_ports;
   logic core_clk;
   logic cfg_clk;
   logic core_rst_n;
@@ -66,1948 +43,2039 @@ module quarry_mce_tb;
   logic tdi;
   logic tdo;
   logic trst_n;
+  bit tck_running;
+endinterface
+
+package quarry_mce_bench;
+  import quarry_reference_model::*;
+
+  localparam bit [15:0] IDENTITY = 16'h000;
+  localparam bit [15:0] CAPTURE_CONTROL = 16'h004;
+  localparam bit [15:0] CAPTURE_STATUS = 16'h008;
+  localparam bit [15:0] MBIST_CONTROL = 16'h00c;
+  localparam bit [15:0] MBIST_DONE_LOW = 16'h010;
+  localparam bit [15:0] MBIST_DONE_HIGH = 16'h014;
+  localparam bit [15:0] MBIST_FAIL_LOW = 16'h018;
+  localparam bit [15:0] MBIST_FAIL_HIGH = 16'h01c;
+  localparam int SLICE_STATUS = 'h80;
+  localparam int PAGES_COPIED = 'h84;
+  localparam int PAGES_RECOPIED = 'h88;
+  localparam int CLEARS_SKIPPED = 'h8c;
+  localparam bit [1:0] OKAY = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+  localparam bit [31:0] IDENTITY_VALUE = 32'h514d4345;
+  localparam bit [31:0] IDCODE_VALUE = 32'h1514d001;
+
+  // a raw reset reaches every register of its domain within this many edges
+  localparam int RESET_REACH = 10;
+
+  class quarry_mce_environment;
+    virtual quarry_mce_ports ports;
+
+    // run settings
+    string test_name;
+    int seed;
+    real period_ns;
+    real quarter_period;
+    longint watchdog_cycles;
+    reference_model model;
+
+    // cluster and host behaviour
+    int request_ready_percent [8];
+    bit request_stall [8];
+    int fixed_latency;
+    int stale_latency_until;
+    int drain_ready_percent;
+    bit drain_hold_low;
+    int notify_mode [8];
+    int write_percent [8];
+    int write_pages [8][$];
+    bit stream_excluded_word [128];
+    bit final_write_enabled;
+    bit fill_upper;
+    longint pending_due [8][$];
+    int pending_page [8][$];
+    longint stream_counter [8];
+    int targeted_slice [$];
+    bit [21:0] targeted_address [$];
+    bit [31:0] targeted_data [$];
+
+    // values for the next edge
+    logic next_request_ready [8];
+    logic next_response_valid [8];
+    logic [127:0] next_response_data [8];
+    logic next_notify_valid [8];
+    logic [12:0] next_notify_page [8];
+    logic next_drain_ready;
+    logic next_freeze_acknowledge;
+    logic next_awvalid;
+    logic [15:0] next_awaddr;
+    logic next_wvalid;
+    logic [31:0] next_wdata;
+    logic [3:0] next_wstrb;
+    logic next_bready;
+    logic next_arvalid;
+    logic [15:0] next_araddr;
+    logic next_rready;
+
+    // time and reset bookkeeping
+    longint edge_count;
+    longint cfg_edge_count;
+    realtime edge_time;
+    bit core_rst_previous;
+    longint core_assert_edge;
+    longint core_release_edge;
+    bit core_flush_pending;
+    bit cfg_rst_previous;
+    longint cfg_assert_edge;
+    longint cfg_release_edge;
+    bit cfg_ever_released;
+    bit core_ever_released;
+
+    // capture and freeze bookkeeping
+    bit capture_running;
+    int capture_mask;
+    longint capture_start_edge;
+    bit freeze_seen;
+    bit freeze_fell;
+    longint freeze_rise_edge;
+    longint freeze_fall_edge;
+    longint acknowledge_edge;
+    longint acknowledge_release_edge;
+    bit acknowledge_state;
+    bit freeze_previous;
+    longint freeze_change_edge;
+    longint acknowledge_change_edge;
+    longint core_reset_change_edge;
+    int ack_delay_min;
+    int ack_delay_max;
+    longint first_request_edge;
+    int copied_count [8];
+    int recopied_count [8];
+    int skipped_count [8];
+    int entries;
+
+    // AXI master
+    axi_access write_queue [$];
+    axi_access read_queue [$];
+    axi_access write_current;
+    axi_access read_current;
+    bit previous_bvalid;
+    bit previous_bready;
+    bit [1:0] previous_bresp;
+    bit previous_rvalid;
+    bit previous_rready;
+    bit [31:0] previous_rdata;
+    bit [1:0] previous_rresp;
+    longint last_bvalid_edge;
+    longint last_rvalid_edge;
+
+    // TAP
+    bit tap_shifting;
+
+    // virus measurement
+    longint packet_ready_edge [$];
+    bit packet_all_ready [$];
+
+    function bit [15:0] slice_register(int s, int offset);
+      return 16'h1000 + 16'(s * 'h100) + 16'(offset);
+    endfunction
+
+    function bit [31:0] descriptor_value(int base, int count, int width);
+      bit [31:0] value = '0;
+      value[12:0] = 13'(base);
+      value[27:14] = 14'(count);
+      value[29:28] = 2'(width);
+      return value;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'($urandom % (high - low + 1));
+    endfunction
+
+
+    // cluster model
+    function int latency_for(int s);
+      if (edge_count < stale_latency_until) return 8;
+      if (fixed_latency != 0) return fixed_latency;
+      return random_range(2, 8);
+    endfunction
+
+    function void add_pending(int s, longint due, int page);
+      int i = pending_due[s].size();
+      while (i > 0 && pending_due[s][i-1] > due) i--;
+      pending_due[s].insert(i, due);
+      pending_page[s].insert(i, page);
+    endfunction
+
+    function bit notify_allowed(longint cycle);
+      if (!capture_running || !freeze_seen) return 1;
+      return cycle <= acknowledge_edge;
+    endfunction
+
+    function bit writes_allowed(longint cycle);
+      if (!capture_running || !freeze_seen) return 1;
+      return cycle + 8 < acknowledge_edge;
+    endfunction
+
+    function void memory_write(int s, bit [21:0] address, bit [31:0] data, longint notify_edge, longint cycle);
+      model.slices[s].write(cycle, address, data);
+      add_pending(s, notify_edge, int'(address[21:9]));
+    endfunction
+
+    function int stream_page(int s);
+      int word;
+      int bit_index;
+      do begin
+        word = int'(stream_counter[s] % 128);
+        bit_index = int'(((stream_counter[s] / 128) * 5 + s * 3) % 64);
+        stream_counter[s]++;
+      end while (stream_excluded_word[word]);
+      return word * 64 + bit_index;
+    endfunction
+
+    function void cluster_inputs(longint cycle);
+      longint next_edge = cycle + 1;
+      for (int s = 0; s < 8; s++) begin
+        bit [127:0] data;
+        next_request_ready[s] = !request_stall[s] && (random_range(0, 99) < request_ready_percent[s]);
+        next_response_valid[s] = model.slices[s].response_for(next_edge, data, fill_upper);
+        next_response_data[s] = next_response_valid[s] ? data : {$urandom, $urandom, $urandom, $urandom};
+        if (notify_mode[s] != 0 && writes_allowed(next_edge) && write_pages[s].size() != 0 &&
+            random_range(0, 99) < write_percent[s]) begin
+          int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
+          bit [21:0] address = 22'(page * 512 + random_range(0, 127) * 4);
+          memory_write(s, address, $urandom, next_edge + random_range(1, 4), next_edge);
+        end
+        next_notify_valid[s] = 0;
+        next_notify_page[s] = 13'($urandom);
+        if (notify_allowed(next_edge)) begin
+          if (pending_due[s].size() != 0 && pending_due[s][0] <= next_edge) begin
+            void'(pending_due[s].pop_front());
+            next_notify_valid[s] = 1;
+            next_notify_page[s] = 13'(pending_page[s].pop_front());
+          end else if (notify_mode[s] == 2) begin
+            next_notify_valid[s] = 1;
+            next_notify_page[s] = 13'(stream_page(s));
+          end else if (notify_mode[s] == 3) begin
+            next_notify_valid[s] = 1;
+            next_notify_page[s] = 13'((stream_counter[s] * 67 + s * 1031) % PAGES);
+            stream_counter[s]++;
+          end
+        end
+      end
+      while (targeted_slice.size() != 0) begin
+        int s = targeted_slice.pop_front();
+        memory_write(s, targeted_address.pop_front(), targeted_data.pop_front(), next_edge + 2, next_edge);
+      end
+    endfunction
+
+    // freeze handshake, with the emulation clock controller's side
+    function void freeze_step(longint cycle, bit checking);
+      if (ports.freeze_request != freeze_previous) freeze_change_edge = cycle;
+      if (checking && ports.freeze_request && !freeze_previous) begin
+        if (!capture_running) fail("freeze_request rose with no capture running");
+        else if (freeze_seen) fail("freeze_request rose twice in one capture");
+        else if (acknowledge_state) fail("freeze_request rose before freeze_acknowledge fell");
+        else begin
+          for (int s = 0; s < 8; s++)
+            if (capture_mask[s] && !model.slices[s].last_live_request_seen) begin
+              report_state();
+              fail($sformatf("freeze_request rose before slice %0d issued its last live request", s));
+            end
+        end
+        // the emulation clock stops only after the notify of every write already made
+        if (capture_running && !freeze_seen) begin
+          freeze_seen = 1;
+          freeze_rise_edge = cycle;
+          acknowledge_edge = cycle + random_range(ack_delay_min, ack_delay_max);
+          for (int s = 0; s < 8; s++)
+            if (pending_due[s].size() != 0 && pending_due[s][$] + pending_due[s].size() > acknowledge_edge)
+              acknowledge_edge = pending_due[s][$] + pending_due[s].size();
+        end
+      end
+      if (checking && !ports.freeze_request && freeze_previous) begin
+        if (!freeze_seen || cycle <= acknowledge_edge) fail("freeze_request fell before freeze_acknowledge rose");
+        freeze_fell = 1;
+        freeze_fall_edge = cycle;
+        acknowledge_release_edge = cycle + random_range(1, 8);
+        for (int s = 0; s < 8; s++) if (capture_mask[s]) model.slices[s].frozen_closed = 1;
+      end
+      if (capture_running && freeze_seen && cycle == acknowledge_edge) begin
+        for (int s = 0; s < 8; s++) if (capture_mask[s]) model.slices[s].freeze(cycle);
+      end
+      freeze_previous = ports.freeze_request;
+    endfunction
+
+    function void acknowledge_inputs(longint cycle);
+      bit value = acknowledge_state;
+      if (capture_running && freeze_seen && !freeze_fell && cycle + 1 >= acknowledge_edge) value = 1;
+      if (freeze_fell && cycle + 1 >= acknowledge_release_edge) value = 0;
+      if (!capture_running && !ports.freeze_request && acknowledge_state && cycle + 1 >= acknowledge_release_edge) value = 0;
+      if (value != acknowledge_state) acknowledge_change_edge = cycle + 1;
+      acknowledge_state = value;
+      next_freeze_acknowledge = value;
+      if (final_write_enabled && capture_running && freeze_seen && cycle + 1 == acknowledge_edge - 3) begin
+        for (int s = 0; s < 8; s++) begin
+          if (capture_mask[s] && notify_mode[s] != 0 && write_pages[s].size() != 0) begin
+            int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
+            memory_write(s, 22'(page * 512 + random_range(0, 127) * 4), $urandom, acknowledge_edge, cycle + 1);
+          end
+        end
+      end
+    endfunction
+
+    // control outputs are never unknown once reset has acted
+    function void unknown_checks(bit core_checking, bit cfg_checking);
+      if (core_checking) begin
+        for (int s = 0; s < 8; s++) begin
+          if ($isunknown(ports.request_valid[s])) fail($sformatf("request_valid %0d unknown", s));
+          if (ports.request_valid[s] === 1'b1 && ($isunknown(ports.request_address[s]) || $isunknown(ports.request_width[s])))
+            fail($sformatf("request %0d address or width unknown", s));
+        end
+        if ($isunknown({ports.drain_valid, ports.freeze_request})) fail("drain_valid or freeze_request unknown");
+        if (ports.drain_valid === 1'b1 && $isunknown({ports.drain_first, ports.drain_last, ports.drain_header, ports.drain_data}))
+          fail("drain beat unknown");
+      end
+      if (cfg_checking) begin
+        if ($isunknown({ports.axi_awready, ports.axi_wready, ports.axi_bvalid, ports.axi_arready, ports.axi_rvalid})) fail("AXI control unknown");
+        if (ports.axi_bvalid === 1'b1 && $isunknown(ports.axi_bresp)) fail("axi_bresp unknown");
+        if (ports.axi_rvalid === 1'b1 && $isunknown({ports.axi_rresp, ports.axi_rdata})) fail("axi read data unknown");
+      end
+    endfunction
+
+    // AXI4-Lite master and protocol checks, once per cfg_clk edge
+    function void axi_step(longint cycle);
+      bit checking;
+      cfg_edge_count++;
+      if (!ports.cfg_rst_n && cfg_rst_previous) cfg_assert_edge = cfg_edge_count;
+      if (ports.cfg_rst_n && !cfg_rst_previous) begin
+        cfg_release_edge = cfg_edge_count;
+        cfg_ever_released = 1;
+      end
+      cfg_rst_previous = ports.cfg_rst_n;
+      checking = cfg_ever_released && ports.cfg_rst_n && cfg_edge_count > cfg_release_edge + 2;
+      unknown_checks(0, checking);
+
+      if (cfg_edge_count >= cfg_assert_edge + 4 && (!ports.cfg_rst_n || cfg_edge_count <= cfg_release_edge + 1)) begin
+        if (ports.axi_awready || ports.axi_wready || ports.axi_arready) fail("AXI ready high during cfg_rst_n");
+        if (ports.axi_bvalid || ports.axi_rvalid) fail("AXI response valid during cfg_rst_n");
+      end
+
+      if (!ports.cfg_rst_n) begin
+        if (write_current != null) begin
+          write_current.aborted = 1;
+          write_current.done = 1;
+          write_current = null;
+        end
+        if (read_current != null) begin
+          read_current.aborted = 1;
+          read_current.done = 1;
+          read_current = null;
+        end
+        next_awvalid = 0;
+        next_wvalid = 0;
+        next_arvalid = 0;
+        next_bready = 0;
+        next_rready = 0;
+        previous_bvalid = 0;
+        previous_rvalid = 0;
+        return;
+      end
+
+      if (checking) begin
+        if (previous_bvalid && !previous_bready && (!ports.axi_bvalid || ports.axi_bresp != previous_bresp))
+          fail("write response changed before axi_bready");
+        if (previous_rvalid && !previous_rready && (!ports.axi_rvalid || ports.axi_rdata != previous_rdata || ports.axi_rresp != previous_rresp))
+          fail("read response changed before axi_rready");
+      end
+
+      // responses belong to handshakes of earlier edges
+      if (ports.axi_bvalid && cfg_ever_released) begin
+        if (write_current == null || !write_current.address_done || !write_current.data_done) begin
+          if (checking) fail("axi_bvalid with no write outstanding");
+        end
+        else begin
+          if (last_bvalid_edge < 0 || !previous_bvalid) last_bvalid_edge = cycle;
+          if (checking && ports.axi_bresp != OKAY && ports.axi_bresp != SLVERR) fail($sformatf("axi_bresp %0d", ports.axi_bresp));
+          if (ports.axi_bready) begin
+            write_current.response = ports.axi_bresp;
+            write_current.response_edge = cycle;
+            write_current.done = 1;
+            write_current = null;
+          end else begin
+            write_current.response_wait++;
+          end
+        end
+      end
+      if (ports.axi_rvalid && cfg_ever_released) begin
+        if (read_current == null || !read_current.address_done) begin
+          if (checking) fail("axi_rvalid with no read outstanding");
+        end
+        else begin
+          if (!previous_rvalid) last_rvalid_edge = cycle;
+          if (checking && ports.axi_rresp != OKAY && ports.axi_rresp != SLVERR) fail($sformatf("axi_rresp %0d", ports.axi_rresp));
+          if (checking && ports.axi_rresp == SLVERR && ports.axi_rdata != 0) fail($sformatf("SLVERR read with data %h", ports.axi_rdata));
+          if (ports.axi_rready) begin
+            read_current.response = ports.axi_rresp;
+            read_current.read_data = ports.axi_rdata;
+            read_current.response_edge = cycle;
+            read_current.done = 1;
+            read_current = null;
+          end else begin
+            read_current.response_wait++;
+          end
+        end
+      end
+      previous_bvalid = ports.axi_bvalid;
+      previous_bready = ports.axi_bready;
+      previous_bresp = ports.axi_bresp;
+      previous_rvalid = ports.axi_rvalid;
+      previous_rready = ports.axi_rready;
+      previous_rdata = ports.axi_rdata;
+      previous_rresp = ports.axi_rresp;
+
+      if (write_current != null) begin
+        if (ports.axi_awvalid && ports.axi_awready) write_current.address_done = 1;
+        if (ports.axi_wvalid && ports.axi_wready) write_current.data_done = 1;
+      end
+      if (read_current != null && ports.axi_arvalid && ports.axi_arready) read_current.address_done = 1;
+
+      // values for the next cfg_clk edge
+      if (write_current == null && write_queue.size() != 0) begin
+        write_current = write_queue.pop_front();
+        write_current.issue_edge = cycle;
+      end
+      if (read_current == null && read_queue.size() != 0) begin
+        read_current = read_queue.pop_front();
+        read_current.issue_edge = cycle;
+      end
+      next_awvalid = 0;
+      next_wvalid = 0;
+      next_bready = 1;
+      next_awaddr = 16'($urandom);
+      next_wdata = $urandom;
+      next_wstrb = 4'($urandom);
+      if (write_current != null) begin
+        next_awvalid = !write_current.address_done && write_current.age >= write_current.address_delay;
+        next_wvalid = !write_current.data_done && write_current.age >= write_current.data_delay;
+        next_awaddr = write_current.address;
+        next_wdata = write_current.data;
+        next_wstrb = write_current.strobe;
+        next_bready = write_current.response_delay == 0 || write_current.response_wait + 1 >= write_current.response_delay;
+        write_current.age++;
+      end
+      next_arvalid = 0;
+      next_rready = 1;
+      next_araddr = 16'($urandom);
+      if (read_current != null) begin
+        next_arvalid = !read_current.address_done && read_current.age >= read_current.address_delay;
+        next_araddr = read_current.address;
+        next_rready = read_current.response_delay == 0 || read_current.response_wait + 1 >= read_current.response_delay;
+        read_current.age++;
+      end
+    endfunction
+
+    // one core_clk edge, evaluated a quarter period after the falling edge before it
+    // state of every slice and of the freeze handshake, printed when a run stalls
+    function void report_state();
+      $display("capture running %0b mask %h, freeze seen %0b fell %0b, acknowledge edge %0d state %0b, freeze_request %0b",
+               capture_running, capture_mask, freeze_seen, freeze_fell, acknowledge_edge, acknowledge_state,
+               ports.freeze_request);
+      for (int s = 0; s < 8; s++) begin
+        slice_model slice = model.slices[s];
+        if (!slice.in_capture && slice.records.size() == 0) continue;
+        $display("slice %0d: pass %s, live %0d of %0d, frozen position %0d of %0d, records waiting %0d, page %0d word %0d, responses due %0d",
+                 s, slice.pass.name(), slice.live_position, slice.live.size(), slice.frozen_position, slice.frozen.size(),
+                 slice.records.size(), slice.current == null ? -1 : slice.current.page,
+                 slice.current == null ? -1 : slice.current.requested, slice.response_due.size());
+      end
+    endfunction
+
+    function void step();
+      longint cycle;
+      bit core_checking;
+      bit core_quiet;
+      edge_count++;
+      cycle = edge_count;
+      current_edge = cycle;
+      edge_time = $realtime + quarter_period;
+
+      if (!ports.core_rst_n && core_rst_previous) begin
+        core_assert_edge = cycle;
+        core_reset_change_edge = cycle;
+      end
+      if (ports.core_rst_n && !core_rst_previous) begin
+        core_release_edge = cycle;
+        core_reset_change_edge = cycle;
+        core_ever_released = 1;
+        core_flush_pending = 1;
+      end
+      core_rst_previous = ports.core_rst_n;
+
+      // the old capture is gone before the first request after a core reset can appear
+      if (core_flush_pending && cycle >= core_release_edge + RESET_REACH) begin
+        core_flush_pending = 0;
+        model.core_reset();
+        capture_running = 0;
+        freeze_seen = 0;
+        freeze_fell = 0;
+        acknowledge_release_edge = cycle + 2;
+        for (int s = 0; s < 8; s++) begin
+          pending_due[s].delete();
+          pending_page[s].delete();
+        end
+      end
+
+      core_checking = core_ever_released && ports.core_rst_n && !core_flush_pending;
+      core_quiet = cycle >= core_assert_edge + RESET_REACH &&
+                   (!ports.core_rst_n || (core_release_edge > core_assert_edge && cycle < core_release_edge + RESET_REACH));
+      unknown_checks(core_checking || core_quiet, 0);
+
+      if (core_quiet) begin
+        for (int s = 0; s < 8; s++)
+          if (ports.request_valid[s]) fail($sformatf("slice %0d request_valid during or just after core reset", s));
+        if (!ports.core_rst_n || cycle <= core_release_edge + 2) begin
+          if (ports.freeze_request) fail("freeze_request high during core reset");
+          if (ports.drain_valid) fail("drain_valid high during core reset");
+        end
+      end
+
+      // cluster ports
+      for (int s = 0; s < 8; s++) begin
+        bit accepted = model.slices[s].request_step(cycle, ports.request_valid[s], ports.request_ready[s], ports.request_address[s],
+                                                    ports.request_width[s], core_checking, latency_for(s));
+        if (ports.request_valid[s] && core_checking && first_request_edge < 0) first_request_edge = cycle;
+        if (ports.notify_valid[s] && ports.core_rst_n) model.slices[s].notify(cycle, int'(ports.notify_page[s]));
+      end
+
+      // drain
+      model.drain_step(cycle, ports.drain_valid, ports.drain_ready, ports.drain_data, ports.drain_header, ports.drain_first, ports.drain_last,
+                       core_checking, drain_ready_percent >= 100 && !drain_hold_low);
+      if (model.packet_starts.size() > packet_ready_edge.size()) begin
+        bit all_ready = 1;
+        for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) all_ready = 0;
+        packet_ready_edge.push_back(cycle);
+        packet_all_ready.push_back(all_ready);
+      end
+
+      freeze_step(cycle, core_checking);
+
+      if (!ports.cfg_clk) axi_step(cycle);
+
+      // inputs for the next edge
+      cluster_inputs(cycle);
+      next_drain_ready = !drain_hold_low && random_range(0, 99) < drain_ready_percent;
+      acknowledge_inputs(cycle);
+
+      if (cycle >= watchdog_cycles) begin
+        report_state();
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    // waits and AXI accesses for the tests
+    task cycles(int count);
+      repeat (count) @(posedge ports.core_clk);
+    endtask
+
+    task run_access(axi_access access);
+      longint limit = edge_count + 4000;
+      if (access.write) write_queue.push_back(access);
+      else read_queue.push_back(access);
+      while (!access.done) begin
+        @(posedge ports.core_clk);
+        if (edge_count > limit) begin
+          fail($sformatf("AXI access to %h hung", access.address));
+          return;
+        end
+      end
+    endtask
+
+    task axi_write(input bit [15:0] address, input bit [31:0] data, output bit [1:0] response,
+                             input bit [3:0] strobe = 4'hf);
+      axi_access access = new(1, address, data, strobe);
+      run_access(access);
+      response = access.response;
+    endtask
+
+    task axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] response);
+      axi_access access = new(0, address, 0, 0);
+      run_access(access);
+      data = access.read_data;
+      response = access.response;
+    endtask
+
+    task expect_write(input bit [15:0] address, input bit [31:0] data, input bit [1:0] expected = OKAY,
+                                input bit [3:0] strobe = 4'hf);
+      bit [1:0] response;
+      axi_write(address, data, response, strobe);
+      if (response != expected)
+        fail($sformatf("write %h to %h answered %0d, expected %0d", data, address, response, expected));
+    endtask
+
+    task expect_read(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask = '1,
+                               input bit [1:0] expected_response = OKAY);
+      bit [31:0] data;
+      bit [1:0] response;
+      axi_read(address, data, response);
+      if (response != expected_response)
+        fail($sformatf("read of %h answered %0d, expected %0d", address, response, expected_response));
+      else if ((data & mask) != (expected & mask))
+        fail($sformatf("read of %h gave %h, expected %h under mask %h", address, data, expected, mask));
+    endtask
+
+    task read_value(input bit [15:0] address, output bit [31:0] data);
+      bit [1:0] response;
+      axi_read(address, data, response);
+      if (response != OKAY) fail($sformatf("read of %h answered %0d", address, response));
+    endtask
+
+    // TAP driver: inputs change on the falling edge of tck, tdo is read just before the rising edge
+    task tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+      @(negedge ports.tck);
+      ports.tms = tms_value;
+      ports.tdi = tdi_value;
+      #20;
+      tdo_value = ports.tdo;
+      if (tap_shifting && $isunknown(ports.tdo)) fail("tdo unknown while shifting");
+      @(posedge ports.tck);
+    endtask
+
+    task tap_move(input bit tms_value);
+      bit ignored;
+      tap_clock(tms_value, 0, ignored);
+    endtask
+
+    task tap_idle();
+      repeat (5) tap_move(1);
+      tap_move(0);
+    endtask
+
+    // from Run-Test/Idle through a shift and back
+    task tap_shift(input bit instruction, input bit [127:0] data_in, input int length,
+                             output bit [127:0] data_out);
+      tap_move(1);
+      if (instruction) tap_move(1);
+      tap_move(0);
+      tap_move(0);
+      data_out = '0;
+      tap_shifting = 1;
+      for (int i = 0; i < length; i++) begin
+        bit value;
+        tap_clock(i == length - 1, data_in[i], value);
+        data_out[i] = value;
+      end
+      tap_shifting = 0;
+      tap_move(1);
+      tap_move(0);
+    endtask
+
+    task tap_instruction(input bit [3:0] code);
+      bit [127:0] captured;
+      tap_shift(1, 128'(code), 4, captured);
+      if (captured[3:0] != 4'b0001) fail($sformatf("Capture-IR shifted out %b, expected 0001", captured[3:0]));
+    endtask
+
+    task tap_mbist_status(output bit [81:0] status);
+      bit [127:0] captured;
+      tap_instruction(4'b1001);
+      tap_shift(0, '0, 82, captured);
+      status = captured[81:0];
+    endtask
+
+    task tap_mbist_start();
+      bit [127:0] captured;
+      tap_instruction(4'b1000);
+      tap_shift(0, 128'd1, 1, captured);
+      if (captured[0] != 0) fail("MBIST_CONTROL Capture-DR loaded 1");
+    endtask
+
+    // power-on: every reset low from time zero, tms high while trst_n rises
+    task power_on();
+      cycles(24);
+      ports.tms = 1;
+      #5 ports.trst_n = 1;
+      @(negedge ports.core_clk);
+      while (!ports.cfg_clk) @(negedge ports.core_clk);
+      ports.core_rst_n = 1;
+      ports.cfg_rst_n = 1;
+      cycles(12);
+      read_entries();
+      wait_fill(0);
+    endtask
+
+    task read_entries();
+      bit [31:0] status;
+      read_value(slice_register(0, SLICE_STATUS), status);
+      entries = int'(status[31:24]);
+      if (entries < 8 || entries > 24) fail($sformatf("DESCRIPTOR_ENTRIES %0d", entries));
+      for (int s = 0; s < 8; s++) model.slices[s].entries = entries;
+    endtask
+
+    task wait_fill(int s);
+      bit [31:0] status;
+      longint limit = edge_count + 2000;
+      do begin
+        read_value(slice_register(s, SLICE_STATUS), status);
+        if (edge_count > limit) begin
+          fail("map fill never ended");
+          return;
+        end
+      end while (status[5] || status[6]);
+    endtask
+
+    task set_descriptor(int s, int index, int base, int count, int width);
+      bit [31:0] value = descriptor_value(base, count, width);
+      expect_write(slice_register(s, 4 * index), value);
+      model.slices[s].descriptor[index] = value;
+    endtask
+
+    task clear_descriptors(int s);
+      for (int i = 0; i < entries; i++)
+        if (model.slices[s].descriptor[i] != 0) set_descriptor(s, i, 0, 0, 0);
+    endtask
+
+    function void use_descriptor_pages(int s, int extra);
+      write_pages[s].delete();
+      for (int d = 0; d < entries; d++) begin
+        int count = descriptor_count(model.slices[s].descriptor[d]);
+        int base = descriptor_base(model.slices[s].descriptor[d]);
+        for (int k = 0; k < count; k++) write_pages[s].push_back((base + k) % PAGES);
+      end
+      for (int k = 0; k < extra; k++) write_pages[s].push_back(random_range(0, PAGES - 1));
+    endfunction
+
+    function void prepare_capture(int mask);
+      model.clear_image();
+      model.sequence_number = (model.sequence_number + 1) % 256;
+      for (int s = 0; s < 8; s++) if (mask[s]) model.slices[s].begin_capture(edge_count, model.sequence_number);
+      capture_running = 1;
+      capture_mask = mask;
+      capture_start_edge = edge_count;
+      freeze_seen = 0;
+      freeze_fell = 0;
+      first_request_edge = -1;
+    endfunction
+
+    function void withdraw_capture();
+      model.sequence_number = (model.sequence_number + 255) % 256;
+      for (int s = 0; s < 8; s++) if (capture_mask[s]) begin
+        if (model.slices[s].records.size() != 0 || model.slices[s].live_position != 0)
+          fail($sformatf("slice %0d copied pages for a refused start", s));
+        model.slices[s].in_capture = 0;
+        model.slices[s].pass = IDLE;
+      end
+      capture_running = 0;
+    endfunction
+
+    task start_capture(int mask);
+      prepare_capture(mask);
+      expect_write(CAPTURE_CONTROL, 32'(mask) | 32'h100);
+    endtask
+
+    // status bits that mirror the freeze ports are checked when the port held still through the read
+    task check_capture_status(output bit [31:0] status);
+      axi_access access = new(0, CAPTURE_STATUS, 0, 0);
+      longint issued = edge_count;
+      run_access(access);
+      status = access.read_data;
+      if (access.response != OKAY) fail("CAPTURE_STATUS read answered SLVERR");
+      if (freeze_change_edge + 8 < issued && status[2] != ports.freeze_request)
+        fail($sformatf("CAPTURE_STATUS.FREEZE_REQUEST %0b, port %0b", status[2], ports.freeze_request));
+      if (acknowledge_change_edge + 8 < issued && status[3] != ports.freeze_acknowledge)
+        fail($sformatf("CAPTURE_STATUS.FREEZE_ACKNOWLEDGE %0b, port %0b", status[3], ports.freeze_acknowledge));
+      if (core_reset_change_edge + 16 < issued && status[6] != !ports.core_rst_n)
+        fail($sformatf("CAPTURE_STATUS.CORE_RESET %0b with core_rst_n %0b", status[6], ports.core_rst_n));
+      if (status[31:16] != 0 || status[7] != 0) fail($sformatf("CAPTURE_STATUS unused bits set: %h", status));
+      if (capture_running && issued > capture_start_edge + 16) begin
+        if (status[15:8] != 8'(model.sequence_number))
+          fail($sformatf("CAPTURE_STATUS.SEQUENCE %0d, expected %0d", status[15:8], model.sequence_number));
+        if (!status[4] && !status[0] && !freeze_fell) fail("CAPTURE_STATUS.BUSY low while a capture runs");
+        if (status[1] && freeze_seen && freeze_rise_edge + 8 < issued) fail("CAPTURE_STATUS.LIVE high after freeze_request");
+      end
+    endtask
+
+    task finish_capture(int timeout = 60000, bit clear_done = 1);
+      bit [31:0] status;
+      longint limit = edge_count + timeout;
+      do begin
+        cycles(8);
+        check_capture_status(status);
+        if (edge_count > limit) begin
+          report_state();
+          fail("capture never reported DONE");
+          return;
+        end
+      end while (!status[4]);
+      if (status[0] || status[1] || status[2]) fail($sformatf("CAPTURE_STATUS %h with DONE set", status));
+      if (!freeze_fell) fail("capture DONE before freeze_request fell");
+      if (acknowledge_state) fail("capture DONE while freeze_acknowledge is high");
+      while (!model.drained(capture_mask)) begin
+        cycles(1);
+        if (edge_count > limit) begin
+          fail("records never left the drain after DONE");
+          return;
+        end
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (!capture_mask[s]) continue;
+        read_value(slice_register(s, PAGES_COPIED), status);
+        copied_count[s] = int'(status[15:0]);
+        read_value(slice_register(s, PAGES_RECOPIED), status);
+        recopied_count[s] = int'(status[15:0]);
+        read_value(slice_register(s, CLEARS_SKIPPED), status);
+        skipped_count[s] = int'(status[15:0]);
+        model.check_capture(s, copied_count[s], recopied_count[s], skipped_count[s]);
+      end
+      capture_running = 0;
+      if (!clear_done) return;
+      expect_write(CAPTURE_STATUS, 32'h10);
+      check_capture_status(status);
+      if (status[4]) fail("CAPTURE_STATUS.DONE did not clear on write 1");
+    endtask
+
+    task wait_page_started(int s, int page, int words, bit frozen = 0);
+      longint limit = edge_count + 5000;
+      while (!(model.slices[s].current != null && model.slices[s].current.page == page &&
+               model.slices[s].current.frozen == frozen && model.slices[s].current.requested >= words)) begin
+        @(posedge ports.core_clk);
+        if (edge_count > limit) begin
+          fail($sformatf("slice %0d never reached word %0d of page %0d", s, words, page));
+          return;
+        end
+      end
+    endtask
+
+    task targeted_write(int s, int page, int word);
+      targeted_slice.push_back(s);
+      targeted_address.push_back(22'(page * 512 + word * 4));
+      targeted_data.push_back($urandom);
+    endtask
+
+    function void quiet_traffic();
+      for (int s = 0; s < 8; s++) begin
+        request_ready_percent[s] = 100;
+        request_stall[s] = 0;
+        notify_mode[s] = 0;
+        write_percent[s] = 0;
+        write_pages[s].delete();
+      end
+      drain_ready_percent = 100;
+      fixed_latency = 0;
+    endfunction
+
+    task core_reset_pulse(int length);
+      @(negedge ports.core_clk);
+      ports.core_rst_n = 0;
+      repeat (length) @(negedge ports.core_clk);
+      ports.core_rst_n = 1;
+    endtask
+
+    task wait_core_reset_done();
+      bit [31:0] status;
+      do begin
+        read_value(CAPTURE_STATUS, status);
+      end while (status[6]);
+      while (core_flush_pending) @(posedge ports.core_clk);
+    endtask
+
+    task bist_wait(int timeout = 60000);
+      bit [31:0] status;
+      longint limit = edge_count + timeout;
+      do begin
+        cycles(32);
+        read_value(MBIST_CONTROL, status);
+        if (edge_count > limit) begin
+          fail("BIST never finished");
+          return;
+        end
+      end while (status[1] || !status[3]);
+      for (int s = 0; s < 8; s++) model.slices[s].fill_map();
+    endtask
+
+    task check_bist_passed(bit refused, bit through_tap = 1);
+      bit [81:0] tap_status;
+      expect_read(MBIST_CONTROL, {28'b0, 1'b1, refused, 2'b00});
+      expect_read(MBIST_DONE_LOW, 32'h000fffff);
+      expect_read(MBIST_DONE_HIGH, 32'h000fffff);
+      expect_read(MBIST_FAIL_LOW, 32'h0);
+      expect_read(MBIST_FAIL_HIGH, 32'h0);
+      for (int s = 0; s < 8; s++)
+        expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 3'b0, 5'b0, 3'b0, 5'b11111, 1'b0, 7'h10}, ~32'ha);
+      if (!through_tap) return;
+      tap_mbist_status(tap_status);
+      if (tap_status != {40'b0, {40{1'b1}}, refused, 1'b0})
+        fail($sformatf("TAP MBIST_STATUS %h after a passing BIST", tap_status));
+    endtask
+
+    // issue an access and return at once
+    function axi_access post_access(bit write, bit [15:0] address, bit [31:0] data = 0);
+      axi_access access = new(write, address, data, 4'hf);
+      if (write) write_queue.push_back(access);
+      else read_queue.push_back(access);
+      return access;
+    endfunction
+
+    task wait_access(axi_access access);
+      longint limit = edge_count + 4000;
+      while (!access.done) begin
+        @(posedge ports.core_clk);
+        if (edge_count > limit) begin
+          fail($sformatf("AXI access to %h hung", access.address));
+          return;
+        end
+      end
+    endtask
+
+    task wait_first_request();
+      longint limit = edge_count + 20000;
+      while (first_request_edge < 0) begin
+        @(posedge ports.core_clk);
+        if (edge_count > limit) begin
+          fail("no request after a capture start");
+          return;
+        end
+      end
+    endtask
+
+    function realtime time_of(longint cycle);
+      return edge_time - real'(edge_count - cycle) * period_ns;
+    endfunction
+
+    task test_virus();
+      bit [127:0] pattern_a = 128'h3c5a96e10f87c3a55aa5c33c69f01e2d;
+      bit [127:0] pattern_c = pattern_a ^ {8{16'h00ff}};
+      longint window_start;
+      longint window_end;
+      real slowest = 0;
+      longint interval_sum = 0;
+      int intervals = 0;
+      real drain_mean;
+      watchdog_cycles = 60000;
+      power_on();
+      quiet_traffic();
+      fixed_latency = 3;
+      final_write_enabled = 0;
+      fill_upper = 0;
+      for (int s = 0; s < 8; s++) begin
+        model.slices[s].memory.pattern_mode = 1;
+        model.slices[s].memory.pattern[0] = pattern_a;
+        model.slices[s].memory.pattern[1] = pattern_c;
+        model.slices[s].memory.pattern[2] = ~pattern_a;
+        model.slices[s].memory.pattern[3] = ~pattern_c;
+        set_descriptor(s, 0, 256 * s + 16, 24, 2);
+        set_descriptor(s, 1, 4096 + 128 * s + 40, 24, 2);
+        notify_mode[s] = 3;
+      end
+      start_capture(8'hff);
+      wait_first_request();
+      window_start = first_request_edge;
+      window_end = window_start + 1000;
+      while (edge_count <= window_end) @(posedge ports.core_clk);
+
+      // slowest slice at its request port
+      for (int s = 0; s < 8; s++) begin
+        longint first = -1;
+        longint last = -1;
+        int pages = 0;
+        foreach (model.slices[s].page_starts[i]) begin
+          longint start = model.slices[s].page_starts[i];
+          if (start < window_start || start > window_end) continue;
+          if (first < 0) first = start;
+          last = start;
+          pages++;
+        end
+        if (pages < 2) fail($sformatf("slice %0d started %0d pages in the virus window", s, pages));
+        else if (real'(last - first) / real'(pages - 1) > slowest) slowest = real'(last - first) / real'(pages - 1);
+      end
+
+      // drain while every slice has a record waiting
+      for (int i = 0; i + 1 < packet_ready_edge.size(); i++) begin
+        if (!packet_all_ready[i] || packet_ready_edge[i] < window_start || packet_ready_edge[i + 1] > window_end) continue;
+        interval_sum += packet_ready_edge[i + 1] - packet_ready_edge[i];
+        intervals++;
+      end
+      for (int i = 0; i + 8 <= packet_ready_edge.size(); i++) begin
+        bit all_ready = 1;
+        bit [7:0] seen = '0;
+        for (int j = i; j < i + 8; j++) begin
+          if (!packet_all_ready[j] || packet_ready_edge[j] > window_end) all_ready = 0;
+          seen[model.packet_slices[j]] = 1;
+        end
+        if (all_ready && seen != 8'hff) fail($sformatf("packets %0d to %0d with every slice ready cover slices %b", i, i + 7, seen));
+      end
+      if (intervals == 0) begin
+        fail("no drain interval with every slice ready");
+        drain_mean = 0;
+      end else begin
+        drain_mean = real'(interval_sum) / real'(intervals);
+      end
+      $display("FIGURE virus_start_ns %0.1f", time_of(window_start));
+      $display("FIGURE virus_end_ns %0.1f", time_of(window_end));
+      $display("FIGURE slice_page_cycles %0.2f", slowest);
+      $display("FIGURE drain_page_cycles %0.2f", drain_mean);
+      if (slowest > 34.0) fail($sformatf("slowest slice takes %0.2f cycles per page, limit 34", slowest));
+      if (drain_mean > 16.0) fail($sformatf("drain takes %0.2f cycles per page, limit 16", drain_mean));
+
+      for (int s = 0; s < 8; s++) notify_mode[s] = 0;
+      finish_capture();
+    endtask
+
+    task test_live();
+      watchdog_cycles = 80000;
+      power_on();
+      quiet_traffic();
+      ack_delay_min = 6;
+      ack_delay_max = 30;
+      set_descriptor(0, 0, 100, 12, 2);
+      set_descriptor(0, 1, 120, 10, 2);
+      set_descriptor(1, 0, 8000, 6, 1);
+      set_descriptor(1, 1, 8003, 4, 2);
+      set_descriptor(2, 0, 2000, 5, 0);
+      set_descriptor(3, 0, 300, 16, 2);
+      set_descriptor(3, 2, 500, 4, 3);
+      for (int s = 0; s < 4; s++) begin
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = 1;
+        write_percent[s] = 3;
+        request_ready_percent[s] = 85;
+      end
+      drain_ready_percent = 70;
+      start_capture(4'hf);
+
+      // a write between the clear of a word and the copy of its page
+      wait_page_started(3, 302, 1);
+      targeted_write(3, 310, 7);
+
+      // a write to a page while it is read, before and after the current word
+      wait_page_started(0, 104, 12);
+      targeted_write(0, 104, 80);
+      targeted_write(0, 104, 4);
+      finish_capture();
+      $display("capture 1: recopied %0d %0d %0d %0d", recopied_count[0], recopied_count[1], recopied_count[2],
+               recopied_count[3]);
+
+      // with no write since the last capture nothing may be copied twice
+      for (int s = 0; s < 4; s++) notify_mode[s] = 0;
+      start_capture(4'hf);
+      finish_capture();
+      for (int s = 0; s < 4; s++)
+        if (recopied_count[s] != 0) fail($sformatf("slice %0d recopied %0d pages with no writes", s, recopied_count[s]));
+    endtask
+
+    task test_notify_stream();
+      watchdog_cycles = 120000;
+      power_on();
+      quiet_traffic();
+      for (int s = 0; s < 4; s++) begin
+        for (int d = 0; d < 3; d++) set_descriptor(s, d, 64 * (8 + 8 * s + 2 * d) + 50, 22, 2);
+        use_descriptor_pages(s, 0);
+        notify_mode[s] = 2;
+      end
+
+      // a notify to a new word every cycle leaves no room for most clears
+      start_capture(4'hf);
+      finish_capture();
+      for (int s = 0; s < 4; s++) begin
+        $display("slice %0d: CLEARS_SKIPPED %0d, PAGES_RECOPIED %0d", s, skipped_count[s], recopied_count[s]);
+        if (skipped_count[s] == 0) fail($sformatf("slice %0d skipped no clear under a non-merging notify stream", s));
+      end
+
+      // live writes in the same stream, whose notifies can merge
+      for (int s = 0; s < 4; s++) write_percent[s] = 4;
+      start_capture(4'hf);
+      finish_capture();
+      for (int s = 0; s < 4; s++)
+        $display("slice %0d with writes: CLEARS_SKIPPED %0d, PAGES_RECOPIED %0d", s, skipped_count[s], recopied_count[s]);
+    endtask
+
+    task test_widths();
+      int limit [3] = '{130, 66, 34};
+      longint sum [3] = '{0, 0, 0};
+      int count [3] = '{0, 0, 0};
+      watchdog_cycles = 60000;
+      power_on();
+      quiet_traffic();
+      fixed_latency = 3;
+
+      // page counts beyond the window read back as written
+      set_descriptor(3, 0, 17, 9000, 1);
+      expect_read(slice_register(3, 0), descriptor_value(17, 9000, 1));
+      set_descriptor(3, entries - 1, 8191, 16383, 3);
+      expect_read(slice_register(3, 4 * (entries - 1)), descriptor_value(8191, 16383, 3));
+      clear_descriptors(3);
+
+      set_descriptor(0, 0, 8191, 2, 0);
+      set_descriptor(0, 1, 5, 0, 0);
+      set_descriptor(0, 2, 4, 2, 0);
+      set_descriptor(1, 0, 8190, 3, 1);
+      set_descriptor(1, 1, 8191, 2, 1);
+      set_descriptor(1, 2, 200, 3, 1);
+      set_descriptor(2, 0, 60, 8, 2);
+      set_descriptor(2, 1, 62, 2, 3);
+      set_descriptor(2, 3, 8191, 1, 2);
+      set_descriptor(2, entries - 1, 7000, 1, 2);
+      for (int s = 0; s < 3; s++) begin
+        use_descriptor_pages(s, 2);
+        notify_mode[s] = 1;
+        write_percent[s] = 2;
+      end
+      start_capture(3'b111);
+      finish_capture();
+
+      for (int s = 0; s < 3; s++) begin
+        slice_model slice = model.slices[s];
+        for (int i = 0; i + 1 < slice.live.size(); i++) begin
+          int width = slice.live[i].width >= 2 ? 2 : slice.live[i].width;
+          if (slice.live[i].descriptor != slice.live[i + 1].descriptor) continue;
+          sum[width] += slice.page_starts[i + 1] - slice.page_starts[i];
+          count[width]++;
+        end
+      end
+      for (int w = 0; w < 3; w++) begin
+        real mean = count[w] == 0 ? 0.0 : real'(sum[w]) / real'(count[w]);
+        $display("FIGURE page_cycles_%0dbit %0.2f", 32 << w, mean);
+        if (count[w] == 0) fail($sformatf("no page interval measured for width code %0d", w));
+        else if (mean > real'(limit[w])) fail($sformatf("%0d-bit pages take %0.2f cycles, limit %0d", 32 << w, mean, limit[w]));
+      end
+
+      // every width again under random latency and port gaps
+      fixed_latency = 0;
+      for (int s = 0; s < 3; s++) request_ready_percent[s] = 70;
+      drain_ready_percent = 60;
+      start_capture(3'b111);
+      finish_capture();
+    endtask
+
+    // capture right after a BIST under a stream that fills the tracker queue: skipped clears leave bits set
+    task map_after_bist_capture(bit expect_dirty);
+      slice_model slice = model.slices[0];
+      int groups_copied = 0;
+      int group_count [int];
+      int group_copied [int];
+      notify_mode[0] = 2;
+      start_capture(1);
+      finish_capture();
+      notify_mode[0] = 0;
+      foreach (slice.frozen[i]) begin
+        int group = slice.frozen[i].group;
+        if (!group_count.exists(group)) begin
+          group_count[group] = 0;
+          group_copied[group] = 0;
+        end
+        group_count[group]++;
+        if (slice.frozen[i].copied) group_copied[group]++;
+      end
+      foreach (group_count[group]) begin
+        if (group_copied[group] != 0 && group_copied[group] != group_count[group])
+          fail($sformatf("group %0d recopied in part (%0d of %0d pages)", group, group_copied[group], group_count[group]));
+        if (group_copied[group] != 0) groups_copied++;
+      end
+      $display("map after %s: CLEARS_SKIPPED %0d, groups recopied %0d", expect_dirty ? "BIST" : "a capture",
+               skipped_count[0], groups_copied);
+      if (skipped_count[0] == 0) fail("no clear was skipped under the stream");
+      if (expect_dirty && groups_copied != skipped_count[0])
+        fail($sformatf("%0d groups recopied after BIST with %0d clears skipped", groups_copied, skipped_count[0]));
+      if (!expect_dirty && groups_copied != 0) fail("pages recopied with a clean map");
+    endtask
+
+    // the TAP is left in Exit1-DR of MBIST_CONTROL with a 1 shifted in
+    task tap_arm_mbist_start();
+      bit ignored;
+      tap_instruction(4'b1000);
+      tap_move(1);
+      tap_move(0);
+      tap_move(0);
+      tap_clock(1, 1, ignored);
+    endtask
+
+    // Update-DR is entered at this rising edge of tck and acts at the falling edge 25 ns later
+    task tap_update_then_idle();
+      tap_move(1);
+      ports.tms = 0;
+    endtask
+
+    task test_mbist();
+      bit [31:0] status;
+      bit [31:0] capture_status;
+      bit [81:0] tap_status;
+      longint started;
+      int captures_taken = 0;
+      int bists_taken = 0;
+      watchdog_cycles = 280000;
+      power_on();
+      quiet_traffic();
+      tap_idle();
+      tap_mbist_status(tap_status);
+      if (tap_status != 0) fail($sformatf("TAP MBIST_STATUS %h before any BIST", tap_status));
+
+      // from AXI
+      started = edge_count;
+      expect_write(MBIST_CONTROL, 1);
+      cycles(16);
+      expect_read(MBIST_CONTROL, 32'h2);
+      expect_read(MBIST_DONE_LOW, 0);
+      expect_read(MBIST_DONE_HIGH, 0);
+      expect_read(slice_register(5, SLICE_STATUS), 32'h40, 32'h00ff_ff40);
+      tap_mbist_status(tap_status);
+      if (!tap_status[0]) fail("TAP MBIST_STATUS not busy during BIST");
+      bist_wait();
+      $display("BIST from AXI took about %0d cycles", edge_count - started);
+      check_bist_passed(0);
+
+      // from the TAP; DONE clears once the start reaches the slices
+      tap_mbist_start();
+      cycles(16);
+      expect_read(MBIST_CONTROL, 32'h2);
+      expect_read(MBIST_DONE_HIGH, 0);
+      bist_wait();
+      check_bist_passed(0);
+
+      // capture start during BIST
+      set_descriptor(0, 0, 640 + 5, 2, 2);
+      expect_write(MBIST_CONTROL, 1);
+      cycles(20);
+      expect_write(CAPTURE_CONTROL, 32'h101);
+      read_value(CAPTURE_STATUS, capture_status);
+      if (capture_status[5] != 1 || capture_status[0] != 0 || capture_status[15:8] != 0)
+        fail($sformatf("CAPTURE_STATUS %h after a start during BIST", capture_status));
+      expect_write(CAPTURE_STATUS, 32'h20);
+      expect_read(CAPTURE_STATUS, 32'h0, 32'h20);
+      bist_wait();
+      check_bist_passed(0, 0);
+
+      // map reads all-dirty after BIST
+      for (int w = 10; w < 16; w++) begin
+        set_descriptor(0, w - 10, 64 * w + 5, 2, 2);
+        stream_excluded_word[w] = 1;
+      end
+      map_after_bist_capture(1);
+      map_after_bist_capture(0);
+      for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
+      clear_descriptors(0);
+
+      // BIST start during a capture, from AXI and from the TAP
+      set_descriptor(0, 0, 900, 24, 2);
+      set_descriptor(1, 0, 1900, 24, 2);
+      drain_ready_percent = 25;
+      start_capture(2'b11);
+      cycles(40);
+      expect_write(MBIST_CONTROL, 1);
+      expect_read(MBIST_CONTROL, 32'hc);
+      finish_capture();
+      expect_write(MBIST_CONTROL, 32'h4);
+      expect_read(MBIST_CONTROL, 32'h8);
+
+      start_capture(2'b11);
+      cycles(40);
+      tap_mbist_start();
+      tap_mbist_status(tap_status);
+      if (tap_status[1:0] != 2'b10) fail($sformatf("TAP MBIST_STATUS %h after a refused start", tap_status[1:0]));
+      expect_read(MBIST_CONTROL, 32'hc);
+      finish_capture();
+      expect_write(MBIST_CONTROL, 32'h4);
+      drain_ready_percent = 100;
+      clear_descriptors(1);
+
+      // AXI and TAP starts together give one run
+      for (int trial = 0; trial < 3; trial++) begin
+        axi_access access;
+        tap_arm_mbist_start();
+        tap_update_then_idle();
+        cycles(38 + 4 * trial);
+        access = post_access(1, MBIST_CONTROL, 1);
+        wait_access(access);
+        bist_wait();
+        cycles(200);
+        read_value(MBIST_CONTROL, status);
+        if (status[1]) fail("a second BIST run followed two starts");
+        check_bist_passed(status[2], trial == 0);
+        expect_write(MBIST_CONTROL, 32'h4);
+      end
+
+      // capture and BIST starts that meet: exactly one is taken
+      set_descriptor(0, 0, 77, 1, 2);
+      for (int trial = 0; trial < 6; trial++) begin
+        int offsets [6] = '{40, 43, 44, 45, 46, 48};
+        axi_access access;
+        tap_arm_mbist_start();
+        prepare_capture(1);
+        tap_update_then_idle();
+        cycles(offsets[trial]);
+        access = post_access(1, CAPTURE_CONTROL, 32'h101);
+        wait_access(access);
+        cycles(60);
+        read_value(CAPTURE_STATUS, capture_status);
+        read_value(MBIST_CONTROL, status);
+        if (capture_status[5]) begin
+          bists_taken++;
+          if (status[2]) fail("both the capture and the BIST start were refused");
+          withdraw_capture();
+          bist_wait();
+          check_bist_passed(0, 0);
+          expect_write(CAPTURE_STATUS, 32'h20);
+        end else begin
+          captures_taken++;
+          if (!status[2] || status[1]) fail($sformatf("MBIST_CONTROL %h with a capture taken", status));
+          finish_capture();
+          expect_write(MBIST_CONTROL, 32'h4);
+        end
+      end
+      $display("starts that met: %0d captures taken, %0d BIST runs taken", captures_taken, bists_taken);
+    endtask
+
+    task test_core_reset();
+      bit [31:0] status;
+      axi_access access;
+      bit outstanding = 0;
+      watchdog_cycles = 120000;
+      power_on();
+      quiet_traffic();
+      expect_write(MBIST_CONTROL, 1);
+      bist_wait();
+      check_bist_passed(0, 0);
+
+      // short reset with reads outstanding and a packet in flight
+      for (int s = 0; s < 4; s++) begin
+        set_descriptor(s, 0, 1000 + 100 * s, 20, 2);
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = 1;
+        write_percent[s] = 5;
+        request_ready_percent[s] = 85;
+      end
+      drain_ready_percent = 60;
+      start_capture(4'hf);
+      while (!(model.packet_open && model.packet_beat >= 2 && model.packet_beat <= 12)) @(posedge ports.core_clk);
+      drain_hold_low = 1;
+      stale_latency_until = edge_count + 1000;
+      cycles(10);
+      for (int s = 0; s < 4; s++) if (model.slices[s].outstanding()) outstanding = 1;
+      if (!outstanding) $display("note: no read outstanding at the core reset");
+      access = post_access(0, slice_register(1, 0));
+      while (!access.address_done && !access.done) @(posedge ports.core_clk);
+      core_reset_pulse(4);
+      drain_hold_low = 0;
+      wait_access(access);
+      $display("slice read on the spine at core reset answered %0d", access.response);
+      if (access.response == OKAY && access.read_data != descriptor_value(1100, 20, 2))
+        fail($sformatf("slice read across core reset returned %h", access.read_data));
+      if (model.interrupted_packets == 0 && !model.packet_open) $display("note: no packet was cut by the reset");
+      cycles(20);
+      stale_latency_until = 0;
+
+      // first access after the reset, then a capture that waits for the map fill
+      wait_core_reset_done();
+      read_value(slice_register(0, SLICE_STATUS), status);
+      if (!status[5]) fail($sformatf("SLICE_STATUS %h right after core reset shows no map fill", status));
+      expect_read(slice_register(0, 0), 0);
+      expect_read(MBIST_DONE_LOW, 0);
+      expect_read(MBIST_DONE_HIGH, 0);
+      for (int s = 0; s < 2; s++) begin
+        set_descriptor(s, 0, 2000 + 1000 * s, 6, 2);
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = 1;
+        write_percent[s] = 10;
+      end
+      start_capture(2'b11);
+      wait_first_request();
+      if (first_request_edge < core_release_edge + 2 + 128)
+        fail($sformatf("first request %0d edges after core reset, before the map fill ended",
+                       first_request_edge - core_release_edge));
+      finish_capture();
+
+      // long reset: accesses on the spine and during the reset
+      expect_read(CAPTURE_CONTROL, 32'h3);
+      for (int s = 0; s < 4; s++) begin
+        set_descriptor(s, 0, 5000 + 64 * s, 20, 2);
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = 1;
+        write_percent[s] = 5;
+      end
+      start_capture(4'hf);
+      cycles(200);
+      access = post_access(0, slice_register(2, 0));
+      while (!access.address_done && !access.done) @(posedge ports.core_clk);
+      @(negedge ports.core_clk);
+      ports.core_rst_n = 0;
+      cycles(24);
+      expect_read(slice_register(2, 0), 0, '1, SLVERR);
+      expect_write(slice_register(2, 4), 32'h5, SLVERR);
+      expect_write(CAPTURE_CONTROL, 32'h10f, SLVERR);
+      expect_write(MBIST_CONTROL, 32'h1, SLVERR);
+      expect_read(slice_register(0, SLICE_STATUS), 0, '1, SLVERR);
+      expect_read(CAPTURE_STATUS, 32'h40, 32'h40);
+      expect_read(IDENTITY, IDENTITY_VALUE);
+      cycles(8);
+      @(negedge ports.core_clk);
+      ports.core_rst_n = 1;
+      wait_access(access);
+      if (access.response != SLVERR) fail($sformatf("slice read on the spine at core reset answered %0d", access.response));
+      wait_core_reset_done();
+      expect_read(slice_register(2, 0), 0);
+      expect_read(CAPTURE_STATUS, 32'h0, 32'hff01);
+      expect_read(MBIST_DONE_LOW, 0);
+      cycles(200);
+      expect_read(MBIST_CONTROL, 32'h0);
+
+      // normal operation after it
+      for (int s = 0; s < 8; s++) notify_mode[s] = 0;
+      set_descriptor(0, 0, 6000, 3, 1);
+      start_capture(1);
+      finish_capture();
+    endtask
+
+    task test_cfg_reset();
+      axi_access access;
+      bit [31:0] status;
+      watchdog_cycles = 100000;
+      power_on();
+      quiet_traffic();
+
+      // sticky bits set before the reset
+      set_descriptor(0, 0, 50, 6, 2);
+      drain_ready_percent = 40;
+      start_capture(1);
+      expect_write(MBIST_CONTROL, 1);
+      finish_capture();
+      start_capture(1);
+      finish_capture(60000, 0);
+      expect_write(CAPTURE_CONTROL, 32'h100);
+      read_value(CAPTURE_STATUS, status);
+      if (status[5:4] != 2'b11) fail($sformatf("CAPTURE_STATUS %h before cfg reset", status));
+      expect_read(MBIST_CONTROL, 32'h4);
+
+      // a capture in mid-traffic, and a slice read on the spine at the reset
+      for (int s = 0; s < 3; s++) begin
+        set_descriptor(s, 0, 3000 + 200 * s, 24, 2);
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = 1;
+        write_percent[s] = 3;
+        request_ready_percent[s] = 80;
+      end
+      start_capture(3'b111);
+      cycles(300);
+      access = post_access(0, slice_register(1, 0));
+      while (!access.address_done && !access.done) @(posedge ports.core_clk);
+      @(negedge ports.core_clk);
+      while (!ports.cfg_clk) @(negedge ports.core_clk);
+      ports.cfg_rst_n = 0;
+      repeat (12) @(negedge ports.core_clk);
+      ports.cfg_rst_n = 1;
+      expect_read(slice_register(2, 0), descriptor_value(3400, 24, 2));
+      if (!access.aborted) fail("the read on the spine survived cfg reset");
+      expect_read(CAPTURE_CONTROL, 32'h0);
+      read_value(CAPTURE_STATUS, status);
+      if (status[5:4] != 0) fail($sformatf("sticky bits %b survived cfg reset", status[5:4]));
+      if (!status[0]) fail("capture not running after cfg reset");
+      expect_read(MBIST_CONTROL, 32'h0, 32'h4);
+      finish_capture();
+    endtask
+
+    task test_tap();
+      bit [127:0] captured;
+      bit [127:0] pattern;
+      bit value;
+      watchdog_cycles = 100000;
+      power_on();
+
+      // trst_n with tck stopped, then Shift-IR from the first edge
+      ports.tck_running = 0;
+      #100;
+      ports.tms = 1;
+      ports.trst_n = 0;
+      #200;
+      ports.trst_n = 1;
+      #10;
+      ports.tms = 0;
+      ports.tck_running = 1;
+      @(posedge ports.tck);
+      tap_move(1);
+      tap_move(1);
+      tap_move(0);
+      tap_move(0);
+      tap_shifting = 1;
+      for (int i = 0; i < 4; i++) begin
+        tap_clock(i == 3, 0, value);
+        captured[i] = value;
+      end
+      tap_shifting = 0;
+      if (captured[3:0] != 4'b0001) fail($sformatf("Capture-IR after trst_n shifted %b", captured[3:0]));
+      tap_move(1);
+      tap_move(0);
+
+      // BYPASS for code 0000, then every unused code
+      tap_shift(0, 128'h3, 2, captured);
+      if (captured[1:0] != 2'b10) fail($sformatf("code 0000 is not a one-bit BYPASS: %b", captured[1:0]));
+      tap_idle();
+      tap_shift(0, 128'h0, 32, captured);
+      if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after Test-Logic-Reset %h", captured[31:0]));
+      for (int code = 0; code < 16; code++) begin
+        if (code == 1 || code == 8 || code == 9) continue;
+        pattern = 128'($urandom) | 128'h1;
+        tap_instruction(4'(code));
+        tap_shift(0, pattern, 17, captured);
+        if (captured[0] != 0 || captured[16:1] != pattern[15:0])
+          fail($sformatf("code %b is not a one-bit BYPASS: in %h out %h", code, pattern[15:0], captured[16:0]));
+      end
+      tap_instruction(4'b0001);
+      tap_shift(0, 128'h0, 32, captured);
+      if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE %h", captured[31:0]));
+
+      // MBIST_CONTROL with 0 starts nothing, MBIST_STATUS idle
+      tap_instruction(4'b1000);
+      tap_shift(0, 128'h0, 1, captured);
+      if (captured[0] != 0) fail("MBIST_CONTROL Capture-DR loaded 1");
+      tap_instruction(4'b1001);
+      tap_shift(0, 128'h0, 82, captured);
+      if (captured[81:0] != 0) fail($sformatf("MBIST_STATUS %h with no BIST run", captured[81:0]));
+      expect_read(MBIST_CONTROL, 32'h0);
+
+      // trst_n in the middle of a shift
+      tap_instruction(4'b1001);
+      tap_move(1);
+      tap_move(0);
+      tap_move(0);
+      tap_move(0);
+      @(negedge ports.tck);
+      ports.tms = 1;
+      ports.trst_n = 0;
+      #60;
+      ports.trst_n = 1;
+      tap_move(0);
+      tap_shift(0, 128'h0, 32, captured);
+      if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after trst_n in Shift-DR %h", captured[31:0]));
+
+      // a BIST from the TAP, seen by the TAP and by AXI
+      tap_mbist_start();
+      bist_wait();
+      check_bist_passed(0);
+    endtask
+
+    task test_axi();
+      axi_access first;
+      axi_access second;
+      bit [31:0] status;
+      bit [1:0] response;
+      bit [15:0] unmapped [] = '{16'h0020, 16'h0024, 16'h00fc, 16'h0100, 16'h0800, 16'h0ffc, 16'h1090, 16'h10fc,
+                                 16'h1790, 16'h1800, 16'h1f00, 16'h2000, 16'h8000, 16'hfffc};
+      watchdog_cycles = 60000;
+      power_on();
+      quiet_traffic();
+
+      expect_read(IDENTITY, IDENTITY_VALUE);
+      axi_write(IDENTITY, 32'h0, response);
+      expect_read(IDENTITY, IDENTITY_VALUE);
+      expect_read(CAPTURE_CONTROL, 32'h0);
+      expect_read(CAPTURE_STATUS, 32'h0);
+      expect_read(MBIST_CONTROL, 32'h0);
+      expect_read(MBIST_DONE_LOW, 32'h0);
+      expect_read(MBIST_DONE_HIGH, 32'h0);
+      expect_read(MBIST_FAIL_LOW, 32'h0);
+      expect_read(MBIST_FAIL_HIGH, 32'h0);
+
+      // SLICE_ENABLE and strobes
+      expect_write(CAPTURE_CONTROL, 32'ha5);
+      expect_read(CAPTURE_CONTROL, 32'ha5);
+      expect_write(CAPTURE_CONTROL, 32'hfffffe5a);
+      expect_read(CAPTURE_CONTROL, 32'h5a);
+      expect_write(CAPTURE_CONTROL, 32'hc3, OKAY, 4'b1110);
+      expect_read(CAPTURE_CONTROL, 32'h5a);
+      expect_write(CAPTURE_CONTROL, 32'h0, OKAY, 4'b0001);
+      expect_read(CAPTURE_CONTROL, 32'h0);
+
+      // START with SLICE_ENABLE zero, written through byte 1 alone
+      expect_write(CAPTURE_CONTROL, 32'h1ff, OKAY, 4'b0010);
+      expect_read(CAPTURE_CONTROL, 32'h0);
+      expect_read(CAPTURE_STATUS, 32'h20);
+      expect_write(CAPTURE_STATUS, 32'hffffffdf);
+      expect_read(CAPTURE_STATUS, 32'h20);
+      expect_write(CAPTURE_STATUS, 32'h20, OKAY, 4'b0010);
+      expect_read(CAPTURE_STATUS, 32'h20);
+      expect_write(CAPTURE_STATUS, 32'h20);
+      expect_read(CAPTURE_STATUS, 32'h0);
+
+      // MBIST_CONTROL has no stored bits
+      expect_write(MBIST_CONTROL, 32'hfffffff0);
+      expect_read(MBIST_CONTROL, 32'h0);
+      axi_write(MBIST_DONE_LOW, 32'hffffffff, response);
+      expect_read(MBIST_DONE_LOW, 32'h0);
+
+      // unmapped addresses and descriptors beyond the table
+      foreach (unmapped[i]) begin
+        expect_read(unmapped[i], 32'h0, '1, SLVERR);
+        expect_write(unmapped[i], 32'hffffffff, SLVERR);
+      end
+      for (int i = entries; i < 32; i++) begin
+        expect_read(slice_register(i % 8, 4 * i), 32'h0, '1, SLVERR);
+        expect_write(slice_register(i % 8, 4 * i), 32'h1234, SLVERR);
+      end
+      for (int s = 0; s < 8; s++) begin
+        expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 24'h10});
+        expect_read(slice_register(s, PAGES_COPIED), 32'h0);
+        expect_read(slice_register(s, PAGES_RECOPIED), 32'h0);
+        expect_read(slice_register(s, CLEARS_SKIPPED), 32'h0);
+      end
+      axi_write(slice_register(3, SLICE_STATUS), 32'h0, response);
+      expect_read(slice_register(3, SLICE_STATUS), {8'(entries), 24'h10});
+
+      // descriptor fields and strobes
+      for (int s = 0; s < 8; s++) begin
+        expect_write(slice_register(s, 12), 32'hffffffff);
+        expect_read(slice_register(s, 12), 32'h3fffdfff);
+        expect_write(slice_register(s, 12), 32'h12345678, OKAY, 4'b1010);
+        expect_read(slice_register(s, 12), ((32'h3fffdfff & ~32'hff00ff00) | (32'h12345678 & 32'hff00ff00)) & 32'h3fffdfff);
+        expect_write(slice_register(s, 4 * (entries - 1)), 32'(s * 'h01010101));
+        expect_read(slice_register(s, 4 * (entries - 1)), 32'(s * 'h01010101) & 32'h3fffdfff);
+      end
+      for (int s = 0; s < 8; s++) begin
+        set_descriptor(s, 3, 0, 0, 0);
+        set_descriptor(s, entries - 1, 0, 0, 0);
+      end
+
+      // a write and a read that wait together: the write is served first
+      first = new(1, CAPTURE_CONTROL, 32'h3c, 4'hf);
+      second = new(0, CAPTURE_CONTROL, 0, 0);
+      write_queue.push_back(first);
+      read_queue.push_back(second);
+      wait_access(first);
+      wait_access(second);
+      if (second.read_data != 32'h3c) fail($sformatf("read waiting with a write returned %h", second.read_data));
+      if (first.response_edge > second.response_edge) fail("the read was answered before the write that waited with it");
+
+      // response back-pressure and channel order
+      first = new(1, CAPTURE_CONTROL, 32'h11, 4'hf);
+      first.response_delay = 7;
+      run_access(first);
+      if (first.response_wait < 6) fail("write response was not held against axi_bready");
+      second = new(0, CAPTURE_CONTROL, 0, 0);
+      second.response_delay = 7;
+      run_access(second);
+      if (second.read_data != 32'h11 || second.response_wait < 6) fail("read response was not held against axi_rready");
+      first = new(1, CAPTURE_CONTROL, 32'h22, 4'hf);
+      first.data_delay = 6;
+      run_access(first);
+      expect_read(CAPTURE_CONTROL, 32'h22);
+      first = new(1, CAPTURE_CONTROL, 32'h44, 4'hf);
+      first.address_delay = 6;
+      run_access(first);
+      expect_read(CAPTURE_CONTROL, 32'h44);
+      first = new(1, slice_register(6, 8), 32'h0001_4007, 4'hf);
+      first.address_delay = 3;
+      first.response_delay = 3;
+      run_access(first);
+      if (first.response != OKAY) fail($sformatf("descriptor write with a late address answered %0d", first.response));
+      expect_read(slice_register(6, 8), 32'h0001_4007);
+      set_descriptor(6, 2, 0, 0, 0);
+
+      // accesses that meet a running capture
+      set_descriptor(0, 0, 700, 8, 2);
+      drain_ready_percent = 30;
+      start_capture(1);
+      expect_write(slice_register(0, 0), descriptor_value(1, 1, 1), SLVERR);
+      expect_read(slice_register(0, 0), descriptor_value(700, 8, 2));
+      set_descriptor(1, 0, 5, 1, 2);
+      expect_write(CAPTURE_CONTROL, 32'h103);
+      read_value(CAPTURE_STATUS, status);
+      if (status[5] != 1 || status[15:8] != 1) fail($sformatf("CAPTURE_STATUS %h after a start during a capture", status));
+      read_value(slice_register(0, SLICE_STATUS), status);
+      if (status[4]) fail("SLICE_STATUS shows empty banks in a running capture");
+      finish_capture();
+      expect_write(CAPTURE_STATUS, 32'h20);
+      expect_read(slice_register(0, SLICE_STATUS), {8'(entries), 24'h1a});
+      expect_read(slice_register(1, SLICE_STATUS), {8'(entries), 24'h10});
+      expect_read(slice_register(0, PAGES_COPIED), 32'd8);
+      set_descriptor(0, 0, 701, 1, 2);
+      expect_read(CAPTURE_STATUS, 32'h100);
+    endtask
+
+    task test_backpressure();
+      longint stall_start;
+      int packets_before;
+      int others = 0;
+      watchdog_cycles = 160000;
+      power_on();
+      quiet_traffic();
+      for (int s = 0; s < 8; s++) begin
+        set_descriptor(s, 0, 200 * s + 10, 16, 2);
+        set_descriptor(s, 1, 4000 + 200 * s, 8, 1);
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = 1;
+        write_percent[s] = 2;
+        request_ready_percent[s] = random_range(60, 90);
+      end
+      drain_ready_percent = 50;
+      start_capture(8'hff);
+
+      // one slice stalls in the middle of a page for a long time
+      wait_page_started(2, 413, 5);
+      request_stall[2] = 1;
+      stall_start = edge_count;
+      packets_before = model.packet_slices.size();
+      cycles(2500);
+      for (int i = packets_before; i < model.packet_slices.size(); i++) if (model.packet_slices[i] != 2) others++;
+      $display("%0d packets of other slices drained while slice 2 stalled", others);
+      if (others < 40) fail($sformatf("only %0d packets of other slices drained during the stall", others));
+      if (model.slices[2].current.requested >= model.slices[2].current.words) fail("stalled slice finished its page");
+      request_stall[2] = 0;
+      finish_capture();
+    endtask
+
+    task test_random();
+      watchdog_cycles = 200000;
+      power_on();
+      for (int round = 0; round < 5; round++) begin
+        int mask = random_range(1, 255);
+        quiet_traffic();
+        fixed_latency = random_range(0, 1) == 0 ? 0 : random_range(2, 8);
+        drain_ready_percent = random_range(30, 100);
+        ack_delay_min = random_range(1, 10);
+        ack_delay_max = ack_delay_min + random_range(0, 60);
+        for (int s = 0; s < 8; s++) begin
+          if (!mask[s]) continue;
+          for (int d = 0; d < 3; d++) begin
+            int index = random_range(0, entries - 1);
+            int width = random_range(0, 3);
+            int count = random_range(0, width == 0 ? 2 : 5);
+            int base = random_range(0, 3) == 0 ? random_range(8185, 8191) : random_range(0, 8191);
+            set_descriptor(s, index, base, count, width);
+          end
+          use_descriptor_pages(s, 3);
+          notify_mode[s] = random_range(0, 4) == 0 ? 2 : 1;
+          write_percent[s] = random_range(0, 8);
+          request_ready_percent[s] = random_range(40, 100);
+        end
+        start_capture(mask);
+        if (round == 2) begin
+          cycles(random_range(50, 600));
+          core_reset_pulse(random_range(4, 12));
+          wait_core_reset_done();
+          for (int s = 0; s < 8; s++) wait_fill(s);
+        end else begin
+          finish_capture();
+          for (int s = 0; s < 8; s++) if (mask[s]) clear_descriptors(s);
+        end
+        if (round == 3) begin
+          expect_write(MBIST_CONTROL, 1);
+          bist_wait();
+          check_bist_passed(0, 0);
+        end
+      end
+    endtask
+
+    task run_test();
+      case (test_name)
+        "virus": test_virus();
+        "live": test_live();
+        "notify_stream": test_notify_stream();
+        "widths": test_widths();
+        "mbist": test_mbist();
+        "core_reset": test_core_reset();
+        "cfg_reset": test_cfg_reset();
+        "tap": test_tap();
+        "axi": test_axi();
+        "backpressure": test_backpressure();
+        "random": test_random();
+        default: fail({"unknown test ", test_name});
+      endcase
+    endtask
+
+    function void apply();
+      for (int s = 0; s < 8; s++) begin
+        ports.request_ready[s] = next_request_ready[s];
+        ports.response_valid[s] = next_response_valid[s];
+        ports.response_data[s] = next_response_data[s];
+        ports.notify_valid[s] = next_notify_valid[s];
+        ports.notify_page[s] = next_notify_page[s];
+      end
+      ports.drain_ready = next_drain_ready;
+      ports.freeze_acknowledge = next_freeze_acknowledge;
+      if (ports.cfg_clk) begin
+        ports.axi_awvalid = next_awvalid;
+        ports.axi_awaddr = next_awaddr;
+        ports.axi_wvalid = next_wvalid;
+        ports.axi_wdata = next_wdata;
+        ports.axi_wstrb = next_wstrb;
+        ports.axi_bready = next_bready;
+        ports.axi_arvalid = next_arvalid;
+        ports.axi_araddr = next_araddr;
+        ports.axi_rready = next_rready;
+      end
+    endfunction
+
+    function new(virtual quarry_mce_ports ports);
+      this.ports = ports;
+      ports.core_rst_n = 0;
+      ports.cfg_rst_n = 0;
+      ports.trst_n = 0;
+      ports.tms = 1;
+      ports.tdi = 0;
+      ports.tck_running = 1;
+      tap_shifting = 0;
+      period_ns = 1.0;
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+      quarter_period = period_ns / 4.0;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      void'($urandom(seed));
+      model = new(32'(seed) * 32'h2545f491);
+      watchdog_cycles = 300000;
+      edge_count = 0;
+      cfg_edge_count = 0;
+      edge_time = 0;
+      core_rst_previous = 0;
+      core_assert_edge = 0;
+      core_release_edge = -1;
+      core_flush_pending = 0;
+      core_ever_released = 0;
+      cfg_rst_previous = 0;
+      cfg_assert_edge = 0;
+      cfg_release_edge = -1;
+      cfg_ever_released = 0;
+      capture_running = 0;
+      capture_mask = 0;
+      capture_start_edge = 0;
+      freeze_seen = 0;
+      freeze_fell = 0;
+      freeze_rise_edge = -1;
+      freeze_fall_edge = -1;
+      acknowledge_edge = -1;
+      acknowledge_release_edge = -1;
+      acknowledge_state = 0;
+      freeze_previous = 0;
+      freeze_change_edge = 0;
+      acknowledge_change_edge = 0;
+      core_reset_change_edge = 0;
+      ack_delay_min = 6;
+      ack_delay_max = 40;
+      first_request_edge = -1;
+      entries = 16;
+      write_current = null;
+      read_current = null;
+      previous_bvalid = 0;
+      previous_bready = 0;
+      previous_bresp = 0;
+      previous_rvalid = 0;
+      previous_rready = 0;
+      previous_rdata = 0;
+      previous_rresp = 0;
+      last_bvalid_edge = -1;
+      last_rvalid_edge = -1;
+      stale_latency_until = 0;
+      drain_hold_low = 0;
+      final_write_enabled = 1;
+      fill_upper = 1;
+      for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
+      for (int s = 0; s < 8; s++) begin
+        stream_counter[s] = 0;
+        copied_count[s] = 0;
+        recopied_count[s] = 0;
+        skipped_count[s] = 0;
+        next_request_ready[s] = 0;
+        next_response_valid[s] = 0;
+        next_response_data[s] = '0;
+        next_notify_valid[s] = 0;
+        next_notify_page[s] = '0;
+        ports.request_ready[s] = 0;
+        ports.response_valid[s] = 0;
+        ports.response_data[s] = '0;
+        ports.notify_valid[s] = 0;
+        ports.notify_page[s] = '0;
+      end
+      quiet_traffic();
+      next_drain_ready = 0;
+      next_freeze_acknowledge = 0;
+      next_awvalid = 0;
+      next_awaddr = '0;
+      next_wvalid = 0;
+      next_wdata = '0;
+      next_wstrb = '0;
+      next_bready = 0;
+      next_arvalid = 0;
+      next_araddr = '0;
+      next_rready = 0;
+      ports.drain_ready = 0;
+      ports.freeze_acknowledge = 0;
+      ports.axi_awvalid = 0;
+      ports.axi_awaddr = '0;
+      ports.axi_wvalid = 0;
+      ports.axi_wdata = '0;
+      ports.axi_wstrb = '0;
+      ports.axi_bready = 0;
+      ports.axi_arvalid = 0;
+      ports.axi_araddr = '0;
+      ports.axi_rready = 0;
+    endfunction
+
+    task run();
+      $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+      run_test();
+      cycles(20);
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
+
+module quarry_mce_tb;
+  import quarry_mce_bench::*;
+
+  quarry_mce_ports ports ();
   logic [39:0] scan_out;
+  quarry_mce_environment environment;
 
   quarry_mce dut (
-    .core_clk(core_clk),
-    .cfg_clk(cfg_clk),
-    .core_rst_n(core_rst_n),
-    .cfg_rst_n(cfg_rst_n),
-    .cluster0_request_valid(request_valid[0]),
-    .cluster0_request_ready(request_ready[0]),
-    .cluster0_request_address(request_address[0]),
-    .cluster0_request_width(request_width[0]),
-    .cluster0_response_valid(response_valid[0]),
-    .cluster0_response_data(response_data[0]),
-    .cluster0_notify_valid(notify_valid[0]),
-    .cluster0_notify_page(notify_page[0]),
-    .cluster1_request_valid(request_valid[1]),
-    .cluster1_request_ready(request_ready[1]),
-    .cluster1_request_address(request_address[1]),
-    .cluster1_request_width(request_width[1]),
-    .cluster1_response_valid(response_valid[1]),
-    .cluster1_response_data(response_data[1]),
-    .cluster1_notify_valid(notify_valid[1]),
-    .cluster1_notify_page(notify_page[1]),
-    .cluster2_request_valid(request_valid[2]),
-    .cluster2_request_ready(request_ready[2]),
-    .cluster2_request_address(request_address[2]),
-    .cluster2_request_width(request_width[2]),
-    .cluster2_response_valid(response_valid[2]),
-    .cluster2_response_data(response_data[2]),
-    .cluster2_notify_valid(notify_valid[2]),
-    .cluster2_notify_page(notify_page[2]),
-    .cluster3_request_valid(request_valid[3]),
-    .cluster3_request_ready(request_ready[3]),
-    .cluster3_request_address(request_address[3]),
-    .cluster3_request_width(request_width[3]),
-    .cluster3_response_valid(response_valid[3]),
-    .cluster3_response_data(response_data[3]),
-    .cluster3_notify_valid(notify_valid[3]),
-    .cluster3_notify_page(notify_page[3]),
-    .cluster4_request_valid(request_valid[4]),
-    .cluster4_request_ready(request_ready[4]),
-    .cluster4_request_address(request_address[4]),
-    .cluster4_request_width(request_width[4]),
-    .cluster4_response_valid(response_valid[4]),
-    .cluster4_response_data(response_data[4]),
-    .cluster4_notify_valid(notify_valid[4]),
-    .cluster4_notify_page(notify_page[4]),
-    .cluster5_request_valid(request_valid[5]),
-    .cluster5_request_ready(request_ready[5]),
-    .cluster5_request_address(request_address[5]),
-    .cluster5_request_width(request_width[5]),
-    .cluster5_response_valid(response_valid[5]),
-    .cluster5_response_data(response_data[5]),
-    .cluster5_notify_valid(notify_valid[5]),
-    .cluster5_notify_page(notify_page[5]),
-    .cluster6_request_valid(request_valid[6]),
-    .cluster6_request_ready(request_ready[6]),
-    .cluster6_request_address(request_address[6]),
-    .cluster6_request_width(request_width[6]),
-    .cluster6_response_valid(response_valid[6]),
-    .cluster6_response_data(response_data[6]),
-    .cluster6_notify_valid(notify_valid[6]),
-    .cluster6_notify_page(notify_page[6]),
-    .cluster7_request_valid(request_valid[7]),
-    .cluster7_request_ready(request_ready[7]),
-    .cluster7_request_address(request_address[7]),
-    .cluster7_request_width(request_width[7]),
-    .cluster7_response_valid(response_valid[7]),
-    .cluster7_response_data(response_data[7]),
-    .cluster7_notify_valid(notify_valid[7]),
-    .cluster7_notify_page(notify_page[7]),
-    .drain_valid(drain_valid),
-    .drain_ready(drain_ready),
-    .drain_data(drain_data),
-    .drain_header(drain_header),
-    .drain_first(drain_first),
-    .drain_last(drain_last),
-    .axi_awvalid(axi_awvalid),
-    .axi_awready(axi_awready),
-    .axi_awaddr(axi_awaddr),
+    .core_clk(ports.core_clk),
+    .cfg_clk(ports.cfg_clk),
+    .core_rst_n(ports.core_rst_n),
+    .cfg_rst_n(ports.cfg_rst_n),
+    .cluster0_request_valid(ports.request_valid[0]),
+    .cluster0_request_ready(ports.request_ready[0]),
+    .cluster0_request_address(ports.request_address[0]),
+    .cluster0_request_width(ports.request_width[0]),
+    .cluster0_response_valid(ports.response_valid[0]),
+    .cluster0_response_data(ports.response_data[0]),
+    .cluster0_notify_valid(ports.notify_valid[0]),
+    .cluster0_notify_page(ports.notify_page[0]),
+    .cluster1_request_valid(ports.request_valid[1]),
+    .cluster1_request_ready(ports.request_ready[1]),
+    .cluster1_request_address(ports.request_address[1]),
+    .cluster1_request_width(ports.request_width[1]),
+    .cluster1_response_valid(ports.response_valid[1]),
+    .cluster1_response_data(ports.response_data[1]),
+    .cluster1_notify_valid(ports.notify_valid[1]),
+    .cluster1_notify_page(ports.notify_page[1]),
+    .cluster2_request_valid(ports.request_valid[2]),
+    .cluster2_request_ready(ports.request_ready[2]),
+    .cluster2_request_address(ports.request_address[2]),
+    .cluster2_request_width(ports.request_width[2]),
+    .cluster2_response_valid(ports.response_valid[2]),
+    .cluster2_response_data(ports.response_data[2]),
+    .cluster2_notify_valid(ports.notify_valid[2]),
+    .cluster2_notify_page(ports.notify_page[2]),
+    .cluster3_request_valid(ports.request_valid[3]),
+    .cluster3_request_ready(ports.request_ready[3]),
+    .cluster3_request_address(ports.request_address[3]),
+    .cluster3_request_width(ports.request_width[3]),
+    .cluster3_response_valid(ports.response_valid[3]),
+    .cluster3_response_data(ports.response_data[3]),
+    .cluster3_notify_valid(ports.notify_valid[3]),
+    .cluster3_notify_page(ports.notify_page[3]),
+    .cluster4_request_valid(ports.request_valid[4]),
+    .cluster4_request_ready(ports.request_ready[4]),
+    .cluster4_request_address(ports.request_address[4]),
+    .cluster4_request_width(ports.request_width[4]),
+    .cluster4_response_valid(ports.response_valid[4]),
+    .cluster4_response_data(ports.response_data[4]),
+    .cluster4_notify_valid(ports.notify_valid[4]),
+    .cluster4_notify_page(ports.notify_page[4]),
+    .cluster5_request_valid(ports.request_valid[5]),
+    .cluster5_request_ready(ports.request_ready[5]),
+    .cluster5_request_address(ports.request_address[5]),
+    .cluster5_request_width(ports.request_width[5]),
+    .cluster5_response_valid(ports.response_valid[5]),
+    .cluster5_response_data(ports.response_data[5]),
+    .cluster5_notify_valid(ports.notify_valid[5]),
+    .cluster5_notify_page(ports.notify_page[5]),
+    .cluster6_request_valid(ports.request_valid[6]),
+    .cluster6_request_ready(ports.request_ready[6]),
+    .cluster6_request_address(ports.request_address[6]),
+    .cluster6_request_width(ports.request_width[6]),
+    .cluster6_response_valid(ports.response_valid[6]),
+    .cluster6_response_data(ports.response_data[6]),
+    .cluster6_notify_valid(ports.notify_valid[6]),
+    .cluster6_notify_page(ports.notify_page[6]),
+    .cluster7_request_valid(ports.request_valid[7]),
+    .cluster7_request_ready(ports.request_ready[7]),
+    .cluster7_request_address(ports.request_address[7]),
+    .cluster7_request_width(ports.request_width[7]),
+    .cluster7_response_valid(ports.response_valid[7]),
+    .cluster7_response_data(ports.response_data[7]),
+    .cluster7_notify_valid(ports.notify_valid[7]),
+    .cluster7_notify_page(ports.notify_page[7]),
+    .drain_valid(ports.drain_valid),
+    .drain_ready(ports.drain_ready),
+    .drain_data(ports.drain_data),
+    .drain_header(ports.drain_header),
+    .drain_first(ports.drain_first),
+    .drain_last(ports.drain_last),
+    .axi_awvalid(ports.axi_awvalid),
+    .axi_awready(ports.axi_awready),
+    .axi_awaddr(ports.axi_awaddr),
     .axi_awprot(3'b000),
-    .axi_wvalid(axi_wvalid),
-    .axi_wready(axi_wready),
-    .axi_wdata(axi_wdata),
-    .axi_wstrb(axi_wstrb),
-    .axi_bvalid(axi_bvalid),
-    .axi_bready(axi_bready),
-    .axi_bresp(axi_bresp),
-    .axi_arvalid(axi_arvalid),
-    .axi_arready(axi_arready),
-    .axi_araddr(axi_araddr),
+    .axi_wvalid(ports.axi_wvalid),
+    .axi_wready(ports.axi_wready),
+    .axi_wdata(ports.axi_wdata),
+    .axi_wstrb(ports.axi_wstrb),
+    .axi_bvalid(ports.axi_bvalid),
+    .axi_bready(ports.axi_bready),
+    .axi_bresp(ports.axi_bresp),
+    .axi_arvalid(ports.axi_arvalid),
+    .axi_arready(ports.axi_arready),
+    .axi_araddr(ports.axi_araddr),
     .axi_arprot(3'b000),
-    .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
-    .axi_rdata(axi_rdata),
-    .axi_rresp(axi_rresp),
-    .freeze_request(freeze_request),
-    .freeze_acknowledge(freeze_acknowledge),
-    .tck(tck),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo),
-    .trst_n(trst_n),
+    .axi_rvalid(ports.axi_rvalid),
+    .axi_rready(ports.axi_rready),
+    .axi_rdata(ports.axi_rdata),
+    .axi_rresp(ports.axi_rresp),
+    .freeze_request(ports.freeze_request),
+    .freeze_acknowledge(ports.freeze_acknowledge),
+    .tck(ports.tck),
+    .tms(ports.tms),
+    .tdi(ports.tdi),
+    .tdo(ports.tdo),
+    .trst_n(ports.trst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(40'b0),
     .scan_out(scan_out)
   );
 
-  // run settings
-  string test_name;
-  int seed;
-  real period_ns;
-  real quarter_period;
-  longint watchdog_cycles;
-  reference_model model;
-
-  // cluster and host behaviour
-  int request_ready_percent [8];
-  bit request_stall [8];
-  int fixed_latency;
-  int stale_latency_until;
-  int drain_ready_percent;
-  bit drain_hold_low;
-  int notify_mode [8];
-  int write_percent [8];
-  int write_pages [8][$];
-  bit stream_excluded_word [128];
-  bit final_write_enabled;
-  bit fill_upper;
-  longint pending_due [8][$];
-  int pending_page [8][$];
-  longint stream_counter [8];
-  int targeted_slice [$];
-  bit [21:0] targeted_address [$];
-  bit [31:0] targeted_data [$];
-
-  // values for the next edge
-  logic next_request_ready [8];
-  logic next_response_valid [8];
-  logic [127:0] next_response_data [8];
-  logic next_notify_valid [8];
-  logic [12:0] next_notify_page [8];
-  logic next_drain_ready;
-  logic next_freeze_acknowledge;
-  logic next_awvalid;
-  logic [15:0] next_awaddr;
-  logic next_wvalid;
-  logic [31:0] next_wdata;
-  logic [3:0] next_wstrb;
-  logic next_bready;
-  logic next_arvalid;
-  logic [15:0] next_araddr;
-  logic next_rready;
-
-  // time and reset bookkeeping
-  longint edge_count;
-  longint cfg_edge_count;
-  realtime edge_time;
-  bit core_rst_previous;
-  longint core_assert_edge;
-  longint core_release_edge;
-  bit core_flush_pending;
-  bit cfg_rst_previous;
-  longint cfg_assert_edge;
-  longint cfg_release_edge;
-  bit cfg_ever_released;
-  bit core_ever_released;
-
-  // capture and freeze bookkeeping
-  bit capture_running;
-  int capture_mask;
-  longint capture_start_edge;
-  bit freeze_seen;
-  bit freeze_fell;
-  longint freeze_rise_edge;
-  longint freeze_fall_edge;
-  longint acknowledge_edge;
-  longint acknowledge_release_edge;
-  bit acknowledge_state;
-  bit freeze_previous;
-  longint freeze_change_edge;
-  longint acknowledge_change_edge;
-  longint core_reset_change_edge;
-  int ack_delay_min;
-  int ack_delay_max;
-  longint first_request_edge;
-  int copied_count [8];
-  int recopied_count [8];
-  int skipped_count [8];
-  int entries;
-
-  // AXI master
-  axi_access write_queue [$];
-  axi_access read_queue [$];
-  axi_access write_current;
-  axi_access read_current;
-  bit previous_bvalid;
-  bit previous_bready;
-  bit [1:0] previous_bresp;
-  bit previous_rvalid;
-  bit previous_rready;
-  bit [31:0] previous_rdata;
-  bit [1:0] previous_rresp;
-  longint last_bvalid_edge;
-  longint last_rvalid_edge;
-
-  // TAP
-  bit tck_running;
-  bit tap_shifting;
-
-  // virus measurement
-  longint packet_ready_edge [$];
-  bit packet_all_ready [$];
-
-  function automatic bit [15:0] slice_register(int s, int offset);
-    return 16'h1000 + 16'(s * 'h100) + 16'(offset);
-  endfunction
-
-  function automatic bit [31:0] descriptor_value(int base, int count, int width);
-    bit [31:0] value = '0;
-    value[12:0] = 13'(base);
-    value[27:14] = 14'(count);
-    value[29:28] = 2'(width);
-    return value;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'($urandom % (high - low + 1));
-  endfunction
-
   // clocks: cfg_clk rises on every second rising edge of core_clk
   initial begin
     real half;
     if (!$value$plusargs("period_ns=%f", half)) half = 1.0;
     half = half / 2.0;
-    core_clk = 0;
-    cfg_clk = 0;
+    ports.core_clk = 0;
+    ports.cfg_clk = 0;
     forever begin
       #(half);
-      core_clk = 1;
-      cfg_clk = ~cfg_clk;
+      ports.core_clk = 1;
+      ports.cfg_clk = ~ports.cfg_clk;
       #(half);
-      core_clk = 0;
+      ports.core_clk = 0;
     end
   end
 
   initial begin
-    tck = 0;
+    ports.tck = 0;
     #13.7;
     forever begin
-      if (tck_running) begin
-        #25 tck = 1;
-        #25 tck = 0;
+      if (ports.tck_running) begin
+        #25 ports.tck = 1;
+        #25 ports.tck = 0;
       end else begin
         #5;
       end
     end
   end
 
+
   // every input changes on the falling edge of core_clk, AXI inputs only after a cfg_clk edge
-  always @(negedge core_clk) begin
-    for (int s = 0; s < 8; s++) begin
-      request_ready[s] <= next_request_ready[s];
-      response_valid[s] <= next_response_valid[s];
-      response_data[s] <= next_response_data[s];
-      notify_valid[s] <= next_notify_valid[s];
-      notify_page[s] <= next_notify_page[s];
-    end
-    drain_ready <= next_drain_ready;
-    freeze_acknowledge <= next_freeze_acknowledge;
-    if (cfg_clk) begin
-      axi_awvalid <= next_awvalid;
-      axi_awaddr <= next_awaddr;
-      axi_wvalid <= next_wvalid;
-      axi_wdata <= next_wdata;
-      axi_wstrb <= next_wstrb;
-      axi_bready <= next_bready;
-      axi_arvalid <= next_arvalid;
-      axi_araddr <= next_araddr;
-      axi_rready <= next_rready;
-    end
-    #(quarter_period);
-    step();
+  always @(negedge ports.core_clk) begin
+    environment.apply();
+    #(environment.quarter_period);
+    environment.step();
   end
 
-  // cluster model
-  function automatic int latency_for(int s);
-    if (edge_count < stale_latency_until) return 8;
-    if (fixed_latency != 0) return fixed_latency;
-    return random_range(2, 8);
-  endfunction
-
-  function automatic void add_pending(int s, longint due, int page);
-    int i = pending_due[s].size();
-    while (i > 0 && pending_due[s][i-1] > due) i--;
-    pending_due[s].insert(i, due);
-    pending_page[s].insert(i, page);
-  endfunction
-
-  function automatic bit notify_allowed(longint cycle);
-    if (!capture_running || !freeze_seen) return 1;
-    return cycle <= acknowledge_edge;
-  endfunction
-
-  function automatic bit writes_allowed(longint cycle);
-    if (!capture_running || !freeze_seen) return 1;
-    return cycle + 8 < acknowledge_edge;
-  endfunction
-
-  function automatic void memory_write(int s, bit [21:0] address, bit [31:0] data, longint notify_edge, longint cycle);
-    model.slices[s].write(cycle, address, data);
-    add_pending(s, notify_edge, int'(address[21:9]));
-  endfunction
-
-  function automatic int stream_page(int s);
-    int word;
-    int bit_index;
-    do begin
-      word = int'(stream_counter[s] % 128);
-      bit_index = int'(((stream_counter[s] / 128) * 5 + s * 3) % 64);
-      stream_counter[s]++;
-    end while (stream_excluded_word[word]);
-    return word * 64 + bit_index;
-  endfunction
-
-  function automatic void cluster_inputs(longint cycle);
-    longint next_edge = cycle + 1;
-    for (int s = 0; s < 8; s++) begin
-      bit [127:0] data;
-      next_request_ready[s] = !request_stall[s] && (random_range(0, 99) < request_ready_percent[s]);
-      next_response_valid[s] = model.slices[s].response_for(next_edge, data, fill_upper);
-      next_response_data[s] = next_response_valid[s] ? data : {$urandom, $urandom, $urandom, $urandom};
-      if (notify_mode[s] != 0 && writes_allowed(next_edge) && write_pages[s].size() != 0 &&
-          random_range(0, 99) < write_percent[s]) begin
-        int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
-        bit [21:0] address = 22'(page * 512 + random_range(0, 127) * 4);
-        memory_write(s, address, $urandom, next_edge + random_range(1, 4), next_edge);
-      end
-      next_notify_valid[s] = 0;
-      next_notify_page[s] = 13'($urandom);
-      if (notify_allowed(next_edge)) begin
-        if (pending_due[s].size() != 0 && pending_due[s][0] <= next_edge) begin
-          void'(pending_due[s].pop_front());
-          next_notify_valid[s] = 1;
-          next_notify_page[s] = 13'(pending_page[s].pop_front());
-        end else if (notify_mode[s] == 2) begin
-          next_notify_valid[s] = 1;
-          next_notify_page[s] = 13'(stream_page(s));
-        end else if (notify_mode[s] == 3) begin
-          next_notify_valid[s] = 1;
-          next_notify_page[s] = 13'((stream_counter[s] * 67 + s * 1031) % PAGES);
-          stream_counter[s]++;
-        end
-      end
-    end
-    while (targeted_slice.size() != 0) begin
-      int s = targeted_slice.pop_front();
-      memory_write(s, targeted_address.pop_front(), targeted_data.pop_front(), next_edge + 2, next_edge);
-    end
-  endfunction
-
-  // freeze handshake, with the emulation clock controller's side
-  function automatic void freeze_step(longint cycle, bit checking);
-    if (freeze_request != freeze_previous) freeze_change_edge = cycle;
-    if (checking && freeze_request && !freeze_previous) begin
-      if (!capture_running) fail("freeze_request rose with no capture running");
-      else if (freeze_seen) fail("freeze_request rose twice in one capture");
-      else if (acknowledge_state) fail("freeze_request rose before freeze_acknowledge fell");
-      else begin
-        for (int s = 0; s < 8; s++)
-          if (capture_mask[s] && !model.slices[s].last_live_request_seen)
-            fail($sformatf("freeze_request rose before slice %0d issued its last live request", s));
-      end
-      if (capture_running && !freeze_seen) begin
-        freeze_seen = 1;
-        freeze_rise_edge = cycle;
-        acknowledge_edge = cycle + random_range(ack_delay_min, ack_delay_max);
-      end
-    end
-    if (checking && !freeze_request && freeze_previous) begin
-      if (!freeze_seen || cycle <= acknowledge_edge) fail("freeze_request fell before freeze_acknowledge rose");
-      freeze_fell = 1;
-      freeze_fall_edge = cycle;
-      acknowledge_release_edge = cycle + random_range(1, 8);
-      for (int s = 0; s < 8; s++) if (capture_mask[s]) model.slices[s].frozen_closed = 1;
-    end
-    if (capture_running && freeze_seen && cycle == acknowledge_edge) begin
-      for (int s = 0; s < 8; s++) if (capture_mask[s]) model.slices[s].freeze(cycle);
-    end
-    freeze_previous = freeze_request;
-  endfunction
-
-  function automatic void acknowledge_inputs(longint cycle);
-    bit value = acknowledge_state;
-    if (capture_running && freeze_seen && !freeze_fell && cycle + 1 >= acknowledge_edge) value = 1;
-    if (freeze_fell && cycle + 1 >= acknowledge_release_edge) value = 0;
-    if (!capture_running && !freeze_request && acknowledge_state && cycle + 1 >= acknowledge_release_edge) value = 0;
-    if (value != acknowledge_state) acknowledge_change_edge = cycle + 1;
-    acknowledge_state = value;
-    next_freeze_acknowledge = value;
-    if (final_write_enabled && capture_running && freeze_seen && cycle + 1 == acknowledge_edge - 3) begin
-      for (int s = 0; s < 8; s++) begin
-        if (capture_mask[s] && notify_mode[s] != 0 && write_pages[s].size() != 0) begin
-          int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
-          memory_write(s, 22'(page * 512 + random_range(0, 127) * 4), $urandom, acknowledge_edge, cycle + 1);
-        end
-      end
-    end
-  endfunction
-
-  // control outputs are never unknown once reset has acted
-  function automatic void unknown_checks(bit core_checking, bit cfg_checking);
-    if (core_checking) begin
-      for (int s = 0; s < 8; s++) begin
-        if ($isunknown(request_valid[s])) fail($sformatf("request_valid %0d unknown", s));
-        if (request_valid[s] === 1'b1 && ($isunknown(request_address[s]) || $isunknown(request_width[s])))
-          fail($sformatf("request %0d address or width unknown", s));
-      end
-      if ($isunknown({drain_valid, freeze_request})) fail("drain_valid or freeze_request unknown");
-      if (drain_valid === 1'b1 && $isunknown({drain_first, drain_last, drain_header, drain_data}))
-        fail("drain beat unknown");
-    end
-    if (cfg_checking) begin
-      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid})) fail("AXI control unknown");
-      if (axi_bvalid === 1'b1 && $isunknown(axi_bresp)) fail("axi_bresp unknown");
-      if (axi_rvalid === 1'b1 && $isunknown({axi_rresp, axi_rdata})) fail("axi read data unknown");
-    end
-  endfunction
-
-  // AXI4-Lite master and protocol checks, once per cfg_clk edge
-  function automatic void axi_step(longint cycle);
-    bit checking;
-    cfg_edge_count++;
-    if (!cfg_rst_n && cfg_rst_previous) cfg_assert_edge = cfg_edge_count;
-    if (cfg_rst_n && !cfg_rst_previous) begin
-      cfg_release_edge = cfg_edge_count;
-      cfg_ever_released = 1;
-    end
-    cfg_rst_previous = cfg_rst_n;
-    checking = cfg_ever_released && cfg_rst_n && cfg_edge_count > cfg_release_edge + 2;
-    unknown_checks(0, checking);
-
-    if (cfg_edge_count >= cfg_assert_edge + 4 && (!cfg_rst_n || cfg_edge_count <= cfg_release_edge + 1)) begin
-      if (axi_awready || axi_wready || axi_arready) fail("AXI ready high during cfg_rst_n");
-      if (axi_bvalid || axi_rvalid) fail("AXI response valid during cfg_rst_n");
-    end
-
-    if (!cfg_rst_n) begin
-      if (write_current != null) begin
-        write_current.aborted = 1;
-        write_current.done = 1;
-        write_current = null;
-      end
-      if (read_current != null) begin
-        read_current.aborted = 1;
-        read_current.done = 1;
-        read_current = null;
-      end
-      next_awvalid = 0;
-      next_wvalid = 0;
-      next_arvalid = 0;
-      next_bready = 0;
-      next_rready = 0;
-      previous_bvalid = 0;
-      previous_rvalid = 0;
-      return;
-    end
-
-    if (checking) begin
-      if (previous_bvalid && !previous_bready && (!axi_bvalid || axi_bresp != previous_bresp))
-        fail("write response changed before axi_bready");
-      if (previous_rvalid && !previous_rready && (!axi_rvalid || axi_rdata != previous_rdata || axi_rresp != previous_rresp))
-        fail("read response changed before axi_rready");
-    end
-
-    // responses belong to handshakes of earlier edges
-    if (axi_bvalid && cfg_ever_released) begin
-      if (write_current == null || !write_current.address_done || !write_current.data_done) begin
-        if (checking) fail("axi_bvalid with no write outstanding");
-      end
-      else begin
-        if (last_bvalid_edge < 0 || !previous_bvalid) last_bvalid_edge = cycle;
-        if (checking && axi_bresp != OKAY && axi_bresp != SLVERR) fail($sformatf("axi_bresp %0d", axi_bresp));
-        if (axi_bready) begin
-          write_current.response = axi_bresp;
-          write_current.response_edge = cycle;
-          write_current.done = 1;
-          write_current = null;
-        end else begin
-          write_current.response_wait++;
-        end
-      end
-    end
-    if (axi_rvalid && cfg_ever_released) begin
-      if (read_current == null || !read_current.address_done) begin
-        if (checking) fail("axi_rvalid with no read outstanding");
-      end
-      else begin
-        if (!previous_rvalid) last_rvalid_edge = cycle;
-        if (checking && axi_rresp != OKAY && axi_rresp != SLVERR) fail($sformatf("axi_rresp %0d", axi_rresp));
-        if (checking && axi_rresp == SLVERR && axi_rdata != 0) fail($sformatf("SLVERR read with data %h", axi_rdata));
-        if (axi_rready) begin
-          read_current.response = axi_rresp;
-          read_current.read_data = axi_rdata;
-          read_current.response_edge = cycle;
-          read_current.done = 1;
-          read_current = null;
-        end else begin
-          read_current.response_wait++;
-        end
-      end
-    end
-    previous_bvalid = axi_bvalid;
-    previous_bready = axi_bready;
-    previous_bresp = axi_bresp;
-    previous_rvalid = axi_rvalid;
-    previous_rready = axi_rready;
-    previous_rdata = axi_rdata;
-    previous_rresp = axi_rresp;
-
-    if (write_current != null) begin
-      if (axi_awvalid && axi_awready) write_current.address_done = 1;
-      if (axi_wvalid && axi_wready) write_current.data_done = 1;
-    end
-    if (read_current != null && axi_arvalid && axi_arready) read_current.address_done = 1;
-
-    // values for the next cfg_clk edge
-    if (write_current == null && write_queue.size() != 0) begin
-      write_current = write_queue.pop_front();
-      write_current.issue_edge = cycle;
-    end
-    if (read_current == null && read_queue.size() != 0) begin
-      read_current = read_queue.pop_front();
-      read_current.issue_edge = cycle;
-    end
-    next_awvalid = 0;
-    next_wvalid = 0;
-    next_bready = 1;
-    next_awaddr = 16'($urandom);
-    next_wdata = $urandom;
-    next_wstrb = 4'($urandom);
-    if (write_current != null) begin
-      next_awvalid = !write_current.address_done && write_current.age >= write_current.address_delay;
-      next_wvalid = !write_current.data_done && write_current.age >= write_current.data_delay;
-      next_awaddr = write_current.address;
-      next_wdata = write_current.data;
-      next_wstrb = write_current.strobe;
-      next_bready = write_current.response_delay == 0 || write_current.response_wait + 1 >= write_current.response_delay;
-      write_current.age++;
-    end
-    next_arvalid = 0;
-    next_rready = 1;
-    next_araddr = 16'($urandom);
-    if (read_current != null) begin
-      next_arvalid = !read_current.address_done && read_current.age >= read_current.address_delay;
-      next_araddr = read_current.address;
-      next_rready = read_current.response_delay == 0 || read_current.response_wait + 1 >= read_current.response_delay;
-      read_current.age++;
-    end
-  endfunction
-
-  // one core_clk edge, evaluated a quarter period after the falling edge before it
-  function automatic void step();
-    longint cycle;
-    bit core_checking;
-    bit core_quiet;
-    edge_count++;
-    cycle = edge_count;
-    current_edge = cycle;
-    edge_time = $realtime + quarter_period;
-
-    if (!core_rst_n && core_rst_previous) begin
-      core_assert_edge = cycle;
-      core_reset_change_edge = cycle;
-    end
-    if (core_rst_n && !core_rst_previous) begin
-      core_release_edge = cycle;
-      core_reset_change_edge = cycle;
-      core_ever_released = 1;
-      core_flush_pending = 1;
-    end
-    core_rst_previous = core_rst_n;
-
-    // the old capture is gone before the first request after a core reset can appear
-    if (core_flush_pending && cycle >= core_release_edge + RESET_REACH) begin
-      core_flush_pending = 0;
-      model.core_reset();
-      capture_running = 0;
-      freeze_seen = 0;
-      freeze_fell = 0;
-      acknowledge_release_edge = cycle + 2;
-      for (int s = 0; s < 8; s++) begin
-        pending_due[s].delete();
-        pending_page[s].delete();
-      end
-    end
-
-    core_checking = core_ever_released && core_rst_n && !core_flush_pending;
-    core_quiet = (!core_rst_n && core_assert_edge >= 0 && cycle >= core_assert_edge + RESET_REACH) ||
-                 (core_rst_n && core_flush_pending);
-    unknown_checks(core_checking || core_quiet, 0);
-
-    if (core_quiet) begin
-      for (int s = 0; s < 8; s++)
-        if (request_valid[s]) fail($sformatf("slice %0d request_valid during or just after core reset", s));
-      if (freeze_request) fail("freeze_request high during core reset");
-      if (drain_valid && (!core_rst_n || cycle <= core_release_edge + 1)) fail("drain_valid high during core reset");
-    end
-
-    // cluster ports
-    for (int s = 0; s < 8; s++) begin
-      bit accepted = model.slices[s].request_step(cycle, request_valid[s], request_ready[s], request_address[s],
-                                                  request_width[s], core_checking, latency_for(s));
-      if (request_valid[s] && core_checking && first_request_edge < 0) first_request_edge = cycle;
-      if (notify_valid[s] && core_rst_n) model.slices[s].notify(cycle, int'(notify_page[s]));
-    end
-
-    // drain
-    model.drain_step(cycle, drain_valid, drain_ready, drain_data, drain_header, drain_first, drain_last,
-                     core_checking, drain_ready_percent >= 100 && !drain_hold_low);
-    if (model.packet_starts.size() > packet_ready_edge.size()) begin
-      bit all_ready = 1;
-      for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) all_ready = 0;
-      packet_ready_edge.push_back(cycle);
-      packet_all_ready.push_back(all_ready);
-    end
-
-    freeze_step(cycle, core_checking);
-
-    if (!cfg_clk) axi_step(cycle);
-
-    // inputs for the next edge
-    cluster_inputs(cycle);
-    next_drain_ready = !drain_hold_low && random_range(0, 99) < drain_ready_percent;
-    acknowledge_inputs(cycle);
-
-    if (cycle >= watchdog_cycles) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
-      $display("BENCH FAIL");
-      $finish;
-    end
-  endfunction
-
-  // waits and AXI accesses for the tests
-  task automatic cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
-
-  task automatic run_access(axi_access access);
-    longint limit = edge_count + 4000;
-    if (access.write) write_queue.push_back(access);
-    else read_queue.push_back(access);
-    while (!access.done) begin
-      @(posedge core_clk);
-      if (edge_count > limit) begin
-        fail($sformatf("AXI access to %h hung", access.address));
-        return;
-      end
-    end
-  endtask
-
-  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, output bit [1:0] response,
-                           input bit [3:0] strobe = 4'hf);
-    axi_access access = new(1, address, data, strobe);
-    run_access(access);
-    response = access.response;
-  endtask
-
-  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] response);
-    axi_access access = new(0, address, 0, 0);
-    run_access(access);
-    data = access.read_data;
-    response = access.response;
-  endtask
-
-  task automatic expect_write(input bit [15:0] address, input bit [31:0] data, input bit [1:0] expected = OKAY,
-                              input bit [3:0] strobe = 4'hf);
-    bit [1:0] response;
-    axi_write(address, data, response, strobe);
-    if (response != expected)
-      fail($sformatf("write %h to %h answered %0d, expected %0d", data, address, response, expected));
-  endtask
-
-  task automatic expect_read(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask = '1,
-                             input bit [1:0] expected_response = OKAY);
-    bit [31:0] data;
-    bit [1:0] response;
-    axi_read(address, data, response);
-    if (response != expected_response)
-      fail($sformatf("read of %h answered %0d, expected %0d", address, response, expected_response));
-    else if ((data & mask) != (expected & mask))
-      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, data, expected, mask));
-  endtask
-
-  task automatic read_value(input bit [15:0] address, output bit [31:0] data);
-    bit [1:0] response;
-    axi_read(address, data, response);
-    if (response != OKAY) fail($sformatf("read of %h answered %0d", address, response));
-  endtask
-
-  // TAP driver: inputs change on the falling edge of tck, tdo is read just before the rising edge
-  task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    #20;
-    tdo_value = tdo;
-    if (tap_shifting && $isunknown(tdo)) fail("tdo unknown while shifting");
-    @(posedge tck);
-  endtask
-
-  task automatic tap_move(input bit tms_value);
-    bit ignored;
-    tap_clock(tms_value, 0, ignored);
-  endtask
-
-  task automatic tap_idle();
-    repeat (5) tap_move(1);
-    tap_move(0);
-  endtask
-
-  // from Run-Test/Idle through a shift and back
-  task automatic tap_shift(input bit instruction, input bit [127:0] data_in, input int length,
-                           output bit [127:0] data_out);
-    tap_move(1);
-    if (instruction) tap_move(1);
-    tap_move(0);
-    tap_move(0);
-    data_out = '0;
-    tap_shifting = 1;
-    for (int i = 0; i < length; i++) begin
-      bit value;
-      tap_clock(i == length - 1, data_in[i], value);
-      data_out[i] = value;
-    end
-    tap_shifting = 0;
-    tap_move(1);
-    tap_move(0);
-  endtask
-
-  task automatic tap_instruction(input bit [3:0] code);
-    bit [127:0] captured;
-    tap_shift(1, 128'(code), 4, captured);
-    if (captured[3:0] != 4'b0001) fail($sformatf("Capture-IR shifted out %b, expected 0001", captured[3:0]));
-  endtask
-
-  task automatic tap_mbist_status(output bit [81:0] status);
-    bit [127:0] captured;
-    tap_instruction(4'b1001);
-    tap_shift(0, '0, 82, captured);
-    status = captured[81:0];
-  endtask
-
-  task automatic tap_mbist_start();
-    bit [127:0] captured;
-    tap_instruction(4'b1000);
-    tap_shift(0, 128'd1, 1, captured);
-    if (captured[0] != 0) fail("MBIST_CONTROL Capture-DR loaded 1");
-  endtask
-
-  // power-on: every reset low from time zero, tms high while trst_n rises
-  task automatic power_on();
-    cycles(24);
-    tms = 1;
-    #5 trst_n = 1;
-    @(negedge core_clk);
-    while (!cfg_clk) @(negedge core_clk);
-    core_rst_n = 1;
-    cfg_rst_n = 1;
-    cycles(12);
-    read_entries();
-    wait_fill(0);
-  endtask
-
-  task automatic read_entries();
-    bit [31:0] status;
-    read_value(slice_register(0, SLICE_STATUS), status);
-    entries = int'(status[31:24]);
-    if (entries < 8 || entries > 24) fail($sformatf("DESCRIPTOR_ENTRIES %0d", entries));
-    for (int s = 0; s < 8; s++) model.slices[s].entries = entries;
-  endtask
-
-  task automatic wait_fill(int s);
-    bit [31:0] status;
-    longint limit = edge_count + 2000;
-    do begin
-      read_value(slice_register(s, SLICE_STATUS), status);
-      if (edge_count > limit) begin
-        fail("map fill never ended");
-        return;
-      end
-    end while (status[5] || status[6]);
-  endtask
-
-  task automatic set_descriptor(int s, int index, int base, int count, int width);
-    bit [31:0] value = descriptor_value(base, count, width);
-    expect_write(slice_register(s, 4 * index), value);
-    model.slices[s].descriptor[index] = value;
-  endtask
-
-  task automatic clear_descriptors(int s);
-    for (int i = 0; i < entries; i++)
-      if (model.slices[s].descriptor[i] != 0) set_descriptor(s, i, 0, 0, 0);
-  endtask
-
-  function automatic void use_descriptor_pages(int s, int extra);
-    write_pages[s].delete();
-    for (int d = 0; d < entries; d++) begin
-      int count = descriptor_count(model.slices[s].descriptor[d]);
-      int base = descriptor_base(model.slices[s].descriptor[d]);
-      for (int k = 0; k < count; k++) write_pages[s].push_back((base + k) % PAGES);
-    end
-    for (int k = 0; k < extra; k++) write_pages[s].push_back(random_range(0, PAGES - 1));
-  endfunction
-
-  function automatic void prepare_capture(int mask);
-    model.clear_image();
-    model.sequence_number = (model.sequence_number + 1) % 256;
-    for (int s = 0; s < 8; s++) if (mask[s]) model.slices[s].begin_capture(edge_count, model.sequence_number);
-    capture_running = 1;
-    capture_mask = mask;
-    capture_start_edge = edge_count;
-    freeze_seen = 0;
-    freeze_fell = 0;
-    first_request_edge = -1;
-  endfunction
-
-  function automatic void withdraw_capture();
-    model.sequence_number = (model.sequence_number + 255) % 256;
-    for (int s = 0; s < 8; s++) if (capture_mask[s]) begin
-      if (model.slices[s].records.size() != 0 || model.slices[s].live_position != 0)
-        fail($sformatf("slice %0d copied pages for a refused start", s));
-      model.slices[s].in_capture = 0;
-      model.slices[s].pass = IDLE;
-    end
-    capture_running = 0;
-  endfunction
-
-  task automatic start_capture(int mask);
-    prepare_capture(mask);
-    expect_write(CAPTURE_CONTROL, 32'(mask) | 32'h100);
-  endtask
-
-  // status bits that mirror the freeze ports are checked when the port held still through the read
-  task automatic check_capture_status(output bit [31:0] status);
-    axi_access access = new(0, CAPTURE_STATUS, 0, 0);
-    longint issued = edge_count;
-    run_access(access);
-    status = access.read_data;
-    if (access.response != OKAY) fail("CAPTURE_STATUS read answered SLVERR");
-    if (freeze_change_edge + 8 < issued && status[2] != freeze_request)
-      fail($sformatf("CAPTURE_STATUS.FREEZE_REQUEST %0b, port %0b", status[2], freeze_request));
-    if (acknowledge_change_edge + 8 < issued && status[3] != freeze_acknowledge)
-      fail($sformatf("CAPTURE_STATUS.FREEZE_ACKNOWLEDGE %0b, port %0b", status[3], freeze_acknowledge));
-    if (core_reset_change_edge + 16 < issued && status[6] != !core_rst_n)
-      fail($sformatf("CAPTURE_STATUS.CORE_RESET %0b with core_rst_n %0b", status[6], core_rst_n));
-    if (status[31:16] != 0 || status[7] != 0) fail($sformatf("CAPTURE_STATUS unused bits set: %h", status));
-    if (capture_running && issued > capture_start_edge + 16) begin
-      if (status[15:8] != 8'(model.sequence_number))
-        fail($sformatf("CAPTURE_STATUS.SEQUENCE %0d, expected %0d", status[15:8], model.sequence_number));
-      if (!status[4] && !status[0] && !freeze_fell) fail("CAPTURE_STATUS.BUSY low while a capture runs");
-      if (status[1] && freeze_seen && freeze_rise_edge + 8 < issued) fail("CAPTURE_STATUS.LIVE high after freeze_request");
-    end
-  endtask
-
-  task automatic finish_capture(int timeout = 60000, bit clear_done = 1);
-    bit [31:0] status;
-    longint limit = edge_count + timeout;
-    do begin
-      cycles(8);
-      check_capture_status(status);
-      if (edge_count > limit) begin
-        fail("capture never reported DONE");
-        return;
-      end
-    end while (!status[4]);
-    if (status[0] || status[1] || status[2]) fail($sformatf("CAPTURE_STATUS %h with DONE set", status));
-    if (!freeze_fell) fail("capture DONE before freeze_request fell");
-    if (acknowledge_state) fail("capture DONE while freeze_acknowledge is high");
-    while (!model.drained(capture_mask)) begin
-      cycles(1);
-      if (edge_count > limit) begin
-        fail("records never left the drain after DONE");
-        return;
-      end
-    end
-    for (int s = 0; s < 8; s++) begin
-      if (!capture_mask[s]) continue;
-      read_value(slice_register(s, PAGES_COPIED), status);
-      copied_count[s] = int'(status[15:0]);
-      read_value(slice_register(s, PAGES_RECOPIED), status);
-      recopied_count[s] = int'(status[15:0]);
-      read_value(slice_register(s, CLEARS_SKIPPED), status);
-      skipped_count[s] = int'(status[15:0]);
-      model.check_capture(s, copied_count[s], recopied_count[s], skipped_count[s]);
-    end
-    capture_running = 0;
-    if (!clear_done) return;
-    expect_write(CAPTURE_STATUS, 32'h10);
-    check_capture_status(status);
-    if (status[4]) fail("CAPTURE_STATUS.DONE did not clear on write 1");
-  endtask
-
-  task automatic wait_page_started(int s, int page, int words, bit frozen = 0);
-    longint limit = edge_count + 100000;
-    while (!(model.slices[s].current != null && model.slices[s].current.page == page &&
-             model.slices[s].current.frozen == frozen && model.slices[s].current.requested >= words)) begin
-      @(posedge core_clk);
-      if (edge_count > limit) begin
-        fail($sformatf("slice %0d never reached word %0d of page %0d", s, words, page));
-        return;
-      end
-    end
-  endtask
-
-  task automatic targeted_write(int s, int page, int word);
-    targeted_slice.push_back(s);
-    targeted_address.push_back(22'(page * 512 + word * 4));
-    targeted_data.push_back($urandom);
-  endtask
-
-  function automatic void quiet_traffic();
-    for (int s = 0; s < 8; s++) begin
-      request_ready_percent[s] = 100;
-      request_stall[s] = 0;
-      notify_mode[s] = 0;
-      write_percent[s] = 0;
-      write_pages[s].delete();
-    end
-    drain_ready_percent = 100;
-    fixed_latency = 0;
-  endfunction
-
-  task automatic core_reset_pulse(int length);
-    @(negedge core_clk);
-    core_rst_n = 0;
-    repeat (length) @(negedge core_clk);
-    core_rst_n = 1;
-  endtask
-
-  task automatic wait_core_reset_done();
-    bit [31:0] status;
-    do begin
-      read_value(CAPTURE_STATUS, status);
-    end while (status[6]);
-    while (core_flush_pending) @(posedge core_clk);
-  endtask
-
-  task automatic bist_wait(int timeout = 60000);
-    bit [31:0] status;
-    longint limit = edge_count + timeout;
-    do begin
-      cycles(32);
-      read_value(MBIST_CONTROL, status);
-      if (edge_count > limit) begin
-        fail("BIST never finished");
-        return;
-      end
-    end while (status[1] || !status[3]);
-    for (int s = 0; s < 8; s++) model.slices[s].fill_map();
-  endtask
-
-  task automatic check_bist_passed(bit refused, bit through_tap = 1);
-    bit [81:0] tap_status;
-    expect_read(MBIST_CONTROL, {28'b0, 1'b1, refused, 2'b00});
-    expect_read(MBIST_DONE_LOW, 32'h000fffff);
-    expect_read(MBIST_DONE_HIGH, 32'h000fffff);
-    expect_read(MBIST_FAIL_LOW, 32'h0);
-    expect_read(MBIST_FAIL_HIGH, 32'h0);
-    for (int s = 0; s < 8; s++)
-      expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 3'b0, 5'b0, 3'b0, 5'b11111, 1'b0, 7'h10}, ~32'ha);
-    if (!through_tap) return;
-    tap_mbist_status(tap_status);
-    if (tap_status != {40'b0, {40{1'b1}}, refused, 1'b0})
-      fail($sformatf("TAP MBIST_STATUS %h after a passing BIST", tap_status));
-  endtask
-
-  // issue an access and return at once
-  function automatic axi_access post_access(bit write, bit [15:0] address, bit [31:0] data = 0);
-    axi_access access = new(write, address, data, 4'hf);
-    if (write) write_queue.push_back(access);
-    else read_queue.push_back(access);
-    return access;
-  endfunction
-
-  task automatic wait_access(axi_access access);
-    longint limit = edge_count + 4000;
-    while (!access.done) begin
-      @(posedge core_clk);
-      if (edge_count > limit) begin
-        fail($sformatf("AXI access to %h hung", access.address));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_first_request();
-    longint limit = edge_count + 20000;
-    while (first_request_edge < 0) begin
-      @(posedge core_clk);
-      if (edge_count > limit) begin
-        fail("no request after a capture start");
-        return;
-      end
-    end
-  endtask
-
-  function automatic realtime time_of(longint cycle);
-    return edge_time - real'(edge_count - cycle) * period_ns;
-  endfunction
-
-  task automatic test_virus();
-    bit [127:0] pattern_a = 128'h3c5a96e10f87c3a55aa5c33c69f01e2d;
-    bit [127:0] pattern_c = pattern_a ^ {8{16'h00ff}};
-    longint window_start;
-    longint window_end;
-    real slowest = 0;
-    longint interval_sum = 0;
-    int intervals = 0;
-    real drain_mean;
-    watchdog_cycles = 60000;
-    power_on();
-    quiet_traffic();
-    fixed_latency = 3;
-    final_write_enabled = 0;
-    fill_upper = 0;
-    for (int s = 0; s < 8; s++) begin
-      model.slices[s].memory.pattern_mode = 1;
-      model.slices[s].memory.pattern[0] = pattern_a;
-      model.slices[s].memory.pattern[1] = pattern_c;
-      model.slices[s].memory.pattern[2] = ~pattern_a;
-      model.slices[s].memory.pattern[3] = ~pattern_c;
-      set_descriptor(s, 0, 256 * s + 16, 24, 2);
-      set_descriptor(s, 1, 4096 + 128 * s + 40, 24, 2);
-      notify_mode[s] = 3;
-    end
-    start_capture(8'hff);
-    wait_first_request();
-    window_start = first_request_edge;
-    window_end = window_start + 1000;
-    while (edge_count <= window_end) @(posedge core_clk);
-
-    // slowest slice at its request port
-    for (int s = 0; s < 8; s++) begin
-      longint first = -1;
-      longint last = -1;
-      int pages = 0;
-      foreach (model.slices[s].page_starts[i]) begin
-        longint start = model.slices[s].page_starts[i];
-        if (start < window_start || start > window_end) continue;
-        if (first < 0) first = start;
-        last = start;
-        pages++;
-      end
-      if (pages < 2) fail($sformatf("slice %0d started %0d pages in the virus window", s, pages));
-      else if (real'(last - first) / real'(pages - 1) > slowest) slowest = real'(last - first) / real'(pages - 1);
-    end
-
-    // drain while every slice has a record waiting
-    for (int i = 0; i + 1 < packet_ready_edge.size(); i++) begin
-      if (!packet_all_ready[i] || packet_ready_edge[i] < window_start || packet_ready_edge[i + 1] > window_end) continue;
-      interval_sum += packet_ready_edge[i + 1] - packet_ready_edge[i];
-      intervals++;
-    end
-    for (int i = 0; i + 8 <= packet_ready_edge.size(); i++) begin
-      bit all_ready = 1;
-      bit [7:0] seen = '0;
-      for (int j = i; j < i + 8; j++) begin
-        if (!packet_all_ready[j] || packet_ready_edge[j] > window_end) all_ready = 0;
-        seen[model.packet_slices[j]] = 1;
-      end
-      if (all_ready && seen != 8'hff) fail($sformatf("packets %0d to %0d with every slice ready cover slices %b", i, i + 7, seen));
-    end
-    if (intervals == 0) begin
-      fail("no drain interval with every slice ready");
-      drain_mean = 0;
-    end else begin
-      drain_mean = real'(interval_sum) / real'(intervals);
-    end
-    $display("FIGURE virus_start_ns %0.1f", time_of(window_start));
-    $display("FIGURE virus_end_ns %0.1f", time_of(window_end));
-    $display("FIGURE slice_page_cycles %0.2f", slowest);
-    $display("FIGURE drain_page_cycles %0.2f", drain_mean);
-    if (slowest > 34.0) fail($sformatf("slowest slice takes %0.2f cycles per page, limit 34", slowest));
-    if (drain_mean > 16.0) fail($sformatf("drain takes %0.2f cycles per page, limit 16", drain_mean));
-
-    for (int s = 0; s < 8; s++) notify_mode[s] = 0;
-    finish_capture();
-  endtask
-
-  task automatic test_live();
-    watchdog_cycles = 80000;
-    power_on();
-    quiet_traffic();
-    ack_delay_min = 6;
-    ack_delay_max = 30;
-    set_descriptor(0, 0, 100, 12, 2);
-    set_descriptor(0, 1, 120, 10, 2);
-    set_descriptor(1, 0, 8000, 6, 1);
-    set_descriptor(1, 1, 8003, 4, 2);
-    set_descriptor(2, 0, 2000, 5, 0);
-    set_descriptor(3, 0, 300, 16, 2);
-    set_descriptor(3, 2, 500, 4, 3);
-    for (int s = 0; s < 4; s++) begin
-      use_descriptor_pages(s, 4);
-      notify_mode[s] = 1;
-      write_percent[s] = 3;
-      request_ready_percent[s] = 85;
-    end
-    drain_ready_percent = 70;
-    start_capture(4'hf);
-
-    // a write to a page while it is read, before and after the current word
-    wait_page_started(0, 104, 12);
-    targeted_write(0, 104, 80);
-    targeted_write(0, 104, 4);
-
-    // a write between the clear of a word and the copy of its page
-    wait_page_started(3, 300, 1);
-    targeted_write(3, 305, 7);
-    finish_capture();
-    $display("capture 1: recopied %0d %0d %0d %0d", recopied_count[0], recopied_count[1], recopied_count[2],
-             recopied_count[3]);
-
-    // with no write since the last capture nothing may be copied twice
-    for (int s = 0; s < 4; s++) notify_mode[s] = 0;
-    start_capture(4'hf);
-    finish_capture();
-    for (int s = 0; s < 4; s++)
-      if (recopied_count[s] != 0) fail($sformatf("slice %0d recopied %0d pages with no writes", s, recopied_count[s]));
-  endtask
-
-  task automatic test_notify_stream();
-    int total = 0;
-    watchdog_cycles = 120000;
-    power_on();
-    quiet_traffic();
-    for (int s = 0; s < 4; s++) begin
-      for (int d = 0; d < 3; d++) set_descriptor(s, d, 64 * (8 + 8 * s + 2 * d) + 50, 22, 2);
-      use_descriptor_pages(s, 0);
-      notify_mode[s] = 2;
-      write_percent[s] = 4;
-    end
-    start_capture(4'hf);
-    finish_capture();
-    for (int s = 0; s < 4; s++) begin
-      $display("slice %0d: CLEARS_SKIPPED %0d, PAGES_RECOPIED %0d", s, skipped_count[s], recopied_count[s]);
-      total += skipped_count[s];
-    end
-    if (total == 0) fail("no clear was skipped under a full-rate non-merging notify stream");
-  endtask
-
-  task automatic test_widths();
-    int limit [3] = '{130, 66, 34};
-    longint sum [3] = '{0, 0, 0};
-    int count [3] = '{0, 0, 0};
-    watchdog_cycles = 60000;
-    power_on();
-    quiet_traffic();
-    fixed_latency = 3;
-
-    // page counts beyond the window read back as written
-    set_descriptor(3, 0, 17, 9000, 1);
-    expect_read(slice_register(3, 0), descriptor_value(17, 9000, 1));
-    set_descriptor(3, entries - 1, 8191, 16383, 3);
-    expect_read(slice_register(3, 4 * (entries - 1)), descriptor_value(8191, 16383, 3));
-    clear_descriptors(3);
-
-    set_descriptor(0, 0, 8191, 2, 0);
-    set_descriptor(0, 1, 5, 0, 0);
-    set_descriptor(0, 2, 4, 2, 0);
-    set_descriptor(1, 0, 8190, 3, 1);
-    set_descriptor(1, 1, 8191, 2, 1);
-    set_descriptor(1, 2, 200, 3, 1);
-    set_descriptor(2, 0, 60, 8, 2);
-    set_descriptor(2, 1, 62, 2, 3);
-    set_descriptor(2, 3, 8191, 1, 2);
-    set_descriptor(2, entries - 1, 7000, 1, 2);
-    for (int s = 0; s < 3; s++) begin
-      use_descriptor_pages(s, 2);
-      notify_mode[s] = 1;
-      write_percent[s] = 2;
-    end
-    start_capture(3'b111);
-    finish_capture();
-
-    for (int s = 0; s < 3; s++) begin
-      slice_model slice = model.slices[s];
-      for (int i = 0; i + 1 < slice.live.size(); i++) begin
-        int width = slice.live[i].width >= 2 ? 2 : slice.live[i].width;
-        if (slice.live[i].descriptor != slice.live[i + 1].descriptor) continue;
-        sum[width] += slice.page_starts[i + 1] - slice.page_starts[i];
-        count[width]++;
-      end
-    end
-    for (int w = 0; w < 3; w++) begin
-      real mean = count[w] == 0 ? 0.0 : real'(sum[w]) / real'(count[w]);
-      $display("FIGURE page_cycles_%0dbit %0.2f", 32 << w, mean);
-      if (count[w] == 0) fail($sformatf("no page interval measured for width code %0d", w));
-      else if (mean > real'(limit[w])) fail($sformatf("%0d-bit pages take %0.2f cycles, limit %0d", 32 << w, mean, limit[w]));
-    end
-
-    // every width again under random latency and port gaps
-    fixed_latency = 0;
-    for (int s = 0; s < 3; s++) request_ready_percent[s] = 70;
-    drain_ready_percent = 60;
-    start_capture(3'b111);
-    finish_capture();
-  endtask
-
-  // capture right after a BIST under a stream that fills the tracker queue: skipped clears leave bits set
-  task automatic map_after_bist_capture(bit expect_dirty);
-    slice_model slice = model.slices[0];
-    int groups_copied = 0;
-    int group_count [int];
-    int group_copied [int];
-    notify_mode[0] = 2;
-    start_capture(1);
-    finish_capture();
-    notify_mode[0] = 0;
-    foreach (slice.frozen[i]) begin
-      int group = slice.frozen[i].group;
-      if (!group_count.exists(group)) begin
-        group_count[group] = 0;
-        group_copied[group] = 0;
-      end
-      group_count[group]++;
-      if (slice.frozen[i].copied) group_copied[group]++;
-    end
-    foreach (group_count[group]) begin
-      if (group_copied[group] != 0 && group_copied[group] != group_count[group])
-        fail($sformatf("group %0d recopied in part (%0d of %0d pages)", group, group_copied[group], group_count[group]));
-      if (group_copied[group] != 0) groups_copied++;
-    end
-    $display("map after %s: CLEARS_SKIPPED %0d, groups recopied %0d", expect_dirty ? "BIST" : "a capture",
-             skipped_count[0], groups_copied);
-    if (skipped_count[0] == 0) fail("no clear was skipped under the stream");
-    if (expect_dirty && groups_copied != skipped_count[0])
-      fail($sformatf("%0d groups recopied after BIST with %0d clears skipped", groups_copied, skipped_count[0]));
-    if (!expect_dirty && groups_copied != 0) fail("pages recopied with a clean map");
-  endtask
-
-  // the TAP is left in Exit1-DR of MBIST_CONTROL with a 1 shifted in
-  task automatic tap_arm_mbist_start();
-    bit ignored;
-    tap_instruction(4'b1000);
-    tap_move(1);
-    tap_move(0);
-    tap_move(0);
-    tap_clock(1, 1, ignored);
-  endtask
-
-  task automatic test_mbist();
-    bit [31:0] status;
-    bit [31:0] capture_status;
-    bit [81:0] tap_status;
-    longint started;
-    int captures_taken = 0;
-    int bists_taken = 0;
-    watchdog_cycles = 280000;
-    power_on();
-    quiet_traffic();
-    tap_idle();
-    tap_mbist_status(tap_status);
-    if (tap_status != 0) fail($sformatf("TAP MBIST_STATUS %h before any BIST", tap_status));
-
-    // from AXI
-    started = edge_count;
-    expect_write(MBIST_CONTROL, 1);
-    cycles(16);
-    expect_read(MBIST_CONTROL, 32'h2);
-    expect_read(MBIST_DONE_LOW, 0);
-    expect_read(MBIST_DONE_HIGH, 0);
-    expect_read(slice_register(5, SLICE_STATUS), 32'h40, 32'h00ff_ff40);
-    tap_mbist_status(tap_status);
-    if (!tap_status[0]) fail("TAP MBIST_STATUS not busy during BIST");
-    bist_wait();
-    $display("BIST from AXI took about %0d cycles", edge_count - started);
-    check_bist_passed(0);
-
-    // from the TAP
-    tap_mbist_start();
-    expect_read(MBIST_CONTROL, 32'h2);
-    bist_wait();
-    check_bist_passed(0);
-
-    // capture start during BIST
-    set_descriptor(0, 0, 640 + 5, 2, 2);
-    expect_write(MBIST_CONTROL, 1);
-    cycles(20);
-    expect_write(CAPTURE_CONTROL, 32'h101);
-    read_value(CAPTURE_STATUS, capture_status);
-    if (capture_status[5] != 1 || capture_status[0] != 0 || capture_status[15:8] != 0)
-      fail($sformatf("CAPTURE_STATUS %h after a start during BIST", capture_status));
-    expect_write(CAPTURE_STATUS, 32'h20);
-    expect_read(CAPTURE_STATUS, 32'h0, 32'h20);
-    bist_wait();
-    check_bist_passed(0, 0);
-
-    // map reads all-dirty after BIST
-    for (int w = 10; w < 16; w++) begin
-      set_descriptor(0, w - 10, 64 * w + 5, 2, 2);
-      stream_excluded_word[w] = 1;
-    end
-    map_after_bist_capture(1);
-    map_after_bist_capture(0);
-    for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
-    clear_descriptors(0);
-
-    // BIST start during a capture, from AXI and from the TAP
-    set_descriptor(0, 0, 900, 24, 2);
-    set_descriptor(1, 0, 1900, 24, 2);
-    drain_ready_percent = 25;
-    start_capture(2'b11);
-    cycles(40);
-    expect_write(MBIST_CONTROL, 1);
-    expect_read(MBIST_CONTROL, 32'hc);
-    finish_capture();
-    expect_write(MBIST_CONTROL, 32'h4);
-    expect_read(MBIST_CONTROL, 32'h8);
-
-    start_capture(2'b11);
-    cycles(40);
-    tap_mbist_start();
-    tap_mbist_status(tap_status);
-    if (tap_status[1:0] != 2'b10) fail($sformatf("TAP MBIST_STATUS %h after a refused start", tap_status[1:0]));
-    expect_read(MBIST_CONTROL, 32'hc);
-    finish_capture();
-    expect_write(MBIST_CONTROL, 32'h4);
-    drain_ready_percent = 100;
-    clear_descriptors(1);
-
-    // AXI and TAP starts together give one run
-    for (int trial = 0; trial < 3; trial++) begin
-      axi_access access;
-      tap_arm_mbist_start();
-      tap_move(1);
-      cycles(18 + 4 * trial);
-      access = post_access(1, MBIST_CONTROL, 1);
-      tap_move(0);
-      wait_access(access);
-      bist_wait();
-      cycles(200);
-      read_value(MBIST_CONTROL, status);
-      if (status[1]) fail("a second BIST run followed two starts");
-      check_bist_passed(status[2], trial == 0);
-      expect_write(MBIST_CONTROL, 32'h4);
-    end
-
-    // capture and BIST starts that meet: exactly one is taken
-    set_descriptor(0, 0, 77, 1, 2);
-    for (int trial = 0; trial < 6; trial++) begin
-      axi_access access;
-      tap_arm_mbist_start();
-      prepare_capture(1);
-      tap_move(1);
-      cycles(16 + 2 * trial);
-      access = post_access(1, CAPTURE_CONTROL, 32'h101);
-      tap_move(0);
-      wait_access(access);
-      cycles(60);
-      read_value(CAPTURE_STATUS, capture_status);
-      read_value(MBIST_CONTROL, status);
-      if (capture_status[5]) begin
-        bists_taken++;
-        if (status[2]) fail("both the capture and the BIST start were refused");
-        withdraw_capture();
-        bist_wait();
-        check_bist_passed(0, 0);
-        expect_write(CAPTURE_STATUS, 32'h20);
-      end else begin
-        captures_taken++;
-        if (!status[2] || status[1]) fail($sformatf("MBIST_CONTROL %h with a capture taken", status));
-        finish_capture();
-        expect_write(MBIST_CONTROL, 32'h4);
-      end
-    end
-    $display("starts that met: %0d captures taken, %0d BIST runs taken", captures_taken, bists_taken);
-  endtask
-
-  task automatic test_core_reset();
-    bit [31:0] status;
-    axi_access access;
-    bit outstanding = 0;
-    watchdog_cycles = 120000;
-    power_on();
-    quiet_traffic();
-    expect_write(MBIST_CONTROL, 1);
-    bist_wait();
-    check_bist_passed(0, 0);
-
-    // short reset with reads outstanding and a packet in flight
-    for (int s = 0; s < 4; s++) begin
-      set_descriptor(s, 0, 1000 + 100 * s, 20, 2);
-      use_descriptor_pages(s, 4);
-      notify_mode[s] = 1;
-      write_percent[s] = 5;
-      request_ready_percent[s] = 85;
-    end
-    drain_ready_percent = 60;
-    start_capture(4'hf);
-    while (!(model.packet_open && model.packet_beat >= 2 && model.packet_beat <= 12)) @(posedge core_clk);
-    drain_hold_low = 1;
-    stale_latency_until = edge_count + 1000;
-    cycles(10);
-    for (int s = 0; s < 4; s++) if (model.slices[s].outstanding()) outstanding = 1;
-    if (!outstanding) $display("note: no read outstanding at the core reset");
-    access = post_access(0, slice_register(1, 0));
-    while (!access.address_done && !access.done) @(posedge core_clk);
-    core_reset_pulse(4);
-    drain_hold_low = 0;
-    wait_access(access);
-    $display("slice read on the spine at core reset answered %0d", access.response);
-    if (access.response == OKAY && access.read_data != descriptor_value(1100, 20, 2))
-      fail($sformatf("slice read across core reset returned %h", access.read_data));
-    if (model.interrupted_packets == 0 && !model.packet_open) $display("note: no packet was cut by the reset");
-    cycles(20);
-    stale_latency_until = 0;
-
-    // first access after the reset, then a capture that waits for the map fill
-    wait_core_reset_done();
-    read_value(slice_register(0, SLICE_STATUS), status);
-    if (!status[5]) fail($sformatf("SLICE_STATUS %h right after core reset shows no map fill", status));
-    expect_read(slice_register(0, 0), 0);
-    expect_read(MBIST_DONE_LOW, 0);
-    expect_read(MBIST_DONE_HIGH, 0);
-    for (int s = 0; s < 2; s++) begin
-      set_descriptor(s, 0, 2000 + 1000 * s, 6, 2);
-      use_descriptor_pages(s, 4);
-      notify_mode[s] = 1;
-      write_percent[s] = 10;
-    end
-    start_capture(2'b11);
-    wait_first_request();
-    if (first_request_edge < core_release_edge + 2 + 128)
-      fail($sformatf("first request %0d edges after core reset, before the map fill ended",
-                     first_request_edge - core_release_edge));
-    finish_capture();
-
-    // long reset: accesses on the spine and during the reset
-    expect_read(CAPTURE_CONTROL, 32'h3);
-    for (int s = 0; s < 4; s++) begin
-      set_descriptor(s, 0, 5000 + 64 * s, 20, 2);
-      use_descriptor_pages(s, 4);
-      notify_mode[s] = 1;
-      write_percent[s] = 5;
-    end
-    start_capture(4'hf);
-    cycles(200);
-    access = post_access(0, slice_register(2, 0));
-    while (!access.address_done && !access.done) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 0;
-    cycles(24);
-    expect_read(slice_register(2, 0), 0, '1, SLVERR);
-    expect_write(slice_register(2, 4), 32'h5, SLVERR);
-    expect_write(CAPTURE_CONTROL, 32'h10f, SLVERR);
-    expect_write(MBIST_CONTROL, 32'h1, SLVERR);
-    expect_read(slice_register(0, SLICE_STATUS), 0, '1, SLVERR);
-    expect_read(CAPTURE_STATUS, 32'h40, 32'h40);
-    expect_read(IDENTITY, IDENTITY_VALUE);
-    cycles(8);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    wait_access(access);
-    if (access.response != SLVERR) fail($sformatf("slice read on the spine at core reset answered %0d", access.response));
-    wait_core_reset_done();
-    expect_read(slice_register(2, 0), 0);
-    expect_read(CAPTURE_STATUS, 32'h0, 32'hff01);
-    expect_read(MBIST_DONE_LOW, 0);
-    cycles(200);
-    expect_read(MBIST_CONTROL, 32'h0);
-
-    // normal operation after it
-    for (int s = 0; s < 8; s++) notify_mode[s] = 0;
-    set_descriptor(0, 0, 6000, 3, 1);
-    start_capture(1);
-    finish_capture();
-  endtask
-
-  task automatic test_cfg_reset();
-    axi_access access;
-    bit [31:0] status;
-    watchdog_cycles = 100000;
-    power_on();
-    quiet_traffic();
-
-    // sticky bits set before the reset
-    set_descriptor(0, 0, 50, 6, 2);
-    drain_ready_percent = 40;
-    start_capture(1);
-    expect_write(MBIST_CONTROL, 1);
-    finish_capture();
-    start_capture(1);
-    finish_capture(60000, 0);
-    expect_write(CAPTURE_CONTROL, 32'h100);
-    read_value(CAPTURE_STATUS, status);
-    if (status[5:4] != 2'b11) fail($sformatf("CAPTURE_STATUS %h before cfg reset", status));
-    expect_read(MBIST_CONTROL, 32'h4);
-
-    // a capture in mid-traffic, and a slice read on the spine at the reset
-    for (int s = 0; s < 3; s++) begin
-      set_descriptor(s, 0, 3000 + 200 * s, 24, 2);
-      use_descriptor_pages(s, 4);
-      notify_mode[s] = 1;
-      write_percent[s] = 3;
-      request_ready_percent[s] = 80;
-    end
-    start_capture(3'b111);
-    cycles(300);
-    access = post_access(0, slice_register(1, 0));
-    while (!access.address_done && !access.done) @(posedge core_clk);
-    @(negedge core_clk);
-    while (!cfg_clk) @(negedge core_clk);
-    cfg_rst_n = 0;
-    repeat (12) @(negedge core_clk);
-    cfg_rst_n = 1;
-    expect_read(slice_register(2, 0), descriptor_value(3200, 24, 2));
-    if (!access.aborted) fail("the read on the spine survived cfg reset");
-    expect_read(CAPTURE_CONTROL, 32'h0);
-    read_value(CAPTURE_STATUS, status);
-    if (status[5:4] != 0) fail($sformatf("sticky bits %b survived cfg reset", status[5:4]));
-    if (!status[0]) fail("capture not running after cfg reset");
-    expect_read(MBIST_CONTROL, 32'h0, 32'h4);
-    finish_capture();
-  endtask
-
-  task automatic test_tap();
-    bit [127:0] captured;
-    bit [127:0] pattern;
-    bit value;
-    watchdog_cycles = 100000;
-    power_on();
-
-    // trst_n with tck stopped, then Shift-IR from the first edge
-    tck_running = 0;
-    #100;
-    tms = 1;
-    trst_n = 0;
-    #200;
-    trst_n = 1;
-    #10;
-    tms = 0;
-    tck_running = 1;
-    @(posedge tck);
-    tap_move(1);
-    tap_move(1);
-    tap_move(0);
-    tap_move(0);
-    tap_shifting = 1;
-    for (int i = 0; i < 4; i++) begin
-      tap_clock(i == 3, 0, value);
-      captured[i] = value;
-    end
-    tap_shifting = 0;
-    if (captured[3:0] != 4'b0001) fail($sformatf("Capture-IR after trst_n shifted %b", captured[3:0]));
-    tap_move(1);
-    tap_move(0);
-
-    // BYPASS for code 0000, then every unused code
-    tap_shift(0, 128'h3, 2, captured);
-    if (captured[1:0] != 2'b10) fail($sformatf("code 0000 is not a one-bit BYPASS: %b", captured[1:0]));
-    tap_idle();
-    tap_shift(0, 128'h0, 32, captured);
-    if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after Test-Logic-Reset %h", captured[31:0]));
-    for (int code = 0; code < 16; code++) begin
-      if (code == 1 || code == 8 || code == 9) continue;
-      pattern = 128'($urandom) | 128'h1;
-      tap_instruction(4'(code));
-      tap_shift(0, pattern, 17, captured);
-      if (captured[0] != 0 || captured[16:1] != pattern[15:0])
-        fail($sformatf("code %b is not a one-bit BYPASS: in %h out %h", code, pattern[15:0], captured[16:0]));
-    end
-    tap_instruction(4'b0001);
-    tap_shift(0, 128'h0, 32, captured);
-    if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE %h", captured[31:0]));
-
-    // MBIST_CONTROL with 0 starts nothing, MBIST_STATUS idle
-    tap_instruction(4'b1000);
-    tap_shift(0, 128'h0, 1, captured);
-    if (captured[0] != 0) fail("MBIST_CONTROL Capture-DR loaded 1");
-    tap_instruction(4'b1001);
-    tap_shift(0, 128'h0, 82, captured);
-    if (captured[81:0] != 0) fail($sformatf("MBIST_STATUS %h with no BIST run", captured[81:0]));
-    expect_read(MBIST_CONTROL, 32'h0);
-
-    // trst_n in the middle of a shift
-    tap_instruction(4'b1001);
-    tap_move(1);
-    tap_move(0);
-    tap_move(0);
-    tap_move(0);
-    @(negedge tck);
-    tms = 1;
-    trst_n = 0;
-    #60;
-    trst_n = 1;
-    tap_move(0);
-    tap_shift(0, 128'h0, 32, captured);
-    if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after trst_n in Shift-DR %h", captured[31:0]));
-
-    // a BIST from the TAP, seen by the TAP and by AXI
-    tap_mbist_start();
-    bist_wait();
-    check_bist_passed(0);
-  endtask
-
-  task automatic test_axi();
-    axi_access first;
-    axi_access second;
-    bit [31:0] status;
-    bit [1:0] response;
-    bit [15:0] unmapped [] = '{16'h0020, 16'h0024, 16'h00fc, 16'h0100, 16'h0800, 16'h0ffc, 16'h1090, 16'h10fc,
-                               16'h1790, 16'h1800, 16'h1f00, 16'h2000, 16'h8000, 16'hfffc};
-    watchdog_cycles = 60000;
-    power_on();
-    quiet_traffic();
-
-    expect_read(IDENTITY, IDENTITY_VALUE);
-    axi_write(IDENTITY, 32'h0, response);
-    expect_read(IDENTITY, IDENTITY_VALUE);
-    expect_read(CAPTURE_CONTROL, 32'h0);
-    expect_read(CAPTURE_STATUS, 32'h0);
-    expect_read(MBIST_CONTROL, 32'h0);
-    expect_read(MBIST_DONE_LOW, 32'h0);
-    expect_read(MBIST_DONE_HIGH, 32'h0);
-    expect_read(MBIST_FAIL_LOW, 32'h0);
-    expect_read(MBIST_FAIL_HIGH, 32'h0);
-
-    // SLICE_ENABLE and strobes
-    expect_write(CAPTURE_CONTROL, 32'ha5);
-    expect_read(CAPTURE_CONTROL, 32'ha5);
-    expect_write(CAPTURE_CONTROL, 32'hfffffe5a);
-    expect_read(CAPTURE_CONTROL, 32'h5a);
-    expect_write(CAPTURE_CONTROL, 32'hc3, OKAY, 4'b1110);
-    expect_read(CAPTURE_CONTROL, 32'h5a);
-    expect_write(CAPTURE_CONTROL, 32'h0, OKAY, 4'b0001);
-    expect_read(CAPTURE_CONTROL, 32'h0);
-
-    // START with SLICE_ENABLE zero, written through byte 1 alone
-    expect_write(CAPTURE_CONTROL, 32'h1ff, OKAY, 4'b0010);
-    expect_read(CAPTURE_CONTROL, 32'h0);
-    expect_read(CAPTURE_STATUS, 32'h20);
-    expect_write(CAPTURE_STATUS, 32'hffffffdf);
-    expect_read(CAPTURE_STATUS, 32'h20);
-    expect_write(CAPTURE_STATUS, 32'h20, OKAY, 4'b0010);
-    expect_read(CAPTURE_STATUS, 32'h20);
-    expect_write(CAPTURE_STATUS, 32'h20);
-    expect_read(CAPTURE_STATUS, 32'h0);
-
-    // MBIST_CONTROL has no stored bits
-    expect_write(MBIST_CONTROL, 32'hfffffff0);
-    expect_read(MBIST_CONTROL, 32'h0);
-    axi_write(MBIST_DONE_LOW, 32'hffffffff, response);
-    expect_read(MBIST_DONE_LOW, 32'h0);
-
-    // unmapped addresses and descriptors beyond the table
-    foreach (unmapped[i]) begin
-      expect_read(unmapped[i], 32'h0, '1, SLVERR);
-      expect_write(unmapped[i], 32'hffffffff, SLVERR);
-    end
-    for (int i = entries; i < 32; i++) begin
-      expect_read(slice_register(i % 8, 4 * i), 32'h0, '1, SLVERR);
-      expect_write(slice_register(i % 8, 4 * i), 32'h1234, SLVERR);
-    end
-    for (int s = 0; s < 8; s++) begin
-      expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 24'h10});
-      expect_read(slice_register(s, PAGES_COPIED), 32'h0);
-      expect_read(slice_register(s, PAGES_RECOPIED), 32'h0);
-      expect_read(slice_register(s, CLEARS_SKIPPED), 32'h0);
-    end
-    axi_write(slice_register(3, SLICE_STATUS), 32'h0, response);
-    expect_read(slice_register(3, SLICE_STATUS), {8'(entries), 24'h10});
-
-    // descriptor fields and strobes
-    for (int s = 0; s < 8; s++) begin
-      expect_write(slice_register(s, 12), 32'hffffffff);
-      expect_read(slice_register(s, 12), 32'h3fffdfff);
-      expect_write(slice_register(s, 12), 32'h12345678, OKAY, 4'b1010);
-      expect_read(slice_register(s, 12), ((32'h3fffdfff & ~32'hff00ff00) | (32'h12345678 & 32'hff00ff00)) & 32'h3fffdfff);
-      expect_write(slice_register(s, 4 * (entries - 1)), 32'(s * 'h01010101));
-      expect_read(slice_register(s, 4 * (entries - 1)), 32'(s * 'h01010101) & 32'h3fffdfff);
-    end
-    for (int s = 0; s < 8; s++) begin
-      set_descriptor(s, 3, 0, 0, 0);
-      set_descriptor(s, entries - 1, 0, 0, 0);
-    end
-
-    // a write and a read that wait together: the write is served first
-    first = new(1, CAPTURE_CONTROL, 32'h3c, 4'hf);
-    second = new(0, CAPTURE_CONTROL, 0, 0);
-    write_queue.push_back(first);
-    read_queue.push_back(second);
-    wait_access(first);
-    wait_access(second);
-    if (second.read_data != 32'h3c) fail($sformatf("read waiting with a write returned %h", second.read_data));
-    if (first.response_edge > second.response_edge) fail("the read was answered before the write that waited with it");
-
-    // response back-pressure and channel order
-    first = new(1, CAPTURE_CONTROL, 32'h11, 4'hf);
-    first.response_delay = 7;
-    run_access(first);
-    if (first.response_wait < 6) fail("write response was not held against axi_bready");
-    second = new(0, CAPTURE_CONTROL, 0, 0);
-    second.response_delay = 7;
-    run_access(second);
-    if (second.read_data != 32'h11 || second.response_wait < 6) fail("read response was not held against axi_rready");
-    first = new(1, CAPTURE_CONTROL, 32'h22, 4'hf);
-    first.data_delay = 6;
-    run_access(first);
-    expect_read(CAPTURE_CONTROL, 32'h22);
-    first = new(1, CAPTURE_CONTROL, 32'h44, 4'hf);
-    first.address_delay = 6;
-    run_access(first);
-    expect_read(CAPTURE_CONTROL, 32'h44);
-    first = new(1, slice_register(6, 8), 32'h0001_4007, 4'hf);
-    first.address_delay = 3;
-    first.response_delay = 3;
-    run_access(first);
-    expect_read(slice_register(6, 8), 32'h0001_4007);
-    set_descriptor(6, 2, 0, 0, 0);
-
-    // accesses that meet a running capture
-    set_descriptor(0, 0, 700, 8, 2);
-    drain_ready_percent = 30;
-    start_capture(1);
-    expect_write(slice_register(0, 0), descriptor_value(1, 1, 1), SLVERR);
-    expect_read(slice_register(0, 0), descriptor_value(700, 8, 2));
-    set_descriptor(1, 0, 5, 1, 2);
-    expect_write(CAPTURE_CONTROL, 32'h103);
-    read_value(CAPTURE_STATUS, status);
-    if (status[5] != 1 || status[15:8] != 1) fail($sformatf("CAPTURE_STATUS %h after a start during a capture", status));
-    read_value(slice_register(0, SLICE_STATUS), status);
-    if (status[4]) fail("SLICE_STATUS shows empty banks in a running capture");
-    finish_capture();
-    expect_write(CAPTURE_STATUS, 32'h20);
-    expect_read(slice_register(0, SLICE_STATUS), {8'(entries), 24'h1a});
-    expect_read(slice_register(1, SLICE_STATUS), {8'(entries), 24'h10});
-    expect_read(slice_register(0, PAGES_COPIED), 32'd8);
-    set_descriptor(0, 0, 701, 1, 2);
-    expect_read(CAPTURE_STATUS, 32'h100);
-  endtask
-
-  task automatic test_backpressure();
-    longint stall_start;
-    int packets_before;
-    int others = 0;
-    watchdog_cycles = 160000;
-    power_on();
-    quiet_traffic();
-    for (int s = 0; s < 8; s++) begin
-      set_descriptor(s, 0, 200 * s + 10, 16, 2);
-      set_descriptor(s, 1, 4000 + 200 * s, 8, 1);
-      use_descriptor_pages(s, 4);
-      notify_mode[s] = 1;
-      write_percent[s] = 2;
-      request_ready_percent[s] = random_range(60, 90);
-    end
-    drain_ready_percent = 50;
-    start_capture(8'hff);
-
-    // one slice stalls in the middle of a page for a long time
-    wait_page_started(2, 413, 5);
-    request_stall[2] = 1;
-    stall_start = edge_count;
-    packets_before = model.packet_slices.size();
-    cycles(2500);
-    for (int i = packets_before; i < model.packet_slices.size(); i++) if (model.packet_slices[i] != 2) others++;
-    $display("%0d packets of other slices drained while slice 2 stalled", others);
-    if (others < 40) fail($sformatf("only %0d packets of other slices drained during the stall", others));
-    if (model.slices[2].current.requested >= model.slices[2].current.words) fail("stalled slice finished its page");
-    request_stall[2] = 0;
-    finish_capture();
-  endtask
-
-  task automatic test_random();
-    watchdog_cycles = 200000;
-    power_on();
-    for (int round = 0; round < 5; round++) begin
-      int mask = random_range(1, 255);
-      quiet_traffic();
-      fixed_latency = random_range(0, 1) == 0 ? 0 : random_range(2, 8);
-      drain_ready_percent = random_range(30, 100);
-      ack_delay_min = random_range(1, 10);
-      ack_delay_max = ack_delay_min + random_range(0, 60);
-      for (int s = 0; s < 8; s++) begin
-        if (!mask[s]) continue;
-        for (int d = 0; d < 3; d++) begin
-          int index = random_range(0, entries - 1);
-          int width = random_range(0, 3);
-          int count = random_range(0, width == 0 ? 2 : 5);
-          int base = random_range(0, 3) == 0 ? random_range(8185, 8191) : random_range(0, 8191);
-          set_descriptor(s, index, base, count, width);
-        end
-        use_descriptor_pages(s, 3);
-        notify_mode[s] = random_range(0, 4) == 0 ? 2 : 1;
-        write_percent[s] = random_range(0, 8);
-        request_ready_percent[s] = random_range(40, 100);
-      end
-      start_capture(mask);
-      if (round == 2) begin
-        cycles(random_range(50, 600));
-        core_reset_pulse(random_range(4, 12));
-        wait_core_reset_done();
-        for (int s = 0; s < 8; s++) wait_fill(s);
-      end else begin
-        finish_capture();
-        for (int s = 0; s < 8; s++) if (mask[s]) clear_descriptors(s);
-      end
-      if (round == 3) begin
-        expect_write(MBIST_CONTROL, 1);
-        bist_wait();
-        check_bist_passed(0, 0);
-      end
-    end
-  endtask
-
-  task automatic run_test();
-    case (test_name)
-      "virus": test_virus();
-      "live": test_live();
-      "notify_stream": test_notify_stream();
-      "widths": test_widths();
-      "mbist": test_mbist();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "tap": test_tap();
-      "axi": test_axi();
-      "backpressure": test_backpressure();
-      "random": test_random();
-      default: fail({"unknown test ", test_name});
-    endcase
-  endtask
-
   initial begin
-    core_rst_n = 0;
-    cfg_rst_n = 0;
-    trst_n = 0;
-    tms = 1;
-    tdi = 0;
-    tck_running = 1;
-    tap_shifting = 0;
-    period_ns = 1.0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    quarter_period = period_ns / 4.0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
-    model = new(32'(seed) * 32'h2545f491);
-    watchdog_cycles = 300000;
-    edge_count = 0;
-    cfg_edge_count = 0;
-    edge_time = 0;
-    core_rst_previous = 0;
-    core_assert_edge = 0;
-    core_release_edge = -1;
-    core_flush_pending = 0;
-    core_ever_released = 0;
-    cfg_rst_previous = 0;
-    cfg_assert_edge = 0;
-    cfg_release_edge = -1;
-    cfg_ever_released = 0;
-    capture_running = 0;
-    capture_mask = 0;
-    capture_start_edge = 0;
-    freeze_seen = 0;
-    freeze_fell = 0;
-    freeze_rise_edge = -1;
-    freeze_fall_edge = -1;
-    acknowledge_edge = -1;
-    acknowledge_release_edge = -1;
-    acknowledge_state = 0;
-    freeze_previous = 0;
-    freeze_change_edge = 0;
-    acknowledge_change_edge = 0;
-    core_reset_change_edge = 0;
-    ack_delay_min = 6;
-    ack_delay_max = 40;
-    first_request_edge = -1;
-    entries = 16;
-    write_current = null;
-    read_current = null;
-    previous_bvalid = 0;
-    previous_bready = 0;
-    previous_bresp = 0;
-    previous_rvalid = 0;
-    previous_rready = 0;
-    previous_rdata = 0;
-    previous_rresp = 0;
-    last_bvalid_edge = -1;
-    last_rvalid_edge = -1;
-    stale_latency_until = 0;
-    drain_hold_low = 0;
-    final_write_enabled = 1;
-    fill_upper = 1;
-    for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
-    for (int s = 0; s < 8; s++) begin
-      stream_counter[s] = 0;
-      copied_count[s] = 0;
-      recopied_count[s] = 0;
-      skipped_count[s] = 0;
-      next_request_ready[s] = 0;
-      next_response_valid[s] = 0;
-      next_response_data[s] = '0;
-      next_notify_valid[s] = 0;
-      next_notify_page[s] = '0;
-      request_ready[s] = 0;
-      response_valid[s] = 0;
-      response_data[s] = '0;
-      notify_valid[s] = 0;
-      notify_page[s] = '0;
-    end
-    quiet_traffic();
-    next_drain_ready = 0;
-    next_freeze_acknowledge = 0;
-    next_awvalid = 0;
-    next_awaddr = '0;
-    next_wvalid = 0;
-    next_wdata = '0;
-    next_wstrb = '0;
-    next_bready = 0;
-    next_arvalid = 0;
-    next_araddr = '0;
-    next_rready = 0;
-    drain_ready = 0;
-    freeze_acknowledge = 0;
-    axi_awvalid = 0;
-    axi_awaddr = '0;
-    axi_wvalid = 0;
-    axi_wdata = '0;
-    axi_wstrb = '0;
-    axi_bready = 0;
-    axi_arvalid = 0;
-    axi_araddr = '0;
-    axi_rready = 0;
-    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
-    run_test();
-    cycles(20);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", error_count);
-    $finish;
+    environment = new(ports);
+    environment.run();
   end
 
 endmodule

@@ -673,8 +673,10 @@ package quarry_reference_model;
       foreach (slice.freeze_image[page]) begin
         if (!image.exists(s * PAGES + page))
           fail($sformatf("slice %0d: host has no copy of page %0d", s, page));
-        else if (image[s * PAGES + page] != slice.freeze_image[page])
+        else if (image[s * PAGES + page] != slice.freeze_image[page]) begin
+          describe_page(s, page);
           fail($sformatf("slice %0d: host copy of page %0d differs from memory at freeze", s, page));
+        end
       end
       foreach (slice.drained[i]) begin
         page_record record = slice.drained[i];
@@ -694,6 +696,24 @@ package quarry_reference_model;
       foreach (slice.frozen[i]) slice.dirty[slice.frozen[i].page] = 0;
       slice.in_capture = 0;
       slice.pass = IDLE;
+    endfunction
+
+    function void describe_page(int s, int page);
+      slice_model slice = slices[s];
+      $display("page %0d of slice %0d: last write %0d, last notify %0d, capture start %0d, freeze %0d", page, s,
+               slice.last_write[page], slice.last_notify[page], slice.start_edge, slice.freeze_edge);
+      foreach (slice.live[i])
+        if (slice.live[i].page == page)
+          $display("  live entry %0d, descriptor %0d, group %0d starting at %0d", i, slice.live[i].descriptor,
+                   slice.live[i].group, slice.group_start[slice.live[i].group]);
+      foreach (slice.frozen[i])
+        if (slice.frozen[i].page == page)
+          $display("  frozen entry %0d, status %s (with skips %s), copied %0b", i, slice.frozen[i].status_without_skips.name(),
+                   slice.frozen[i].status_with_skips.name(), slice.frozen[i].copied);
+      foreach (slice.drained[i])
+        if (slice.drained[i].page == page)
+          $display("  copy started at %0d, frozen %0b, last response %0d", slice.drained[i].start_edge,
+                   slice.drained[i].frozen, slice.drained[i].last_response_edge);
     endfunction
 
     function void clear_image();

@@ -41,12 +41,18 @@ proc report_placement {stage} {
   puts [format "stage %s: worst setup slack %.1f ps, tns %.1f ps, utilization %.3f, %d cells, %.1f%% SLVT" \
     $stage $worst $total $utilization $cells [expr {100.0 * $slvt}]]
 
-  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary > [report_file $stage.paths]
+  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary -sort_by_slack > [report_file $stage.paths]
+  report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 40 -endpoint_path_count 1 -format summary -sort_by_slack > [report_file $stage.registers]
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [report_file $stage.timing]
   report_design_area
 }
 
-proc save_picture {path} {
+proc save_picture {path density_map} {
   file mkdir [file dirname $path]
-  save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} $path
+  set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+  if {$density_map} {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+  }
+  save_image -width 520 {*}$options $path
 }

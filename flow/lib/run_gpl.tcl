@@ -17,7 +17,7 @@ check_done "before global placement"
 # synthesis buffers go, ports get their own
 remove_buffers
 buffer_ports
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # scan chains by location
 lassign $scan_chain_ports first_chain chains

@@ -41,3 +41,7 @@ set strap_top_gap 2.4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
+# the slices' abstracts block M1 to M6 over most of the die, so routability-driven placement
+# never reaches its target there and only costs time
+set place_options {}
+set picture_density_map 1

@@ -34,3 +34,5 @@ set strap_m6_pitch 5.4
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.70
+set place_options {-routability_driven}
+set picture_density_map 0
