@@ -100,3 +100,15 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP)
+
+# verification
+.PHONY: bench model ci
+bench:
+	bash scripts/run_bench.sh
+
+model:
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model
+
+ci:
+	bash scripts/ci.sh

@@ -84,7 +84,8 @@
   "model": "tb/quarry_reference_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "quarry_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,12 +20,12 @@ The plan was reviewed before design work by reading it against the requirements.
      - serious
      - A store loop with a 32 KB stride sends a non-merging notify every cycle. Clears steal write cycles, the queue overflows and a notify is dropped, so a written page is skipped in the frozen pass.
      - Clears only while the queue has two free entries, so it cannot overflow. No notify is dropped outside the map fill.
-     - ``notify_stress``, both Murphi models
+     - ``notify_stream``, both Murphi models
    * - DR-3
      - serious
      - A capture started right after reset runs during the 128-write map fill, notifies overflow the queue, and a written page is skipped.
      - A start waits for the fill. Notifies during the fill are discarded, because the fill sets every bit.
-     - ``reset_core``, ``mbist``
+     - ``core_reset``, ``mbist``
    * - DR-4
      - serious
      - MBIST started from the TAP during a live pass rewrites banks that are draining, and the walker's clears collide with the march.
@@ -50,12 +50,12 @@ The plan was reviewed before design work by reading it against the requirements.
      - serious
      - A read on the spine when ``core_rst_n`` is asserted never returns. Writes during core reset were lost with ``OKAY``. After ``cfg_rst_n`` an old response answered a new read.
      - Slice accesses during or across a core reset complete with ``SLVERR``. After a configuration reset the bridge waits until the spine is empty.
-     - ``reset_core``, ``reset_cfg``
+     - ``core_reset``, ``cfg_reset``
    * - DR-9
      - serious
      - Responses to reads issued before a core reset arrive after it and shift every later record.
      - After a core reset the requester waits the port's maximum latency, and drops a response with nothing outstanding.
-     - ``reset_core``
+     - ``core_reset``
    * - DR-10
      - serious
      - With ``tck`` stopped, a ``trst_n`` pulse does not reset a TAP with synchronous reset, so an MBIST instruction can be active at power-up.
@@ -85,7 +85,7 @@ The plan was reviewed before design work by reading it against the requirements.
      - minor
      - A core reset in mid-packet leaves the host without a packet boundary.
      - ``drain_first``, and the host drops an interrupted packet.
-     - ``reset_core``
+     - ``core_reset``
    * - DR-16
      - minor
      - Four top chains over about 6,000 top flops are longer than a slice's chains and set the shift time.
@@ -95,12 +95,12 @@ The plan was reviewed before design work by reading it against the requirements.
      - serious
      - A notify every cycle to a new map word keeps the queue one entry short of the two that a clear needs, so the walker waits for ever and the capture hangs.
      - A live-pass clear that finds no room is skipped and its pages copied. Their bits stay set and the frozen pass recopies them.
-     - ``notify_stress``, pipeline model
+     - ``notify_stream``, pipeline model
    * - DR-18
      - serious
      - An asynchronously asserted reset reaches a running domain's registers at different times, so a reset of one domain can create a transfer in the other.
      - Both edges of each raw reset are synchronized, so a domain's reset changes only on its own clock. Minimum pulse of four cycles.
-     - ``reset_core``, ``reset_cfg``
+     - ``core_reset``, ``cfg_reset``
    * - DR-19
      - serious
      - With both 128-bit words of a line equal, the response bus and coalescer switch 25% of their bits, a third of what real data can.

@@ -127,6 +127,21 @@ module quarry_mce (
   output logic [39:0]  scan_out
 );
 
+  // Requests are aligned to 32-bit words, so address bits 1:0 are zero. They are tied
+  // here rather than taken from the slice, whose timing view has no arc for a constant pin.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0] slice_address_low [8];
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign cluster0_request_address[1:0] = 2'b00;
+  assign cluster1_request_address[1:0] = 2'b00;
+  assign cluster2_request_address[1:0] = 2'b00;
+  assign cluster3_request_address[1:0] = 2'b00;
+  assign cluster4_request_address[1:0] = 2'b00;
+  assign cluster5_request_address[1:0] = 2'b00;
+  assign cluster6_request_address[1:0] = 2'b00;
+  assign cluster7_request_address[1:0] = 2'b00;
+
   // resets
   logic             core_reset_root;
   logic             core_reset;
@@ -591,7 +606,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster0_request_valid),
     .cluster_request_ready   (cluster0_request_ready),
-    .cluster_request_address (cluster0_request_address),
+    .cluster_request_address ({cluster0_request_address[21:2], slice_address_low[0]}),
     .cluster_request_width   (cluster0_request_width),
     .cluster_response_valid  (cluster0_response_valid),
     .cluster_response_data   (cluster0_response_data),
@@ -632,7 +647,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster1_request_valid),
     .cluster_request_ready   (cluster1_request_ready),
-    .cluster_request_address (cluster1_request_address),
+    .cluster_request_address ({cluster1_request_address[21:2], slice_address_low[1]}),
     .cluster_request_width   (cluster1_request_width),
     .cluster_response_valid  (cluster1_response_valid),
     .cluster_response_data   (cluster1_response_data),
@@ -673,7 +688,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster2_request_valid),
     .cluster_request_ready   (cluster2_request_ready),
-    .cluster_request_address (cluster2_request_address),
+    .cluster_request_address ({cluster2_request_address[21:2], slice_address_low[2]}),
     .cluster_request_width   (cluster2_request_width),
     .cluster_response_valid  (cluster2_response_valid),
     .cluster_response_data   (cluster2_response_data),
@@ -714,7 +729,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster3_request_valid),
     .cluster_request_ready   (cluster3_request_ready),
-    .cluster_request_address (cluster3_request_address),
+    .cluster_request_address ({cluster3_request_address[21:2], slice_address_low[3]}),
     .cluster_request_width   (cluster3_request_width),
     .cluster_response_valid  (cluster3_response_valid),
     .cluster_response_data   (cluster3_response_data),
@@ -755,7 +770,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster4_request_valid),
     .cluster_request_ready   (cluster4_request_ready),
-    .cluster_request_address (cluster4_request_address),
+    .cluster_request_address ({cluster4_request_address[21:2], slice_address_low[4]}),
     .cluster_request_width   (cluster4_request_width),
     .cluster_response_valid  (cluster4_response_valid),
     .cluster_response_data   (cluster4_response_data),
@@ -796,7 +811,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster5_request_valid),
     .cluster_request_ready   (cluster5_request_ready),
-    .cluster_request_address (cluster5_request_address),
+    .cluster_request_address ({cluster5_request_address[21:2], slice_address_low[5]}),
     .cluster_request_width   (cluster5_request_width),
     .cluster_response_valid  (cluster5_response_valid),
     .cluster_response_data   (cluster5_response_data),
@@ -837,7 +852,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster6_request_valid),
     .cluster_request_ready   (cluster6_request_ready),
-    .cluster_request_address (cluster6_request_address),
+    .cluster_request_address ({cluster6_request_address[21:2], slice_address_low[6]}),
     .cluster_request_width   (cluster6_request_width),
     .cluster_response_valid  (cluster6_response_valid),
     .cluster_response_data   (cluster6_response_data),
@@ -878,7 +893,7 @@ module quarry_mce (
     .core_reset              (core_reset),
     .cluster_request_valid   (cluster7_request_valid),
     .cluster_request_ready   (cluster7_request_ready),
-    .cluster_request_address (cluster7_request_address),
+    .cluster_request_address ({cluster7_request_address[21:2], slice_address_low[7]}),
     .cluster_request_width   (cluster7_request_width),
     .cluster_response_valid  (cluster7_response_valid),
     .cluster_response_data   (cluster7_response_data),

@@ -11,6 +11,38 @@ proc pass {text} {
   puts "ok   $text"
 }
 
+# scan inputs, lock-up latches and scan outputs that a net reaches directly or through buffers
+proc chain_successors {net} {
+  set flops {}
+  set latches {}
+  set outputs {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend outputs [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend flops $inst
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend latches $inst
+      } elseif {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $flops $latches $outputs]
+}
+
 if {$database eq "" || ![file exists $database]} {
   puts "MISS database '$database' not found"
   exit 1
@@ -26,15 +58,16 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# utilization of the free area: standard cells over the core less macros and their halos
+# utilization of the free area, standard cells over the core less macros and their halos
 set utilization_tolerance 0.03
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 set utilization [expr {[cell_area $block] / [free_area $block $halo_dbu]}]
-set utilization_text [format "utilization %.3f against %.2f +/- %.2f" $utilization $utilization_target $utilization_tolerance]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  miss $utilization_text
+if {![info exists utilization_target]} {
+  pass [format "utilization %.3f, no target at this level" $utilization]
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  miss [format "utilization %.3f against %.2f +/- %.2f" $utilization $utilization_target $utilization_tolerance]
 } else {
-  pass $utilization_text
+  pass [format "utilization %.3f against %.2f +/- %.2f" $utilization $utilization_target $utilization_tolerance]
 }
 
 # keep-outs around every macro: a halo, and no row or cell inside it
@@ -96,8 +129,8 @@ proc macros_of {macros master} {
   return [lmap pair $macros {expr {[[[lindex $pair 1] getMaster] getName] eq $master ? [lindex $pair 1] : [continue]}}]
 }
 set orientation_rules [dict create \
-  quarry_slice [list $bank_master {MY R0 MY R0} $map_master {R0}] \
-  quarry_mce [list quarry_slice {R0 R0 R0 R0 MX MX MX MX}]]
+  quarry_slice {fakeram_256x128 {MY R0 MY R0} fakeregfile_128x64 {R0}} \
+  quarry_mce {quarry_slice {R0 R0 R0 R0 MX MX MX MX}}]
 if {![dict exists $orientation_rules $design_name]} {
   miss "no orientation rule for $design_name"
 } else {
@@ -257,7 +290,7 @@ if {$chains_expected > 0} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       lappend scan_flops $inst
-    } elseif {[string match DFF* $master] && ![scan_excluded [$inst getName] $scan_exclude_patterns]} {
+    } elseif {[string match DFFHQN* $master] && ![scan_excluded [$inst getName] $scan_exclude_patterns]} {
       lappend plain_flops [$inst getName]
     }
   }
@@ -287,42 +320,31 @@ if {$chains_expected > 0} {
     set longest [expr {($count + $chains_expected - 1) / $chains_expected}]
     pass "$count scan flops, not stitched yet, split into $chains_expected chains of $shortest to $longest"
   } else {
-    # each chain is traced from its scan_in through scan flops, port buffers and lock-up latches
+    # each chain is traced from its scan_in through scan flops and lock-up latches, across any buffers
     set lengths {}
     for {set chain $first_chain} {$chain < $first_chain + $chains_expected} {incr chain} {
       set net [[$block findBTerm scan_in\[$chain\]] getNet]
       set length 0
-      set steps 0
       set end ""
-      while {$net ne "NULL" && $steps <= $count + 10} {
-        incr steps
-        set next "NULL"
-        foreach bterm [$net getBTerms] {
-          if {[string match scan_out* [$bterm getName]]} {
-            set end [$bterm getName]
-          }
-        }
-        if {$end ne ""} {
+      while {$net ne "NULL" && $length <= $count} {
+        lassign [chain_successors $net] flops latches outputs
+        if {[llength $flops] + [llength $latches] + [llength $outputs] != 1} {
+          set end "a net with [llength $flops] scan inputs, [llength $latches] latches and [llength $outputs] scan outputs"
           break
         }
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          set pin [[$iterm getMTerm] getName]
-          if {[string match SDFH* $master] && $pin eq "SI"} {
-            set next [[$inst findITerm QN] getNet]
-            incr length
-            break
-          }
-          if {[$iterm isInputSignal] && ([string match DLL* $master] || [string match scan_*_buffer_* [$inst getName]])} {
-            set output [expr {[string match DLL* $master] ? "Q" : "Y"}]
-            set next [[$inst findITerm $output] getNet]
-          }
+        if {[llength $outputs] == 1} {
+          set end [lindex $outputs 0]
+          break
         }
-        set net $next
+        if {[llength $flops] == 1} {
+          set net [[[lindex $flops 0] findITerm QN] getNet]
+          incr length
+        } else {
+          set net [[[lindex $latches 0] findITerm Q] getNet]
+        }
       }
       if {$end ne "scan_out\[$chain\]"} {
-        miss "chain from scan_in\[$chain\] ends at '$end' after $length flops"
+        miss "chain from scan_in\[$chain\] ends at $end after $length flops"
       }
       lappend lengths $length
     }

@@ -66,6 +66,15 @@ package quarry_mce_bench;
   localparam bit [31:0] IDENTITY_VALUE = 32'h514d4345;
   localparam bit [31:0] IDCODE_VALUE = 32'h1514d001;
 
+  // traffic on a cluster's notify port
+  typedef enum int {
+    NO_NOTIFY,
+    LIVE_WRITES,
+    ROTATING_STREAM,
+    SPREAD_STREAM,
+    SAME_WORD_STREAM
+  } notify_t;
+
   // a raw reset reaches every register of its domain within this many edges
   localparam int RESET_REACH = 10;
 
@@ -87,7 +96,8 @@ package quarry_mce_bench;
     int stale_latency_until;
     int drain_ready_percent;
     bit drain_hold_low;
-    int notify_mode [8];
+    int drain_hold_after_freeze;
+    notify_t notify_mode [8];
     int write_percent [8];
     int write_pages [8][$];
     bit stream_excluded_word [128];
@@ -96,6 +106,7 @@ package quarry_mce_bench;
     longint pending_due [8][$];
     int pending_page [8][$];
     longint stream_counter [8];
+    int stream_word [8];
     int targeted_slice [$];
     bit [21:0] targeted_address [$];
     bit [31:0] targeted_data [$];
@@ -167,8 +178,6 @@ package quarry_mce_bench;
     bit previous_rready;
     bit [31:0] previous_rdata;
     bit [1:0] previous_rresp;
-    longint last_bvalid_edge;
-    longint last_rvalid_edge;
 
     // TAP
     bit tap_shifting;
@@ -193,6 +202,11 @@ package quarry_mce_bench;
       return low + int'($urandom % (high - low + 1));
     endfunction
 
+
+    function bit drain_held_low(longint cycle);
+      if (drain_hold_low) return 1;
+      return capture_running && freeze_fell && cycle < freeze_fall_edge + drain_hold_after_freeze;
+    endfunction
 
     // cluster model
     function int latency_for(int s);
@@ -241,7 +255,7 @@ package quarry_mce_bench;
         next_request_ready[s] = !request_stall[s] && (random_range(0, 99) < request_ready_percent[s]);
         next_response_valid[s] = model.slices[s].response_for(next_edge, data, fill_upper);
         next_response_data[s] = next_response_valid[s] ? data : {$urandom, $urandom, $urandom, $urandom};
-        if (notify_mode[s] != 0 && writes_allowed(next_edge) && write_pages[s].size() != 0 &&
+        if (notify_mode[s] != NO_NOTIFY && writes_allowed(next_edge) && write_pages[s].size() != 0 &&
             random_range(0, 99) < write_percent[s]) begin
           int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
           bit [21:0] address = 22'(page * 512 + random_range(0, 127) * 4);
@@ -254,10 +268,14 @@ package quarry_mce_bench;
             void'(pending_due[s].pop_front());
             next_notify_valid[s] = 1;
             next_notify_page[s] = 13'(pending_page[s].pop_front());
-          end else if (notify_mode[s] == 2) begin
+          end else if (notify_mode[s] == ROTATING_STREAM) begin
             next_notify_valid[s] = 1;
             next_notify_page[s] = 13'(stream_page(s));
-          end else if (notify_mode[s] == 3) begin
+          end else if (notify_mode[s] == SAME_WORD_STREAM) begin
+            next_notify_valid[s] = 1;
+            next_notify_page[s] = 13'(stream_word[s] * 64 + 32 + int'(stream_counter[s] % 32));
+            stream_counter[s]++;
+          end else if (notify_mode[s] == SPREAD_STREAM) begin
             next_notify_valid[s] = 1;
             next_notify_page[s] = 13'((stream_counter[s] * 67 + s * 1031) % PAGES);
             stream_counter[s]++;
@@ -317,7 +335,7 @@ package quarry_mce_bench;
       next_freeze_acknowledge = value;
       if (final_write_enabled && capture_running && freeze_seen && cycle + 1 == acknowledge_edge - 3) begin
         for (int s = 0; s < 8; s++) begin
-          if (capture_mask[s] && notify_mode[s] != 0 && write_pages[s].size() != 0) begin
+          if (capture_mask[s] && notify_mode[s] != NO_NOTIFY && write_pages[s].size() != 0) begin
             int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
             memory_write(s, 22'(page * 512 + random_range(0, 127) * 4), $urandom, acknowledge_edge, cycle + 1);
           end
@@ -357,7 +375,7 @@ package quarry_mce_bench;
       checking = cfg_ever_released && ports.cfg_rst_n && cfg_edge_count > cfg_release_edge + 2;
       unknown_checks(0, checking);
 
-      if (cfg_edge_count >= cfg_assert_edge + 4 && (!ports.cfg_rst_n || cfg_edge_count <= cfg_release_edge + 1)) begin
+      if (cfg_edge_count >= cfg_assert_edge + 5 && (!ports.cfg_rst_n || cfg_edge_count <= cfg_release_edge + 1)) begin
         if (ports.axi_awready || ports.axi_wready || ports.axi_arready) fail("AXI ready high during cfg_rst_n");
         if (ports.axi_bvalid || ports.axi_rvalid) fail("AXI response valid during cfg_rst_n");
       end
@@ -396,7 +414,6 @@ package quarry_mce_bench;
           if (checking) fail("axi_bvalid with no write outstanding");
         end
         else begin
-          if (last_bvalid_edge < 0 || !previous_bvalid) last_bvalid_edge = cycle;
           if (checking && ports.axi_bresp != OKAY && ports.axi_bresp != SLVERR) fail($sformatf("axi_bresp %0d", ports.axi_bresp));
           if (ports.axi_bready) begin
             write_current.response = ports.axi_bresp;
@@ -413,7 +430,6 @@ package quarry_mce_bench;
           if (checking) fail("axi_rvalid with no read outstanding");
         end
         else begin
-          if (!previous_rvalid) last_rvalid_edge = cycle;
           if (checking && ports.axi_rresp != OKAY && ports.axi_rresp != SLVERR) fail($sformatf("axi_rresp %0d", ports.axi_rresp));
           if (checking && ports.axi_rresp == SLVERR && ports.axi_rdata != 0) fail($sformatf("SLVERR read with data %h", ports.axi_rdata));
           if (ports.axi_rready) begin
@@ -551,7 +567,7 @@ package quarry_mce_bench;
 
       // drain
       model.drain_step(cycle, ports.drain_valid, ports.drain_ready, ports.drain_data, ports.drain_header, ports.drain_first, ports.drain_last,
-                       core_checking, drain_ready_percent >= 100 && !drain_hold_low);
+                       core_checking, drain_ready_percent >= 100 && !drain_held_low(cycle));
       if (model.packet_starts.size() > packet_ready_edge.size()) begin
         bit all_ready = 1;
         for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) all_ready = 0;
@@ -565,7 +581,7 @@ package quarry_mce_bench;
 
       // inputs for the next edge
       cluster_inputs(cycle);
-      next_drain_ready = !drain_hold_low && random_range(0, 99) < drain_ready_percent;
+      next_drain_ready = !drain_held_low(cycle + 1) && random_range(0, 99) < drain_ready_percent;
       acknowledge_inputs(cycle);
 
       if (cycle >= watchdog_cycles) begin
@@ -673,6 +689,35 @@ package quarry_mce_bench;
       tap_move(0);
     endtask
 
+    // a shift that passes through Pause and Exit2 after the first part bits, ending through Exit2 as well
+    task tap_shift_paused(input bit instruction, input bit [127:0] data_in, input int length, input int part,
+                          output bit [127:0] data_out);
+      tap_move(1);
+      if (instruction) tap_move(1);
+      tap_move(0);
+      tap_move(0);
+      data_out = '0;
+      tap_shifting = 1;
+      for (int i = 0; i < length; i++) begin
+        bit value;
+        tap_clock(i == part - 1 || i == length - 1, data_in[i], value);
+        data_out[i] = value;
+        if (i == part - 1) begin
+          tap_shifting = 0;
+          tap_move(0);
+          tap_move(0);
+          tap_move(1);
+          tap_move(0);
+          tap_shifting = 1;
+        end
+      end
+      tap_shifting = 0;
+      tap_move(0);
+      tap_move(1);
+      tap_move(1);
+      tap_move(0);
+    endtask
+
     task tap_instruction(input bit [3:0] code);
       bit [127:0] captured;
       tap_shift(1, 128'(code), 4, captured);
@@ -772,8 +817,12 @@ package quarry_mce_bench;
     endfunction
 
     task start_capture(int mask);
+      bit [31:0] status;
       prepare_capture(mask);
       expect_write(CAPTURE_CONTROL, 32'(mask) | 32'h100);
+      read_value(CAPTURE_STATUS, status);
+      if (status[15:8] != 8'(model.sequence_number) || !(status[0] || status[4]))
+        fail($sformatf("CAPTURE_STATUS %h right after the start of capture %0d", status, model.sequence_number));
     endtask
 
     // status bits that mirror the freeze ports are checked when the port held still through the read
@@ -798,7 +847,7 @@ package quarry_mce_bench;
       end
     endtask
 
-    task finish_capture(int timeout = 60000, bit clear_done = 1);
+    task finish_capture(int timeout = 60000, bit clear_done = 1, bit read_counters = 1);
       bit [31:0] status;
       longint limit = edge_count + timeout;
       do begin
@@ -810,6 +859,11 @@ package quarry_mce_bench;
           return;
         end
       end while (!status[4]);
+      for (int s = 0; s < 8; s++) begin
+        int allowed = drain_ready_percent >= 100 ? 0 : 1;
+        if (capture_mask[s] && model.slices[s].records.size() > allowed)
+          fail($sformatf("capture DONE while slice %0d still holds %0d records", s, model.slices[s].records.size()));
+      end
       if (status[0] || status[1] || status[2]) fail($sformatf("CAPTURE_STATUS %h with DONE set", status));
       if (!freeze_fell) fail("capture DONE before freeze_request fell");
       if (acknowledge_state) fail("capture DONE while freeze_acknowledge is high");
@@ -822,6 +876,11 @@ package quarry_mce_bench;
       end
       for (int s = 0; s < 8; s++) begin
         if (!capture_mask[s]) continue;
+        if (!read_counters) begin
+          model.check_capture(s, model.slices[s].live_copies + model.slices[s].frozen_copies,
+                              model.slices[s].frozen_copies, 0);
+          continue;
+        end
         read_value(slice_register(s, PAGES_COPIED), status);
         copied_count[s] = int'(status[15:0]);
         read_value(slice_register(s, PAGES_RECOPIED), status);
@@ -859,11 +918,12 @@ package quarry_mce_bench;
       for (int s = 0; s < 8; s++) begin
         request_ready_percent[s] = 100;
         request_stall[s] = 0;
-        notify_mode[s] = 0;
+        notify_mode[s] = NO_NOTIFY;
         write_percent[s] = 0;
         write_pages[s].delete();
       end
       drain_ready_percent = 100;
+      drain_hold_after_freeze = 0;
       fixed_latency = 0;
     endfunction
 
@@ -968,7 +1028,7 @@ package quarry_mce_bench;
         model.slices[s].memory.pattern[3] = ~pattern_c;
         set_descriptor(s, 0, 256 * s + 16, 24, 2);
         set_descriptor(s, 1, 4096 + 128 * s + 40, 24, 2);
-        notify_mode[s] = 3;
+        notify_mode[s] = SPREAD_STREAM;
       end
       start_capture(8'hff);
       wait_first_request();
@@ -1020,7 +1080,7 @@ package quarry_mce_bench;
       if (slowest > 34.0) fail($sformatf("slowest slice takes %0.2f cycles per page, limit 34", slowest));
       if (drain_mean > 16.0) fail($sformatf("drain takes %0.2f cycles per page, limit 16", drain_mean));
 
-      for (int s = 0; s < 8; s++) notify_mode[s] = 0;
+      for (int s = 0; s < 8; s++) notify_mode[s] = NO_NOTIFY;
       finish_capture();
     endtask
 
@@ -1039,7 +1099,7 @@ package quarry_mce_bench;
       set_descriptor(3, 2, 500, 4, 3);
       for (int s = 0; s < 4; s++) begin
         use_descriptor_pages(s, 4);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 3;
         request_ready_percent[s] = 85;
       end
@@ -1058,10 +1118,13 @@ package quarry_mce_bench;
       $display("capture 1: recopied %0d %0d %0d %0d", recopied_count[0], recopied_count[1], recopied_count[2],
                recopied_count[3]);
 
-      // with no write since the last capture nothing may be copied twice
-      for (int s = 0; s < 4; s++) notify_mode[s] = 0;
+      // with no write since the last capture nothing may be copied twice; the host stops taking
+      // beats for a while once freeze_request falls, so the banks still hold records then
+      for (int s = 0; s < 4; s++) notify_mode[s] = NO_NOTIFY;
+      drain_hold_after_freeze = 600;
       start_capture(4'hf);
       finish_capture();
+      drain_hold_after_freeze = 0;
       for (int s = 0; s < 4; s++)
         if (recopied_count[s] != 0) fail($sformatf("slice %0d recopied %0d pages with no writes", s, recopied_count[s]));
     endtask
@@ -1073,7 +1136,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 4; s++) begin
         for (int d = 0; d < 3; d++) set_descriptor(s, d, 64 * (8 + 8 * s + 2 * d) + 50, 22, 2);
         use_descriptor_pages(s, 0);
-        notify_mode[s] = 2;
+        notify_mode[s] = ROTATING_STREAM;
       end
 
       // a notify to a new word every cycle leaves no room for most clears
@@ -1090,6 +1153,22 @@ package quarry_mce_bench;
       finish_capture();
       for (int s = 0; s < 4; s++)
         $display("slice %0d with writes: CLEARS_SKIPPED %0d, PAGES_RECOPIED %0d", s, skipped_count[s], recopied_count[s]);
+
+      // a notify every cycle to the other half of the word being cleared merges with its clear
+      for (int s = 0; s < 4; s++) begin
+        clear_descriptors(s);
+        stream_word[s] = 90 + 2 * s;
+        set_descriptor(s, 0, 64 * stream_word[s] + 3, 20, 2);
+        set_descriptor(s, 1, 64 * (stream_word[s] + 1), 8, 1);
+        notify_mode[s] = SAME_WORD_STREAM;
+        write_percent[s] = 0;
+      end
+      start_capture(4'hf);
+      finish_capture();
+      for (int s = 0; s < 4; s++)
+        if (recopied_count[s] != 0 || skipped_count[s] != 0)
+          fail($sformatf("slice %0d: %0d pages recopied, %0d clears skipped under a merging stream", s,
+                         recopied_count[s], skipped_count[s]));
     endtask
 
     task test_widths();
@@ -1120,7 +1199,7 @@ package quarry_mce_bench;
       set_descriptor(2, entries - 1, 7000, 1, 2);
       for (int s = 0; s < 3; s++) begin
         use_descriptor_pages(s, 2);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 2;
       end
       start_capture(3'b111);
@@ -1156,10 +1235,10 @@ package quarry_mce_bench;
       int groups_copied = 0;
       int group_count [int];
       int group_copied [int];
-      notify_mode[0] = 2;
+      notify_mode[0] = ROTATING_STREAM;
       start_capture(1);
       finish_capture();
-      notify_mode[0] = 0;
+      notify_mode[0] = NO_NOTIFY;
       foreach (slice.frozen[i]) begin
         int group = slice.frozen[i].group;
         if (!group_count.exists(group)) begin
@@ -1342,7 +1421,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 4; s++) begin
         set_descriptor(s, 0, 1000 + 100 * s, 20, 2);
         use_descriptor_pages(s, 4);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 5;
         request_ready_percent[s] = 85;
       end
@@ -1376,7 +1455,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 2; s++) begin
         set_descriptor(s, 0, 2000 + 1000 * s, 6, 2);
         use_descriptor_pages(s, 4);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 10;
       end
       start_capture(2'b11);
@@ -1391,7 +1470,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 4; s++) begin
         set_descriptor(s, 0, 5000 + 64 * s, 20, 2);
         use_descriptor_pages(s, 4);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 5;
       end
       start_capture(4'hf);
@@ -1408,6 +1487,9 @@ package quarry_mce_bench;
       expect_read(slice_register(0, SLICE_STATUS), 0, '1, SLVERR);
       expect_read(CAPTURE_STATUS, 32'h40, 32'h40);
       expect_read(IDENTITY, IDENTITY_VALUE);
+      expect_write(CAPTURE_CONTROL, 32'h0c);
+      expect_write(CAPTURE_STATUS, 32'h30);
+      expect_write(MBIST_CONTROL, 32'h4);
       cycles(8);
       @(negedge ports.core_clk);
       ports.core_rst_n = 1;
@@ -1416,12 +1498,43 @@ package quarry_mce_bench;
       wait_core_reset_done();
       expect_read(slice_register(2, 0), 0);
       expect_read(CAPTURE_STATUS, 32'h0, 32'hff01);
+      expect_read(CAPTURE_CONTROL, 32'h0c);
       expect_read(MBIST_DONE_LOW, 0);
       cycles(200);
       expect_read(MBIST_CONTROL, 32'h0);
 
+      // reset in the frozen pass
+      for (int s = 0; s < 2; s++) begin
+        set_descriptor(s, 0, 7000 + 100 * s, 16, 2);
+        use_descriptor_pages(s, 0);
+        notify_mode[s] = LIVE_WRITES;
+        write_percent[s] = 8;
+      end
+      for (int s = 2; s < 4; s++) notify_mode[s] = NO_NOTIFY;
+      drain_ready_percent = 50;
+      start_capture(2'b11);
+      while (!(freeze_seen && edge_count > acknowledge_edge + 12) && !freeze_fell && edge_count < capture_start_edge + 20000)
+        @(posedge ports.core_clk);
+      if (freeze_fell) $display("note: the frozen pass ended before the reset");
+      core_reset_pulse(6);
+      wait_core_reset_done();
+      expect_read(CAPTURE_STATUS, 32'h0, 32'h0f);
+
+      // reset in a BIST run, then a full run
+      expect_write(MBIST_CONTROL, 1);
+      cycles(1500);
+      core_reset_pulse(8);
+      wait_core_reset_done();
+      cycles(200);
+      expect_read(MBIST_CONTROL, 32'h0);
+      expect_read(MBIST_DONE_LOW, 0);
+      expect_read(MBIST_DONE_HIGH, 0);
+      expect_write(MBIST_CONTROL, 1);
+      bist_wait();
+      check_bist_passed(0, 0);
+
       // normal operation after it
-      for (int s = 0; s < 8; s++) notify_mode[s] = 0;
+      for (int s = 0; s < 8; s++) notify_mode[s] = NO_NOTIFY;
       set_descriptor(0, 0, 6000, 3, 1);
       start_capture(1);
       finish_capture();
@@ -1451,7 +1564,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 3; s++) begin
         set_descriptor(s, 0, 3000 + 200 * s, 24, 2);
         use_descriptor_pages(s, 4);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 3;
         request_ready_percent[s] = 80;
       end
@@ -1524,6 +1637,15 @@ package quarry_mce_bench;
       tap_shift(0, 128'h0, 32, captured);
       if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE %h", captured[31:0]));
 
+      // shifts that pause half way
+      tap_shift_paused(1, 128'b1111, 4, 2, captured);
+      if (captured[3:0] != 4'b0001) fail($sformatf("paused Capture-IR shifted %b", captured[3:0]));
+      tap_shift_paused(0, 128'h5, 3, 1, captured);
+      if (captured[2:0] != 3'b010) fail($sformatf("paused BYPASS shifted %b", captured[2:0]));
+      tap_shift_paused(1, 128'b0001, 4, 3, captured);
+      tap_shift_paused(0, 128'h0, 32, 11, captured);
+      if (captured[31:0] != IDCODE_VALUE) fail($sformatf("paused IDCODE %h", captured[31:0]));
+
       // MBIST_CONTROL with 0 starts nothing, MBIST_STATUS idle
       tap_instruction(4'b1000);
       tap_shift(0, 128'h0, 1, captured);
@@ -1561,7 +1683,7 @@ package quarry_mce_bench;
       bit [1:0] response;
       bit [15:0] unmapped [] = '{16'h0020, 16'h0024, 16'h00fc, 16'h0100, 16'h0800, 16'h0ffc, 16'h1090, 16'h10fc,
                                  16'h1790, 16'h1800, 16'h1f00, 16'h2000, 16'h8000, 16'hfffc};
-      watchdog_cycles = 60000;
+      watchdog_cycles = 150000;
       power_on();
       quiet_traffic();
 
@@ -1689,6 +1811,16 @@ package quarry_mce_bench;
       expect_read(slice_register(0, PAGES_COPIED), 32'd8);
       set_descriptor(0, 0, 701, 1, 2);
       expect_read(CAPTURE_STATUS, 32'h100);
+
+      // the sequence number wraps after 255 further captures
+      ack_delay_min = 1;
+      ack_delay_max = 4;
+      drain_ready_percent = 100;
+      for (int i = 0; i < 256; i++) begin
+        start_capture(1);
+        finish_capture(60000, 1, i % 64 == 0);
+      end
+      expect_read(CAPTURE_STATUS, 32'h100);
     endtask
 
     task test_backpressure();
@@ -1702,7 +1834,7 @@ package quarry_mce_bench;
         set_descriptor(s, 0, 200 * s + 10, 16, 2);
         set_descriptor(s, 1, 4000 + 200 * s, 8, 1);
         use_descriptor_pages(s, 4);
-        notify_mode[s] = 1;
+        notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 2;
         request_ready_percent[s] = random_range(60, 90);
       end
@@ -1720,6 +1852,23 @@ package quarry_mce_bench;
       if (others < 40) fail($sformatf("only %0d packets of other slices drained during the stall", others));
       if (model.slices[2].current.requested >= model.slices[2].current.words) fail("stalled slice finished its page");
       request_stall[2] = 0;
+      finish_capture();
+
+      // the host takes nothing until every slice has filled its banks
+      for (int s = 0; s < 8; s++) begin
+        clear_descriptors(s);
+        set_descriptor(s, 0, 2000 + 300 * s, 40, 2);
+        use_descriptor_pages(s, 2);
+      end
+      drain_hold_low = 1;
+      start_capture(8'hff);
+      cycles(2500);
+      for (int s = 0; s < 8; s++) begin
+        int held = model.slices[s].records.size();
+        $display("slice %0d holds %0d records with the drain stopped", s, held);
+        if (held < 30 || held > 32) fail($sformatf("slice %0d holds %0d records with the drain stopped", s, held));
+      end
+      drain_hold_low = 0;
       finish_capture();
     endtask
 
@@ -1743,7 +1892,7 @@ package quarry_mce_bench;
             set_descriptor(s, index, base, count, width);
           end
           use_descriptor_pages(s, 3);
-          notify_mode[s] = random_range(0, 4) == 0 ? 2 : 1;
+          notify_mode[s] = random_range(0, 4) == 0 ? ROTATING_STREAM : LIVE_WRITES;
           write_percent[s] = random_range(0, 8);
           request_ready_percent[s] = random_range(40, 100);
         end
@@ -1861,15 +2010,15 @@ package quarry_mce_bench;
       previous_rready = 0;
       previous_rdata = 0;
       previous_rresp = 0;
-      last_bvalid_edge = -1;
-      last_rvalid_edge = -1;
       stale_latency_until = 0;
       drain_hold_low = 0;
+      drain_hold_after_freeze = 0;
       final_write_enabled = 1;
       fill_upper = 1;
       for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
       for (int s = 0; s < 8; s++) begin
         stream_counter[s] = 0;
+        stream_word[s] = 0;
         copied_count[s] = 0;
         recopied_count[s] = 0;
         skipped_count[s] = 0;

@@ -233,7 +233,6 @@ package quarry_reference_model;
     page_record response_record [$];
     longint last_due;
     longint page_starts [$];
-    longint request_count;
 
     function new(int index, bit [31:0] seed);
       this.index = index;
@@ -265,7 +264,6 @@ package quarry_reference_model;
       previous_address = '0;
       previous_width = '0;
       last_due = -1;
-      request_count = 0;
     endfunction
 
     // the map fill after a core reset or a BIST run
@@ -492,7 +490,6 @@ package quarry_reference_model;
         response_due.push_back(due);
         response_data.push_back(data);
         response_record.push_back(record);
-        request_count++;
       end
       previous_valid = valid;
       previous_ready = ready;
@@ -549,7 +546,6 @@ package quarry_reference_model;
     int interrupted_packets;
     longint packet_starts [$];
     int packet_slices [$];
-    int packets;
 
     function new(bit [31:0] seed);
       for (int s = 0; s < SLICES; s++) slices[s] = new(s, seed);
@@ -566,7 +562,6 @@ package quarry_reference_model;
       previous_last = 0;
       previous_transfer_inner = 0;
       interrupted_packets = 0;
-      packets = 0;
     endfunction
 
     function void core_reset();
@@ -616,7 +611,6 @@ package quarry_reference_model;
             packet_header = header;
             packet_starts.push_back(cycle);
             packet_slices.push_back(slice);
-            packets++;
           end
         end else if (!packet_open) begin
           fail("drain beat without drain_first outside a packet");
@@ -658,7 +652,6 @@ package quarry_reference_model;
     // the host image against memory at freeze, and the counters against the copies seen
     function void check_capture(int s, int copied, int recopied, int skipped);
       slice_model slice = slices[s];
-      int groups_recopied = 0;
       if (slice.current != null && slice.current.requested != slice.current.words)
         fail($sformatf("slice %0d: page %0d left incomplete at the end of the capture", s, slice.current.page));
       if (slice.live_position != slice.live.size())

@@ -48,11 +48,9 @@ proc report_placement {stage} {
   report_design_area
 }
 
-proc save_picture {path density_map} {
+# cells with the placement density over them; at this width the cells are still drawn
+proc save_picture {path} {
   file mkdir [file dirname $path]
-  set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-  if {$density_map} {
-    lappend options -display_option {{Heat Maps/Placement Density} true}
-  }
-  save_image -width 520 {*}$options $path
+  save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Placement Density} true} $path
 }

@@ -7,15 +7,10 @@ estimate_parasitics -placement
 
 repair_design
 detailed_placement
-
-# the scan enable reaches every flop of the level, and repair_design alone leaves it a chain of weak buffers
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_placement 04_place
 save_stage 04_place
-save_picture runs/pictures/${design_name}_placed.png $picture_density_map
+save_picture runs/pictures/${design_name}_placed.png

@@ -20,7 +20,7 @@ proc read_physical_views {} {
 }
 
 proc read_timing_views {} {
-  global macro_names block_views dont_use_cells
+  global macro_names block_views
   foreach lib [kit_liberty SS] {
     read_liberty $lib
   }

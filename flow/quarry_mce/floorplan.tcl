@@ -18,15 +18,16 @@ lassign [master_size $block_master] slice_width slice_height
 set spine_centre [expr {$die_height / 2}]
 set spine_south [expr {$spine_centre - $spine_height / 2}]
 set spine_north [expr {$spine_centre + $spine_height / 2}]
+# x on the M5 pitch keeps every slice pin on a track of the top
+set pitch [microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]]
 for {set column 0} {$column < 4} {incr column} {
-  set x [snap_down [expr {$slice_west + $column * $slice_step}] 0.048]
+  set x [snap_down [expr {$slice_west + $column * $slice_step}] $pitch]
   place_macro_instance [lindex $slices $column] $x $spine_north R0
   place_macro_instance [lindex $slices [expr {$column + 4}]] $x [expr {$spine_south - $slice_height}] MX
 }
 foreach slice $slices {
   set_macro_halo $slice $macro_halo
 }
-set east_region [expr {$slice_west + 3 * $slice_step + $slice_width + $macro_halo}]
 
 # cluster ports straight above or below the slice pin that each one feeds
 foreach slice $slices {
@@ -63,7 +64,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# M1 to M6 as in the slice for the spine, channels and east region; M7 crosses the slices' M6 pins
+# M1 to M6 as in the slice, for the spine, channels and east region, and M7 across the slices
 define_pdn_grid -name top -voltage_domains Core -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
@@ -88,8 +89,8 @@ foreach step {0.25 0.5 0.75} {
 # VSS edge straps along the die's north and south edges, where its rows end farther from the edge
 set edge_band [expr {$spine_south - $slice_height - $core_margin}]
 for {set strap 0} {$strap < 2} {incr strap} {
-  add_pdn_stripe -grid top -layer M8 -nets VSS -width $strap_top_width -offset [expr {0.5 + $strap_top_width / 2 + $strap * $strap_pitch}] \
-    -pitch [expr {$core_top - $core_margin - $edge_band}]
+  add_pdn_stripe -grid top -layer M8 -nets VSS -width $strap_top_width \
+    -offset [expr {0.5 + $strap_top_width / 2 + $strap * $strap_pitch}] -pitch [expr {$core_top - $core_margin - $edge_band}]
 }
 
 # M9 under every bump column, two straps of each rail across the pad
@@ -102,6 +103,7 @@ foreach position {-1.5 -0.5 0.5 1.5} net {VDD VSS VDD VSS} {
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
+# the default via arrays of pdngen break the V6 and V8 spacing rules, hence the cut pitches
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -31,7 +31,6 @@ set strap_m6_pitch 5.4
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
 set bump_pitch 50.0
-set bump_pad 16.0
 set bump_column_offset 25.0
 set strap_top_width 1.6
 # pdngen drops M8 and M9 straps that stand closer than about 2.2 um to their neighbours
@@ -44,4 +43,3 @@ set place_density 0.70
 # the slices' abstracts block M1 to M6 over most of the die, so routability-driven placement
 # never reaches its target there and only costs time
 set place_options {}
-set picture_density_map 1

@@ -63,7 +63,7 @@ set south_ports [ports_except [port_names *] [concat $cluster_ports $drain_low $
 set middle [expr {($column_a_east + $column_b_west) / 2}]
 set half [expr {[llength $south_ports] / 2}]
 set clock_gap 2.0
-place_pin_row [list core_clk] $pin_layer_vertical bottom [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+place_pin_at core_clk $pin_layer_vertical bottom $middle
 place_pin_row [lrange $south_ports 0 [expr {$half - 1}]] $pin_layer_vertical bottom \
   $column_a_east [expr {$middle - $clock_gap}]
 place_pin_row [lrange $south_ports $half end] $pin_layer_vertical bottom \

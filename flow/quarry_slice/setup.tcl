@@ -35,4 +35,3 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.70
 set place_options {-routability_driven}
-set picture_density_map 0

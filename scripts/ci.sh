@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+cores=${CI_CORES:-8}
+
+step() {
+  local name=$1
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -25 "$log"
+  fi
+}
+
+mkdir -p build/ci build/signoff
+
+# function at both levels
+step function-slice signoff run signoff/quarry_slice.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_function_slice
+step function-top signoff run signoff/quarry_mce.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_function_top
+
+# slice flow through global placement, with its entry checks
+step gpl-slice make gpl-slice
+
+# floorplan and scan targets, and the check seen to fail on a bad input
+step floorplan-slice make check-floorplan
+step floorplan-bad make check-floorplan-bad
+
+# constraints and taps before routing
+step early-slice signoff run signoff/quarry_slice.toml --early build/quarry_slice/03_gpl.odb -j "$cores"
+step early-top bash -c "make synth-top && signoff run signoff/quarry_mce.toml --early build/quarry_mce/synth.v -j $cores"
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
