@@ -15,11 +15,13 @@ SLICE_SDC ?= constraints/quarry_slice.flow.sdc
 TOP_SDC ?= constraints/quarry_mce.flow.sdc
 
 SESSION := flow/lib/kit.tcl flow/lib/session.tcl flow/lib/query.tcl
-SLICE_VIEWS := $(SLICE)/quarry_slice.lib $(SLICE)/quarry_slice.lef
+SLICE_LIBS := $(SLICE)/quarry_slice.lib $(SLICE)/quarry_slice_tt.lib $(SLICE)/quarry_slice_ff.lib
+SLICE_VIEWS := $(SLICE_LIBS) $(SLICE)/quarry_slice.lef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice gpl-slice place-slice views-slice synth-top gpl-top place-top \
-	check-floorplan check-floorplan-bad clean-slice clean-top
+	check-floorplan check-floorplan-bad clean-slice clean-top \
+	cts-slice route-slice final-slice cts-top route-top final-top signoff-layouts
 
 synth-slice: $(SLICE)/synth.v
 gpl-slice: $(SLICE)/03_gpl.odb
@@ -59,6 +61,33 @@ $(2)/place.stamp: $(2)/03_gpl.odb $(5) FORCE
 
 $(2)/04_place.odb: $(2)/place.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_place,place)
+
+$(2)/cts.stamp: $(2)/04_place.odb $(5) FORCE
+	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/scan.tcl \
+		flow/lib/run_cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+
+$(2)/05_cts.odb: $(2)/cts.stamp
+	$$(call run_stage,$(1),$(2),$(4),run_cts,cts)
+
+$(2)/route.stamp: $(2)/05_cts.odb $(5) FORCE
+	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/run_route.tcl \
+		flow/$(1)/setup.tcl
+
+$(2)/06_route.odb: $(2)/route.stamp
+	$$(call run_stage,$(1),$(2),$(4),run_route,route)
+
+$(2)/final.stamp: $(2)/06_route.odb $(5) FORCE
+	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/run_final.tcl \
+		flow/$(1)/setup.tcl
+
+$(2)/06_final.odb: $(2)/final.stamp
+	$$(call run_stage,$(1),$(2),$(4),run_final,final)
+
+$(2)/$(1).gds: $(2)/06_final.odb $(6) flow/lib/stream_gds.tcl
+	@echo "gds $(1)"
+	@BLOCK=$(1) BUILD_DIR=$(2) BLOCK_GDS="$(6)" tclsh flow/lib/stream_gds.tcl > $(2)/gds.log 2>&1 \
+		|| { grep -h "ERROR\|Error" $(2)/gds.log | head -20; exit 1; }
+	@grep -h "^stage" $(2)/gds.log || true
 endef
 
 define run_stage
@@ -69,15 +98,33 @@ define run_stage
 @grep -h "^stage" $(2)/$(5).log || true
 endef
 
-$(eval $(call block_flow,quarry_slice,$(SLICE),$(SLICE_RTL),$(SLICE_SDC),))
-$(eval $(call block_flow,quarry_mce,$(TOP),$(TOP_RTL),$(TOP_SDC),$(SLICE_VIEWS)))
+$(eval $(call block_flow,quarry_slice,$(SLICE),$(SLICE_RTL),$(SLICE_SDC),,))
+$(eval $(call block_flow,quarry_mce,$(TOP),$(TOP_RTL),$(TOP_SDC),$(SLICE_VIEWS),$(SLICE)/quarry_slice.gds))
 
-# abstract and timing views of the placed slice for the top
-$(SLICE)/views.stamp: $(SLICE)/04_place.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SESSION) flow/lib/run_views.tcl flow/quarry_slice/setup.tcl
+# abstract and timing views of the routed slice for the top, one corner a session
+$(SLICE)/views.stamp: $(SLICE)/06_final.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SESSION) flow/lib/corners.tcl flow/lib/run_views.tcl flow/quarry_slice/setup.tcl
 
 $(SLICE_VIEWS) &: $(SLICE)/views.stamp
-	$(call run_stage,quarry_slice,$(SLICE),$(SLICE_SDC),run_views,views)
+	@echo "views quarry_slice"
+	@for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner BLOCK=quarry_slice BUILD_DIR=$(SLICE) SDC_FILES="$(SLICE_SDC)" \
+			$(OPENROAD) flow/lib/run_views.tcl > $(SLICE)/views_$$corner.log 2>&1 \
+			|| { grep -h "ERROR\|Error" $(SLICE)/views_$$corner.log | head -20; exit 1; }; \
+		grep -h "^stage" $(SLICE)/views_$$corner.log; \
+	done
+
+cts-slice: $(SLICE)/05_cts.odb
+route-slice: $(SLICE)/06_route.odb
+final-slice: $(SLICE)/06_final.odb $(SLICE)/quarry_slice.gds $(SLICE_VIEWS)
+cts-top: $(TOP)/05_cts.odb
+route-top: $(TOP)/06_route.odb
+final-top: $(TOP)/06_final.odb $(TOP)/quarry_mce.gds
+
+# both levels to GDS, the slice first since the top is built on its views
+signoff-layouts:
+	$(MAKE) final-slice
+	$(MAKE) final-top
 
 # floorplan and scan targets of the placed slice
 CHECK := BLOCK=quarry_slice BUILD_DIR=$(SLICE) $(OPENROAD)
@@ -112,3 +159,47 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# own checks
+.PHONY: scan-sim scan-sim-bad four-state four-state-bad
+DFT := build/dft
+
+scan-sim:
+	@bash scripts/scan_shift_sim.sh quarry_slice quarry_mce
+
+# chains 0 and 1 of the slice trade their first flops
+scan-sim-bad:
+	@bash scripts/scan_shift_sim.sh --write-only quarry_slice
+	@sed -e 's/\.SI(scan_in_buffer_0)/.SI(scan_in_buffer_swap)/' -e 's/\.SI(scan_in_buffer_1)/.SI(scan_in_buffer_0)/' \
+		-e 's/\.SI(scan_in_buffer_swap)/.SI(scan_in_buffer_1)/' $(DFT)/quarry_slice/netlist.v > $(DFT)/quarry_slice/swapped.v
+	@if cmp -s $(DFT)/quarry_slice/netlist.v $(DFT)/quarry_slice/swapped.v; then \
+		echo "no scan_in_buffer nets at SI pins in $(DFT)/quarry_slice/netlist.v"; exit 1; \
+	fi
+	@bash scripts/scan_shift_sim.sh --netlist $(DFT)/quarry_slice/swapped.v quarry_slice > $(DFT)/scan_sim_bad.log 2>&1; status=$$?; \
+	grep "chain\|simulation" $(DFT)/scan_sim_bad.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c "chain [01] .* FAIL (" $(DFT)/scan_sim_bad.log) -eq 2 ]; then \
+		echo "scan shift simulation rejected the swapped chains, as it must"; \
+	else \
+		echo "scan shift simulation did not reject the swapped chains"; exit 1; \
+	fi
+
+four-state:
+	@bash scripts/four_state_sim.sh
+
+# drain_valid's register keeps its own value, so no reset reaches it
+four-state-bad:
+	@mkdir -p $(DFT)/four_state
+	@cp $(TOP)/synth.v $(DFT)/four_state/synth_copy.v
+	@sed '/DFFHQN[^ ]* drain_valid_reg (/,/);/ s/\.D([^)]*)/.D(drain_valid)/' $(DFT)/four_state/synth_copy.v \
+		> $(DFT)/four_state/unreset_drain_valid.v
+	@if cmp -s $(DFT)/four_state/synth_copy.v $(DFT)/four_state/unreset_drain_valid.v; then \
+		echo "no drain_valid_reg in $(TOP)/synth.v"; exit 1; \
+	fi
+	@bash scripts/four_state_sim.sh --top-netlist $(DFT)/four_state/unreset_drain_valid.v > $(DFT)/four_state_bad.log 2>&1; \
+	status=$$?; \
+	grep "drain_valid\|^four-state" $(DFT)/four_state_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "drain_valid unknown" $(DFT)/four_state_bad.log; then \
+		echo "four-state simulation rejected drain_valid without reset, as it must"; \
+	else \
+		echo "four-state simulation did not reject drain_valid without reset"; exit 1; \
+	fi

@@ -56,7 +56,8 @@
       "+test=tap",
       "+test=axi",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,7 +39,8 @@ module quarry_drain_merge (
   logic         main_clock;
   logic         skid_clock;
   logic [289:0] incoming_beat;
-  logic [289:0] main_beat;
+  logic [287:0] main_beat;
+  logic [289:0] next_beat;
   logic [289:0] skid_beat;
 
   // selected input
@@ -79,8 +80,22 @@ module quarry_drain_merge (
     .gated_clock (skid_clock)
   );
 
+  assign next_beat = skid_valid ? skid_beat : incoming_beat;
+
   always_ff @(posedge main_clock) begin
-    main_beat <= skid_valid ? skid_beat : incoming_beat;
+    main_beat <= next_beat[287:0];
+  end
+
+  // The framing flags are reset so that the drain never shows an unknown
+  // first or last flag, which the header and data may do before the first beat.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      output_first <= 1'b0;
+      output_last <= 1'b0;
+    end else if (main_load) begin
+      output_first <= next_beat[289];
+      output_last <= next_beat[288];
+    end
   end
 
   always_ff @(posedge skid_clock) begin
@@ -106,7 +121,7 @@ module quarry_drain_merge (
     end
   end
 
-  assign {output_first, output_last, output_header, output_data} = main_beat;
+  assign {output_header, output_data} = main_beat;
   assign occupied = output_valid || skid_valid;
 
   // one input at a time

@@ -78,6 +78,7 @@ module quarry_page_walker #(
   logic [5:0]  run_start;
   logic [6:0]  word_room;
   logic        run_fits;
+  logic [7:0]  group_any;
   logic [63:0] lowest_bit;
   logic [5:0]  lowest_index;
   logic        emit;
@@ -177,8 +178,17 @@ module quarry_page_walker #(
   assign word_room = 7'd64 - {1'b0, run_start};
   assign run_fits = remaining <= {7'd0, word_room};
 
-  // lowest pending page
-  assign lowest_bit = pending & (~pending + 64'd1);
+  // lowest pending page, found in groups of eight to keep the prefix short
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |pending[8*g +: 8];
+    end
+    for (int b = 0; b < 64; b++) begin
+      lowest_bit[b] = pending[b]
+                    && (pending[8*(b/8) +: 8] & 8'((9'd1 << (b % 8)) - 9'd1)) == 8'd0
+                    && (group_any & 8'((9'd1 << (b / 8)) - 9'd1)) == 8'd0;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin

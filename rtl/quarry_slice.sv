@@ -1,5 +1,5 @@
 module quarry_slice #(
-  parameter int DESCRIPTOR_ENTRIES = 16
+  parameter int DESCRIPTOR_ENTRIES = 24
 ) (
   input  logic         core_clk,
   input  logic         core_reset,

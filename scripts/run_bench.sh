@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds quarry_mce_tb against the RTL and runs each plusargs entry of design.json,
-# or the entries given as arguments (scripts/run_bench.sh "+test=live" "+test=random +seed=2").
+# usage: scripts/run_bench.sh ["+test=live" "+test=random +seed=2" ...], default: the runs of design.json
 set -u
 cd "$(dirname "$0")/.."
 

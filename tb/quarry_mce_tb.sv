@@ -135,6 +135,7 @@ package quarry_mce_bench;
     realtime edge_time;
     bit core_rst_previous;
     longint core_assert_edge;
+    longint core_release_at;
     longint core_release_edge;
     bit core_flush_pending;
     bit cfg_rst_previous;
@@ -337,6 +338,21 @@ package quarry_mce_bench;
         for (int s = 0; s < 8; s++) begin
           if (capture_mask[s] && notify_mode[s] != NO_NOTIFY && write_pages[s].size() != 0) begin
             int page = write_pages[s][random_range(0, write_pages[s].size() - 1)];
+            int first_page = -1;
+            int count = 0;
+
+            // even slices write the first two words that the frozen pass reads, so the last two notifies land there
+            for (int d = 0; d < entries && first_page < 0; d++) begin
+              count = descriptor_count(model.slices[s].descriptor[d]);
+              if (count != 0) first_page = descriptor_base(model.slices[s].descriptor[d]);
+            end
+            if (s % 2 == 0 && first_page >= 0) begin
+              int next_word_page = (first_page / 64 + 1) * 64;
+              page = first_page;
+              if (next_word_page - first_page < count)
+                memory_write(s, 22'((next_word_page % PAGES) * 512 + random_range(0, 127) * 4), $urandom,
+                             acknowledge_edge - 1, cycle + 1);
+            end
             memory_write(s, 22'(page * 512 + random_range(0, 127) * 4), $urandom, acknowledge_edge, cycle + 1);
           end
         end
@@ -492,7 +508,6 @@ package quarry_mce_bench;
       end
     endfunction
 
-    // one core_clk edge, evaluated a quarter period after the falling edge before it
     // state of every slice and of the freeze handshake, printed when a run stalls
     function void report_state();
       $display("capture running %0b mask %h, freeze seen %0b fell %0b, acknowledge edge %0d state %0b, freeze_request %0b",
@@ -508,6 +523,7 @@ package quarry_mce_bench;
       end
     endfunction
 
+    // one core_clk edge, evaluated a quarter period after the falling edge before it
     function void step();
       longint cycle;
       bit core_checking;
@@ -528,6 +544,10 @@ package quarry_mce_bench;
         core_flush_pending = 1;
       end
       core_rst_previous = ports.core_rst_n;
+      if (core_release_at > 0 && cycle >= core_release_at) begin
+        ports.core_rst_n = 1;
+        core_release_at = 0;
+      end
 
       // the old capture is gone before the first request after a core reset can appear
       if (core_flush_pending && cycle >= core_release_edge + RESET_REACH) begin
@@ -559,8 +579,8 @@ package quarry_mce_bench;
 
       // cluster ports
       for (int s = 0; s < 8; s++) begin
-        bit accepted = model.slices[s].request_step(cycle, ports.request_valid[s], ports.request_ready[s], ports.request_address[s],
-                                                    ports.request_width[s], core_checking, latency_for(s));
+        void'(model.slices[s].request_step(cycle, ports.request_valid[s], ports.request_ready[s], ports.request_address[s],
+                                           ports.request_width[s], core_checking, latency_for(s)));
         if (ports.request_valid[s] && core_checking && first_request_edge < 0) first_request_edge = cycle;
         if (ports.notify_valid[s] && ports.core_rst_n) model.slices[s].notify(cycle, int'(ports.notify_page[s]));
       end
@@ -611,7 +631,7 @@ package quarry_mce_bench;
     endtask
 
     task axi_write(input bit [15:0] address, input bit [31:0] data, output bit [1:0] response,
-                             input bit [3:0] strobe = 4'hf);
+                   input bit [3:0] strobe = 4'hf);
       axi_access access = new(1, address, data, strobe);
       run_access(access);
       response = access.response;
@@ -625,7 +645,7 @@ package quarry_mce_bench;
     endtask
 
     task expect_write(input bit [15:0] address, input bit [31:0] data, input bit [1:0] expected = OKAY,
-                                input bit [3:0] strobe = 4'hf);
+                      input bit [3:0] strobe = 4'hf);
       bit [1:0] response;
       axi_write(address, data, response, strobe);
       if (response != expected)
@@ -633,7 +653,7 @@ package quarry_mce_bench;
     endtask
 
     task expect_read(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask = '1,
-                               input bit [1:0] expected_response = OKAY);
+                     input bit [1:0] expected_response = OKAY);
       bit [31:0] data;
       bit [1:0] response;
       axi_read(address, data, response);
@@ -672,7 +692,7 @@ package quarry_mce_bench;
 
     // from Run-Test/Idle through a shift and back
     task tap_shift(input bit instruction, input bit [127:0] data_in, input int length,
-                             output bit [127:0] data_out);
+                   output bit [127:0] data_out);
       tap_move(1);
       if (instruction) tap_move(1);
       tap_move(0);
@@ -844,6 +864,9 @@ package quarry_mce_bench;
           fail($sformatf("CAPTURE_STATUS.SEQUENCE %0d, expected %0d", status[15:8], model.sequence_number));
         if (!status[4] && !status[0] && !freeze_fell) fail("CAPTURE_STATUS.BUSY low while a capture runs");
         if (status[1] && freeze_seen && freeze_rise_edge + 8 < issued) fail("CAPTURE_STATUS.LIVE high after freeze_request");
+        for (int s = 0; s < 8; s++)
+          if (capture_mask[s] && model.slices[s].live_position < model.slices[s].live.size() && !status[1])
+            fail($sformatf("CAPTURE_STATUS.LIVE low while slice %0d is in its live pass", s));
       end
     endtask
 
@@ -1154,14 +1177,16 @@ package quarry_mce_bench;
       for (int s = 0; s < 4; s++)
         $display("slice %0d with writes: CLEARS_SKIPPED %0d, PAGES_RECOPIED %0d", s, skipped_count[s], recopied_count[s]);
 
-      // a notify every cycle to the other half of the word being cleared merges with its clear
+      // a notify every cycle to the other half of one word keeps one entry pending: the clear of that
+      // word merges with it, and every other clear finds room
       for (int s = 0; s < 4; s++) begin
         clear_descriptors(s);
-        stream_word[s] = 90 + 2 * s;
+        stream_word[s] = 90 + 8 * s;
         set_descriptor(s, 0, 64 * stream_word[s] + 3, 20, 2);
-        set_descriptor(s, 1, 64 * (stream_word[s] + 1), 8, 1);
+        for (int d = 1; d < 7; d++) set_descriptor(s, d, 64 * (stream_word[s] + d) + d, 1, d % 2);
         notify_mode[s] = SAME_WORD_STREAM;
         write_percent[s] = 0;
+        write_pages[s].delete();
       end
       start_capture(4'hf);
       finish_capture();
@@ -1406,6 +1431,24 @@ package quarry_mce_bench;
       $display("starts that met: %0d captures taken, %0d BIST runs taken", captures_taken, bists_taken);
     endtask
 
+    // back-to-back slice reads across the end of a core reset: errors, then normal answers only
+    task reads_across_release(int delay);
+      bit served = 0;
+      core_release_at = edge_count + delay;
+      for (int i = 0; i < 12; i++) begin
+        bit [31:0] data;
+        bit [1:0] response;
+        axi_read(slice_register(5, 8), data, response);
+        if (response == OKAY) begin
+          served = 1;
+          if (data != 0) fail($sformatf("descriptor read after core reset returned %h", data));
+        end else if (served) begin
+          fail("slice read answered SLVERR after one was served normally");
+        end
+      end
+      if (!served) fail("no slice read was served after the core reset ended");
+    endtask
+
     task test_core_reset();
       bit [31:0] status;
       axi_access access;
@@ -1490,9 +1533,8 @@ package quarry_mce_bench;
       expect_write(CAPTURE_CONTROL, 32'h0c);
       expect_write(CAPTURE_STATUS, 32'h30);
       expect_write(MBIST_CONTROL, 32'h4);
-      cycles(8);
-      @(negedge ports.core_clk);
-      ports.core_rst_n = 1;
+
+      reads_across_release(30);
       wait_access(access);
       if (access.response != SLVERR) fail($sformatf("slice read on the spine at core reset answered %0d", access.response));
       wait_core_reset_done();
@@ -1502,6 +1544,15 @@ package quarry_mce_bench;
       expect_read(MBIST_DONE_LOW, 0);
       cycles(200);
       expect_read(MBIST_CONTROL, 32'h0);
+
+      // the end of the reset meets the slice reads at every phase
+      for (int phase = 0; phase < 10; phase++) begin
+        @(negedge ports.core_clk);
+        ports.core_rst_n = 0;
+        cycles(RESET_REACH);
+        reads_across_release(4 + phase);
+      end
+      wait_core_reset_done();
 
       // reset in the frozen pass
       for (int s = 0; s < 2; s++) begin
@@ -1792,7 +1843,7 @@ package quarry_mce_bench;
       expect_read(slice_register(6, 8), 32'h0001_4007);
       set_descriptor(6, 2, 0, 0, 0);
 
-      // accesses that meet a running capture
+      // accesses that meet a running capture; a status read held against axi_rready across the freeze
       set_descriptor(0, 0, 700, 8, 2);
       drain_ready_percent = 30;
       start_capture(1);
@@ -1804,6 +1855,11 @@ package quarry_mce_bench;
       if (status[5] != 1 || status[15:8] != 1) fail($sformatf("CAPTURE_STATUS %h after a start during a capture", status));
       read_value(slice_register(0, SLICE_STATUS), status);
       if (status[4]) fail("SLICE_STATUS shows empty banks in a running capture");
+      second = new(0, CAPTURE_STATUS, 0, 0);
+      second.response_delay = 200;
+      run_access(second);
+      if (second.read_data[15:8] != 1 || second.read_data[1:0] != 2'b11)
+        fail($sformatf("CAPTURE_STATUS %h in a running capture", second.read_data));
       finish_capture();
       expect_write(CAPTURE_STATUS, 32'h20);
       expect_read(slice_register(0, SLICE_STATUS), {8'(entries), 24'h1a});
@@ -1870,6 +1926,20 @@ package quarry_mce_bench;
       end
       drain_hold_low = 0;
       finish_capture();
+
+      // the port stalls on the last words of the live pass, so freeze_request must wait for them
+      for (int s = 0; s < 8; s++) begin
+        clear_descriptors(s);
+        request_ready_percent[s] = 100;
+      end
+      set_descriptor(0, 0, 300, 2, 0);
+      set_descriptor(1, 0, 400, 1, 2);
+      start_capture(2'b11);
+      wait_page_started(0, 301, 126);
+      request_stall[0] = 1;
+      cycles(300);
+      request_stall[0] = 0;
+      finish_capture();
     endtask
 
     task test_random();
@@ -1902,6 +1972,9 @@ package quarry_mce_bench;
           core_reset_pulse(random_range(4, 12));
           wait_core_reset_done();
           for (int s = 0; s < 8; s++) wait_fill(s);
+
+          // a short capture may have finished before the reset
+          expect_write(CAPTURE_STATUS, 32'h30);
         end else begin
           finish_capture();
           for (int s = 0; s < 8; s++) if (mask[s]) clear_descriptors(s);
@@ -1976,6 +2049,7 @@ package quarry_mce_bench;
       edge_time = 0;
       core_rst_previous = 0;
       core_assert_edge = 0;
+      core_release_at = 0;
       core_release_edge = -1;
       core_flush_pending = 0;
       core_ever_released = 0;

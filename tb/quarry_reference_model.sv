@@ -106,7 +106,7 @@ package quarry_reference_model;
         return value;
       end
       for (int j = 0; j < 4; j++)
-        value[32*j +: 32] = mix(bit'(32'(line * 4 + j)) ^ mix(seed + 32'(slice) * 32'h9e3779b9));
+        value[32*j +: 32] = mix(32'(line * 4 + j) ^ mix(seed + 32'(slice) * 32'h9e3779b9));
       return value;
     endfunction
 
@@ -178,9 +178,9 @@ package quarry_reference_model;
       return value;
     endfunction
 
+    // width code 3 is carried as 2, the code it is treated as
     function bit header_matches(bit [63:0] observed);
-      if (observed == header(width)) return 1;
-      return width == 3 && observed == header(2);
+      return observed == header(width == 3 ? 2 : width);
     endfunction
 
     function void store_word(int index, bit [127:0] data);
@@ -466,9 +466,7 @@ package quarry_reference_model;
         if (current == null || current.requested == current.words) start_page(cycle, address);
         if (current != null && current.requested < current.words) begin
           bit [21:0] expected = 22'(current.page * 512 + current.requested * word_bytes(current.width));
-          bit width_ok = (width == 2'(expected_width_code(current.width)));
-          if (current.width >= 2 && width == 3) width_ok = 1;
-          if (address != expected || !width_ok)
+          if (address != expected || width != 2'(expected_width_code(current.width)))
             fail($sformatf("slice %0d: request %h width %0d, expected %h width %0d", index, address, width,
                            expected, expected_width_code(current.width)));
           if (!current.frozen && live_position == live.size() && current.requested == current.words - 1)
@@ -602,7 +600,7 @@ package quarry_reference_model;
           end else begin
             page_record record = slices[slice].records.pop_front();
             if (!record.header_matches(header))
-              fail($sformatf("drain header %h, expected %h", header, record.header(record.width)));
+              fail($sformatf("drain header %h, expected %h", header, record.header(record.width == 3 ? 2 : record.width)));
             if (record.returned != record.words || record.last_response_edge >= cycle)
               fail($sformatf("slice %0d offered page %0d before its last word returned", slice, record.page));
             packet_open = 1;

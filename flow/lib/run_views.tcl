@@ -1,11 +1,26 @@
 source [file join [file dirname [info script]] session.tcl]
+source $flow_dir/lib/corners.tcl
 suppress_message STA 1212
 
-# views carry no driving cell on the ports, because write_timing_model folds it into every arc
+# one corner a session, because with several loaded every view gets the slow clock-to-output;
+# the SDC drops its driving cells, which write_timing_model would fold into every arc
+set corner $::env(VIEW_CORNER)
 set ::timing_views 1
-load_stage 04_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+foreach lib [kit_liberty $corner] {
+  read_liberty $lib
+}
+foreach name $macro_names {
+  read_liberty [macro_liberty $name]
+}
+read_db $build_dir/06_final.odb
+read_constraints
+read_spef $build_dir/${design_name}_[string tolower $corner].spef
+set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design_name}_ss -cell_name $design_name $build_dir/$design_name.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
-stage_log "views written for $design_name"
+set view [block_liberty $build_dir/$design_name.lib $corner]
+write_timing_model -library_name ${design_name}_[string tolower $corner] -cell_name $design_name $view
+stage_log "[file tail $view] written, core_clk latency [format %.1f [mean_clock_arrival core_clk]] ps at $corner"
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+}

@@ -43,3 +43,14 @@ set place_density 0.70
 # the slices' abstracts block M1 to M6 over most of the die, so routability-driven placement
 # never reaches its target there and only costs time
 set place_options {}
+
+# clock tree
+set clock_names {core_clk cfg_clk tck}
+set clock_wire_layer M5
+set hold_margin 10
+
+# routing and finishing
+set route_adjustment 0.25
+set route_entry_setup_slack -20
+set route_entry_hold_slack -5
+set view_corners {SS TT FF}

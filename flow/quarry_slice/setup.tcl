@@ -35,3 +35,14 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.70
 set place_options {-routability_driven}
+
+# clock tree
+set clock_names {core_clk}
+set clock_wire_layer M5
+set hold_margin 10
+
+# routing and finishing
+set route_adjustment 0.25
+set route_entry_setup_slack -20
+set route_entry_hold_slack -5
+set view_corners {SS TT FF}

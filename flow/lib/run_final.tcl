@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] session.tcl]
+source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/report.tcl
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+
+set ::clock_tree_built 1
+load_stage_corners 06_route {SS FF}
+set_propagated_clock [all_clocks]
+
+# fill, no decap, since decap placed after routing can break spacing to the wires
+filler_placement [list FILLER_ASAP7_75t_$vt_main FILLERxp5_ASAP7_75t_$vt_main]
+global_connect
+check_placement -verbose
+
+# the database and DEF go out before extraction, which drops the router's patches
+save_stage 06_final
+write_def $build_dir/06_final.def
+write_verilog -remove_cells [list FILLER_ASAP7_75t_$vt_main FILLERxp5_ASAP7_75t_$vt_main $tap_cell] \
+  $build_dir/$design_name.v
+write_sdc -no_timestamp $build_dir/$design_name.sdc
+
+# one extraction serves every corner, written under each corner's name
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/${design_name}_ss.spef
+foreach corner {tt ff} {
+  file copy -force $build_dir/${design_name}_ss.spef $build_dir/${design_name}_$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/${design_name}_$corner.spef
+}
+
+report_corners 06_final {SS FF}
+report_clock_skew -setup
+report_design_area
+save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  runs/pictures/${design_name}_routed.png
