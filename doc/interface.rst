@@ -65,14 +65,14 @@ Port                         Dir Width Function
 
 Word width codes on ``request_width`` and in descriptors:
 
-==== =============================== ==========================
-Code Word                            Requests per 512-byte page
-==== =============================== ==========================
-0    32 bits                         128
-1    64 bits                         64
+==== ============================================== ==========================
+Code Word                                           Requests per 512-byte page
+==== ============================================== ==========================
+0    32 bits                                        128
+1    64 bits                                        64
 2    128 bits 32
-3    128 bits 32 (treated as code 2)
-==== =============================== ==========================
+3    128 bits 32 (treated as code 2, and sent as 2)
+==== ============================================== ==========================
 
 Slice ports
 -----------
@@ -151,7 +151,7 @@ A slice whose map fill is still running holds the start until the fill ends. It 
 
 Live pass. For each descriptor in order, and for each map word that holds pages of the descriptor, the walker first clears the bits of exactly those pages of that word (one masked write of zeros through the tracker), then reads the pages in order on the spare port. A clear is issued only while the tracker's pending-word queue has two free entries. When it has not, the walker skips that clear and copies the pages anyway. Their bits stay set, so the frozen pass copies them again, and ``CLEARS_SKIPPED`` counts the skip. Pages of overlapping descriptors are copied once for each descriptor.
 
-Freeze. When every enabled slice has raised ``capture_live_done``, so that its last live request has been accepted at the cluster port, the top raises ``freeze_request``. When the top samples ``freeze_acknowledge`` high, the acknowledge reaches each slice through two registers. The walker then scans the map over each descriptor's range in order. For each map word with set bits in the range, it clears exactly those bits and copies those pages with the pass bit set in their headers.
+Freeze. When every enabled slice has raised ``capture_live_done``, so that its last live request has been accepted at the cluster port, the top raises ``freeze_request``. When the top samples ``freeze_acknowledge`` high, the acknowledge reaches each slice through two registers. The walker then scans the map over each descriptor's range in order. For each map word with set bits in the range, it clears exactly those bits and copies those pages with the pass bit set in their headers. Frozen-pass pages therefore leave in range order, each once, under the first descriptor that holds them.
 
 When every enabled slice has raised ``capture_frozen_done``, the top drops ``freeze_request``. Once the controller has dropped ``freeze_acknowledge`` and every enabled slice shows ``capture_idle``, the capture is done: ``CAPTURE_STATUS.DONE`` is set and the controller returns to idle.
 
@@ -162,16 +162,16 @@ Dirty tracker
 
 Page *p* is bit *p* mod 64 of map word *p* / 64. A notify sets its page's bit and a clear clears the bits of its mask. Updates wait in a pending-word queue of four entries, and one entry is written to the map in each cycle. An update to a word that already has an entry merges into that entry, so two updates to one word on consecutive cycles take one map write. A map read by the walker returns the map word with every pending and in-flight update applied.
 
-============================== ================================================================================================================
-Case                           Outcome
-============================== ================================================================================================================
-Notify sampled at edge *t*     seen by every walker map read issued at edge *t* + 3 or later
-Notify                         and clear on one bit in one cycle the bit is set (the notify counts as later)
-Notify, then clear, on one bit the bit is clear
-Clear, then notify, on one bit the bit is set
-Notify during the map fill     discarded (the fill sets every bit)
-Clear                          while the queue has fewer than two free not issued in the live pass (skipped, counted); waits in the frozen pass
-============================== ================================================================================================================
+========================== ================================================================================================================
+Case                       Outcome
+========================== ================================================================================================================
+Notify sampled at edge *t* seen by every walker map read issued at edge *t* + 3 or later
+Notify                     and clear on one bit in one cycle the bit is set (the notify counts as later)
+Notify,                    then clear, on one bit the bit is clear
+Clear,                     then notify, on one bit the bit is set
+Notify during the map fill discarded (the fill sets every bit)
+Clear                      while the queue has fewer than two free not issued in the live pass (skipped, counted); waits in the frozen pass
+========================== ================================================================================================================
 
 The walker issues no map read of the frozen pass before edge *F* + 2, where *F* is the first edge at which its ``freeze_acknowledge`` is sampled high. With the top's two registers, a notify sampled in the cycle in which ``freeze_acknowledge`` rises at the top port is visible to the frozen pass, and every notify is visible to the walker within 3 cycles, inside the limit of 5.
 
@@ -185,7 +185,7 @@ A page record is 17 wide lines of 256 bits: a header line, then 16 data lines. T
 Configuration registers
 -----------------------
 
-AXI4-Lite on ``cfg_clk``, 32-bit data, 16-bit byte address. The register block serves one access at a time. A write needs both its address and its data. When a write and a read are both waiting, the write is served first. Bytes whose ``axi_wstrb`` bit is low keep their value. A read of an unmapped address, or a write to one, is answered ``SLVERR`` with read data zero. Write-only bits read as zero.
+AXI4-Lite on ``cfg_clk``, 32-bit data, 16-bit byte address. The register block serves one access at a time. A write needs both its address and its data. When a write and a read are both waiting, the write is served first. Bytes whose ``axi_wstrb`` bit is low keep their value. A read of an unmapped address, or a write to one, is answered ``SLVERR`` with read data zero. Write-only bits and bits that no field names read as zero.
 
 Global registers:
 
@@ -206,34 +206,34 @@ Macro *m* = 5 *s* + *k* is macro *k* of slice *s*, where *k* 0 to 3 are banks 0 
 
 Slice window *s* starts at 0x1000 + 0x100 *s*. The top passes the low 8 address bits to the slice as ``config_address``:
 
-====== ============================ =========================================================================================== ======================================================================================================================================================================================================================
-Offset Register                     Access Fields
-====== ============================ =========================================================================================== ======================================================================================================================================================================================================================
+====== ======================================================================================================================== ======================================================= ======================================================================================================================================================================================================================
+Offset Register                                                                                                                 Access Fields
+====== ======================================================================================================================== ======================================================= ======================================================================================================================================================================================================================
 0x00   + 4 *i* ``DESCRIPTOR[i]`` RW 12:0 ``BASE_PAGE``. 27:14 ``PAGE_COUNT`` (0 unused, at most 8192). 29:28 ``WIDTH``. Reset 0
-0x80   ``SLICE_STATUS``             RO                                                                                          0 live pass. 1 live done. 2 frozen pass. 3 frozen done. 4 banks empty (no line in the banks, holding registers or drain queue). 5 map fill. 6 BIST busy. 12:8 BIST done. 20:16 BIST fail. 31:24 ``DESCRIPTOR_ENTRIES``
-0x84   ``PAGES_COPIED``             RO                                                                                          15:0 page copies started in the current or last capture, saturating
-0x88   ``PAGES_RECOPIED`` RO        15:0 page copies started in the frozen pass, saturating
-0x8C   ``CLEARS_SKIPPED`` RO        15:0 live-pass clears skipped, saturating
-====== ============================ =========================================================================================== ======================================================================================================================================================================================================================
+0x80   ``SLICE_STATUS``                                                                                                         RO                                                      0 live pass. 1 live done. 2 frozen pass. 3 frozen done. 4 banks empty (no line in the banks, holding registers or drain queue). 5 map fill. 6 BIST busy. 12:8 BIST done. 20:16 BIST fail. 31:24 ``DESCRIPTOR_ENTRIES``
+0x84   ``PAGES_COPIED``                                                                                                         RO                                                      15:0 page copies started in the current or last capture, saturating
+0x88   ``PAGES_RECOPIED`` RO                                                                                                    15:0 page copies started in the frozen pass, saturating
+0x8C   ``CLEARS_SKIPPED`` RO                                                                                                    15:0 live-pass clears skipped, saturating
+====== ======================================================================================================================== ======================================================= ======================================================================================================================================================================================================================
 
 Index *i* runs from 0 to ``DESCRIPTOR_ENTRIES`` - 1. A page count above 8192 reads back as written and acts as 8192. The counters clear when the slice takes a start.
 
 Outcomes where accesses meet:
 
-========================================================= =====================================================================
-Case                                                      Outcome
-========================================================= =====================================================================
-Descriptor write from a slice's start to its frozen done  ignored, ``SLVERR``
-Descriptor read while a capture runs                      ``OKAY``, current value
-Access                                                    to a slice window while the core domain is in reset ``SLVERR``
-Slice access on the spine when ``core_rst_n`` is asserted ``SLVERR``
-``START``                                                 of either kind written while the core is in reset ignored, ``SLVERR``
-Capture ``START`` with ``SLICE_ENABLE`` zero              refused: ``START_REFUSED`` set, ``OKAY``
-Capture ``START`` while a capture or BIST runs            refused: ``START_REFUSED`` set, ``OKAY``
-BIST ``START`` while a capture or BIST runs               refused: ``REFUSED`` set, ``OKAY``
-Capture and BIST starts decided in one cycle              capture taken, BIST refused
-BIST starts from AXI and the TAP in one cycle             one BIST run
-========================================================= =====================================================================
+======================================================== =====================================================================
+Case                                                     Outcome
+======================================================== =====================================================================
+Descriptor write from a slice's start to its frozen done ignored, ``SLVERR``
+Descriptor read while a capture runs                     ``OKAY``, current value
+Access                                                   to a slice window while the core domain is in reset ``SLVERR``
+Slice                                                    access on the spine when ``core_rst_n`` is asserted ``SLVERR``
+``START``                                                of either kind written while the core is in reset ignored, ``SLVERR``
+Capture ``START`` with ``SLICE_ENABLE`` zero             refused: ``START_REFUSED`` set, ``OKAY``
+Capture ``START`` while a capture or BIST runs           refused: ``START_REFUSED`` set, ``OKAY``
+BIST ``START`` while a capture or BIST runs              refused: ``REFUSED`` set, ``OKAY``
+Capture and BIST starts decided in one cycle             capture taken, BIST refused
+BIST starts from AXI and the TAP in one cycle            one BIST run
+======================================================== =====================================================================
 
 The capture controller decides every start, from AXI or the TAP, in one place on ``core_clk``, so a start that is still on its way to the slices is counted as running.
 

@@ -297,7 +297,7 @@ module quarry_freeze (
 
   assign bist_all_done = macros_all_done && !bist_running;
 
-  assign macro_done = done_stage[3];
+  assign macro_done = done_stage[3] & {40{!bist_running}};
   assign macro_fail = fail_stage[3];
 
   // slice s sits in column s mod 4
