@@ -203,3 +203,97 @@ four-state-bad:
 	else \
 		echo "four-state simulation did not reject drain_valid without reset"; exit 1; \
 	fi
+
+# target checks
+.PHONY: ir-split ir-split-bad flat-timing flat-timing-bad slvt-share slvt-share-bad sram-power sram-power-bad
+TARGETS := build/targets
+SLVT := $(TARGETS)/slvt
+
+ir-split:
+	@bash scripts/ir_split.sh --pictures runs/pictures
+
+# four times the estimated slice power takes VDD, which passes at the estimate, over its limit
+ir-split-bad:
+	@mkdir -p $(TARGETS)
+	@bash scripts/ir_split.sh --out $(TARGETS)/ir_split_bad --slice-power-mw 170 > $(TARGETS)/ir_split_bad.log 2>&1; \
+	status=$$?; \
+	grep "worst drop\|^FAIL" $(TARGETS)/ir_split_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL VDD worst drop" $(TARGETS)/ir_split_bad.log; then \
+		echo "ir_split rejected four times the slice power, as it must"; \
+	else \
+		echo "ir_split did not reject four times the slice power"; exit 1; \
+	fi
+
+flat-timing:
+	@bash scripts/flat_timing.sh
+
+# a slice SPEF cut after its first net leaves the eight copies almost without parasitics
+flat-timing-bad:
+	@if [ ! -f $(TARGETS)/flat_timing/quarry_slice_ss.spef ]; then \
+		echo "no slice SPEF in $(TARGETS)/flat_timing, run make flat-timing first"; exit 1; \
+	fi
+	@mkdir -p $(TARGETS)/flat_timing_bad
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(TARGETS)/flat_timing/quarry_slice_ss.spef > $(TARGETS)/flat_timing_bad/one_net.spef
+	@bash scripts/flat_timing.sh --out $(TARGETS)/flat_timing_bad --slice-spef $(TARGETS)/flat_timing_bad/one_net.spef \
+		> $(TARGETS)/flat_timing_bad.log 2>&1; \
+	status=$$?; \
+	grep "^FAIL" $(TARGETS)/flat_timing_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL [0-9]* drivers without parasitics" $(TARGETS)/flat_timing_bad.log; then \
+		echo "flat_timing rejected the slice without parasitics, as it must"; \
+	else \
+		echo "flat_timing did not reject the slice without parasitics"; exit 1; \
+	fi
+
+# the final database of each level, or the placed one before it exists
+slvt-share:
+	@mkdir -p $(SLVT)
+	@status=0; \
+	for level in quarry_slice quarry_mce; do \
+		database=build/$$level/06_final.odb; \
+		[ -f $$database ] || database=build/$$level/04_place.odb; \
+		if ! cp $$database $(SLVT)/$$level.odb 2>/dev/null; then \
+			echo "FAIL $$database not found"; status=1; continue; \
+		fi; \
+		DATABASE=$(SLVT)/$$level.odb $(OPENROAD) scripts/slvt_share.tcl > $(SLVT)/$$level.log 2>&1 || status=1; \
+		echo "$$database: $$(grep "^ok\|^FAIL" $(SLVT)/$$level.log)"; \
+	done; \
+	exit $$status
+
+# the placed slice with every cell swapped for its SLVT twin
+slvt-share-bad:
+	@mkdir -p $(SLVT)
+	@cp $(SLICE)/04_place.odb $(SLVT)/all_slvt.odb
+	@printf '%s\n' 'read_db $(SLVT)/all_slvt.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'  set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$$} [[$$inst getMaster] getName] _ASAP7_75t_SL]]' \
+		'  if {$$twin ne "NULL"} {' '    $$inst swapMaster $$twin' '  }' '}' \
+		'write_db $(SLVT)/all_slvt.odb' > $(SLVT)/all_slvt.tcl
+	@$(OPENROAD) $(SLVT)/all_slvt.tcl > $(SLVT)/all_slvt.log 2>&1
+	@DATABASE=$(SLVT)/all_slvt.odb $(OPENROAD) scripts/slvt_share.tcl > $(SLVT)/bad.log 2>&1; status=$$?; \
+	grep "^ok\|^FAIL" $(SLVT)/bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL quarry_slice: .* SLVT of" $(SLVT)/bad.log; then \
+		echo "slvt_share rejected the slice swapped to SLVT, as it must"; \
+	else \
+		echo "slvt_share did not reject the slice swapped to SLVT"; exit 1; \
+	fi
+
+sram-power:
+	@python3 scripts/sram_power.py quarry_slice
+
+# a bank at its Liberty power, with nothing added, lies under the 4 mW floor
+sram-power-bad:
+	@mkdir -p $(TARGETS)/sram_power_bad
+	@printf '%s\t%s\t%s\t%s\t%s\t%s\n' instance cell internal_w switching_w leakage_w total_w \
+		u_bank0.u_macro fakeram_256x128 0.002703 0.000045 0.000129 0.002877 \
+		u_dirty_map.u_macro fakeregfile_128x64 0.005200 0.000200 0.000160 0.005560 \
+		> $(TARGETS)/sram_power_bad/instances.tsv
+	@printf '[power]\nmode = "func"\n' > $(TARGETS)/sram_power_bad/quarry_slice.toml
+	@python3 scripts/sram_power.py --report $(TARGETS)/sram_power_bad/instances.tsv \
+		--config $(TARGETS)/sram_power_bad/quarry_slice.toml > $(TARGETS)/sram_power_bad.log 2>&1; status=$$?; \
+	cat $(TARGETS)/sram_power_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL quarry_slice: u_bank0.u_macro" $(TARGETS)/sram_power_bad.log \
+		&& grep -q "^ok   quarry_slice: u_dirty_map.u_macro" $(TARGETS)/sram_power_bad.log; then \
+		echo "sram_power rejected the bank under its floor, as it must"; \
+	else \
+		echo "sram_power did not reject the bank under its floor"; exit 1; \
+	fi

@@ -149,7 +149,7 @@ Software writes descriptors to the slices it will use, then writes ``CAPTURE_CON
 
 A slice whose map fill is still running holds the start until the fill ends. It then walks its descriptors from index 0 to ``DESCRIPTOR_ENTRIES`` - 1. An entry with a page count of zero is skipped. The pages of an entry are ``base_page`` to ``base_page + page_count - 1``, modulo 8192.
 
-Live pass. For each descriptor in order, and for each map word that holds pages of the descriptor, the walker first clears the bits of exactly those pages of that word (one masked write of zeros through the tracker), then reads the pages in order on the spare port. A clear is issued only while the tracker's pending-word queue has two free entries. When it has not, the walker skips that clear and copies the pages anyway. Their bits stay set, so the frozen pass copies them again, and ``CLEARS_SKIPPED`` counts the skip. Pages of overlapping descriptors are copied once for each descriptor.
+Live pass. For each descriptor in order, and for each map word that holds pages of the descriptor, the walker first clears the bits of exactly those pages of that word (one masked write of zeros through the tracker), then reads the pages in order on the spare port. A clear is issued only while the tracker's pending-word queue has two free entries. When it has not, the walker skips that clear and copies the pages anyway. Their bits stay set, so the frozen pass copies them again, and ``CLEARS_SKIPPED`` counts the skip. Pages of overlapping descriptors are copied once for each descriptor. The clears of a descriptor can run ahead of its reads by up to about three pages, which costs only recopies of pages written in between. A range that wraps back into its own first map word visits that word twice, each time with its own clear and, in the frozen pass, its own map read.
 
 Freeze. When every enabled slice has raised ``capture_live_done``, so that its last live request has been accepted at the cluster port, the top raises ``freeze_request``. When the top samples ``freeze_acknowledge`` high, the acknowledge reaches each slice through two registers. The walker then scans the map over each descriptor's range in order. For each map word with set bits in the range, it clears exactly those bits and copies those pages with the pass bit set in their headers. Frozen-pass pages therefore leave in range order, each once, under the first descriptor that holds them.
 
@@ -162,16 +162,16 @@ Dirty tracker
 
 Page *p* is bit *p* mod 64 of map word *p* / 64. A notify sets its page's bit and a clear clears the bits of its mask. Updates wait in a pending-word queue of four entries, and one entry is written to the map in each cycle. An update to a word that already has an entry merges into that entry, so two updates to one word on consecutive cycles take one map write. A map read by the walker returns the map word with every pending and in-flight update applied.
 
-========================== ================================================================================================================
-Case                       Outcome
-========================== ================================================================================================================
-Notify sampled at edge *t* seen by every walker map read issued at edge *t* + 3 or later
-Notify                     and clear on one bit in one cycle the bit is set (the notify counts as later)
-Notify,                    then clear, on one bit the bit is clear
-Clear,                     then notify, on one bit the bit is set
-Notify during the map fill discarded (the fill sets every bit)
-Clear                      while the queue has fewer than two free not issued in the live pass (skipped, counted); waits in the frozen pass
-========================== ================================================================================================================
+===================================================== ========================================================================
+Case                                                  Outcome
+===================================================== ========================================================================
+Notify sampled at edge *t*                            seen by every walker map read issued at edge *t* + 3 or later
+Notify and clear on one bit in one cycle              the bit is set (the notify counts as later)
+Notify, then clear, on one bit                        the bit is clear
+Clear, then notify, on one bit                        the bit is set
+Notify during the map fill                            discarded (the fill sets every bit)
+Clear while the queue has fewer than two free entries not issued in the live pass (skipped, counted); waits in the frozen pass
+===================================================== ========================================================================
 
 The walker issues no map read of the frozen pass before edge *F* + 2, where *F* is the first edge at which its ``freeze_acknowledge`` is sampled high. With the top's two registers, a notify sampled in the cycle in which ``freeze_acknowledge`` rises at the top port is visible to the frozen pass, and every notify is visible to the walker within 3 cycles, inside the limit of 5.
 
@@ -216,24 +216,24 @@ Offset Register                                                                 
 0x8C   ``CLEARS_SKIPPED`` RO                                                                                                    15:0 live-pass clears skipped, saturating
 ====== ======================================================================================================================== ======================================================= ======================================================================================================================================================================================================================
 
-Index *i* runs from 0 to ``DESCRIPTOR_ENTRIES`` - 1. A page count above 8192 reads back as written and acts as 8192. The counters clear when the slice takes a start.
+Index *i* runs from 0 to ``DESCRIPTOR_ENTRIES`` - 1. The live-pass status bit is high from the start, including while the start waits for the map fill. A page count above 8192 reads back as written and acts as 8192. The counters clear when the slice takes a start.
 
 Outcomes where accesses meet:
 
-======================================================== =====================================================================
-Case                                                     Outcome
-======================================================== =====================================================================
-Descriptor write from a slice's start to its frozen done ignored, ``SLVERR``
-Descriptor read while a capture runs                     ``OKAY``, current value
-Access                                                   to a slice window while the core domain is in reset ``SLVERR``
-Slice                                                    access on the spine when ``core_rst_n`` is asserted ``SLVERR``
-``START``                                                of either kind written while the core is in reset ignored, ``SLVERR``
-Capture ``START`` with ``SLICE_ENABLE`` zero             refused: ``START_REFUSED`` set, ``OKAY``
-Capture ``START`` while a capture or BIST runs           refused: ``START_REFUSED`` set, ``OKAY``
-BIST ``START`` while a capture or BIST runs              refused: ``REFUSED`` set, ``OKAY``
-Capture and BIST starts decided in one cycle             capture taken, BIST refused
-BIST starts from AXI and the TAP in one cycle            one BIST run
-======================================================== =====================================================================
+============================================================= ========================================
+Case                                                          Outcome
+============================================================= ========================================
+Descriptor write from a slice's start edge to its frozen done ignored, ``SLVERR``
+Descriptor read while a capture runs                          ``OKAY``, current value
+Access to a slice window while the core domain is in reset    ``SLVERR``
+Slice access on the spine when ``core_rst_n`` is asserted     ``SLVERR``
+``START`` of either kind written while the core is in reset   ignored, ``SLVERR``
+Capture ``START`` with ``SLICE_ENABLE`` zero                  refused: ``START_REFUSED`` set, ``OKAY``
+Capture ``START`` while a capture or BIST runs                refused: ``START_REFUSED`` set, ``OKAY``
+BIST ``START`` while a capture or BIST runs                   refused: ``REFUSED`` set, ``OKAY``
+Capture and BIST starts decided in one cycle                  capture taken, BIST refused
+BIST starts from AXI and the TAP in one cycle                 one BIST run
+============================================================= ========================================
 
 The capture controller decides every start, from AXI or the TAP, in one place on ``core_clk``, so a start that is still on its way to the slices is counted as running.
 

@@ -48,6 +48,16 @@ module quarry_page_walker #(
     STEP_END
   } step_t;
 
+  // bit positions whose index has bit k set
+  localparam logic [63:0] INDEX_BITS [6] = '{
+    64'hAAAA_AAAA_AAAA_AAAA,
+    64'hCCCC_CCCC_CCCC_CCCC,
+    64'hF0F0_F0F0_F0F0_F0F0,
+    64'hFF00_FF00_FF00_FF00,
+    64'hFFFF_0000_FFFF_0000,
+    64'hFFFF_FFFF_0000_0000
+  };
+
   step_t       step;
   logic        freeze_registered;
   logic        waiting;
@@ -192,12 +202,7 @@ module quarry_page_walker #(
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      lowest_index[k] = 1'b0;
-      for (int b = 0; b < 64; b++) begin
-        if (b[k]) begin
-          lowest_index[k] = lowest_index[k] | lowest_bit[b];
-        end
-      end
+      lowest_index[k] = |(lowest_bit & INDEX_BITS[k]);
     end
   end
 

@@ -41,6 +41,8 @@ module quarry_tap (
 
   logic [3:0]  state;
   logic [3:0]  state_next;
+  logic [3:0]  state_tms_high;
+  logic [3:0]  state_tms_low;
   logic [3:0]  instruction_shift;
   logic [3:0]  instruction;
   logic [81:0] data_shift;
@@ -62,25 +64,48 @@ module quarry_tap (
   );
 
   // controller
+  // tms selects between two state-only tables as the last step. Verilator's DFG pass can hoist
+  // a term of tms alone out of the flattened netlist and then never update it from the bench.
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      SELECT_DR_SCAN: state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
-      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      SELECT_IR_SCAN: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
-      UPDATE_IR: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET: state_tms_high = TEST_LOGIC_RESET;
+      RUN_TEST_IDLE: state_tms_high = SELECT_DR_SCAN;
+      SELECT_DR_SCAN: state_tms_high = SELECT_IR_SCAN;
+      CAPTURE_DR: state_tms_high = EXIT1_DR;
+      SHIFT_DR: state_tms_high = EXIT1_DR;
+      EXIT1_DR: state_tms_high = UPDATE_DR;
+      PAUSE_DR: state_tms_high = EXIT2_DR;
+      EXIT2_DR: state_tms_high = UPDATE_DR;
+      UPDATE_DR: state_tms_high = SELECT_DR_SCAN;
+      SELECT_IR_SCAN: state_tms_high = TEST_LOGIC_RESET;
+      CAPTURE_IR: state_tms_high = EXIT1_IR;
+      SHIFT_IR: state_tms_high = EXIT1_IR;
+      EXIT1_IR: state_tms_high = UPDATE_IR;
+      PAUSE_IR: state_tms_high = EXIT2_IR;
+      EXIT2_IR: state_tms_high = UPDATE_IR;
+      UPDATE_IR: state_tms_high = SELECT_DR_SCAN;
     endcase
+
+    case (state)
+      TEST_LOGIC_RESET: state_tms_low = RUN_TEST_IDLE;
+      RUN_TEST_IDLE: state_tms_low = RUN_TEST_IDLE;
+      SELECT_DR_SCAN: state_tms_low = CAPTURE_DR;
+      CAPTURE_DR: state_tms_low = SHIFT_DR;
+      SHIFT_DR: state_tms_low = SHIFT_DR;
+      EXIT1_DR: state_tms_low = PAUSE_DR;
+      PAUSE_DR: state_tms_low = PAUSE_DR;
+      EXIT2_DR: state_tms_low = SHIFT_DR;
+      UPDATE_DR: state_tms_low = RUN_TEST_IDLE;
+      SELECT_IR_SCAN: state_tms_low = CAPTURE_IR;
+      CAPTURE_IR: state_tms_low = SHIFT_IR;
+      SHIFT_IR: state_tms_low = SHIFT_IR;
+      EXIT1_IR: state_tms_low = PAUSE_IR;
+      PAUSE_IR: state_tms_low = PAUSE_IR;
+      EXIT2_IR: state_tms_low = SHIFT_IR;
+      UPDATE_IR: state_tms_low = RUN_TEST_IDLE;
+    endcase
+
+    state_next = tms ? state_tms_high : state_tms_low;
   end
 
   // data registers shift toward tdo from bit 0, tdi enters at the last bit of the selected one

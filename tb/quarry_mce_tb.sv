@@ -92,6 +92,7 @@ package quarry_mce_bench;
     // cluster and host behaviour
     int request_ready_percent [8];
     bit request_stall [8];
+    bit ready_after_valid [8];
     int fixed_latency;
     int stale_latency_until;
     int drain_ready_percent;
@@ -254,6 +255,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 8; s++) begin
         bit [127:0] data;
         next_request_ready[s] = !request_stall[s] && (random_range(0, 99) < request_ready_percent[s]);
+        if (ready_after_valid[s] && ports.request_valid[s] !== 1'b1) next_request_ready[s] = 0;
         next_response_valid[s] = model.slices[s].response_for(next_edge, data, fill_upper);
         next_response_data[s] = next_response_valid[s] ? data : {$urandom, $urandom, $urandom, $urandom};
         if (notify_mode[s] != NO_NOTIFY && writes_allowed(next_edge) && write_pages[s].size() != 0 &&
@@ -941,6 +943,7 @@ package quarry_mce_bench;
       for (int s = 0; s < 8; s++) begin
         request_ready_percent[s] = 100;
         request_stall[s] = 0;
+        ready_after_valid[s] = 0;
         notify_mode[s] = NO_NOTIFY;
         write_percent[s] = 0;
         write_pages[s].delete();
@@ -976,6 +979,26 @@ package quarry_mce_bench;
           return;
         end
       end while (status[1] || !status[3]);
+      for (int s = 0; s < 8; s++) model.slices[s].fill_map();
+    endtask
+
+    // a run lasts 5,124 cycles from the slice's bist_start to its done bits, then 128 for the map
+    // fill; the margins cover the top's start and status paths
+    task bist_timed_run();
+      axi_access start = new(1, MBIST_CONTROL, 1, 4'hf);
+      bit [31:0] status;
+      run_access(start);
+      if (start.response != OKAY) fail($sformatf("BIST start answered %0d", start.response));
+      while (edge_count < start.response_edge + 5124 + 128 - 48) @(posedge ports.core_clk);
+      read_value(MBIST_CONTROL, status);
+      if (status[1] != 1 || status[3] != 0)
+        fail($sformatf("MBIST_CONTROL %h %0d cycles after the start, before the run can end", status,
+                       edge_count - start.response_edge));
+      while (edge_count < start.issue_edge + 5124 + 128 + 48) @(posedge ports.core_clk);
+      read_value(MBIST_CONTROL, status);
+      if (status[1] != 0 || status[3] != 1)
+        fail($sformatf("MBIST_CONTROL %h %0d cycles after the start, after the run must have ended", status,
+                       edge_count - start.issue_edge));
       for (int s = 0; s < 8; s++) model.slices[s].fill_map();
     endtask
 
@@ -1115,6 +1138,15 @@ package quarry_mce_bench;
       ack_delay_max = 30;
       set_descriptor(0, 0, 100, 12, 2);
       set_descriptor(0, 1, 120, 10, 2);
+
+      // pairs of descriptors that share a map word, the second holding page 46 of it
+      for (int pair = 0; pair < 4; pair++) begin
+        int index = 2 * pair + (pair >= 2 ? 1 : 0);
+        set_descriptor(4, index, 64 * (40 + pair), 6, 2);
+        set_descriptor(4, index + 1, 64 * (40 + pair) + 46, 1, 2);
+      end
+      set_descriptor(4, 4, 64 * 50 + 5, 1, 2);
+      set_descriptor(4, 9, 64 * 60, 3, 2);
       set_descriptor(1, 0, 8000, 6, 1);
       set_descriptor(1, 1, 8003, 4, 2);
       set_descriptor(2, 0, 2000, 5, 0);
@@ -1127,7 +1159,7 @@ package quarry_mce_bench;
         request_ready_percent[s] = 85;
       end
       drain_ready_percent = 70;
-      start_capture(4'hf);
+      start_capture(5'h1f);
 
       // a write between the clear of a word and the copy of its page
       wait_page_started(3, 302, 1);
@@ -1137,6 +1169,15 @@ package quarry_mce_bench;
       wait_page_started(0, 104, 12);
       targeted_write(0, 104, 80);
       targeted_write(0, 104, 4);
+
+      // both descriptors of each shared word dirty again at freeze: the frozen clear of the first
+      // must leave the bit of the second, whichever queue entry it takes
+      wait_page_started(4, 64 * 43 + 46, 4);
+      for (int pair = 0; pair < 4; pair++) begin
+        targeted_write(4, 64 * (40 + pair) + 2, 9);
+        targeted_write(4, 64 * (40 + pair) + 46, 30);
+      end
+      targeted_write(4, 64 * 50 + 5, 0);
       finish_capture();
       $display("capture 1: recopied %0d %0d %0d %0d", recopied_count[0], recopied_count[1], recopied_count[2],
                recopied_count[3]);
@@ -1246,9 +1287,12 @@ package quarry_mce_bench;
         else if (mean > real'(limit[w])) fail($sformatf("%0d-bit pages take %0.2f cycles, limit %0d", 32 << w, mean, limit[w]));
       end
 
-      // every width again under random latency and port gaps
+      // every width again under random latency and port gaps; slices 0 and 1 raise request_ready
+      // only in answer to request_valid, which the protocol allows
       fixed_latency = 0;
       for (int s = 0; s < 3; s++) request_ready_percent[s] = 70;
+      ready_after_valid[0] = 1;
+      ready_after_valid[1] = 1;
       drain_ready_percent = 60;
       start_capture(3'b111);
       finish_capture();
@@ -1456,20 +1500,22 @@ package quarry_mce_bench;
       watchdog_cycles = 120000;
       power_on();
       quiet_traffic();
-      expect_write(MBIST_CONTROL, 1);
-      bist_wait();
+      bist_timed_run();
       check_bist_passed(0, 0);
 
-      // short reset with reads outstanding and a packet in flight
+      // short reset with reads outstanding and a packet in flight; slice 0 has a page count of 513,
+      // whose pages are seen to continue past the first before the reset ends the capture
       for (int s = 0; s < 4; s++) begin
-        set_descriptor(s, 0, 1000 + 100 * s, 20, 2);
+        set_descriptor(s, 0, 1000 + 100 * s, s == 0 ? 513 : 20, 2);
         use_descriptor_pages(s, 4);
         notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 5;
         request_ready_percent[s] = 85;
       end
+      set_descriptor(0, 1, 1600, 2, 2);
       drain_ready_percent = 60;
       start_capture(4'hf);
+      wait_page_started(0, 1002, 1);
       while (!(model.packet_open && model.packet_beat >= 2 && model.packet_beat <= 12)) @(posedge ports.core_clk);
       drain_hold_low = 1;
       stale_latency_until = edge_count + 1000;

@@ -25,14 +25,16 @@ proc read_corner_views {corners} {
   }
 }
 
-# the kit has one set of extraction rules, which serves every corner
+# the kit has one set of extraction rules, which serves every corner. The SDC picks the register nearest
+# the mean clock arrival as the reference of its port budgets, so it is read once wires have parasitics.
 proc load_stage_corners {stage corners} {
   global build_dir clock_wire_layer
   read_corner_views $corners
   read_db $build_dir/$stage.odb
-  read_constraints
   set_parasitics_model
   set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  read_constraints
 }
 
 proc corner_slack {corner side} {

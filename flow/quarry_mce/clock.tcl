@@ -14,8 +14,15 @@ proc clock_buffer {name x y input_net} {
   return $output
 }
 
-# repeaters at most this far apart along the trunk, in um
-set trunk_step 80.0
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# the slice's mean register latency at SS, midway between the clock tree paths of its view
+set view_text [read [open [lindex $block_views 0]]]
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> slice_early
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> slice_late
+set slice_latency [expr {($slice_early + $slice_late) / 2}]
 
 # tap positions: the centre of each slice column, on the spine
 set slices [macros_by_master $block_master]
@@ -29,24 +36,48 @@ set middle [expr {([lindex $column_centres 1] + [lindex $column_centres 2]) / 2}
 set west_branch [expr {([lindex $column_centres 0] + [lindex $column_centres 1]) / 2}]
 set east_branch [expr {([lindex $column_centres 2] + [lindex $column_centres 3]) / 2}]
 
-# sinks of core_clk go to the tap of the nearest column
+# sinks of core_clk go to the tap of the nearest column, slices apart from registers
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    set x [microns $x]
-    set nearest 0
-    for {set column 1} {$column < 4} {incr column} {
-      if {abs($x - [lindex $column_centres $column]) < abs($x - [lindex $column_centres $nearest])} {
-        set nearest $column
-      }
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [microns $x]
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $column_centres $column]) < abs($x - [lindex $column_centres $nearest])} {
+      set nearest $column
     }
-    dict lappend sinks $nearest $iterm
+  }
+  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "slices" : "registers"}]
+  dict lappend sinks $nearest,$kind $iterm
+}
+
+# registers of each column, those behind its clock gates too
+set register_column {}
+dict for {key iterms} $sinks {
+  lassign [split $key ,] column kind
+  if {$kind ne "registers"} {
+    continue
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+          dict set register_column [[$load getInst] getName] $column
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
+      dict set register_column [$inst getName] $column
+    }
   }
 }
 
-# trunk from the east edge along the spine to its middle
+# trunk from the east edge along the spine to its middle, repeated at most 80 um apart
+set trunk_step 80.0
 set root_x [expr {$die_width - $core_margin - 3.0}]
 set net [clock_buffer clock_trunk_0 $root_x $spine_centre $clock_net]
 set repeats [expr {int(ceil(($root_x - $middle) / $trunk_step))}]
@@ -55,22 +86,30 @@ for {set index 1} {$index <= $repeats} {incr index} {
   set net [clock_buffer clock_trunk_$index $x $spine_centre $net]
 }
 
-# one branch each way from the middle, and a tap at each column
-set tap_nets {}
+# one branch each way from the middle and a tap at each column; a tap feeds its two slices directly
+# and its registers through a buffer of their own
+set register_nets {}
 foreach branch [list $west_branch $east_branch] columns {{0 1} {2 3}} side {west east} {
   set branch_net [clock_buffer clock_branch_$side $branch $spine_centre $net]
   foreach column $columns {
-    set tap_net [clock_buffer clock_tap_$column [lindex $column_centres $column] $spine_centre $branch_net]
-    foreach iterm [dict get $sinks $column] {
+    set x [lindex $column_centres $column]
+    set tap_net [clock_buffer clock_tap_$column $x $spine_centre $branch_net]
+    foreach iterm [dict get $sinks $column,slices] {
       $iterm disconnect
       $iterm connect $tap_net
     }
-    lappend tap_nets $tap_net
+    set register_net [clock_buffer clock_registers_$column $x $spine_centre $tap_net]
+    foreach iterm [dict get $sinks $column,registers] {
+      $iterm disconnect
+      $iterm connect $register_net
+    }
+    lappend register_nets $register_net
   }
 }
 
-# the tree builder takes the taps, every gated net and the other clocks' roots, and nothing above the taps
-set tree_nets [lmap net $tap_nets {$net getName}]
+# the tree builder takes the register nets, every gated net and the other clocks' roots,
+# and nothing above them
+set tree_nets [lmap net $register_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -83,3 +122,82 @@ repair_clock_inverters
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$vt_main \
   -buf_list [list BUFx4_ASAP7_75t_$vt_main BUFx8_ASAP7_75t_$vt_main BUFx12_ASAP7_75t_$vt_main] \
   -sink_clustering_enable -repair_clock_nets
+
+# each column's registers must lag its slices' clock pins by the slice's own latency, and every column
+# must meet one mean; buffers are added at the root of a column's registers or ahead of its slices
+proc delay_loads {net loads name x y} {
+  set output [clock_buffer $name $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# mean latency at SS of each column's registers and of its slices' clock pins
+proc column_arrivals {} {
+  global register_column slices
+  set scale [sta::time_sta_ui 1.0]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $register_column $name]} {
+      dict lappend times [dict get $register_column $name] [expr {[dict get $corners ss] * $scale}]
+    }
+  }
+  set arrivals {}
+  for {set column 0} {$column < 4} {incr column} {
+    set pins {}
+    foreach slice [list [lindex $slices $column] [lindex $slices [expr {$column + 4}]]] {
+      set pin [get_pins [$slice getName]/core_clk]
+      lappend pins [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk ss]
+    }
+    lappend arrivals [list [mean [dict get $times $column]] [expr {[mean $pins] * $scale}]]
+  }
+  return $arrivals
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set goal 0.0
+foreach arrival [column_arrivals] {
+  lassign $arrival registers pins
+  set goal [expr {max($goal, $registers, $pins + $slice_latency)}]
+}
+set step_tolerance 12.0
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $column_centres $column]
+  set register_net [lindex $register_nets $column]
+  set slice_net [[[$block findInst clock_tap_$column] findITerm Y] getNet]
+  for {set added 0} {$added < 24} {incr added} {
+    lassign [lindex [column_arrivals] $column] registers pins
+    if {$goal - $registers > $step_tolerance} {
+      set loads [lmap iterm [$register_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set register_net [delay_loads $register_net $loads clock_delay_${column}_$added $x $spine_centre]
+    } elseif {$goal - $slice_latency - $pins > $step_tolerance} {
+      set loads [lmap iterm [$slice_net getITerms] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+      set slice_net [delay_loads $slice_net $loads clock_slice_delay_${column}_$added $x $spine_centre]
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  stage_log [format "column %d: registers %.1f ps, slice pins %.1f ps, slice latency %.1f ps, %d delay buffers" \
+    $column $registers $pins $slice_latency $added]
+}
+
+# cfg_clk is timed with core_clk, so its registers meet the same mean
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set core_mean [mean_clock_arrival core_clk ss]
+for {set added 0} {$added < 24} {incr added} {
+  set cfg_mean [mean_clock_arrival cfg_clk ss]
+  if {$core_mean - $cfg_mean <= $step_tolerance} {
+    break
+  }
+  set loads [lmap iterm [$cfg_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set cfg_net [delay_loads $cfg_net $loads cfg_clock_delay_$added [microns $x] [microns $y]]
+  estimate_parasitics -placement
+}
+stage_log [format "cfg_clk: registers %.1f ps against core_clk %.1f ps, %d delay buffers" $cfg_mean $core_mean $added]

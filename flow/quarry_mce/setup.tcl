@@ -11,7 +11,7 @@ set synth_blackboxes [list $block_master]
 
 # floorplan
 set die_width 650.0
-set die_height 260.0
+set die_height 286.2
 set core_margin 0.54
 set slice_west 10.0
 set slice_step 150.0

@@ -12,7 +12,7 @@ set synth_blackboxes {}
 set scan_exclude_patterns {}
 set scan_chain_ports {0 4}
 set die_width 140.0
-set die_height 106.0
+set die_height 118.8
 set core_margin 0.54
 set utilization_target 0.56
 set bank_master fakeram_256x128
