@@ -69,7 +69,14 @@ $(2)/cts.stamp: $(2)/04_place.odb $(5) FORCE
 $(2)/05_cts.odb: $(2)/cts.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_cts,cts)
 
-$(2)/route.stamp: $(2)/05_cts.odb $(5) FORCE
+$(2)/groute.stamp: $(2)/05_cts.odb $(5) FORCE
+	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/run_groute.tcl \
+		flow/$(1)/setup.tcl
+
+$(2)/06_groute.odb: $(2)/groute.stamp
+	$$(call run_stage,$(1),$(2),$(4),run_groute,groute)
+
+$(2)/route.stamp: $(2)/06_groute.odb $(5) FORCE
 	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/run_route.tcl \
 		flow/$(1)/setup.tcl
 

@@ -64,8 +64,8 @@ module quarry_tap (
   );
 
   // controller
-  // tms selects between two state-only tables as the last step. Verilator's DFG pass can hoist
-  // a term of tms alone out of the flattened netlist and then never update it from the bench.
+  // tms selects between two tables of the state as the last step, so that no term of tms alone
+  // remains in the flattened netlist. Verilator 5.046 hoists such terms and never updates them.
   always_comb begin
     case (state)
       TEST_LOGIC_RESET: state_tms_high = TEST_LOGIC_RESET;

@@ -11,19 +11,19 @@ Each slice's logic was taken from the timer's power on the placed slice (``build
 ============================================ ============ =====================================
 Item                                         Power (mW)   Basis
 ============================================ ============ =====================================
-Slice logic                                  20.75        timer, activity 0.5
-Bank macro (``fakeram_256x128``), each       4.00         floor (Liberty 2.87 to 2.90)
-Map macro (``fakeregfile_128x64``)           5.55         Liberty, above the 1.5 mW floor
-Slice total                                  42.30
+Slice logic                                  20.61        timer, activity 0.5
+Bank macro (``fakeram_256x128``), each       4.00         floor (Liberty 2.88 to 2.90)
+Map macro (``fakeregfile_128x64``)           5.56         Liberty, above the 1.5 mW floor
+Slice total                                  42.17
 Top logic                                    27.12        timer, activity 0.5
-Die total at virus power                     365.5        8 slices and the top
-Die total as analysed                        456.9        1.25 times
+Die total at virus power                     364.5        8 slices and the top
+Die total as analysed                        455.6        1.25 times
 ============================================ ============ =====================================
 
 Grid and feed
 -------------
 
-The grid is the one in ``build/quarry_mce/04_place.odb``: M1 and M2 rails, M5 and M6 straps in the spine, channels and east region, M7 straps across the slices, M8 rows and M9 columns. The bumps are 16 um pads on the 50 um grid, in columns from x = 25 um and in rows from the spine's centre line (y = 130.14 um), with VDD on the centre row. That gives 39 VDD pads in rows at y = 30.14, 130.14 and 230.14 um and 26 VSS pads at y = 80.14 and 180.14 um. Each pad feeds every M9 node of its rail under its 16 um square, and the script fails if a pad has no M9 strap of its rail under it. M8 and M9 have no resistance in the kit's LEF, so they were given 0.4 ohm a square, as sign-off uses. The analysis is OpenROAD's ``analyze_power_grid`` with a voltage source file for the pads.
+The grid is the one in ``build/quarry_mce/04_place.odb``: M1 and M2 rails, M5 and M6 straps in the spine, channels and east region, M7 straps across the slices, M8 rows and M9 columns. The bumps are 16 um pads on the 50 um grid, in columns from x = 25 um and in rows from the spine's centre line (y = 130.14 um), with VDD on the centre row. That gives 39 VDD pads in rows at y = 30.14, 130.14 and 230.14 um and 26 VSS pads at y = 80.14 and 180.14 um. Each pad feeds every M9 node of its rail under its 16 um square, and the script fails if a pad has no M9 strap of its rail under it. The database has the two VSS edge straps on M8 along the south edge only (y = 1.84 and 5.84 um). Along the north edge the outermost M8 strap is VDD (y = 259.1 um) and the nearest VSS strap lies at y = 255.1 um. The 4,397 buffers added to the top after the floorplan (port buffers and repair buffers) have no supply net in the placed database, so the script connects them in its copy. The analysis then reports the 455.6 mW given to it. M8 and M9 have no resistance in the kit's LEF, so they were given 0.4 ohm a square, as sign-off uses. The analysis is OpenROAD's ``analyze_power_grid`` with a voltage source file for the pads.
 
 Result
 ------
@@ -31,11 +31,11 @@ Result
 ======== ================= ============ ============ =================================================
 Rail     Worst drop (mV)   Of 0.63 V    Limit (mV)   Where
 ======== ================= ============ ============ =================================================
-VDD      10.20             1.62%        15.75        spine, clock gate of drain stage 2 (x = 296 um)
-VSS      16.00             2.54%        15.75        spine, clock gate of drain node 3 (x = 505 um)
+VDD      10.87             1.73%        15.75        spine, clock gate of drain stage 2 (x = 296 um)
+VSS      17.48             2.78%        15.75        spine, clock gate of drain stage 3 (x = 458 um)
 ======== ================= ============ ============ =================================================
 
-VDD passes with 5.5 mV to spare. VSS misses by 0.25 mV at one cell, ``u_drain_node3.u_skid_gate.u_cell``, and the next worst cells lie between 15.4 and 15.5 mV. The slices' M6 pins see 2.7 to 5.2 mV on VDD and 4.4 to 6.3 mV on VSS, and the east region at most 3.2 and 4.7 mV. The spine is the weak place for VSS, because it lies on a VDD bump row and its VSS current comes from the rows 50 um to the north and south, through the M8 straps at the spine's edges and the M7 and M5 straps. The worst cells are clock gates that drive whole skid buffers without a clock tree, so part of their drop is local and will spread once the tree is built. Even so, VSS in the spine has no margin at this estimate, and the spine's VSS straps need strengthening before the outline is frozen if the measured virus power comes close to the estimate.
+VDD passes with 4.9 mV to spare. VSS misses by 1.7 mV, and 22 cells in the spine lie over the limit, around the clock gates of drain nodes 1, 3 and 5 and drain stage 3. The slices' M6 pins see 2.8 to 5.2 mV on VDD and 4.5 to 6.4 mV on VSS, and the east region at most 4.3 and 6.0 mV. The spine is the weak place for VSS, because it lies on a VDD bump row and its VSS current comes from the rows 50 um to the north and south, through the M8 straps at the spine's edges and the M7 and M5 straps. The worst cells are clock gates that drive whole skid buffers without a clock tree, so part of their drop is local and will spread once the tree is built. Even so, VSS in the spine has no margin at this estimate, and the spine's VSS straps need strengthening before the outline is frozen if the measured virus power comes close to the estimate.
 
 .. figure:: pictures/ir_split_vdd.png
 
@@ -48,7 +48,7 @@ VDD passes with 5.5 mV to spare. VSS misses by 0.25 mV at one cell, ``u_drain_no
 Model of the slices
 -------------------
 
-The analysis ties a macro's current to the centre of each of its pin shapes. With the slice's LEF as it is, each slice's 53 mW entered at 20 points on its middle column and had to run along the M6 pins to the M7 straps. That first run gave 33.3 mV on VDD and 36.8 mV on VSS, nearly all of it at the slices, which no slice draws in practice. For the run above, each slice was swapped in a copy of the database for a current sink with the same outline whose M6 supply pins are the slice's pins cut into 2.7 um pieces, so that the current enters the top's grid along the whole of every pin. The analysis still ties all pieces of one slice to one node, which treats the slice's own grid as ideal between its pins. The worst pin of a real slice therefore lies a little above the values above.
+The analysis ties a macro's current to the centre of each of its pin shapes. With the slice's LEF as it is, each slice's 53 mW entered at 20 points on its middle column and had to run along the M6 pins to the M7 straps. That first run gave 33.3 mV on VDD and 36.8 mV on VSS, nearly all of it at the slices, although a real slice draws its current over its whole area. For the run above, each slice was swapped in a copy of the database for a current sink with the same outline whose M6 supply pins are the slice's pins cut into 2.7 um pieces, so that the current enters the top's grid along the whole of every pin. The analysis still ties all pieces of one slice to one node, which treats the slice's own grid as ideal between its pins. The worst pin of a real slice therefore sees a little more than the figures given here.
 
 Left out
 --------
@@ -56,4 +56,3 @@ Left out
 - The activity is an assumption, not the virus's. Both levels are placed but have no clock tree, so clock power is only that of the register clock pins.
 - The slices' own drop, which has its own share and is measured by sign-off at the slice.
 - Decap, the package and the bumps' own resistance.
-- In the first run the analysis reported 448 mW in total against the 457 mW given to it, 2% less. The cause was not found. The run above does not print the total.

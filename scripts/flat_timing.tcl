@@ -23,6 +23,7 @@ if {$::env(FLAT_STEP) eq "placed"} {
   read_db $data_dir/$level.odb
   source $kit_dir/setRC.tcl
   estimate_parasitics -placement -spef_file $data_dir/${level}_ss.spef
+  # the kit's one set of layer values serves both corners
   file copy -force $data_dir/${level}_ss.spef $data_dir/${level}_ff.spef
 
   set physical {}

@@ -36,7 +36,7 @@ cp build/quarry_slice/04_place.odb "$out_dir/quarry_slice.odb"
 cp build/quarry_slice/quarry_slice.lib "$out_dir/quarry_slice.lib"
 
 openroad_run() {
-  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/ir_split.tcl 2>&1 \
+  openroad -exit -no_init -threads 4 scripts/ir_split.tcl 2>&1 \
     | grep -v "^\[WARNING STA\|^OpenROAD\|^Features\|^This program\|^Components"
 }
 

@@ -75,13 +75,15 @@ set slice_mw [expr {[dict get $slice_figures slice_logic_mw] + [dict get $slice_
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
 
+# buffers added after the floorplan have no supply net until the final stage connects them
+global_connect
+
 set block [ord::get_db_block]
 set top_mw 0.0
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $block_master} {
     lappend slices $inst
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_scale * $slice_mw / 1000}]
     continue
   }
   set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
@@ -98,7 +100,8 @@ puts [format "virus estimate: slice %.2f mW each, top logic %.2f mW, total %.1f 
 
 # The analysis ties a macro's current to the centre of each of its pin shapes. Each slice is therefore swapped
 # for a current sink whose M6 supply pins are the slice's own, cut into pieces of 2.7 um, so that its current
-# enters the top's grid all along the pins, as the slice's cells draw it.
+# enters the top's grid all along the pins, as the slice's cells draw it. Neighbouring pieces overlap by one
+# site width so that they stay joined.
 set piece 2.7
 set slice_master [[ord::get_db] findMaster $block_master]
 set channel [open $out_dir/supply_sink.lef w]
@@ -109,10 +112,14 @@ foreach net {VDD VSS} use {POWER GROUND} {
   foreach pin [[$slice_master findMTerm $net] getMPins] {
     foreach box [$pin getGeometry] {
       puts $channel "      LAYER [[$box getTechLayer] getName] ;"
-      set x_end [microns [$box xMax]]
-      for {set x [microns [$box xMin]]} {$x < $x_end} {set x [expr {$x + $piece}]} {
-        puts $channel [format "        RECT %.3f %.3f %.3f %.3f ;" $x [microns [$box yMin]] \
-          [expr {min($x + $piece + 0.054, $x_end)}] [microns [$box yMax]]]
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] x0 y0 x1 y1
+      set across [expr {$x1 - $x0 >= $y1 - $y0}]
+      set start [expr {$across ? $x0 : $y0}]
+      set end [expr {$across ? $x1 : $y1}]
+      for {set from $start} {$from < $end} {set from [expr {$from + $piece}]} {
+        set to [expr {min($from + $piece + 0.054, $end)}]
+        set corners [expr {$across ? [list $from $y0 $to $y1] : [list $x0 $from $x1 $to]}]
+        puts $channel [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$corners]
       }
     }
   }

@@ -1343,6 +1343,8 @@ package quarry_mce_bench;
     // Update-DR is entered at this rising edge of tck and acts at the falling edge 25 ns later
     task tap_update_then_idle();
       tap_move(1);
+      // tms changes on the falling edge, away from the edge that samples it
+      @(negedge ports.tck);
       ports.tms = 0;
     endtask
 

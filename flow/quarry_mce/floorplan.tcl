@@ -41,7 +41,9 @@ foreach slice $slices {
 }
 
 # east edge: drain above the spine, clocks and resets on it, control and test below it
-set drain_ports [port_names drain_*]
+# the handshake pins come first, nearest the spine where the merge tree ends, then header and data
+set drain_handshake [concat [port_names drain_ready] [port_names drain_valid] [port_names drain_first] [port_names drain_last]]
+set drain_ports [concat $drain_handshake [ports_except [port_names drain_*] $drain_handshake]]
 set spine_ports [concat [port_names cfg_clk] [port_names *_rst_n] [port_names freeze_*]]
 set south_ports [ports_except [port_names *] [concat [port_names cluster*] $drain_ports $spine_ports core_clk]]
 set half [expr {[llength $spine_ports] / 2}]
