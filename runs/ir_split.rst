@@ -31,11 +31,11 @@ Result
 ======== ================= ============ ============ =================================================
 Rail     Worst drop (mV)   Of 0.63 V    Limit (mV)   Where
 ======== ================= ============ ============ =================================================
-VDD      10.87             1.73%        15.75        spine, clock gate of drain stage 2 (x = 296 um)
-VSS      17.48             2.78%        15.75        spine, clock gate of drain stage 3 (x = 458 um)
+VDD      10.9              1.73%        15.75        spine, clock gate of drain stage 2 (x = 296 um)
+VSS      17.5              2.78%        15.75        spine, clock gate of drain stage 3 (x = 458 um)
 ======== ================= ============ ============ =================================================
 
-VDD passes with 4.9 mV to spare. VSS misses by 1.7 mV, and 22 cells in the spine lie over the limit, around the clock gates of drain nodes 1, 3 and 5 and drain stage 3. The slices' M6 pins see 2.8 to 5.2 mV on VDD and 4.5 to 6.4 mV on VSS, and the east region at most 4.3 and 6.0 mV. The spine is the weak place for VSS, because it lies on a VDD bump row and its VSS current comes from the rows 50 um to the north and south, through the M8 straps at the spine's edges and the M7 and M5 straps. The worst cells are clock gates that drive whole skid buffers without a clock tree, so part of their drop is local and will spread once the tree is built. Even so, VSS in the spine has no margin at this estimate, and the spine's VSS straps need strengthening before the outline is frozen if the measured virus power comes close to the estimate.
+VDD passes with 4.9 mV to spare. VSS misses by 1.7 mV, and 22 cells in the spine lie over the limit, most of them beside the clock gates of drain nodes 1, 3 and 5 and drain stage 3. The slices' M6 pins see 2.8 to 5.2 mV on VDD and 4.5 to 6.4 mV on VSS, and the east region at most 4.3 and 6.0 mV. The spine is the weak place for VSS, because it lies on a VDD bump row and its VSS current comes from the rows 50 um to the north and south, through the M8 straps at the spine's edges and the M7 and M5 straps. The worst cells are clock gates that drive whole skid buffers without a clock tree, so part of their drop is local and will spread once the tree is built. Even so, VSS in the spine misses its share at this estimate. Unless the measured virus power comes out well below it, the spine's VSS straps need strengthening before the outline is frozen.
 
 .. figure:: pictures/ir_split_vdd.png
 

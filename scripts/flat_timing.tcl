@@ -143,7 +143,7 @@ report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -for
 report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > $data_dir/${check}_$scene.paths
 set slack [worst_slack -$side]
-set paths [find_timing_paths -path_delay $side -group_path_count 1]
+set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
 set endpoint [expr {[llength $paths] ? [get_full_name [[lindex $paths 0] pin]] : "none"}]
 set verdict [expr {$slack >= 0 ? "ok  " : "FAIL"}]
 puts [format "%s flat %s at %s: worst slack %.1f ps at %s" $verdict $check $corner $slack $endpoint]

@@ -11,6 +11,407 @@ synth = "build/quarry_mce/synth.v"
 odb = "build/quarry_mce/06_final.odb"
 gds = "build/quarry_mce/quarry_mce.gds"
 
+# each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 1.5
+# Each 16 um bump pad on the 50 um grid, VDD on the spine's centre row, feeds the two M9 straps of its rail
+# under it at three points along the pad.
+sources.VDD = [
+  ["M9", 19.00, 24.14],
+  ["M9", 19.00, 30.14],
+  ["M9", 19.00, 36.14],
+  ["M9", 27.00, 24.14],
+  ["M9", 27.00, 30.14],
+  ["M9", 27.00, 36.14],
+  ["M9", 69.00, 24.14],
+  ["M9", 69.00, 30.14],
+  ["M9", 69.00, 36.14],
+  ["M9", 77.00, 24.14],
+  ["M9", 77.00, 30.14],
+  ["M9", 77.00, 36.14],
+  ["M9", 119.00, 24.14],
+  ["M9", 119.00, 30.14],
+  ["M9", 119.00, 36.14],
+  ["M9", 127.00, 24.14],
+  ["M9", 127.00, 30.14],
+  ["M9", 127.00, 36.14],
+  ["M9", 169.00, 24.14],
+  ["M9", 169.00, 30.14],
+  ["M9", 169.00, 36.14],
+  ["M9", 177.00, 24.14],
+  ["M9", 177.00, 30.14],
+  ["M9", 177.00, 36.14],
+  ["M9", 219.00, 24.14],
+  ["M9", 219.00, 30.14],
+  ["M9", 219.00, 36.14],
+  ["M9", 227.00, 24.14],
+  ["M9", 227.00, 30.14],
+  ["M9", 227.00, 36.14],
+  ["M9", 269.00, 24.14],
+  ["M9", 269.00, 30.14],
+  ["M9", 269.00, 36.14],
+  ["M9", 277.00, 24.14],
+  ["M9", 277.00, 30.14],
+  ["M9", 277.00, 36.14],
+  ["M9", 319.00, 24.14],
+  ["M9", 319.00, 30.14],
+  ["M9", 319.00, 36.14],
+  ["M9", 327.00, 24.14],
+  ["M9", 327.00, 30.14],
+  ["M9", 327.00, 36.14],
+  ["M9", 369.00, 24.14],
+  ["M9", 369.00, 30.14],
+  ["M9", 369.00, 36.14],
+  ["M9", 377.00, 24.14],
+  ["M9", 377.00, 30.14],
+  ["M9", 377.00, 36.14],
+  ["M9", 419.00, 24.14],
+  ["M9", 419.00, 30.14],
+  ["M9", 419.00, 36.14],
+  ["M9", 427.00, 24.14],
+  ["M9", 427.00, 30.14],
+  ["M9", 427.00, 36.14],
+  ["M9", 469.00, 24.14],
+  ["M9", 469.00, 30.14],
+  ["M9", 469.00, 36.14],
+  ["M9", 477.00, 24.14],
+  ["M9", 477.00, 30.14],
+  ["M9", 477.00, 36.14],
+  ["M9", 519.00, 24.14],
+  ["M9", 519.00, 30.14],
+  ["M9", 519.00, 36.14],
+  ["M9", 527.00, 24.14],
+  ["M9", 527.00, 30.14],
+  ["M9", 527.00, 36.14],
+  ["M9", 569.00, 24.14],
+  ["M9", 569.00, 30.14],
+  ["M9", 569.00, 36.14],
+  ["M9", 577.00, 24.14],
+  ["M9", 577.00, 30.14],
+  ["M9", 577.00, 36.14],
+  ["M9", 619.00, 24.14],
+  ["M9", 619.00, 30.14],
+  ["M9", 619.00, 36.14],
+  ["M9", 627.00, 24.14],
+  ["M9", 627.00, 30.14],
+  ["M9", 627.00, 36.14],
+  ["M9", 19.00, 124.14],
+  ["M9", 19.00, 130.14],
+  ["M9", 19.00, 136.14],
+  ["M9", 27.00, 124.14],
+  ["M9", 27.00, 130.14],
+  ["M9", 27.00, 136.14],
+  ["M9", 69.00, 124.14],
+  ["M9", 69.00, 130.14],
+  ["M9", 69.00, 136.14],
+  ["M9", 77.00, 124.14],
+  ["M9", 77.00, 130.14],
+  ["M9", 77.00, 136.14],
+  ["M9", 119.00, 124.14],
+  ["M9", 119.00, 130.14],
+  ["M9", 119.00, 136.14],
+  ["M9", 127.00, 124.14],
+  ["M9", 127.00, 130.14],
+  ["M9", 127.00, 136.14],
+  ["M9", 169.00, 124.14],
+  ["M9", 169.00, 130.14],
+  ["M9", 169.00, 136.14],
+  ["M9", 177.00, 124.14],
+  ["M9", 177.00, 130.14],
+  ["M9", 177.00, 136.14],
+  ["M9", 219.00, 124.14],
+  ["M9", 219.00, 130.14],
+  ["M9", 219.00, 136.14],
+  ["M9", 227.00, 124.14],
+  ["M9", 227.00, 130.14],
+  ["M9", 227.00, 136.14],
+  ["M9", 269.00, 124.14],
+  ["M9", 269.00, 130.14],
+  ["M9", 269.00, 136.14],
+  ["M9", 277.00, 124.14],
+  ["M9", 277.00, 130.14],
+  ["M9", 277.00, 136.14],
+  ["M9", 319.00, 124.14],
+  ["M9", 319.00, 130.14],
+  ["M9", 319.00, 136.14],
+  ["M9", 327.00, 124.14],
+  ["M9", 327.00, 130.14],
+  ["M9", 327.00, 136.14],
+  ["M9", 369.00, 124.14],
+  ["M9", 369.00, 130.14],
+  ["M9", 369.00, 136.14],
+  ["M9", 377.00, 124.14],
+  ["M9", 377.00, 130.14],
+  ["M9", 377.00, 136.14],
+  ["M9", 419.00, 124.14],
+  ["M9", 419.00, 130.14],
+  ["M9", 419.00, 136.14],
+  ["M9", 427.00, 124.14],
+  ["M9", 427.00, 130.14],
+  ["M9", 427.00, 136.14],
+  ["M9", 469.00, 124.14],
+  ["M9", 469.00, 130.14],
+  ["M9", 469.00, 136.14],
+  ["M9", 477.00, 124.14],
+  ["M9", 477.00, 130.14],
+  ["M9", 477.00, 136.14],
+  ["M9", 519.00, 124.14],
+  ["M9", 519.00, 130.14],
+  ["M9", 519.00, 136.14],
+  ["M9", 527.00, 124.14],
+  ["M9", 527.00, 130.14],
+  ["M9", 527.00, 136.14],
+  ["M9", 569.00, 124.14],
+  ["M9", 569.00, 130.14],
+  ["M9", 569.00, 136.14],
+  ["M9", 577.00, 124.14],
+  ["M9", 577.00, 130.14],
+  ["M9", 577.00, 136.14],
+  ["M9", 619.00, 124.14],
+  ["M9", 619.00, 130.14],
+  ["M9", 619.00, 136.14],
+  ["M9", 627.00, 124.14],
+  ["M9", 627.00, 130.14],
+  ["M9", 627.00, 136.14],
+  ["M9", 19.00, 224.14],
+  ["M9", 19.00, 230.14],
+  ["M9", 19.00, 236.14],
+  ["M9", 27.00, 224.14],
+  ["M9", 27.00, 230.14],
+  ["M9", 27.00, 236.14],
+  ["M9", 69.00, 224.14],
+  ["M9", 69.00, 230.14],
+  ["M9", 69.00, 236.14],
+  ["M9", 77.00, 224.14],
+  ["M9", 77.00, 230.14],
+  ["M9", 77.00, 236.14],
+  ["M9", 119.00, 224.14],
+  ["M9", 119.00, 230.14],
+  ["M9", 119.00, 236.14],
+  ["M9", 127.00, 224.14],
+  ["M9", 127.00, 230.14],
+  ["M9", 127.00, 236.14],
+  ["M9", 169.00, 224.14],
+  ["M9", 169.00, 230.14],
+  ["M9", 169.00, 236.14],
+  ["M9", 177.00, 224.14],
+  ["M9", 177.00, 230.14],
+  ["M9", 177.00, 236.14],
+  ["M9", 219.00, 224.14],
+  ["M9", 219.00, 230.14],
+  ["M9", 219.00, 236.14],
+  ["M9", 227.00, 224.14],
+  ["M9", 227.00, 230.14],
+  ["M9", 227.00, 236.14],
+  ["M9", 269.00, 224.14],
+  ["M9", 269.00, 230.14],
+  ["M9", 269.00, 236.14],
+  ["M9", 277.00, 224.14],
+  ["M9", 277.00, 230.14],
+  ["M9", 277.00, 236.14],
+  ["M9", 319.00, 224.14],
+  ["M9", 319.00, 230.14],
+  ["M9", 319.00, 236.14],
+  ["M9", 327.00, 224.14],
+  ["M9", 327.00, 230.14],
+  ["M9", 327.00, 236.14],
+  ["M9", 369.00, 224.14],
+  ["M9", 369.00, 230.14],
+  ["M9", 369.00, 236.14],
+  ["M9", 377.00, 224.14],
+  ["M9", 377.00, 230.14],
+  ["M9", 377.00, 236.14],
+  ["M9", 419.00, 224.14],
+  ["M9", 419.00, 230.14],
+  ["M9", 419.00, 236.14],
+  ["M9", 427.00, 224.14],
+  ["M9", 427.00, 230.14],
+  ["M9", 427.00, 236.14],
+  ["M9", 469.00, 224.14],
+  ["M9", 469.00, 230.14],
+  ["M9", 469.00, 236.14],
+  ["M9", 477.00, 224.14],
+  ["M9", 477.00, 230.14],
+  ["M9", 477.00, 236.14],
+  ["M9", 519.00, 224.14],
+  ["M9", 519.00, 230.14],
+  ["M9", 519.00, 236.14],
+  ["M9", 527.00, 224.14],
+  ["M9", 527.00, 230.14],
+  ["M9", 527.00, 236.14],
+  ["M9", 569.00, 224.14],
+  ["M9", 569.00, 230.14],
+  ["M9", 569.00, 236.14],
+  ["M9", 577.00, 224.14],
+  ["M9", 577.00, 230.14],
+  ["M9", 577.00, 236.14],
+  ["M9", 619.00, 224.14],
+  ["M9", 619.00, 230.14],
+  ["M9", 619.00, 236.14],
+  ["M9", 627.00, 224.14],
+  ["M9", 627.00, 230.14],
+  ["M9", 627.00, 236.14]
+]
+sources.VSS = [
+  ["M9", 23.00, 74.14],
+  ["M9", 23.00, 80.14],
+  ["M9", 23.00, 86.14],
+  ["M9", 31.00, 74.14],
+  ["M9", 31.00, 80.14],
+  ["M9", 31.00, 86.14],
+  ["M9", 73.00, 74.14],
+  ["M9", 73.00, 80.14],
+  ["M9", 73.00, 86.14],
+  ["M9", 81.00, 74.14],
+  ["M9", 81.00, 80.14],
+  ["M9", 81.00, 86.14],
+  ["M9", 123.00, 74.14],
+  ["M9", 123.00, 80.14],
+  ["M9", 123.00, 86.14],
+  ["M9", 131.00, 74.14],
+  ["M9", 131.00, 80.14],
+  ["M9", 131.00, 86.14],
+  ["M9", 173.00, 74.14],
+  ["M9", 173.00, 80.14],
+  ["M9", 173.00, 86.14],
+  ["M9", 181.00, 74.14],
+  ["M9", 181.00, 80.14],
+  ["M9", 181.00, 86.14],
+  ["M9", 223.00, 74.14],
+  ["M9", 223.00, 80.14],
+  ["M9", 223.00, 86.14],
+  ["M9", 231.00, 74.14],
+  ["M9", 231.00, 80.14],
+  ["M9", 231.00, 86.14],
+  ["M9", 273.00, 74.14],
+  ["M9", 273.00, 80.14],
+  ["M9", 273.00, 86.14],
+  ["M9", 281.00, 74.14],
+  ["M9", 281.00, 80.14],
+  ["M9", 281.00, 86.14],
+  ["M9", 323.00, 74.14],
+  ["M9", 323.00, 80.14],
+  ["M9", 323.00, 86.14],
+  ["M9", 331.00, 74.14],
+  ["M9", 331.00, 80.14],
+  ["M9", 331.00, 86.14],
+  ["M9", 373.00, 74.14],
+  ["M9", 373.00, 80.14],
+  ["M9", 373.00, 86.14],
+  ["M9", 381.00, 74.14],
+  ["M9", 381.00, 80.14],
+  ["M9", 381.00, 86.14],
+  ["M9", 423.00, 74.14],
+  ["M9", 423.00, 80.14],
+  ["M9", 423.00, 86.14],
+  ["M9", 431.00, 74.14],
+  ["M9", 431.00, 80.14],
+  ["M9", 431.00, 86.14],
+  ["M9", 473.00, 74.14],
+  ["M9", 473.00, 80.14],
+  ["M9", 473.00, 86.14],
+  ["M9", 481.00, 74.14],
+  ["M9", 481.00, 80.14],
+  ["M9", 481.00, 86.14],
+  ["M9", 523.00, 74.14],
+  ["M9", 523.00, 80.14],
+  ["M9", 523.00, 86.14],
+  ["M9", 531.00, 74.14],
+  ["M9", 531.00, 80.14],
+  ["M9", 531.00, 86.14],
+  ["M9", 573.00, 74.14],
+  ["M9", 573.00, 80.14],
+  ["M9", 573.00, 86.14],
+  ["M9", 581.00, 74.14],
+  ["M9", 581.00, 80.14],
+  ["M9", 581.00, 86.14],
+  ["M9", 623.00, 74.14],
+  ["M9", 623.00, 80.14],
+  ["M9", 623.00, 86.14],
+  ["M9", 631.00, 74.14],
+  ["M9", 631.00, 80.14],
+  ["M9", 631.00, 86.14],
+  ["M9", 23.00, 174.14],
+  ["M9", 23.00, 180.14],
+  ["M9", 23.00, 186.14],
+  ["M9", 31.00, 174.14],
+  ["M9", 31.00, 180.14],
+  ["M9", 31.00, 186.14],
+  ["M9", 73.00, 174.14],
+  ["M9", 73.00, 180.14],
+  ["M9", 73.00, 186.14],
+  ["M9", 81.00, 174.14],
+  ["M9", 81.00, 180.14],
+  ["M9", 81.00, 186.14],
+  ["M9", 123.00, 174.14],
+  ["M9", 123.00, 180.14],
+  ["M9", 123.00, 186.14],
+  ["M9", 131.00, 174.14],
+  ["M9", 131.00, 180.14],
+  ["M9", 131.00, 186.14],
+  ["M9", 173.00, 174.14],
+  ["M9", 173.00, 180.14],
+  ["M9", 173.00, 186.14],
+  ["M9", 181.00, 174.14],
+  ["M9", 181.00, 180.14],
+  ["M9", 181.00, 186.14],
+  ["M9", 223.00, 174.14],
+  ["M9", 223.00, 180.14],
+  ["M9", 223.00, 186.14],
+  ["M9", 231.00, 174.14],
+  ["M9", 231.00, 180.14],
+  ["M9", 231.00, 186.14],
+  ["M9", 273.00, 174.14],
+  ["M9", 273.00, 180.14],
+  ["M9", 273.00, 186.14],
+  ["M9", 281.00, 174.14],
+  ["M9", 281.00, 180.14],
+  ["M9", 281.00, 186.14],
+  ["M9", 323.00, 174.14],
+  ["M9", 323.00, 180.14],
+  ["M9", 323.00, 186.14],
+  ["M9", 331.00, 174.14],
+  ["M9", 331.00, 180.14],
+  ["M9", 331.00, 186.14],
+  ["M9", 373.00, 174.14],
+  ["M9", 373.00, 180.14],
+  ["M9", 373.00, 186.14],
+  ["M9", 381.00, 174.14],
+  ["M9", 381.00, 180.14],
+  ["M9", 381.00, 186.14],
+  ["M9", 423.00, 174.14],
+  ["M9", 423.00, 180.14],
+  ["M9", 423.00, 186.14],
+  ["M9", 431.00, 174.14],
+  ["M9", 431.00, 180.14],
+  ["M9", 431.00, 186.14],
+  ["M9", 473.00, 174.14],
+  ["M9", 473.00, 180.14],
+  ["M9", 473.00, 186.14],
+  ["M9", 481.00, 174.14],
+  ["M9", 481.00, 180.14],
+  ["M9", 481.00, 186.14],
+  ["M9", 523.00, 174.14],
+  ["M9", 523.00, 180.14],
+  ["M9", 523.00, 186.14],
+  ["M9", 531.00, 174.14],
+  ["M9", 531.00, 180.14],
+  ["M9", 531.00, 186.14],
+  ["M9", 573.00, 174.14],
+  ["M9", 573.00, 180.14],
+  ["M9", 573.00, 186.14],
+  ["M9", 581.00, 174.14],
+  ["M9", 581.00, 180.14],
+  ["M9", 581.00, 186.14],
+  ["M9", 623.00, 174.14],
+  ["M9", 623.00, 180.14],
+  ["M9", 623.00, 186.14],
+  ["M9", 631.00, 174.14],
+  ["M9", 631.00, 180.14],
+  ["M9", 631.00, 186.14]
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/quarry_mce.func.sdc"]

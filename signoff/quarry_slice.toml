@@ -6,6 +6,11 @@ synth = "build/quarry_slice/synth.v"
 odb = "build/quarry_slice/06_final.odb"
 gds = "build/quarry_slice/quarry_slice.gds"
 
+# each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 1.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/quarry_slice.func.sdc"]

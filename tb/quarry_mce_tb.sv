@@ -43,6 +43,7 @@ interface quarry_mce_ports;
   logic tdi;
   logic tdo;
   logic trst_n;
+  logic test_mode;
   bit tck_running;
 endinterface
 
@@ -1505,19 +1506,20 @@ package quarry_mce_bench;
       bist_timed_run();
       check_bist_passed(0, 0);
 
-      // short reset with reads outstanding and a packet in flight; slice 0 has a page count of 513,
-      // whose pages are seen to continue past the first before the reset ends the capture
+      // short reset with reads outstanding and a packet in flight; slices 0 and 2 have page counts
+      // of 513 and 8193 (which acts as 8192), seen to go on past their low bits before the reset
       for (int s = 0; s < 4; s++) begin
-        set_descriptor(s, 0, 1000 + 100 * s, s == 0 ? 513 : 20, 2);
+        set_descriptor(s, 0, 1000 + 100 * s, s == 0 ? 513 : s == 2 ? 8193 : 20, 2);
+        set_descriptor(s, 1, 1600 + 100 * s, 2, 2);
         use_descriptor_pages(s, 4);
         notify_mode[s] = LIVE_WRITES;
         write_percent[s] = 5;
         request_ready_percent[s] = 85;
       end
-      set_descriptor(0, 1, 1600, 2, 2);
       drain_ready_percent = 60;
       start_capture(4'hf);
       wait_page_started(0, 1002, 1);
+      wait_page_started(2, 1202, 1);
       while (!(model.packet_open && model.packet_beat >= 2 && model.packet_beat <= 12)) @(posedge ports.core_clk);
       drain_hold_low = 1;
       stale_latency_until = edge_count + 1000;
@@ -1692,6 +1694,14 @@ package quarry_mce_bench;
       bit value;
       watchdog_cycles = 100000;
       power_on();
+
+      // test_mode bypasses the synchronizers, which pass the same levels once every reset has settled
+      @(negedge ports.core_clk);
+      ports.test_mode = 1;
+      expect_read(CAPTURE_STATUS, 32'h0);
+      expect_read(slice_register(4, SLICE_STATUS), {8'(entries), 24'h10});
+      @(negedge ports.core_clk);
+      ports.test_mode = 0;
 
       // trst_n with tck stopped, then Shift-IR from the first edge
       ports.tck_running = 0;
@@ -2080,6 +2090,7 @@ package quarry_mce_bench;
       ports.core_rst_n = 0;
       ports.cfg_rst_n = 0;
       ports.trst_n = 0;
+      ports.test_mode = 0;
       ports.tms = 1;
       ports.tdi = 0;
       ports.tck_running = 1;
@@ -2302,7 +2313,7 @@ module quarry_mce_tb;
     .tdo(ports.tdo),
     .trst_n(ports.trst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(ports.test_mode),
     .scan_in(40'b0),
     .scan_out(scan_out)
   );
