@@ -4,3 +4,8 @@ slice-2,quarry_slice,place,55.5,0.0,,,,3468.2,0.458,24358,0.127,slice_first_plac
 top-1,quarry_mce,gpl entry checks failed,,,,,,,,,,top_first_placement.rst
 top-2,quarry_mce,place with entry checks skipped,-8.1,-8.1,,,,4159.9,0.092,34784,0.008,top_first_placement.rst
 ir-split-1,quarry_mce,grid-only IR at 1.25 times the virus estimate (04_place),,,,,,,,,,ir_split.rst
+slice-3,quarry_slice,cts on 140 x 106 um,13.2,,5.9,13254,,,0.564,31994,,slice_clock_route.rst
+slice-4,quarry_slice,cts on 140 x 106 um with delay cells for hold,-11.4,,8.1,13027,,4230.6,0.560,30310,,slice_clock_route.rst
+slice-5,quarry_slice,cts on 140 x 118.8 um,26.5,,8.7,,,4245.2,0.456,30562,0.089,slice_clock_route.rst
+slice-5,quarry_slice,global route and repair,0.7,,9.9,0,,4289.5,0.461,30894,0.089,slice_clock_route.rst
+top-3,quarry_mce,place on the 24-entry slice,21.6,0.0,,,,4176.1,0.093,34951,0.037,top_entry_checks.rst

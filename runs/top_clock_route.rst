@@ -9,3 +9,69 @@ Clock tree
 ``core_clk`` enters at the middle of the east edge and runs as a trunk of ``BUFx12`` repeaters, at most 80 um apart, along the spine to its middle. There it splits into a west and an east branch, and each branch feeds the taps of its two columns, at the centre of each column on the spine. A tap drives the clock pins of its two slices directly, which lie a few microns off the spine, and drives the column's registers through a buffer of their own. Every sink of ``core_clk`` goes to the tap of the nearest column, so the east region hangs on column 3. The tree builder is given only the register nets below the taps, the nets behind the clock gates and the roots of ``cfg_clk`` and ``tck``, so the trunk, branches and taps stay as built.
 
 The slice's registers see the clock a whole slice latency after its pin. Its view states that latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``, and the mean of the two rising values is taken as the slice's latency. After the tree is built, each column's registers are delayed by buffers at the root of their branch, or the column's slice pins by a buffer ahead of them, until the registers lag the slice pins by that latency within 12 ps and all four columns meet one goal. ``cfg_clk``, which is timed with ``core_clk``, is then delayed at its root until its registers meet the mean of ``core_clk``.
+
+Trials on early slice views
+---------------------------
+
+The slice was still in detailed routing, so the top's clock tree and global routing were first tried in a scratch build folder, on views written from the slice after its clock tree (``min_clock_tree_path`` 229 ps and ``max_clock_tree_path`` 320 ps at SS on the first, 283.5 ps mean on the outline of 118.8 um). These runs decided the structure, and the figures below are theirs, not those of the final views.
+
+In the first trial each tap drove its slices and its registers on one net, and the tree builder was left to balance them. It inserted no delay for the slices' latency, so the slices' registers were clocked about 270 ps after the top's:
+
+.. code-block:: text
+
+   [INFO CTS-0033] Balancing latency for clock
+   [INFO CTS-0036]  inserted 0 delay buffers
+   ...
+   [INFO RSZ-0032] Inserted 7252 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Setup was at -279 ps before repair, on the clock gate enables of the merge nodes. The taps were then split as described above, and the columns balanced against the slice latency:
+
+.. code-block:: text
+
+   stage: column 0: registers 737.1 ps, slice pins 433.4 ps, slice latency 283.5 ps, 1 delay buffers
+   stage: column 1: registers 726.2 ps, slice pins 431.8 ps, slice latency 283.5 ps, 1 delay buffers
+   stage: column 2: registers 722.6 ps, slice pins 430.1 ps, slice latency 283.5 ps, 3 delay buffers
+   stage: column 3: registers 707.8 ps, slice pins 426.9 ps, slice latency 283.5 ps, 0 delay buffers
+   stage: cfg_clk: registers 721.4 ps against core_clk 718.0 ps, 21 delay buffers
+
+=================================== ============ ============
+Figure (SS unless stated)           Trial 1      Trial 2
+=================================== ============ ============
+Worst setup slack after repair      failed       73.7 ps
+Worst hold slack, SS / FF           failed       16.6 / 9.2 ps
+Hold buffers                        7,252        about 4,000
+core_clk mean latency               n/a          710 ps
+core_clk skew, top registers        n/a          158 ps
+cfg_clk mean latency                n/a          725 ps
+=================================== ============ ============
+
+Every column's registers now meet the slice pins plus the slice's latency within 12 ps. The skew among the top's own registers is 158 ps, because the tree builder does not balance the 22 gated branches of the merge nodes and the TAP against the free registers when it is given its nets. That skew costs the hold buffers and will fail sign-off's limit on registers at the ports (30 ps of the mean). Balancing each gated branch by buffers ahead of its clock gate, as the columns are balanced, is the next step.
+
+The trunk is long: the slice pins are reached 430 ps after the port, through eight ``BUFx12`` stages along about 500 um, and the registers another 290 ps later, so the top's latency at SS is about 720 ps.
+
+Placement pins
+--------------
+
+With the taller slices the drain handshake path came out at -42 ps at placement, since ``drain_ready`` sat at the north end of the 324 drain pins, about 120 um from the end of the merge tree on the spine:
+
+.. code-block:: text
+
+   drain_ready (input)   drain_first_reg/D (SDFHx1_ASAP7_75t_L)   -41.98
+
+The handshake pins (``drain_ready``, ``drain_valid``, ``drain_first``, ``drain_last``) are now placed first in the row, next to the spine, then the header and the data. The same path then had 71.3 ps, and the worst path at placement became the data pin farthest north (``drain_data[255]``, -23.3 ps), which the repair after the tree buffers (73.7 ps worst after it).
+
+Spine congestion
+----------------
+
+Global routing of trial 2 stopped with overflow, all of it in the spine east of its middle, where the merge tree carries the drain data towards the east region:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1459614        289948           19.86%             2 /  0 / 20
+   M4             1420373        263076           18.52%             2 /  0 / 53
+   M5             1376545         91247            6.63%             1 /  0 /  7
+   M6              891179        142391           15.98%             1 /  0 / 14
+   Total          7896020       1010610           12.80%             6 /  0 / 94
+   stage: global route overflow 94

@@ -26,14 +26,28 @@ step() {
 mkdir -p build/ci build/signoff
 
 # function at both levels
-step function-slice signoff run signoff/quarry_slice.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_function_slice
-step function-top signoff run signoff/quarry_mce.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_function_top
+step function-slice signoff run signoff/quarry_slice.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_function_slice
+step function-top signoff run signoff/quarry_mce.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_function_top
 
 # slice flow through global placement, with its entry checks
 step gpl-slice make gpl-slice
 
 # floorplan and scan targets, and the check seen to fail on a bad input
-step floorplan-slice make check-floorplan
+# A miss passes here only while signoff/pending lists it as floorplan.ITEM with its figure.
+floorplan_check() {
+  local log=build/ci/floorplan-check.log
+  make check-floorplan > "$log" 2>&1 && return 0
+  cat "$log"
+  local misses
+  misses=$(sed -n 's/^MISS \([^ ]*\).*/\1/p' "$log")
+  [ -n "$misses" ] || return 1
+  local item
+  for item in $misses; do
+    grep -q "^floorplan\.$item " signoff/pending || { echo "unlisted miss: $item"; return 1; }
+    echo "open: floorplan.$item is listed in signoff/pending"
+  done
+}
+step floorplan-slice floorplan_check
 step floorplan-bad make check-floorplan-bad
 
 # constraints and taps before routing

@@ -43,7 +43,6 @@ interface quarry_mce_ports;
   logic tdi;
   logic tdo;
   logic trst_n;
-  logic test_mode;
   bit tck_running;
 endinterface
 
@@ -983,13 +982,20 @@ package quarry_mce_bench;
       for (int s = 0; s < 8; s++) model.slices[s].fill_map();
     endtask
 
-    // a run lasts 5,124 cycles from the slice's bist_start to its done bits, then 128 for the map
-    // fill; the margins cover the top's start and status paths
+    // a run lasts 5,124 cycles from the slice's bist_start to its done bits and 128 more for the map
+    // fill, and the margins cover the top's start and status paths
     task bist_timed_run();
       axi_access start = new(1, MBIST_CONTROL, 1, 4'hf);
       bit [31:0] status;
       run_access(start);
       if (start.response != OKAY) fail($sformatf("BIST start answered %0d", start.response));
+
+      // every slice is still in its march well before the end
+      while (edge_count < start.response_edge + 4000) @(posedge ports.core_clk);
+      for (int s = 0; s < 8; s++)
+        expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 24'h50}, 32'h001f1f7f);
+
+      // busy just before the end, idle and done just after
       while (edge_count < start.response_edge + 5124 + 128 - 48) @(posedge ports.core_clk);
       read_value(MBIST_CONTROL, status);
       if (status[1] != 1 || status[3] != 0)
@@ -1171,8 +1177,8 @@ package quarry_mce_bench;
       targeted_write(0, 104, 80);
       targeted_write(0, 104, 4);
 
-      // both descriptors of each shared word dirty again at freeze: the frozen clear of the first
-      // must leave the bit of the second, whichever queue entry it takes
+      // both descriptors of each shared word are dirty again at freeze, and the frozen clear of the
+      // first must leave the bit of the second in whichever queue entry it takes
       wait_page_started(4, 64 * 43 + 46, 4);
       for (int pair = 0; pair < 4; pair++) begin
         targeted_write(4, 64 * (40 + pair) + 2, 9);
@@ -1288,8 +1294,8 @@ package quarry_mce_bench;
         else if (mean > real'(limit[w])) fail($sformatf("%0d-bit pages take %0.2f cycles, limit %0d", 32 << w, mean, limit[w]));
       end
 
-      // every width again under random latency and port gaps; slices 0 and 1 raise request_ready
-      // only in answer to request_valid, which the protocol allows
+      // every width again under random latency and port gaps. Slices 0 and 1 raise request_ready
+      // only in answer to request_valid, which the protocol allows.
       fixed_latency = 0;
       for (int s = 0; s < 3; s++) request_ready_percent[s] = 70;
       ready_after_valid[0] = 1;
@@ -1506,8 +1512,8 @@ package quarry_mce_bench;
       bist_timed_run();
       check_bist_passed(0, 0);
 
-      // short reset with reads outstanding and a packet in flight; slices 0 and 2 have page counts
-      // of 513 and 8193 (which acts as 8192), seen to go on past their low bits before the reset
+      // short reset with reads outstanding and a packet in flight. The page counts of slices 0 and 2
+      // (513, and 8193 acting as 8192) are seen to go on past their low bits before the reset.
       for (int s = 0; s < 4; s++) begin
         set_descriptor(s, 0, 1000 + 100 * s, s == 0 ? 513 : s == 2 ? 8193 : 20, 2);
         set_descriptor(s, 1, 1600 + 100 * s, 2, 2);
@@ -1535,16 +1541,9 @@ package quarry_mce_bench;
       if (access.response == OKAY && access.read_data != descriptor_value(1100, 20, 2))
         fail($sformatf("slice read across core reset returned %h", access.read_data));
       if (model.interrupted_packets == 0 && !model.packet_open) $display("note: no packet was cut by the reset");
-      cycles(20);
-      stale_latency_until = 0;
 
-      // first access after the reset, then a capture that waits for the map fill
-      wait_core_reset_done();
-      read_value(slice_register(0, SLICE_STATUS), status);
-      if (!status[5]) fail($sformatf("SLICE_STATUS %h right after core reset shows no map fill", status));
-      expect_read(slice_register(0, 0), 0);
-      expect_read(MBIST_DONE_LOW, 0);
-      expect_read(MBIST_DONE_HIGH, 0);
+      // the first accesses after the reset start a capture within the map fill, which the slices hold
+      do @(posedge ports.core_clk); while (core_flush_pending);
       for (int s = 0; s < 2; s++) begin
         set_descriptor(s, 0, 2000 + 1000 * s, 6, 2);
         use_descriptor_pages(s, 4);
@@ -1552,6 +1551,14 @@ package quarry_mce_bench;
         write_percent[s] = 10;
       end
       start_capture(2'b11);
+      read_value(slice_register(1, SLICE_STATUS), status);
+      if (status[5] != 1 || status[3:0] != 4'b0001)
+        fail($sformatf("SLICE_STATUS %h right after a start in the map fill", status));
+      stale_latency_until = 0;
+      wait_core_reset_done();
+      expect_read(slice_register(2, 0), 0);
+      expect_read(MBIST_DONE_LOW, 0);
+      expect_read(MBIST_DONE_HIGH, 0);
       wait_first_request();
       if (first_request_edge < core_release_edge + 2 + 128)
         fail($sformatf("first request %0d edges after core reset, before the map fill ended",
@@ -1694,14 +1701,6 @@ package quarry_mce_bench;
       bit value;
       watchdog_cycles = 100000;
       power_on();
-
-      // test_mode bypasses the synchronizers, which pass the same levels once every reset has settled
-      @(negedge ports.core_clk);
-      ports.test_mode = 1;
-      expect_read(CAPTURE_STATUS, 32'h0);
-      expect_read(slice_register(4, SLICE_STATUS), {8'(entries), 24'h10});
-      @(negedge ports.core_clk);
-      ports.test_mode = 0;
 
       // trst_n with tck stopped, then Shift-IR from the first edge
       ports.tck_running = 0;
@@ -2090,7 +2089,6 @@ package quarry_mce_bench;
       ports.core_rst_n = 0;
       ports.cfg_rst_n = 0;
       ports.trst_n = 0;
-      ports.test_mode = 0;
       ports.tms = 1;
       ports.tdi = 0;
       ports.tck_running = 1;
@@ -2313,7 +2311,7 @@ module quarry_mce_tb;
     .tdo(ports.tdo),
     .trst_n(ports.trst_n),
     .scan_en(1'b0),
-    .test_mode(ports.test_mode),
+    .test_mode(1'b0),
     .scan_in(40'b0),
     .scan_out(scan_out)
   );

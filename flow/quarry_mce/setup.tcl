@@ -11,11 +11,11 @@ set synth_blackboxes [list $block_master]
 
 # floorplan
 set die_width 650.0
-set die_height 286.2
+set die_height 290.2
 set core_margin 0.54
 set slice_west 10.0
 set slice_step 150.0
-set spine_height 30.0
+set spine_height 34.0
 set macro_halo 1.0
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
