@@ -304,3 +304,14 @@ sram-power-bad:
 	else \
 		echo "sram_power did not reject the bank under its floor"; exit 1; \
 	fi
+
+# the top synthesized with the slice's RTL ports as its black box, for the early check in CI
+.PHONY: synth-top-early
+EARLY_TOP := build/quarry_mce_early
+TOP_WITH_SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+synth-top-early:
+	@mkdir -p $(EARLY_TOP)
+	@SLICE_PORTS_ONLY=1 BLOCK=quarry_mce BUILD_DIR=$(EARLY_TOP) RTL_FILES="$(TOP_WITH_SLICE_RTL)" \
+		$(YOSYS) -c flow/synth/synth.tcl > $(EARLY_TOP)/synth.log 2>&1 || { tail -20 $(EARLY_TOP)/synth.log; exit 1; }
+	@cat $(EARLY_TOP)/synth_cells.txt

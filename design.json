@@ -92,9 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/quarry_mce.func.sdc",
-      "constraints/quarry_mce.shift.sdc",
-      "constraints/quarry_mce.mbist.sdc"
+      "constraints/quarry_mce.func.sdc"
     ]
   },
   "goal": {

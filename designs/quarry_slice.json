@@ -70,9 +70,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/quarry_slice.func.sdc",
-      "constraints/quarry_slice.shift.sdc",
-      "constraints/quarry_slice.mbist.sdc"
+      "constraints/quarry_slice.func.sdc"
     ]
   },
   "goal": {

@@ -9,3 +9,7 @@ slice-4,quarry_slice,cts on 140 x 106 um with delay cells for hold,-11.4,,8.1,13
 slice-5,quarry_slice,cts on 140 x 118.8 um,26.5,,8.7,,,4245.2,0.456,30562,0.089,slice_clock_route.rst
 slice-5,quarry_slice,global route and repair,0.7,,9.9,0,,4289.5,0.461,30894,0.089,slice_clock_route.rst
 top-3,quarry_mce,place on the 24-entry slice,21.6,0.0,,,,4176.1,0.093,34951,0.037,top_entry_checks.rst
+slice-5,quarry_slice,detailed route and final,-39.6,,-5.4,0,0,4289.5,0.461,30894,0.089,slice_clock_route.rst
+top-4,quarry_mce,cts trial on early slice views with shared taps,-278.7,,,,,,,,,top_clock_route.rst
+top-5,quarry_mce,cts trial on early slice views with split taps,73.7,,9.2,94,,,0.100,40775,,top_clock_route.rst
+top-6,quarry_mce,cts trial with a 34 um spine,93.1,,10.2,0,,,0.096,41392,,top_clock_route.rst

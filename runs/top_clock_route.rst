@@ -75,3 +75,41 @@ Global routing of trial 2 stopped with overflow, all of it in the spine east of 
    M6              891179        142391           15.98%             1 /  0 / 14
    Total          7896020       1010610           12.80%             6 /  0 / 94
    stage: global route overflow 94
+
+The spine was made 4 um higher, 34 um, and the die with it, 290.2 um. The trial was run again from the floorplan on the same views: placement came out at 25.7 ps (the far drain data pins too), the clock tree at 93.1 ps setup and 28.4 / 10.2 ps hold (SS / FF), and global routing at no overflow:
+
+.. code-block:: text
+
+   M2             1535867        269750           17.56%             0 /  0 /  0
+   M4             1490773        267469           17.94%             0 /  0 /  0
+   M6              933540        153808           16.48%             0 /  0 /  0
+   Total          8235829        988727           12.01%             0 /  0 /  0
+
+The skew of the top's registers was 206 ps at SS in that run.
+
+Run on the routed slice's views
+-------------------------------
+
+``make cts-top`` was then run on the views of the routed slice (``quarry_slice.lib`` with ``quarry_slice_ff.lib``, slice latency 293.9 ps at SS as stated by the view):
+
+.. code-block:: text
+
+   stage 04_place: worst setup slack -14.5 ps, tns -14.5 ps, utilization 0.084, 36384 cells, 1.0% SLVT
+   stage: column 0: registers 729.3 ps, slice pins 428.0 ps, slice latency 293.9 ps, 1 delay buffers
+   stage: column 1: registers 730.9 ps, slice pins 425.5 ps, slice latency 293.9 ps, 2 delay buffers
+   stage: column 2: registers 720.7 ps, slice pins 424.4 ps, slice latency 293.9 ps, 3 delay buffers
+   stage: column 3: registers 723.0 ps, slice pins 421.5 ps, slice latency 293.9 ps, 2 delay buffers
+   stage: cfg_clk: registers 721.4 ps against core_clk 725.7 ps, 21 delay buffers
+
+=================================== =============
+Figure                              Value
+=================================== =============
+Worst setup slack, SS               73.0 ps
+Worst hold slack, SS / FF           12.3 / 9.9 ps
+core_clk latency, SS (FF)           717 ps (448 ps)
+core_clk skew, SS (FF)              178 ps (116 ps)
+cfg_clk latency and skew, SS        724 ps, 100 ps
+Cells                               40,891
+=================================== =============
+
+The worst path at placement is again a far drain data output (``drain_data[118]``, -14.5 ps), which the repair after the tree takes. Routing, fill and the GDS of the top were not reached in this session.

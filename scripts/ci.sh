@@ -52,7 +52,7 @@ step floorplan-bad make check-floorplan-bad
 
 # constraints and taps before routing
 step early-slice signoff run signoff/quarry_slice.toml --early build/quarry_slice/03_gpl.odb -j "$cores"
-step early-top bash -c "make synth-top && signoff run signoff/quarry_mce.toml --early build/quarry_mce/synth.v -j $cores"
+step early-top bash -c "make synth-top-early && signoff run signoff/quarry_mce.toml --early build/quarry_mce_early/synth.v -j $cores"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -9,16 +9,19 @@ set ::clock_tree_built 1
 load_stage_corners 06_route {SS FF}
 set_propagated_clock [all_clocks]
 
-# fill, no decap, since decap placed after routing can break spacing to the wires
-filler_placement [list FILLER_ASAP7_75t_$vt_main FILLERxp5_ASAP7_75t_$vt_main]
+# fill of every threshold flavour, no decap, since decap placed after routing can break spacing to the wires
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # the database and DEF go out before extraction, which drops the router's patches
 save_stage 06_final
 write_def $build_dir/06_final.def
-write_verilog -remove_cells [list FILLER_ASAP7_75t_$vt_main FILLERxp5_ASAP7_75t_$vt_main $tap_cell] \
-  $build_dir/$design_name.v
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/$design_name.v
 write_sdc -no_timestamp $build_dir/$design_name.sdc
 
 # one extraction serves every corner, written under each corner's name

@@ -27,6 +27,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design_name
 
+# a netlist reader takes no parameters on a black box instance
+if {[info exists blackbox_parameters]} {
+  foreach name $synth_blackboxes {
+    foreach parameter $blackbox_parameters {
+      setparam -unset $parameter t:$name
+    }
+  }
+}
+
 # generic synthesis
 synth -top $design_name -flatten -noabc
 opt -purge
