@@ -13,3 +13,4 @@ slice-5,quarry_slice,detailed route and final,-39.6,,-5.4,0,0,4289.5,0.461,30894
 top-4,quarry_mce,cts trial on early slice views with shared taps,-278.7,,,,,,,,,top_clock_route.rst
 top-5,quarry_mce,cts trial on early slice views with split taps,73.7,,9.2,94,,,0.100,40775,,top_clock_route.rst
 top-6,quarry_mce,cts trial with a 34 um spine,93.1,,10.2,0,,,0.096,41392,,top_clock_route.rst
+top-7,quarry_mce,cts and global route on the routed slice's views,-11.2,,10.0,0,,,0.097,42260,,top_clock_route.rst

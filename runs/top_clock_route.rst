@@ -113,3 +113,13 @@ Cells                               40,891
 =================================== =============
 
 The worst path at placement is again a far drain data output (``drain_data[118]``, -14.5 ps), which the repair after the tree takes. Routing, fill and the GDS of the top were not reached in this session.
+
+Global routing of the same run (``build/quarry_mce/06_groute.odb``) finished with no overflow and 109 hold buffers:
+
+.. code-block:: text
+
+   stage: global route overflow 0
+   stage 06_groute: SS setup -11.2 hold 32.3 ps, FF setup 341.0 hold 10.0 ps, core_clk ss latency 841.5 skew 194.1 ps,
+     cfg_clk ss latency 743.4 skew 99.7 ps
+
+With the trunk routed, ``core_clk`` reaches its registers 98 ps later than ``cfg_clk`` at SS, so the cfg_clk delay chain was sized on the placement estimate and must be sized again on routed wires. Detailed routing, fill and the GDS of the top are the next runs.
