@@ -19,7 +19,7 @@ SPEF         ``build/quarry_mce/quarry_mce_{SS,FF}.spef``         per corner
 SDC          ``constraints/quarry_mce.{func,shift,mbist}.sdc``    by mode
 ============ ==================================================== ==================================================
 
-The same set exists for ``quarry_slice`` under ``build/quarry_slice/``. The slice views are needed only to rebuild or re-time the top.
+The same set exists for ``quarry_slice`` under ``build/quarry_slice/``. The slice views are needed only to rebuild or re-time the top. The slice's set is built by ``make final-slice``. The top's set comes from ``make final-top``, which has not yet completed, so its views are not yet available.
 
 Clocks
 ------

@@ -144,7 +144,7 @@ Mode      Setting
 Clock latency plan
 ~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at each level's registers, and every register on a port path must lie within 30 ps of that mean at every corner. The slice's tree is balanced with an insertion delay at SS of about 200 ps, stated in its timing views. The top balances its own registers against the slices' registers, so it clocks each slice's clock pin early by the slice's insertion delay, and lists the slice pins as clock offsets for that reason.
+Port budgets count from the mean clock arrival at each level's registers, and every register on a port path must lie within 30 ps of that mean at every corner. The slice's tree is balanced with an insertion delay at SS planned at about 200 ps and stated in its timing views. The routed slice has about 260 ps, because the tree builder pads both of its trees to balance the branches behind the 19 clock gates. The top balances its own registers against the slices' registers, so it clocks each slice's clock pin early by the slice's insertion delay, and lists the slice pins as clock offsets for that reason.
 
 The slice's port budgets are derived from the top's against the same mean arrival. A cluster port of the slice is wired straight to the top's cluster port at the die edge. Its delay outside the slice is the top's 400 ps plus a 20 ps allowance for the top's wire to the pin, 420 ps, which leaves 580 ps inside. Every other slice port faces a register on the top's spine. The top keeps 450 ps of the cycle for that register, its wire and buffers, so the slice port's outside delay is 450 ps and the slice keeps 550 ps. Flat timing across the hierarchy checks the whole.
 
@@ -170,7 +170,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is drawn as a north slice. The south copies are placed mirrored about the x axis. The first outline is about 140 x 106 um and is fixed at RTL freeze from the measured cell area at 56% utilization (standard cells over the core less the macros and their halos).
+The slice is drawn as a north slice. The south copies are placed mirrored about the x axis. The outline is fixed at RTL freeze from the measured cell area at 56% utilization (standard cells over the core less the macros and their halos). The width is 140 um, set by the 150 um slice step and the 10 um channels. The first outline, 140 x 106 um, reached exactly 56% after the clock tree and hold repair, but global routing overflowed on M2 and M4 in the north and south bands, through which every net between columns A and B must pass. The outline is therefore 140 x 118.8 um for now, with a wider south band, at 45.6% after hold repair, and the 56% target stays open.
 
 The banks stand in one row across the middle. Bank 0 (MY, pins east) is at the west edge, bank 1 (R0, pins west) faces it, bank 2 (MY) is back to back with bank 1, and bank 3 (R0) is at the east edge. Column A, between banks 0 and 1, faces two banks' pins and carries bits 127:0 of every wide line and drain beat. Column B, between banks 2 and 3, carries bits 255:128.
 
@@ -181,7 +181,7 @@ Signals use M1 to M5. M6 carries the slice's grid and its supply pins, with M5 s
 Top
 ~~~
 
-The top is a long rectangle of about 650 x 260 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. A spine about 30 um high between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries.
+The top is a long rectangle of 650 x 290.2 um, the height following the slices' outline and a spine of 34 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. The spine between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries.
 
 ``core_clk`` enters on the east edge and runs as a trunk along the spine to its middle, then splits to the four column taps, which feed both slices' clock pins and the column's spine registers. Signals use up to M7. M7 straps cross the slices' M6 pins, and M8 and M9 carry power from the bumps.
 
@@ -204,4 +204,4 @@ Level                      Cells (estimate)              Macros       IR share S
 ``quarry_mce``             15,000 of its own             8 slices     2.0%     up to M7, power M8, M9
 ========================== ============================= ============ ======== ======================
 
-``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate. It does not change throughput. SLVT cells are at most 35% of each level.
+``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate, and it does not change throughput. Synthesis gave 22,234 cells at 16 entries and 24,879 at 24, so the slice has 24 entries. SLVT cells are at most 35% of each level.
