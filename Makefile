@@ -51,7 +51,8 @@ $(2)/02_floorplan.odb: $(2)/floorplan.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_floorplan,floorplan)
 
 $(2)/gpl.stamp: $(2)/02_floorplan.odb $(5) FORCE
-	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/checks.tcl flow/lib/run_gpl.tcl flow/$(1)/setup.tcl
+	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/run_gpl.tcl \
+		flow/$(1)/setup.tcl
 
 $(2)/03_gpl.odb: $(2)/gpl.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_gpl,gpl)
@@ -133,6 +134,11 @@ signoff-layouts:
 	$(MAKE) final-slice
 	$(MAKE) final-top
 
+# every level from its RTL to GDS, the command at each level and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # floorplan and scan targets of the placed slice
 CHECK := BLOCK=quarry_slice BUILD_DIR=$(SLICE) $(OPENROAD)
 
@@ -177,8 +183,8 @@ scan-sim:
 # chains 0 and 1 of the slice trade their first flops
 scan-sim-bad:
 	@bash scripts/scan_shift_sim.sh --write-only quarry_slice
-	@sed -e 's/\.SI(scan_in_buffer_0)/.SI(scan_in_buffer_swap)/' -e 's/\.SI(scan_in_buffer_1)/.SI(scan_in_buffer_0)/' \
-		-e 's/\.SI(scan_in_buffer_swap)/.SI(scan_in_buffer_1)/' $(DFT)/quarry_slice/netlist.v > $(DFT)/quarry_slice/swapped.v
+	@sed -e 's/\.SI(scan_in_buffer_0_net)/.SI(scan_in_buffer_swap)/' -e 's/\.SI(scan_in_buffer_1_net)/.SI(scan_in_buffer_0_net)/' \
+		-e 's/\.SI(scan_in_buffer_swap)/.SI(scan_in_buffer_1_net)/' $(DFT)/quarry_slice/netlist.v > $(DFT)/quarry_slice/swapped.v
 	@if cmp -s $(DFT)/quarry_slice/netlist.v $(DFT)/quarry_slice/swapped.v; then \
 		echo "no scan_in_buffer nets at SI pins in $(DFT)/quarry_slice/netlist.v"; exit 1; \
 	fi

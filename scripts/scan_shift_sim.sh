@@ -115,11 +115,8 @@ for block in "${blocks[@]}"; do
   width=$(awk '$1 == "input" && $NF == "scan_in;" { split($2, range, /[\[:]/); print range[2] + 1 }' $dir/netlist.v)
   echo "localparam int SCAN_WIDTH = ${width:-0};" >> $dir/scan_chains.svh
 
-  # The kit models exist in one threshold flavour only. The scan port buffers share their
-  # names with their output nets, which Verilog forbids, so the copy renames the cells.
-  sed -E -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
-    -e 's/^( BUF[0-9a-z]+_ASAP7_75t_R) (scan_(in|out)_buffer_[0-9]+) \(/\1 \2_cell (/' \
-    ${netlist:-$dir/netlist.v} > $dir/netlist_models.v
+  # the kit models exist in one threshold flavour only
+  sed -E -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' ${netlist:-$dir/netlist.v} > $dir/netlist_models.v
   if ! iverilog -g2012 -o $dir/scan_sim.vvp -I $dir -s scan_shift_tb scripts/scan_shift_tb.sv $dir/netlist_models.v \
       $dir/stubs.v macros/*.v "${cell_models[@]}" > $dir/compile.log 2>&1; then
     grep -v "sorry: ifnone" $dir/compile.log | head -20

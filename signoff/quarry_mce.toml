@@ -6,10 +6,14 @@ patience = 4
 # against core_clk, so the two are one domain for the crossing search.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+[vars]
+build = "build/quarry_mce"
+slice = "build/quarry_slice"
+
 [files]
-synth = "build/quarry_mce/synth.v"
-odb = "build/quarry_mce/06_final.odb"
-gds = "build/quarry_mce/quarry_mce.gds"
+synth = "$build/synth.v"
+odb = "$build/06_final.odb"
+gds = "$build/quarry_mce.gds"
 
 # each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
 [power]
@@ -440,9 +444,9 @@ reason = "scan flops are swapped in after synthesis and stitched by location aft
 
 [[macro]]
 name = "quarry_slice"
-lef = "build/quarry_slice/quarry_slice.lef"
-lib = "build/quarry_slice/quarry_slice.lib"
-gds = "build/quarry_slice/quarry_slice.gds"
+lef = "$slice/quarry_slice.lef"
+lib = "$slice/quarry_slice.lib"
+gds = "$slice/quarry_slice.gds"
 
 # ports that the locked limits leave open: shift mode, TAP, scan, clocks and resets
 [[timing.port]]

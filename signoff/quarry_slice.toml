@@ -1,10 +1,13 @@
 include = "signoff/quarry_slice.limits.toml"
 design = "designs/quarry_slice.json"
 
+[vars]
+build = "build/quarry_slice"
+
 [files]
-synth = "build/quarry_slice/synth.v"
-odb = "build/quarry_slice/06_final.odb"
-gds = "build/quarry_slice/quarry_slice.gds"
+synth = "$build/synth.v"
+odb = "$build/06_final.odb"
+gds = "$build/quarry_slice.gds"
 
 # each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
 [power]

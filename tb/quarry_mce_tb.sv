@@ -2353,6 +2353,14 @@ module quarry_mce_tb;
     environment.step();
   end
 
+  // Registers hold random values until every reset has reached them, and the design's own
+  // assertions would fire on those, so they are enabled only once the power-on reset has settled.
+  initial begin
+    $assertoff;
+    repeat (20) @(posedge ports.core_clk);
+    $asserton;
+  end
+
   initial begin
     environment = new(ports);
     environment.run();

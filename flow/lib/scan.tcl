@@ -107,7 +107,7 @@ proc port_buffer {bterm name master} {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   return [list $buffer $net]
 }
 
@@ -171,5 +171,21 @@ proc stitch_scan_chains {first count latch_master buffer_master} {
     $scan_out connect $net
     lappend lengths [llength $flops]
   }
-  return "chains of $lengths flops, $latches lock-up latches"
+
+  # the ties that held the scan inputs and the RTL's scan outputs low now drive nothing
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr ties
+    }
+  }
+  return "chains of $lengths flops, $latches lock-up latches, $ties unloaded ties removed"
 }

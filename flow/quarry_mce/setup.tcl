@@ -4,15 +4,19 @@ set clock_period_ps 1000
 # synthesis
 set macro_names {}
 set block_master quarry_slice
+set slice_dir build/quarry_slice
+if {[info exists ::env(SLICE_DIR)]} {
+  set slice_dir $::env(SLICE_DIR)
+}
 # CI synthesizes the top before the slice has views, with the slice's RTL ports as its black box
 if {[info exists ::env(SLICE_PORTS_ONLY)]} {
   set block_views {}
   set macro_names {fakeram_256x128 fakeregfile_128x64}
 } else {
-  set block_views [list build/quarry_slice/quarry_slice.lib]
+  set block_views [list $slice_dir/quarry_slice.lib]
 }
 set block_view_cells [list $block_master]
-set block_lefs [list build/quarry_slice/quarry_slice.lef]
+set block_lefs [list $slice_dir/quarry_slice.lef]
 set synth_blackboxes [list $block_master]
 set blackbox_parameters {DESCRIPTOR_ENTRIES}
 
