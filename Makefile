@@ -2,7 +2,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-OPENROAD := openroad -exit -no_init -threads 4
+THREADS ?= 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 STAMP := flow/lib/stamp.sh
 
@@ -21,7 +22,7 @@ SLICE_VIEWS := $(SLICE_LIBS) $(SLICE)/quarry_slice.lef
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice gpl-slice place-slice views-slice synth-top gpl-top place-top \
 	check-floorplan check-floorplan-bad clean-slice clean-top \
-	cts-slice route-slice final-slice cts-top route-top final-top signoff-layouts
+	cts-slice route-slice eco-slice final-slice cts-top route-top eco-top final-top signoff-layouts
 
 synth-slice: $(SLICE)/synth.v
 gpl-slice: $(SLICE)/03_gpl.odb
@@ -84,7 +85,17 @@ $(2)/route.stamp: $(2)/06_groute.odb $(5) FORCE
 $(2)/06_route.odb: $(2)/route.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_route,route)
 
-$(2)/final.stamp: $(2)/06_route.odb $(5) FORCE
+$(2)/eco.stamp: $(2)/06_route.odb $(5) FORCE
+	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/checks.tcl \
+		flow/lib/eco_repair.tcl flow/lib/run_extract.tcl flow/lib/run_eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+
+$(2)/06_eco.odb: $(2)/eco.stamp
+	@echo "extract $(1)"
+	@EXTRACT_STAGE=06_route BLOCK=$(1) BUILD_DIR=$(2) SDC_FILES="$(4)" \
+		$(OPENROAD) flow/lib/run_extract.tcl > $(2)/extract.log 2>&1 || { grep -h "ERROR\|Error" $(2)/extract.log | head; exit 1; }
+	$$(call run_stage,$(1),$(2),$(4),run_eco,eco)
+
+$(2)/final.stamp: $(2)/06_eco.odb $(5) FORCE
 	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/corners.tcl flow/lib/report.tcl flow/lib/run_final.tcl \
 		flow/$(1)/setup.tcl
 
@@ -124,9 +135,11 @@ $(SLICE_VIEWS) &: $(SLICE)/views.stamp
 
 cts-slice: $(SLICE)/05_cts.odb
 route-slice: $(SLICE)/06_route.odb
+eco-slice: $(SLICE)/06_eco.odb
 final-slice: $(SLICE)/06_final.odb $(SLICE)/quarry_slice.gds $(SLICE_VIEWS)
 cts-top: $(TOP)/05_cts.odb
 route-top: $(TOP)/06_route.odb
+eco-top: $(TOP)/06_eco.odb
 final-top: $(TOP)/06_final.odb $(TOP)/quarry_mce.gds
 
 # both levels to GDS, the slice first since the top is built on its views

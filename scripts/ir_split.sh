@@ -6,12 +6,19 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out_dir=build/targets/ir_split
 pictures=""
 slice_power_mw=""
+top_dir=build/quarry_mce
+slice_dir=build/quarry_slice
+threads=4
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out_dir=$2; shift 2 ;;
     --pictures) pictures=$2; shift 2 ;;
     --slice-power-mw) slice_power_mw=$2; shift 2 ;;
-    *) echo "usage: $0 [--out DIR] [--pictures DIR] [--slice-power-mw MW]"; exit 2 ;;
+    --top-dir) top_dir=$2; shift 2 ;;
+    --slice-dir) slice_dir=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    *) echo "usage: $0 [--out DIR] [--pictures DIR] [--slice-power-mw MW] [--top-dir DIR] [--slice-dir DIR] [--threads N]"
+       exit 2 ;;
   esac
 done
 mkdir -p "$out_dir"
@@ -19,12 +26,12 @@ mkdir -p "$out_dir"
 # copies of the newest top database and of the placed slice, so that the running flow can go on
 top_database=""
 for stage in 06_final 06_route 05_cts 04_place; do
-  if [ -f build/quarry_mce/$stage.odb ]; then
-    top_database=build/quarry_mce/$stage.odb
+  if [ -f $top_dir/$stage.odb ]; then
+    top_database=$top_dir/$stage.odb
     break
   fi
 done
-for input in "$top_database" build/quarry_slice/04_place.odb build/quarry_slice/quarry_slice.lib; do
+for input in "$top_database" $slice_dir/04_place.odb $slice_dir/quarry_slice.lib; do
   if [ -z "$input" ] || [ ! -f "$input" ]; then
     echo "FAIL ${input:-a database of quarry_mce} not found"
     exit 1
@@ -32,11 +39,11 @@ for input in "$top_database" build/quarry_slice/04_place.odb build/quarry_slice/
 done
 echo "top grid from $top_database"
 cp "$top_database" "$out_dir/quarry_mce.odb"
-cp build/quarry_slice/04_place.odb "$out_dir/quarry_slice.odb"
-cp build/quarry_slice/quarry_slice.lib "$out_dir/quarry_slice.lib"
+cp $slice_dir/04_place.odb "$out_dir/quarry_slice.odb"
+cp $slice_dir/quarry_slice.lib "$out_dir/quarry_slice.lib"
 
 openroad_run() {
-  openroad -exit -no_init -threads 4 scripts/ir_split.tcl 2>&1 \
+  openroad -exit -no_init -threads $threads scripts/ir_split.tcl 2>&1 \
     | grep -v "^\[WARNING STA\|^OpenROAD\|^Features\|^This program\|^Components"
 }
 

@@ -6,7 +6,7 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 set ::clock_tree_built 1
-load_stage_corners 06_route {SS FF}
+load_stage_corners 06_eco {SS FF}
 set_propagated_clock [all_clocks]
 
 # fill of every threshold flavour, no decap, since decap placed after routing can break spacing to the wires

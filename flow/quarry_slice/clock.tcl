@@ -12,10 +12,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Leaf clusters stay within 20 um, because the banks block M1 to M4 and a leaf that spans a bank pair is
+# routed round it through the north or south band, which the builder's estimate does not see.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt_main \
   -buf_list [list BUFx4_ASAP7_75t_$vt_main BUFx8_ASAP7_75t_$vt_main BUFx12_ASAP7_75t_$vt_main] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 20 -balance_levels \
+  -obstruction_aware -repair_clock_nets
 
 # each memory hangs on the leaf buffer of the free register tree that is nearest to its clock pin,
 # never on a gated branch
@@ -64,3 +67,24 @@ foreach pin $memory_clock_pins {
   $pin connect $nearest
   stage_log "[[$pin getInst] getName]/clk on [$nearest getName], [format %.1f [microns $distance]] um from its driver"
 }
+
+# A buffer beside each chosen leaf drives the long wire to its memory, so that the leaf's own registers, the
+# cluster port registers among them, do not see that wire.
+set memory_clock_buffers 0
+foreach pin $memory_clock_pins {
+  set net [$pin getNet]
+  set leaf ""
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      set leaf [$load getInst]
+    }
+  }
+  lassign [centre $leaf] leaf_x leaf_y
+  set memory_name [[$pin getInst] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_main -net [$net getName] \
+    -load_pins [get_pins [string map {\\ ""} $memory_name]/[[$pin getMTerm] getName]] \
+    -location [list [microns $leaf_x] [microns $leaf_y]] -buffer_name clkbuf_memory -net_name clknet_memory
+  incr memory_clock_buffers
+}
+stage_log "$memory_clock_buffers memory clock buffers"
+
