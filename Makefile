@@ -334,3 +334,18 @@ synth-top-early:
 	@SLICE_PORTS_ONLY=1 BLOCK=quarry_mce BUILD_DIR=$(EARLY_TOP) RTL_FILES="$(TOP_WITH_SLICE_RTL)" \
 		$(YOSYS) -c flow/synth/synth.tcl > $(EARLY_TOP)/synth.log 2>&1 || { tail -20 $(EARLY_TOP)/synth.log; exit 1; }
 	@cat $(EARLY_TOP)/synth_cells.txt
+
+# insertion delay, skew and port-register spread of each level's routed netlist, one corner a session
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(TARGETS)/clock_report
+	@status=0; \
+	for level in quarry_slice quarry_mce; do \
+		for corner in SS TT FF; do \
+			LEVEL=$$level CORNER=$$corner OUT_DIR=$(TARGETS)/clock_report sta -no_init -no_splash -exit -threads 4 \
+				scripts/clock_report.tcl > $(TARGETS)/clock_report/$${level}_$$corner.log 2>&1 || status=1; \
+			grep "^$$level \|^FAIL" $(TARGETS)/clock_report/$${level}_$$corner.log \
+				|| { echo "FAIL $$level at $$corner: no figures, see $(TARGETS)/clock_report/$${level}_$$corner.log"; status=1; }; \
+		done; \
+	done; \
+	exit $$status

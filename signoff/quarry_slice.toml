@@ -9,6 +9,36 @@ synth = "$build/synth.v"
 odb = "$build/06_final.odb"
 gds = "$build/quarry_slice.gds"
 
+[[allow]]
+what = "constant_output"
+names = ["cluster_request_address[0]", "cluster_request_address[1]"]
+reason = "a request is the byte address of a word of 32 bits or more, so its two low bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["drain_header[13]", "drain_header[14]", "drain_header[15]", "drain_header[32]", "drain_header[33]", "drain_header[34]", "drain_header[35]", "drain_header[36]", "drain_header[37]", "drain_header[38]", "drain_header[39]", "drain_header[40]", "drain_header[41]", "drain_header[42]", "drain_header[43]", "drain_header[44]", "drain_header[45]", "drain_header[46]", "drain_header[47]", "drain_header[48]", "drain_header[49]", "drain_header[50]", "drain_header[51]", "drain_header[52]", "drain_header[53]", "drain_header[54]", "drain_header[55]", "drain_header[56]", "drain_header[57]", "drain_header[58]", "drain_header[59]", "drain_header[60]", "drain_header[61]", "drain_header[62]", "drain_header[63]"]
+reason = "the header's slice number (15:13) is inserted by the top, and bits 63:32 are zero by the header format"
+
+[[allow]]
+what = "constant_output"
+names = ["status_read_data[30]", "status_read_data[31]"]
+reason = "no slice register has a field in bits 31:30; DESCRIPTOR_ENTRIES in SLICE_STATUS 31:24 is at most 24"
+
+[[allow]]
+what = "unread_input"
+names = ["config_address[0]", "config_address[1]"]
+reason = "register accesses are word aligned, so the byte offset's two low bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["config_write_data[13]", "config_write_data[30]", "config_write_data[31]"]
+reason = "no field of a descriptor register lies in bits 13, 30 or 31, and the other slice registers are read-only"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice holds no synchronizer for test_mode to bypass; the port stays so that every slice takes the chip's test_mode as the plan's port list gives it"
+
 # each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
 [power]
 macro_mw.fakeram_256x128 = 4.0

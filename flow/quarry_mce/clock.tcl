@@ -57,6 +57,7 @@ foreach iterm [$clock_net getITerms] {
 
 # registers of each column, those behind its clock gates too
 set register_column {}
+set register_gate {}
 dict for {key iterms} $sinks {
   lassign [split $key ,] column kind
   if {$kind ne "registers"} {
@@ -68,6 +69,7 @@ dict for {key iterms} $sinks {
       foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
           dict set register_column [[$load getInst] getName] $column
+          dict set register_gate [[$load getInst] getName] [$inst getName]
         }
       }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
@@ -157,8 +159,174 @@ proc column_arrivals {} {
   return $arrivals
 }
 
+# cfg_clk and tck have too few registers for the builder's sink clustering, so a leaf of theirs can
+# span over 100 um. Every leaf is split into cells of the grid below, each behind a buffer of its own,
+# which adds one buffer to every register of the clock alike. A clock gate is passed, not split.
+proc split_leaves {root grid} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      if {$pin eq "A" && [$inst findITerm Y] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {$pin eq "CLK"} {
+        dict lappend leaves $net $load
+      }
+    }
+  }
+  set added 0
+  dict for {net loads} $leaves {
+    set cells {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set x [microns $x]
+      set y [microns $y]
+      dict lappend cells [list [expr {int(floor($x / $grid))}] [expr {int(floor($y / $grid))}]] [list $load $x $y]
+    }
+    foreach members [dict values $cells] {
+      set xs [lmap member $members {lindex $member 1}]
+      set ys [lmap member $members {lindex $member 2}]
+      delay_loads $net [lmap member $members {lindex $member 0}] clock_leaf_[incr ::leaf_buffers] \
+        [mean $xs] [mean $ys]
+      incr added
+    }
+  }
+  return $added
+}
+set leaf_buffers 0
+foreach port {cfg_clk tck} {
+  stage_log "$port: [split_leaves [[$block findBTerm $port] getNet] 20.0] leaf buffers"
+}
+estimate_parasitics -placement
+
+# mean latency at SS of each column's free registers and of each clock gate's registers
+proc branch_arrivals {} {
+  global register_column register_gate
+  set scale [sta::time_sta_ui 1.0]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {![dict exists $register_column $name]} {
+      continue
+    }
+    set gate [expr {[dict exists $register_gate $name] ? [dict get $register_gate $name] : ""}]
+    dict lappend times [list [dict get $register_column $name] $gate] [expr {[dict get $corners ss] * $scale}]
+  }
+  return [dict map {key values} $times {mean $values}]
+}
+
+# the pin on a column's register net through which a clock pin is fed
+proc root_load {iterm root} {
+  set load $iterm
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $net ne $root} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || [set load [$driver findITerm A]] eq "NULL"} {
+      return ""
+    }
+    set net [$load getNet]
+  }
+  return $load
+}
+
+# The builder does not balance a column's free registers against its gated branches, so they come out
+# early by a gate and its tree. Each early branch is delayed to the latest of its column, the free
+# registers at their own subtree root and a gated branch ahead of its gate's CLK pin.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+set free_loads {}
+set gate_loads {}
+dict for {name column} $register_column {
+  set inst [$block findInst $name]
+  set root [lindex $register_nets $column]
+  if {[dict exists $register_gate $name]} {
+    set load [root_load [[$block findInst [dict get $register_gate $name]] findITerm CLK] $root]
+    dict set gate_loads $column $load 1
+  } else {
+    set load [root_load [$inst findITerm CLK] $root]
+    dict set free_loads $column $load 1
+  }
+}
+set free_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set shared [expr {[dict exists $gate_loads $column] ? [dict keys [dict get $gate_loads $column]] : {}}]
+  set loads {}
+  if {[dict exists $free_loads $column]} {
+    foreach load [dict keys [dict get $free_loads $column]] {
+      if {$load ne "" && $load ni $shared} {
+        lappend loads $load
+      }
+    }
+  }
+  dict set free_nets $column [list [lindex $register_nets $column] $loads]
+}
+
+# the goal of each column is fixed at the start, so that no branch is chased upwards
+set arrivals [branch_arrivals]
+set latest {}
+dict for {key arrival} $arrivals {
+  set column [lindex $key 0]
+  if {![dict exists $latest $column] || $arrival > [dict get $latest $column]} {
+    dict set latest $column $arrival
+  }
+}
+set branch_tolerance 10.0
+set branch_buffers {}
+set gate_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  dict for {key arrival} $arrivals {
+    lassign $key column gate
+    if {[dict get $latest $column] - $arrival <= $branch_tolerance} {
+      continue
+    }
+    set x [lindex $column_centres $column]
+    if {$gate eq ""} {
+      lassign [dict get $free_nets $column] net loads
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set net [delay_loads $net $loads clock_free_delay_${column}_$round $x $spine_centre]
+      dict set free_nets $column [list $net $loads]
+    } else {
+      set pin [[$block findInst $gate] findITerm CLK]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      delay_loads [$pin getNet] [list $pin] clock_gate_delay_$gate_delays [microns $pin_x] [microns $pin_y]
+      incr gate_delays
+    }
+    dict incr branch_buffers $column
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set arrivals [branch_arrivals]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set free [expr {[dict exists $arrivals [list $column ""]] ? [dict get $arrivals [list $column ""]] : 0.0}]
+  set gated [lmap {key arrival} $arrivals {expr {[lindex $key 0] == $column && [lindex $key 1] ne "" ? $arrival : [continue]}}]
+  stage_log [format "column %d: free registers %.1f ps, gated %s ps, %d delay buffers" $column $free \
+    [expr {[llength $gated] ? [format "%.1f to %.1f" [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]] : "none"}] \
+    [expr {[dict exists $branch_buffers $column] ? [dict get $branch_buffers $column] : 0}]]
+}
+
 set goal 0.0
 foreach arrival [column_arrivals] {
   lassign $arrival registers pins

@@ -1,7 +1,9 @@
-# The routed wires carry about 1.6 times the resistance per micron of the kit's estimate, and more on the
-# reset fan-out into the descriptor table. repair_design sizes its fixes on that estimate and leaves most of
-# these nets as they are, so they are mended here by rule.
+# Nets over the slew limit on the extracted wires are mended by rule, since repair_design sizes its fixes on
+# the kit's lower wire estimate. The bar stands 10% under the 320 ps limit, because the extraction after
+# rerouting reads a few ps more than the one before it.
+set_max_transition 290 [current_design]
 mend_slew [slew_violating_nets] BUFx4f_ASAP7_75t_$vt_main 24 20.0
+set_max_transition 320 [current_design]
 
 # setup and hold with a margin for the rerouted wires
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
