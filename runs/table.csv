@@ -14,3 +14,7 @@ top-4,quarry_mce,cts trial on early slice views with shared taps,-278.7,,,,,,,,,
 top-5,quarry_mce,cts trial on early slice views with split taps,73.7,,9.2,94,,,0.100,40775,,top_clock_route.rst
 top-6,quarry_mce,cts trial with a 34 um spine,93.1,,10.2,0,,,0.096,41392,,top_clock_route.rst
 top-7,quarry_mce,cts and global route on the routed slice's views,-11.2,,10.0,0,,,0.097,42260,,top_clock_route.rst
+slice-6,quarry_slice,place,75.2,0.0,,,,,0.399,26283,0.102,slice_first_signoff.rst
+slice-6,quarry_slice,cts with 20 um leaf clusters,25.0,,8.6,,,,0.452,30429,,slice_first_signoff.rst
+slice-6,quarry_slice,global route and repair,-7.0,,2.5,0,,,0.457,30771,,slice_first_signoff.rst
+slice-6,quarry_slice,eco on the extracted route and sign-off,20.0,0.0,5.6,0,0,4191.5,0.458,30819,,slice_first_signoff.rst
