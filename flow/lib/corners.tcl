@@ -37,12 +37,13 @@ proc load_stage_corners {stage corners} {
   read_constraints
 }
 
+# the worst of every path group, clock gating checks among them
 proc corner_slack {corner side} {
   set paths [find_timing_paths -path_delay $side -scenes [string tolower $corner] -group_path_count 1]
   if {[llength $paths] == 0} {
     return 0.0
   }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  return [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]]
 }
 
 # latency of every register clock pin at each corner, as the port budgets count it
