@@ -18,3 +18,6 @@ slice-6,quarry_slice,place,75.2,0.0,,,,,0.399,26283,0.102,slice_first_signoff.rs
 slice-6,quarry_slice,cts with 20 um leaf clusters,25.0,,8.6,,,,0.452,30429,,slice_first_signoff.rst
 slice-6,quarry_slice,global route and repair,-7.0,,2.5,0,,,0.457,30771,,slice_first_signoff.rst
 slice-6,quarry_slice,eco on the extracted route and sign-off,20.0,0.0,5.6,0,0,4191.5,0.458,30819,,slice_first_signoff.rst
+slice-7,quarry_slice,place with hold regions and the edge grid,59.7,0.0,,,,,0.400,26424,0.101,slice_second_pass.rst
+slice-7,quarry_slice,cts by column,-2.7,,5.6,,,,0.457,30760,,slice_second_pass.rst
+slice-7,quarry_slice,global route stopped on congestion after repair,-8.1,,,GRT-0116,,,,,,slice_second_pass.rst
