@@ -16,6 +16,36 @@ odb = "$build/06_final.odb"
 gds = "$build/quarry_mce.gds"
 
 # each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lock-up latch where the top's scan chain passes from one clock to the next"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, since AXI4-Lite has no exclusive access, so the low response bit is zero"
+
+[[allow]]
+what = "constant_output"
+names = ["drain_header[32]", "drain_header[33]", "drain_header[34]", "drain_header[35]", "drain_header[36]", "drain_header[37]", "drain_header[38]", "drain_header[39]", "drain_header[40]", "drain_header[41]", "drain_header[42]", "drain_header[43]", "drain_header[44]", "drain_header[45]", "drain_header[46]", "drain_header[47]", "drain_header[48]", "drain_header[49]", "drain_header[50]", "drain_header[51]", "drain_header[52]", "drain_header[53]", "drain_header[54]", "drain_header[55]", "drain_header[56]", "drain_header[57]", "drain_header[58]", "drain_header[59]", "drain_header[60]", "drain_header[61]", "drain_header[62]", "drain_header[63]"]
+reason = "bits 63:32 of the page header are zero by the header format"
+
+[[allow]]
+what = "constant_output"
+names = ["cluster0_request_address[0]", "cluster0_request_address[1]", "cluster1_request_address[0]", "cluster1_request_address[1]", "cluster2_request_address[0]", "cluster2_request_address[1]", "cluster3_request_address[0]", "cluster3_request_address[1]", "cluster4_request_address[0]", "cluster4_request_address[1]", "cluster5_request_address[0]", "cluster5_request_address[1]", "cluster6_request_address[0]", "cluster6_request_address[1]", "cluster7_request_address[0]", "cluster7_request_address[1]"]
+reason = "a request is the byte address of a word of 32 bits or more, so its two low bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the two low address bits select none; byte lanes come from axi_wstrb"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "the register block treats every access alike, so the protection attributes are ignored"
+
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 1.5
@@ -544,7 +574,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "cfg_rst_n", "trst_n", "tap_request_reg", "tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "macro_done*_reg", "macro_fail*_reg"]
+from = ["core_rst_n", "cfg_rst_n", "trst_n", "tap_request_reg", "tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "u_freeze.done_stage[*]_reg", "macro_fail*_reg"]
 reason = "test_mode bypasses quarry_synchronizer and quarry_reset_synchronizer so that scan drives the resets and crossings directly; the SDC bounds these paths to one 10 ns scan cycle with set_max_delay and no hold check"
 
 [[crossing]]
@@ -554,8 +584,14 @@ reason = "the TAP's BIST request (four-phase handshake, held until acknowledged)
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "macro_done*_reg", "macro_fail*_reg"]
-reason = "the handshake acknowledge and the BIST status levels enter tck through u_tap.u_synchronizer, one two-flop synchronizer a bit; status bits hold until the next BIST start, so the TAP sees each one settled within three tck cycles; bounded to one core period in the SDC"
+from = ["tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "u_freeze.done_stage[*]_reg", "macro_fail*_reg"]
+gated_by = ["bist_running_reg"]
+reason = "the handshake acknowledge and the BIST status levels enter tck through u_tap.u_synchronizer, one two-flop synchronizer a bit; status bits hold until the next BIST start, so the TAP sees each one settled within three tck cycles; bounded to one core period in the SDC; the done bits are masked by bist_running ahead of their synchronizers, and never rise while it falls nor fall while it rises (they clear after a run starts and rise only while it runs), so the mask cannot glitch; the one exception is a core reset in the middle of a run, which clears both at once and can show a done bit to the TAP for one tck sample of a run that the reset has voided"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.status_read_data[30]", "u_slice*.status_read_data[31]"]
+reason = "bits 31:30 of a slice's status read data are tied low inside the slice, so its timing view has no arc for them and they read as asynchronous; they never change"
 
 [[crossing]]
 scheme = "reset"
