@@ -56,3 +56,16 @@ Left out
 - The activity is an assumption, not the virus's. Both levels are placed but have no clock tree, so clock power is only that of the register clock pins.
 - The slices' own drop, which has its own share and is measured by sign-off at the slice.
 - Decap, the package and the bumps' own resistance.
+
+Run ir-split-2 on the routed top
+--------------------------------
+
+``make ir-split`` was run again on the routed top of top-8 (``06_route.odb``, spine of 34 um) and the placed slice of slice-6, at the same activity:
+
+.. code-block:: text
+
+   FAIL VDD worst drop 308.00 mV, 48.89% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+   FAIL VSS worst drop 16.60 mV, 2.63% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+
+The VDD drop sits in the row of cells along the spine's north edge, next to the north slices, from x 150 to 550 um (the pictures above are now those of this run), and the sign-off IR check of top-8 shows the same row (195 mV at its virus power). The grid analysis reports all VDD shapes connected, so the row is fed, but only from far away. It has not yet been traced which vias the row lost when the spine grew from 30 to 34 um.
+

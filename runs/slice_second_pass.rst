@@ -44,4 +44,26 @@ With both changes the slice placed at +59.7 ps and built its tree at 31.0 ps of 
    [INFO RSZ-0032] Inserted 88 hold buffers.
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The new grid takes about 1,760 more via stacks from M2 to M5, each with landing pads on M3 and M4, and four full-height M5 pairs where slice-6 had routed signal wires, in a slice whose global routing was already marginal (eight extra iterations in slice-5). The grid fix needs its via stacks limited to the rows that need them before it can go in with the clock fix. The session's time did not allow another build, so slice-6 remains the slice of record and both fixes stay open.
+The new grid takes about 1,760 more via stacks from M2 to M5, each with landing pads on M3 and M4, and four full-height M5 pairs where slice-6 had routed signal wires, in a slice whose global routing was already marginal (eight extra iterations in slice-5). The grid fix needs its via stacks limited to the rows that need them before it can go in with the clock fix.
+
+Clock trees with a smaller grid change
+--------------------------------------
+
+Run slice-8 kept the clock trees by column and the hold regions, and took from the grid change only the parts that add no full-height straps: the banks' 1 um grid halo on the south side, the M6 pair at the top edge and the map's straps at 1.35 um. Global routing then finished with no overflow, and detailed routing with no violations:
+
+.. code-block:: text
+
+   stage 06_groute: SS setup -3.2 hold 19.1 ps, FF setup 195.3 hold 10.0 ps, core_clk ss latency 403.1 skew 36.2 ps
+   stage: detailed route violations 0
+   stage: routed: SS setup -1.5 hold 20.4 ps, FF hold 5.3 ps
+
+The clock trees held their skew through routing (41.0 ps at SS after the ECO's extraction, against 130.1 ps in slice-6). The ECO's reroute of its 172 changed nets then stopped on a pin without an access point, on a net that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_coalescer.pending_header\[4\]_reg/SE does not have access point
+   stage: detailed route stopped: DRT-1231
+   stage: detailed route violations 266
+
+The ECO's fallback, which destroys every signal wire and routes again on the kept guides, ended with 266 violations, and the stage failed its check. The session's time did not allow another build, so slice-6 remains the slice of record, and neither fix is in the committed flow. The next build should take the clock trees by column with the south halo, and the ECO should destroy only the wires of the nets at the pins that the router names, as the first fallback, before it routes every net again.
+

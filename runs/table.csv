@@ -21,3 +21,12 @@ slice-6,quarry_slice,eco on the extracted route and sign-off,20.0,0.0,5.6,0,0,41
 slice-7,quarry_slice,place with hold regions and the edge grid,59.7,0.0,,,,,0.400,26424,0.101,slice_second_pass.rst
 slice-7,quarry_slice,cts by column,-2.7,,5.6,,,,0.457,30760,,slice_second_pass.rst
 slice-7,quarry_slice,global route stopped on congestion after repair,-8.1,,,GRT-0116,,,,,,slice_second_pass.rst
+top-8,quarry_mce,place on the views of slice-6,-32.0,-32.0,,,,,0.083,36252,0.010,top_first_signoff.rst
+top-8,quarry_mce,cts with balanced gated branches,-229.4,,10.0,,,,0.096,41776,,top_first_signoff.rst
+top-8,quarry_mce,global route,-290.1,,10.3,0,,,,,,top_first_signoff.rst
+top-8,quarry_mce,route past the entry limits and eco,-204.3,,-0.8,0,0,,0.102,44178,,top_first_signoff.rst
+top-8,quarry_mce,sign-off,-238.8,,-34.9,0,0,4796.9,,,0.017,top_first_signoff.rst
+ir-split-2,quarry_mce,grid-only IR at 1.25 times the virus estimate (06_route),,,,,,,,,,ir_split.rst
+slice-8,quarry_slice,column clock trees and south grid halo: global route,-3.2,,10.0,0,,,0.457,30797,,slice_second_pass.rst
+slice-8,quarry_slice,detailed route,-1.5,,5.3,0,0,,,,,slice_second_pass.rst
+slice-8,quarry_slice,eco stopped: router left 266 violations,-27.9,,7.5,,266,,0.458,30874,,slice_second_pass.rst

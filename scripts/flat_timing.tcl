@@ -90,7 +90,7 @@ if {$::env(DATA_KIND) eq "routed"} {
 proc load_count {name} {
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     return 0
   }
   set loads 0

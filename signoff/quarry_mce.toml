@@ -15,7 +15,6 @@ synth = "$build/synth.v"
 odb = "$build/06_final.odb"
 gds = "$build/quarry_mce.gds"
 
-# each macro's Liberty power comes on top of this, so every SRAM counts at no less than its floor
 [[allow]]
 what = "latch"
 names = ["scan_lockup_0"]
@@ -46,9 +45,8 @@ what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "the register block treats every access alike, so the protection attributes are ignored"
 
+# Each slice counts at the power of its own sign-off run, which holds every SRAM at no less than its floor.
 [power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_128x64 = 1.5
 # Each 16 um bump pad on the 50 um grid, VDD on the spine's centre row, feeds the two M9 straps of its rail
 # under it at three points along the pad.
 sources.VDD = [
