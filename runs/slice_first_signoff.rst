@@ -59,3 +59,11 @@ IR drop. The slice used 45.2 mW in the virus window. The average drop is 0.33 mV
 Clocks. Two kinds of clock net cross between the columns over the banks, which the tree builder does not see. ``clkbuf_4_8__f_core_clk_regs`` stands in column B at (83.3, 72.0) and drives four leaf buffers in column A at x 22 to 38, which puts 134 ps between it and the output of ``clkbuf_leaf_5_core_clk_regs`` and makes the 22 cluster request address registers on that leaf 86 ps late. The ``hold_b`` clock gate stands in column A, while 63 of its 128 registers are in column B, so its level-4 buffers at x 43 drive registers at x 84 to 86 (113 ps of slew at TT). The placement puts half of ``hold_b_data`` in column A because it loads the same ``half_data`` bus as ``hold_a_data``.
 
 Not yet done: the grid change for the IR hot spots, and a clock tree that keeps each column's nets on its own side of the banks.
+
+.. figure:: pictures/ir_signoff_slice_vdd.png
+
+   VDD drop of slice-6 at virus power, from the sign-off run's voltage file, drawn by ``scripts/ir_map.py``. Colour runs from 0 (dark blue) to the slice's 2.52 mV share (red), magenta is over it, and the strip at the bottom is the scale.
+
+.. figure:: pictures/ir_signoff_slice_vss.png
+
+   VSS drop on the same scale. The magenta row lies just south of banks 1 and 2.

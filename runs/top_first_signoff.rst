@@ -88,3 +88,11 @@ core_clk skew, top registers        152.7 ps     123.0 ps     106.4 ps
 cfg_clk insertion and skew          754.5, 122.4 561.2, 54.3  453.2, 46.0
 tck insertion and skew              220.4, 44.1  165.6, 29.8  135.2, 21.9
 =================================== ============ ============ ============
+
+.. figure:: pictures/ir_signoff_top_vdd.png
+
+   VDD drop of top-8 at virus power, from the sign-off run's voltage file (``--only power,ir``), drawn by ``scripts/ir_map.py`` from 0 (dark blue) to the top's 12.6 mV share (red), magenta over it.
+
+.. figure:: pictures/ir_signoff_top_vss.png
+
+   VSS drop on the same scale.

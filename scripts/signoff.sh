@@ -53,6 +53,7 @@ step sram-power sram-power make sram-power
 step sram-power-bad "" make sram-power-bad
 step ir-split ir-split make ir-split
 step ir-split-bad "" make ir-split-bad
+step clock-report "" make clock-report
 
 echo "signoff: $passed passed, $open open, $failed failed"
 grep -h "^SIGNOFF" build/signoff_all/signoff-slice.log build/signoff_all/signoff-top.log

@@ -10,7 +10,7 @@ The routed slice (run slice-6): banks 0 to 3 from west to east, the dirty map at
 
 The design is **not signed off**. Both levels have been taken from RTL to GDS and through `signoff run` in every mode, and the RTL is frozen (below). The slice misses its IR share, its clock check and, by 3.5 ps, its slew limit. The top misses setup on one clock gate enable, hold at FF at the slice pins, slew after its ECO, its clock check and its IR share. Every miss stands in `signoff/pending` with its figure.
 
-Slice figures come from run slice-6 (flow of commit 6f193bf). Top figures come from run top-8 (flow of commit 9fc2ae9), which was built on the views of slice-6. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Slice figures come from run slice-6 (flow of commit 6f193bf). Top figures come from run top-8 (flow of commit 9fc2ae9), which was built on the views of slice-6. A clean clone of commit ae1cf3c passed `.ci/run` with an empty HOME. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,6 +25,7 @@ Slice figures come from run slice-6 (flow of commit 6f193bf). Top figures come f
 | Slew, slice / top | at most 320 ps | 323.5 ps at 4 pins / 1,016 ps at 88 pins, missed | sign-off |
 | Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.95%, VSS 1.22% (estimate), missed | slice-6 sign-off |
 | Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 31.0%, VSS 5.4% (estimate), missed | top-8 sign-off |
+| Per-rail IR maps before the fixes | pictures | `runs/pictures/ir_signoff_*.png` (slice-6, top-8) | `scripts/ir_map.py` |
 | Virus power, slice / die | | 45.2 mW / 372.4 mW (estimate) | sign-off |
 | Slice utilization after hold repair | 56% | 45.8% on 140 x 118.8 um, missed | slice-6 |
 | SLVT share, slice / top | at most 35% | 9.6% / 1.7% | `make slvt-share` on slice-6, top-8 |
