@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a sign-off voltage file (instance, terminal, layer, x, y, voltage) as a drop map in PNG."""
 import argparse
 import csv
 import struct
