@@ -91,6 +91,10 @@ dict for {name state} $cells_before {
     }
   }
 }
+proc eco_detailed_route {} {
+  detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+
 set rerouted 0
 foreach net_name [dict keys $changed_nets] {
   set net [$design findNet $net_name]
@@ -106,17 +110,51 @@ global_route -end_incremental
 stage_log "$rerouted nets to reroute"
 
 # The router can stop on a pin without an access point on a net that the edits did not touch (DRT-1231).
-# It then routes every signal net again on the kept guides.
-file delete [report_file eco_drc.rpt]
-if {[catch {detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+# The nets of the named pins then lose their wires too and the route is tried again. Only after three such
+# rounds is every signal net routed again on the kept guides.
+set route_log [report_file eco_route.log]
+set route_done 0
+for {set attempt 0} {$attempt < 3 && !$route_done} {incr attempt} {
+  file delete [report_file eco_drc.rpt]
+  if {![catch {tee -file $route_log eco_detailed_route} message]} {
+    set route_done 1
+    break
+  }
+  set channel [open $route_log]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
   stage_log "detailed route stopped: $message"
+  set released 0
+  foreach {line pin_name} $pins {
+    set pin [$design findITerm $pin_name]
+    if {$pin eq "NULL"} {
+      set pin [$design findITerm [string map {\\ ""} $pin_name]]
+    }
+    if {$pin eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$pin getInst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  stage_log "$released nets at the named pins lose their wires"
+  if {$released == 0} {
+    break
+  }
+}
+if {!$route_done} {
+  stage_log "rerouting every signal net"
   foreach net [$design getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   file delete [report_file eco_drc.rpt]
-  detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  eco_detailed_route
 }
 set violations 0
 if {[file exists [report_file eco_drc.rpt]]} {

@@ -80,6 +80,27 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
 # scan flops
 stage_log "scan flops swapped: [swap_scan_flops scan_en $scan_exclude_patterns]"
 
+# Each hold register and its clock gate are kept in their own column beside the bank pins that they write,
+# so that a gated clock stays in one column and the half_data bus crosses in the north band. The groups are
+# filled after the scan swap, which replaces the flops.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_south [expr {($bank_y + $bank_top) / 2 - 15.0}]
+foreach side {a b} hold_west [list [expr {$column_a_east - $macro_halo - 8.0}] [expr {$column_b_west + $macro_halo}]] {
+  set region [odb::dbRegion_create $block hold_$side]
+  odb::dbBox_create $region [expr {round($hold_west * $dbu)}] [expr {round($hold_south * $dbu)}] \
+    [expr {round(($hold_west + 8.0) * $dbu)}] [expr {round(($hold_south + 30.0) * $dbu)}]
+  set group [odb::dbGroup_create $region hold_$side]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match "u_bank_buffer.hold_${side}_data\\\[*\\\]_reg" $name]
+        || $name eq "u_bank_buffer.u_hold_${side}_gate.u_cell"} {
+      $group addInst $inst
+    }
+  }
+  stage_log "[llength [$group getInsts]] cells held in column [string toupper $side]"
+}
+
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -91,14 +112,28 @@ add_pdn_stripe -grid slice -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid slice -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid slice -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 0.5
+
+# The last periodic M6 pair lies 3.3 um below the core top, which is too far for the busy north band. One
+# more pair is therefore placed at the top edge.
+add_pdn_stripe -grid slice -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch \
+  -offset [expr {$core_top - $core_margin - 1.06}] -number_of_straps 1
+
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # macro power pins on M4 get their own M5 straps, clear of the macro edges
-define_pdn_grid -name memories -macro -cells [list $bank_master $map_master] -voltage_domains Core \
-  -halo [lrepeat 4 $macro_halo]
+# The grid halo below the banks is smaller than the placement halo, so that the south band's straps reach
+# its top rail, which has no other via between the columns.
+set grid_halo [list $macro_halo $grid_halo_south $macro_halo $macro_halo]
+define_pdn_grid -name memories -macro -cells $bank_master -voltage_domains Core -halo $grid_halo
 add_pdn_stripe -grid memories -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# the map draws twice the current of a bank from half its width
+define_pdn_grid -name map -macro -cells $map_master -voltage_domains Core -halo $grid_halo
+add_pdn_stripe -grid map -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $map_strap_pitch -offset 1.0
+add_pdn_connect -grid map -layers {M4 M5}
+add_pdn_connect -grid map -layers {M5 M6}
 pdngen

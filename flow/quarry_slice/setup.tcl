@@ -29,6 +29,8 @@ set strap_m5_width 0.12
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
+set map_strap_pitch 1.35
+set grid_halo_south 1.0
 
 # placement and routing
 set signal_layers M2-M5
