@@ -137,6 +137,45 @@ $(SLICE_VIEWS) &: $(SLICE)/views.stamp
 		grep -h "^stage" $(SLICE)/views_$$corner.log; \
 	done
 
+# abstract and timing views of the routed top, for the chip that places it
+TOP_VIEWS := $(TOP)/quarry_mce.lib $(TOP)/quarry_mce_tt.lib $(TOP)/quarry_mce_ff.lib $(TOP)/quarry_mce.lef
+
+$(TOP)/views.stamp: $(TOP)/06_final.odb $(SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(SLICE_VIEWS) $(TOP_SDC) $(SESSION) flow/lib/corners.tcl flow/lib/run_views.tcl flow/quarry_mce/setup.tcl
+
+$(TOP_VIEWS) &: $(TOP)/views.stamp
+	@echo "views quarry_mce"
+	@for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner BLOCK=quarry_mce BUILD_DIR=$(TOP) SDC_FILES="$(TOP_SDC)" \
+			$(OPENROAD) flow/lib/run_views.tcl > $(TOP)/views_$$corner.log 2>&1 \
+			|| { grep -h "ERROR\|Error" $(TOP)/views_$$corner.log | head -20; exit 1; }; \
+		grep -h "^stage" $(TOP)/views_$$corner.log; \
+	done
+
+views-top: $(TOP_VIEWS)
+
+# hand-off set of each level: GDS, abstract, Liberty and SPEF by corner, netlist, SDC by mode
+HANDOFF := build/handoff
+.PHONY: handoff views-top
+define handoff_block
+	@mkdir -p $(HANDOFF)/$(1)
+	@cp $(2)/$(1).gds $(2)/$(1).lef $(HANDOFF)/$(1)/
+	@cp $(2)/$(1).lib $(HANDOFF)/$(1)/$(1)_ss.lib
+	@cp $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
+	@cp $(2)/$(1)_ss.spef $(2)/$(1)_tt.spef $(2)/$(1)_ff.spef $(HANDOFF)/$(1)/
+	@for mode in func shift mbist; do \
+		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$(1) BLOCK=$(1) BUILD_DIR=$(2) SDC_FILES= \
+			$(OPENROAD) flow/lib/run_handoff.tcl > $(HANDOFF)/$(1)_$$mode.log 2>&1 \
+			|| { grep -h "ERROR\|Error" $(HANDOFF)/$(1)_$$mode.log | head; exit 1; }; \
+		grep -h "^stage" $(HANDOFF)/$(1)_$$mode.log; \
+	done
+endef
+
+handoff: final-slice final-top views-top
+	$(call handoff_block,quarry_slice,$(SLICE))
+	$(call handoff_block,quarry_mce,$(TOP))
+	@ls $(HANDOFF)/quarry_slice $(HANDOFF)/quarry_mce
+
 cts-slice: $(SLICE)/05_cts.odb
 route-slice: $(SLICE)/06_route.odb
 eco-slice: $(SLICE)/06_eco.odb
