@@ -1,46 +1,253 @@
 Integration notes
 =================
 
-``quarry_mce`` is delivered as a hardened block for the chip's top level. This document states what the chip integrator must provide around it and what the hand-off views contain. Ports, registers and protocols are in the interface specification.
+``quarry_mce`` is a hardened block of 650.052 x 290.52 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 118.8 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Figures of the slice come from run slice-6 and figures of the top from run top-8, which was built on the views of slice-6.
+
+The block is not signed off. The misses that concern the chip are listed at the end of this document.
+
+Pins
+----
+
+============================================== ======== ====== ============================================================
+Ports                                          Edge     Layer  Placement
+============================================== ======== ====== ============================================================
+``cluster0_`` to ``cluster3_``                 north    M5     straight above the pin of slice 0 to 3 that each one feeds
+``cluster4_`` to ``cluster7_``                 south    M5     straight below the pin of slice 4 to 7 that each one feeds
+``core_clk``                                   east     M4     on the spine's centre line, y = 145.26 um
+``cfg_clk``, ``*_rst_n``, ``freeze_*``         east     M4     across the spine
+``drain_*``                                    east     M4     north of the spine, the handshake pins nearest to it
+AXI4-Lite, TAP, scan and test ports            east     M4     south of the spine
+``VDD``, ``VSS``                               area     M9     26 straps of 1.6 um each, from the south edge to the north
+============================================== ======== ====== ============================================================
+
+The cluster ports are wired straight to the slices without registers of the top.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. All views are written from the final routed database of each level.
+``make handoff`` builds both levels to GDS, writes the top's timing views and abstract, and copies the set of each level into ``build/handoff/quarry_slice/`` and ``build/handoff/quarry_mce/``. Every view is written from the final routed database of its level. In the file names below, NAME is ``quarry_slice`` or ``quarry_mce``.
 
-============ ==================================================== ==================================================
-View         Files                                                Notes
-============ ==================================================== ==================================================
-GDS          ``build/quarry_mce/quarry_mce.gds``                  slices merged, fill included
-LEF          ``build/quarry_mce/quarry_mce.lef``                  abstract, supply pins on M9
-Liberty      ``build/quarry_mce/quarry_mce_{SS,TT,FF}.lib``       one corner per file, each written in its own session
-Netlist      ``build/quarry_mce/quarry_mce.v``                    the slices as instances of ``quarry_slice``
-SPEF         ``build/quarry_mce/quarry_mce_{SS,FF}.spef``         per corner
-SDC          ``constraints/quarry_mce.{func,shift,mbist}.sdc``    by mode
-============ ==================================================== ==================================================
+============================================================ ================================================================================
+File                                                         Content
+============================================================ ================================================================================
+``NAME.gds``                                                 layout, the top with the slices merged and filler cells included
+``NAME.lef``                                                 abstract, with the occupied layers blocked, written in the SS session
+``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``            timing views, one corner per file, each written in its own session
+``NAME.v``                                                   routed netlist without taps, fill and decap
+``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``         parasitics by corner
+``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_mbist.sdc``    constraints of each mode, read onto the routed database and written out again
+============================================================ ================================================================================
 
-The same set exists for ``quarry_slice`` under ``build/quarry_slice/``. The slice views are needed only to rebuild or re-time the top. The slice's set is built by ``make final-slice``. The top's set comes from ``make final-top``, which has not yet completed, so its views are not yet available.
+================ ========== =============
+Corner           Supply     Temperature
+================ ========== =============
+SS               0.63 V     100 C
+TT               0.70 V     25 C
+FF               0.77 V     0 C
+================ ========== =============
+
+The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
+
+The hand-off set has not been written for slice-6 and top-8. Slice-6 has its GDS, abstract, timing views and parasitics at the three corners. Top-8 has its GDS, a netlist and its parasitics at the three corners, and the top's timing views and abstract have not been built.
 
 Clocks
 ------
 
-``core_clk`` and ``cfg_clk`` must come from one clock controller. ``cfg_clk`` must rise on every second rising edge of ``core_clk``, because the bridge between the two domains has no synchronizers and its paths are timed against that phase. ``tck`` is independent.
+============= ======== ============================================================================
+Clock         Period   Source
+============= ======== ============================================================================
+``core_clk``  1.0 ns   chip clock controller
+``cfg_clk``   2.0 ns   the same controller, rising with every second rising edge of ``core_clk``
+``tck``       50 ns    tester, asynchronous to both
+============= ======== ============================================================================
 
-Each clock pin is on the east edge. The top's own tree clocks each slice early by the slice's insertion delay, so the port budgets of ``quarry_mce`` count from the mean clock arrival at all its registers, slices included.
+``core_clk`` and ``cfg_clk`` must come from one controller with the phase above, because the configuration bridge crosses between them without synchronizers and its paths are timed. In shift mode both run at 10 ns.
 
-Resets
-------
+The block balances its own registers against the slices' registers and clocks each slice pin early by the slice's insertion delay. The port budgets count from the mean clock arrival at the block's registers, which lies the insertion delay below after the block's clock pin. The chip's registers on paths to and from the block must be balanced against that arrival, in the same way.
 
-``core_rst_n`` and ``cfg_rst_n`` can be asserted at any time. Each must stay low for at least four cycles of its own clock, and the clock must run during the reset, because both edges are synchronized. The core reset reaches every register three ``core_clk`` cycles after it is sampled. ``trst_n`` resets the TAP asynchronously. ``tms`` must be high while ``trst_n`` rises.
+=================================================================== ======== ======== ======== ========
+Figure                                                              SS       TT       FF       Run
+=================================================================== ======== ======== ======== ========
+Slice ``core_clk`` latency at its pin, as stated in its timing view 261.0 ps 196.2 ps 159.3 ps slice-6
+Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    313.8 ps 227.1 ps 179.0 ps slice-6
+Top ``core_clk`` mean insertion at the top's registers              818.9 ps 631.0 ps 522.4 ps top-8
+Top ``core_clk`` skew at the top's registers                        152.7 ps 123.0 ps 106.4 ps top-8
+Top ``cfg_clk`` mean insertion                                      754.5 ps 561.2 ps 453.2 ps top-8
+Top ``cfg_clk`` skew                                                122.4 ps 54.3 ps  46.0 ps  top-8
+Top ``tck`` mean insertion                                          220.4 ps 165.6 ps 135.2 ps top-8
+Top ``tck`` skew                                                    44.1 ps  29.8 ps  21.9 ps  top-8
+=================================================================== ======== ======== ======== ========
+
+The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's insertion delay as stated in its own timing view has not been measured, since that view has not been built.
+
+Port budgets
+------------
+
+Each figure below is the delay outside the block, counted from the mean clock arrival at the block's registers. The SDC takes the register nearest that mean at every corner as the reference. The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF. The minimum delay outside is 0 at every port, and uncertainty is 30 ps for setup and 8 ps for hold.
+
+=================== ======================================================== ============ =================================================
+Interface           Ports                                                    Clock        Delay outside
+=================== ======================================================== ============ =================================================
+Cluster             ``cluster0_*`` to ``cluster7_*``                         ``core_clk`` 400 ps
+Drain               ``drain_*``                                              ``core_clk`` 550 ps
+Freeze              ``freeze_request``, ``freeze_acknowledge``               ``core_clk`` 500 ps
+AXI4-Lite           ``axi_*``                                                ``cfg_clk``  900 ps
+TAP                 ``tms``, ``tdi``, ``tdo``                                ``tck``      10 ns, with ``tdo`` launched on the falling edge
+Scan and test       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``    ``core_clk`` a fifth of the period (200 ps, 2 ns in shift mode)
+Raw resets          ``core_rst_n``, ``cfg_rst_n``                            none         1,000 ps at most to the first synchronizer stage
+TAP reset           ``trst_n``                                               none         1,000 ps at most for recovery
+=================== ======================================================== ============ =================================================
+
+The raw resets and ``trst_n`` have no hold or removal check. Inside the block the slice keeps 580 ps of the cycle at its cluster pins and 550 ps at the pins that face the spine (design plan, Clock latency plan).
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` at 0.63 V at the slow corner. They are brought in on M9 from bumps of 16 um on a 50 um grid, with ``VDD`` and ``VSS`` alternating by row and a ``VDD`` row on the centre line of the spine. The chip's bump array must have that pattern over the block. The block's own share of the static IR-drop budget is 2.0% of the supply at virus power (2.5% at 1.25 times), and each slice's share 0.4%. The chip's grid above the bumps and the package take the rest of the chip's budget.
+The supplies are ``VDD`` and ``VSS``, 0.63 V at the slow corner.
 
-Test
+================ ======== ======= ======================================================================================
+Level            Pin      Layer   Shapes
+================ ======== ======= ======================================================================================
+``quarry_mce``   ``VDD``  M9      26 straps of 1.6 um running north, two at each bump column, at x = 19 and 27 um + 50 *k*
+``quarry_mce``   ``VSS``  M9      26 straps of 1.6 um running north, two at each bump column, at x = 23 and 31 um + 50 *k*
+``quarry_slice`` ``VDD``  M6      22 straps of 0.288 um
+``quarry_slice`` ``VSS``  M6      22 straps of 0.288 um
+================ ======== ======= ======================================================================================
+
+The block is fed from bumps of 16 um pads on a 50 um grid, which the chip's bump array must have over it. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern. Coordinates are from the block's origin at its south-west corner.
+
+======= ============================ ================================ =======
+Rail    Rows, y                      Columns, x                       Bumps
+======= ============================ ================================ =======
+``VDD`` 45.26, 145.26, 245.26 um     25 um + 50 *k*, *k* = 0 to 12    39
+``VSS`` 95.26, 195.26 um             25 um + 50 *k*, *k* = 0 to 12    26
+======= ============================ ================================ =======
+
+M8 straps run under each row and M9 straps under each column. ``VSS`` has fewer rows and gets two extra M8 straps along the die's edge, which the layout of top-8 has along the south edge only (y = 1.84 and 5.84 um).
+
+The static IR-drop limit is 3% of 0.63 V per rail at 1.25 times the virus power, which is 2.4% at virus power. The levels share it, 0.4% (2.5 mV) inside each slice from its M6 pins and 2.0% (12.6 mV) in the top from the bump pads. The analysis feeds the top at the pads, so the drop in the bumps and the package is not part of these shares.
+
+=========================================== ==================================== =========
+Result at virus power                       Measured                             Run
+=========================================== ==================================== =========
+Virus power, slice                          45.2 mW (estimate)                   slice-6
+Virus power, whole block                    372.4 mW (estimate)                  top-8
+Static IR drop, slice, share 0.4%           VDD 0.95%, VSS 1.22%, missed         slice-6
+Static IR drop, top, share 2.0%             VDD 31.0%, VSS 5.4%, missed          top-8
+=========================================== ==================================== =========
+
+The feed points of the top's IR analysis lie at y = 30.14 um and every 100 um from it for VDD, and at 80.14 and 180.14 um for VSS, which is 15.12 um south of the bump rows of the top-8 layout. The top's figure is therefore not yet a measure of the pattern above.
+
+Scan
 ----
 
-``scan_en`` and ``test_mode`` must be held low in function. Scan has 40 chains: chains 4 *s* to 4 *s* + 3 belong to slice *s* and chains 32 to 39 to the top. Each chain inverts at every scan flop, because ASAP7's scan flop has only an inverting output. The TAP is not in a chain, and is tested through its own port.
+Every flop except the synchronizers and the TAP is an ``SDFH`` scan flop on one of 40 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 4 *s* to 4 *s* + 3 belong to slice *s*, and the top wires those ports straight to the slice. ``scan_en`` selects the shift path of every chain and the test enable of every clock gate. ``test_mode`` bypasses the reset and clock-domain synchronizers, so that scan controls the resets directly. Both must be held low in function.
 
-The 40 SRAM macros are each tested by their own slice's BIST controller, which the TAP and AXI4-Lite start and read. A BIST run destroys the contents of the banks and the dirty map.
+============================ =========================================== ================================ =======
+Chains                       Flops per chain                             Clocks                           Run
+============================ =========================================== ================================ =======
+4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-6
+32                           763                                         ``cfg_clk``, then ``core_clk``   top-8
+33 to 39                     764, 763, 764, 764, 763, 764, 764           ``core_clk``                     top-8
+============================ =========================================== ================================ =======
+
+The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``make scan-sim`` on slice-6 and top-8).
+
+Memory BIST
+-----------
+
+Each slice's BIST controller tests its own five macros with a march test. Macro *m* = 5 *s* + *k* is macro *k* of slice *s*, where *k* 0 to 3 are banks 0 to 3 and *k* 4 is the dirty map. The block thus has 40 pairs of done and fail bits. A run takes 5,124 cycles from the slice's start to its done bits, followed by the 128-cycle map fill, which is 5.25 us at 1.0 GHz. It destroys the contents of the banks and the map. A macro's fail bit is final one cycle before its done bit rises, and both hold until the next BIST start or a core reset.
+
+BIST and capture exclude each other. A start, from AXI4-Lite or from the TAP, is taken only when no capture and no BIST run, and a capture start decided in the same cycle wins. A refused start sets a refused bit that both ports can read.
+
+Through AXI4-Lite
+~~~~~~~~~~~~~~~~~
+
+============ ==================== ====================================================================================
+Address      Register             Bits
+============ ==================== ====================================================================================
+0x00C        ``MBIST_CONTROL``    0 ``START``, write 1 with ``axi_wstrb[0]``, reads 0. 1 ``BUSY``. 2 ``REFUSED``, write 1 to clear. 3 ``DONE``
+0x010        ``MBIST_DONE_LOW``   bit *m* is the done bit of macro *m*, 0 to 19
+0x014        ``MBIST_DONE_HIGH``  bit *m* - 20 is the done bit of macro *m*, 20 to 39
+0x018        ``MBIST_FAIL_LOW``   bit *m* is the fail bit of macro *m*, 0 to 19
+0x01C        ``MBIST_FAIL_HIGH``  bit *m* - 20 is the fail bit of macro *m*, 20 to 39
+============ ==================== ====================================================================================
+
+1. Write 0x4 to ``MBIST_CONTROL`` to clear an old ``REFUSED``.
+2. Write 0x1 to ``MBIST_CONTROL``. The write response is sent after the capture controller has decided. It is ``OKAY``, or ``SLVERR`` when the core domain is in reset, in which case the start is ignored.
+3. Read ``MBIST_CONTROL``. ``REFUSED`` set means that a capture or another BIST run was in progress, or that a capture start came in the same cycle. ``BUSY`` set means that the run was taken.
+4. Read ``MBIST_CONTROL`` until ``BUSY`` is 0. ``BUSY`` covers the map fill after the march. ``DONE`` is then 1 when all 40 macros are done, and ``DONE`` and the done bits read 0 while ``BUSY`` is high.
+5. Read the two done and the two fail registers. A macro has passed when its done bit is 1 and its fail bit is 0.
+
+``REFUSED`` is set by a refused start from either port.
+
+Through the TAP
+~~~~~~~~~~~~~~~
+
+The instruction register has 4 bits and Capture-IR loads 0b0001. Instruction and data registers shift toward ``tdo`` from bit 0, and ``tdi`` enters at the last bit of the selected register. ``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. Test-Logic-Reset selects ``IDCODE``.
+
+================= ======== ========== ==========================================================
+Instruction       Code     DR length  Data register
+================= ======== ========== ==========================================================
+``IDCODE``        0b0001   32         0x1514D001
+``MBIST_CONTROL`` 0b1000   1          Update-DR with 1 requests a BIST start. Capture-DR loads 0
+``MBIST_STATUS``  0b1001   82         bits below, loaded at Capture-DR
+``BYPASS``        0b1111   1          also every other code
+================= ======== ========== ==========================================================
+
+=========== ==========================================================
+Bits        ``MBIST_STATUS``
+=========== ==========================================================
+0           busy
+1           refused, the last BIST start from either port was refused
+2 to 41     done of macro *m* in bit 2 + *m*
+42 to 81    fail of macro *m* in bit 42 + *m*
+=========== ==========================================================
+
+1. Hold ``tms`` high while ``trst_n`` rises. The controller is in Test-Logic-Reset and answers the first rising edge of ``tck`` after that.
+2. Load ``MBIST_CONTROL`` (shift 0, 0, 0, 1 into ``tdi``, bit 0 first).
+3. Shift a 1 into the data register and pass Update-DR. The request reaches the core domain by a four-phase handshake of about 5 ``tck`` cycles, and an Update-DR that comes before it completes is dropped.
+4. Load ``MBIST_STATUS`` and read it by Capture-DR and 82 shifts. The status passes through two-flop synchronizers and trails the core domain by up to three ``tck`` cycles. The first read should come after the handshake and those three cycles.
+5. Repeat the read until busy is 0 and every done bit is 1. A run lasts about 105 ``tck`` cycles of 50 ns. The refused bit clears on a taken start.
+
+A core reset in the middle of a run can show a done bit to the TAP for one sample, because the done bits seen by the TAP are a mask of two registers that the reset clears at the same edge.
+
+Resets
+------
+
+Each domain has its own reset. ``core_rst_n`` and ``cfg_rst_n`` are active low, can be asserted at any time, and are sampled by two flops of their own clock on both edges. The rules are as follows:
+
+- A pulse of ``core_rst_n`` or ``cfg_rst_n`` must last at least four cycles of its own clock, and that clock must run during the reset.
+- The core reset reaches every core register, in the top and in the slices, three edges after ``core_rst_n`` is first sampled low, and releases them three edges after it is first sampled high. ``CAPTURE_STATUS.CORE_RESET`` follows one or two core cycles later, and a slice access is served normally once it reads 0.
+- ``trst_n`` resets the TAP asynchronously, with ``tck`` running or stopped. ``tms`` must be high while ``trst_n`` rises, since the TAP has no release synchronizer.
+- With ``test_mode`` high the synchronizers are bypassed and the raw resets act directly.
+
+No port accepts a transfer while the logic behind it is in reset, and an access in the first cycle after a reset is served normally. A reset of one domain alone acts as in the interface specification (Resets):
+
+============== ===============================================================================================================
+Reset alone    Effect
+============== ===============================================================================================================
+``core_rst_n`` A capture or BIST run is abandoned, ``freeze_request`` falls, the drain can end a packet without ``drain_last``, and the done and fail bits clear. Slice accesses on the spine or during the reset are answered ``SLVERR``. The map fill follows. The configuration domain keeps running.
+``cfg_rst_n``  The AXI4-Lite block and the bridge's configuration side reset. ``SLICE_ENABLE`` and the sticky status bits clear and the AXI ready outputs are low. The core domain keeps running, a capture included. A slice access already on the spine completes and its answer is discarded.
+``trst_n``     The TAP resets. A BIST start requested before the reset has either reached the core domain or is lost.
+============== ===============================================================================================================
+
+After every reset, with ``tck`` stopped too, no control output was unknown in four-state simulation (``make four-state``).
+
+Open misses
+-----------
+
+The following misses of top-8 and slice-6 bear on integration. Each stands on the pending list of sign-off.
+
+============================================= ======================================================================= =======
+Check                                         Measured                                                                Run
+============================================= ======================================================================= =======
+Setup, top                                    -238.8 ps at SS, from ``drain_ready`` to the clock gate of node 6       top-8
+Hold, top                                     -34.9 ps at FF, from ``cluster*_request_ready`` to the slice pins       top-8
+Top registers within 50 ps of the mean clock  275 of 586 port registers beyond it at SS, 209 at TT, 64 at FF          top-8
+Static IR drop, top and slice                 as in the power results above                                           top-8, slice-6
+Clock-pin slew at TT, at most 60 ps           113 ps at 63 pins of the slice, 143 ps at 9 pins of the top             slice-6, top-8
+Slew, at most 320 ps                          323.5 ps at 4 pins of the slice, 1,016 ps at 88 pins of the top         slice-6, top-8
+============================================= ======================================================================= =======
+
+The clock gate of node 6 takes its enable from ``drain_ready``, which arrives 550 ps into the cycle, while its clock pin sees the clock a gated subtree ahead of its registers. The hold misses follow from the spread of the top's registers about the mean, which starts every input budget late at SS (run record Top first pass to GDS and sign-off, Clock tree).

@@ -104,6 +104,8 @@ Spine stage                     ``quarry_spine_stage``       valid/ready pipelin
 
 Node *c* (0 to 3) merges slices *c* and *c* + 4 in column *c*. Nodes 4 and 5 merge nodes 0 and 1, and 2 and 3. Node 6 merges nodes 4 and 5 in the east region and feeds the drain output. Every node alternates between its inputs at packet boundaries, so each busy slice gets one page in eight.
 
+The readies between the stages of the drain tree are registered. Every merge node and spine stage therefore holds the whole 290-bit beat twice, in its output register and in a skid register beside it, and the tree holds 82% of the top's own cells (Sizes and budgets).
+
 Every capture and BIST start, from AXI or from the TAP, is decided by the capture controller in one place on ``core_clk``. A start that is still on its way to the slices is therefore already counted as running, and a capture start and a BIST start that meet in one cycle resolve to the capture.
 
 Throughput
@@ -197,11 +199,76 @@ The limit is a static drop of 3% of 0.63 V per rail at 1.25 times the virus powe
 Sizes and budgets
 -----------------
 
-========================== ============================= ============ ======== ======================
-Level                      Cells (estimate)              Macros       IR share Signal layers
-========================== ============================= ============ ======== ======================
-``quarry_slice``           24,000                        4 + 1        0.4%     M1 to M5, grid M6
-``quarry_mce``             15,000 of its own             8 slices     2.0%     up to M7, power M8, M9
-========================== ============================= ============ ======== ======================
+================ ================== ================ ============= ========= ======== ======================
+Level            Cells, estimate    Cells, synthesis Cells, routed Macros    IR share Signal layers
+================ ================== ================ ============= ========= ======== ======================
+``quarry_slice`` 24,000             24,879           28,443        4 + 1     0.4%     M1 to M5, grid M6
+``quarry_mce``   15,000 of its own  20,942           32,052        8 slices  2.0%     up to M7, power M8, M9
+================ ================== ================ ============= ========= ======== ======================
+
+The estimates are those of the requirements. The measured counts come from run slice-6 for the slice and from run top-8 for the top's own cells, and the routed counts leave out taps, fill and decap. The top is planned at the 20,942 cells that synthesis gave, in place of its estimate of 15,000. The routed standard cells cover 4,191.5 um2 in the slice and 4,796.9 um2 in the top.
 
 ``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate, and it does not change throughput. Synthesis gave 22,234 cells at 16 entries and 24,879 at 24, so the slice has 24 entries. SLVT cells are at most 35% of each level.
+
+Sizes by unit
+~~~~~~~~~~~~~
+
+Synthesis flattens both levels and leaves most gates without an instance name. Each gate is counted with the unit whose registers it feeds, the nearest registers deciding and the majority of its loads breaking a tie. A gate that feeds only ports or slice pins is counted with the unit that drives it. A register that drives a port, or a wire between two units, is named after that wire and is counted with the unit that drives the wire in the RTL. Logic on a path between two units therefore counts with the receiving unit, and only the totals are exact. Cells added by the flow have rows of their own. A unit has fewer cells after routing than after synthesis because placement removes the buffers of synthesis.
+
+The tables are the output of ``scripts/unit_sizes.tcl``, which reads the synthesis netlist and the final database of one run:
+
+.. code-block:: text
+
+   BLOCK=quarry_slice BUILD_DIR=<slice run> openroad -threads 1 -exit scripts/unit_sizes.tcl
+   BLOCK=quarry_mce BUILD_DIR=<top run> SLICE_DIR=<slice run> openroad -threads 1 -exit scripts/unit_sizes.tcl
+
+The slice of run slice-6, against its estimate of 24,000 cells:
+
+====================================================================== ========= ========= ========= ========= =========
+Unit                                                                       Flops Synthesis Synthesis    Routed    Routed
+                                                                                     cells       um2     cells       um2
+====================================================================== ========= ========= ========= ========= =========
+``quarry_slice`` module                                                        3        24       2.5        21       2.5
+``u_bank0`` to ``u_bank3``, ``u_dirty_map``                                    2      1245     111.1      1089      99.4
+``u_bank_buffer``                                                           1156      3744     542.6      3519     610.9
+``u_bist``                                                                    77       887      96.1       834      98.0
+``u_coalescer``                                                              171       782     116.9       696     123.2
+``u_descriptors``                                                            759      5176     644.7      4032     615.2
+``u_registers``                                                              128       545      76.9       512      83.7
+``u_requester``                                                             1758      5296     810.0      4975     914.9
+``u_tracker``                                                                909      5893     770.8      5305     790.9
+``u_walker``                                                                 155      1244     150.8      1109     152.2
+clock tree                                                                               0       0.0       774     154.3
+hold buffers                                                                             0       0.0      3655     372.6
+port buffers                                                                             0       0.0       564      41.3
+repair buffers                                                                           0       0.0      1319     130.7
+tie cells at ports                                                                      43       1.9        39       1.7
+Total                                                                       5118     24879    3324.3     28443    4191.5
+====================================================================== ========= ========= ========= ========= =========
+
+The slice is 879 cells (3.7%) over its estimate. The requester, the tracker and the descriptor table hold 66% of its cells. The flow adds 6,312 cells, 3,655 of them hold buffers.
+
+The top of run top-8, against its estimate of 15,000 cells of its own:
+
+====================================================================== ========= ========= ========= ========= =========
+Unit                                                                       Flops Synthesis Synthesis    Routed    Routed
+                                                                                     cells       um2     cells       um2
+====================================================================== ========= ========= ========= ========= =========
+``quarry_mce`` module                                                          1         5       0.6         3       0.6
+``u_axi_lite``                                                               127       830     102.1       775     107.9
+``u_config_bridge``                                                          368      1018     159.9       971     187.1
+``u_core_reset_synchronizer``, ``u_cfg_reset_synchronizer``                    4         6       1.3         6       1.3
+``u_drain_node0`` to ``u_drain_node6``                                      4086     13597    2042.8     12682    2288.4
+``u_drain_stage2``, ``u_drain_stage3``                                      1158      3615     509.2      3484     585.3
+``u_freeze``                                                                 371       910     154.0       865     178.1
+``u_tap``                                                                    262       903     134.8       856     131.4
+clock tree                                                                               0       0.0      1516     253.1
+hold buffers                                                                             0       0.0      6104     622.7
+port buffers                                                                             0       0.0      1826     135.0
+lock-up latches                                                                          0       0.0         1       0.2
+repair buffers                                                                           0       0.0      2913     303.8
+tie cells at ports                                                                      58       2.5        50       2.2
+Total                                                                       6377     20942    3107.1     32052    4796.9
+====================================================================== ========= ========= ========= ========= =========
+
+The top is 5,942 cells (39.6%) over its estimate, and the difference lies in the drain tree. The seven merge nodes and two spine stages have 17,212 cells and 5,244 flops, more than the whole estimate. Each of these nine stages holds the 290-bit beat (256 data bits, 32 header bits, first and last) in an output register and in a skid register, about 580 flops, with a select in front of each register (Top structure). The control units (``u_config_bridge``, ``u_freeze``, ``u_tap`` and ``u_axi_lite``) have 3,661 cells, and the ties, synchronizers and the reset register 69. After routing the flow has added 12,360 cells, 6,104 of them hold buffers.
