@@ -121,3 +121,13 @@ The plan was reviewed before design work by reading it against the requirements.
      - A release synchronizer on ``trst_n`` makes the TAP miss the first two ``tck`` edges, so a Shift-IR sequence ends in Run-Test/Idle.
      - ``trst_n`` reaches the TAP flops directly. ``tms`` must be high while ``trst_n`` rises.
      - ``tap``
+   * - DR-23
+     - serious
+     - ``drain_ready`` arrives 550 ps into the cycle and enabled the clock gate of the last merge node's output register, whose clock pin sees the clock a gated subtree ahead of its registers. Run top-8 missed setup by 238.8 ps at SS on that enable.
+     - The clock gates of the last merge node open on registered state alone, when a beat arrives or the skid holds one. ``drain_ready`` reaches flop inputs only. It selects whether the output register holds, through one mux level and a buffer tree, and feeds the node's occupancy and ready registers.
+     - ``drain_toggle``, ``virus`` (drain page time), top sign-off timing
+   * - DR-24
+     - minor
+     - A core reset in the middle of a BIST run clears ``bist_running`` and the done bits at one edge, so their combinational mask can pulse and show a done bit of the voided run to the TAP for one ``tck`` sample.
+     - The masked done bits are registered on ``core_clk`` and cleared by the core reset, so only flops cross to ``tck``. The mask takes the next value of ``bist_running``, so AXI still reads them as 0 while ``BUSY`` is high.
+     - ``bist_reset``, ``mbist``, crossing check

@@ -140,6 +140,8 @@ Bits  Header field
 
 The top's drain merge is a tree of 2:1 packet round-robin nodes: a node switches input only between packets. While every slice has a record ready, each slice gets one packet in eight and the drain carries a beat on every cycle that ``drain_ready`` is high. A slice offers the first beat of a record only when all 17 of its wide lines are in the banks, so a packet, once started, is never delayed by the slice's cluster port.
 
+``drain_data``, ``drain_header``, ``drain_first`` and ``drain_last`` are defined only while ``drain_valid`` is high. The last merge node holds up to two beats and its ready toward the tree is a register, so ``drain_ready`` is sampled by registers alone and can arrive late in the cycle.
+
 The host keeps the last copy of each page that it receives for a capture. A core reset can end a packet without ``drain_last``. The host drops a packet that a ``drain_first`` interrupts.
 
 Capture
@@ -242,7 +244,7 @@ The write response of a ``START`` is sent after the controller has decided, so a
 MBIST
 -----
 
-A BIST run tests all 40 macros, each slice's by its own controller, with a march test. It destroys the contents of the banks and the map, and the map reads all-dirty after the fill that follows. ``bist_done`` of a macro rises one cycle after its ``bist_fail`` is final, and both hold until the next BIST start or a core reset. ``MBIST_CONTROL.BUSY`` is high from a taken start until every slice has dropped ``bist_busy``, which includes the map fill after the march, and ``MBIST_CONTROL.DONE`` and the done bits read 0 while it is high. A BIST start that arrives during the map fill after a core reset is taken. A run takes 5,124 cycles from the slice's ``bist_start`` to its done bits, followed by the 128-cycle map fill.
+A BIST run tests all 40 macros, each slice's by its own controller, with a march test. It destroys the contents of the banks and the map, and the map reads all-dirty after the fill that follows. ``bist_done`` of a macro rises one cycle after its ``bist_fail`` is final, and both hold until the next BIST start or a core reset. ``MBIST_CONTROL.BUSY`` is high from a taken start until every slice has dropped ``bist_busy``, which includes the map fill after the march, and ``MBIST_CONTROL.DONE`` and the done bits read 0 while it is high. The done bits that AXI and the TAP read come from one ``core_clk`` register per macro. They rise in the cycle in which ``BUSY`` falls, after every fail bit of the run is final. A core reset in the middle of a run clears ``BUSY`` and these registers at one edge, so neither reader sees a done bit of the abandoned run. A BIST start that arrives during the map fill after a core reset is taken. A run takes 5,124 cycles from the slice's ``bist_start`` to its done bits, followed by the 128-cycle map fill.
 
 TAP
 ---

@@ -1,4 +1,7 @@
-module quarry_drain_merge (
+module quarry_drain_merge #(
+  // set on the node that drives the drain port
+  parameter bit PORT_NODE = 1'b0
+) (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         scan_en,
@@ -34,6 +37,8 @@ module quarry_drain_merge (
   logic         main_free;
   logic         main_load;
   logic         skid_load;
+  logic         main_enable;
+  logic         skid_enable;
   logic         skid_valid;
   logic         skid_valid_next;
   logic         main_clock;
@@ -66,16 +71,22 @@ module quarry_drain_merge (
   assign skid_load = incoming && !main_free;
   assign skid_valid_next = (skid_valid || incoming) && !main_free;
 
+  // At the drain port output_ready arrives late in the cycle and must reach no clock gate. There both gates
+  // open on registered state alone (the skid's on every beat that meets a full output register), and
+  // output_ready only selects whether the output register holds.
+  assign main_enable = PORT_NODE ? skid_valid || incoming : main_load;
+  assign skid_enable = PORT_NODE ? incoming && output_valid : skid_load;
+
   quarry_clock_gate u_main_gate (
     .clock       (core_clk),
-    .enable      (main_load),
+    .enable      (main_enable),
     .test_enable (scan_en),
     .gated_clock (main_clock)
   );
 
   quarry_clock_gate u_skid_gate (
     .clock       (core_clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clock (skid_clock)
   );
@@ -83,7 +94,9 @@ module quarry_drain_merge (
   assign next_beat = skid_valid ? skid_beat : incoming_beat;
 
   always_ff @(posedge main_clock) begin
-    main_beat <= next_beat[287:0];
+    if (!PORT_NODE || main_free) begin
+      main_beat <= next_beat[287:0];
+    end
   end
 
   // The framing flags are reset so that the drain never shows an unknown

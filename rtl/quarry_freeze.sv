@@ -78,6 +78,8 @@ module quarry_freeze (
   logic            all_idle;
   logic            drained;
   logic            finish;
+  logic            bist_finish;
+  logic            bist_running_next;
   logic            macros_all_done;
   logic [3:0]      event_now;
   logic [3:0]      event_last;
@@ -124,6 +126,8 @@ module quarry_freeze (
   assign drained = !drain_busy_stage[3] && !east_drain_busy;
   assign settled = settle_count == 4'd0;
   assign finish = state == DRAIN && !freeze_acknowledge_seen && all_idle && drained;
+  assign bist_finish = state == BIST && settled && !bist_busy_stage[3];
+  assign bist_running_next = take_bist || (bist_running && !bist_finish);
 
   // controller
   always_ff @(posedge core_clk) begin
@@ -144,6 +148,7 @@ module quarry_freeze (
       bist_request_seen <= bist_request;
       capture_pulse <= take_capture;
       bist_pulse <= take_bist;
+      bist_running <= bist_running_next;
 
       if (take_capture || take_bist) begin
         settle_count <= SETTLE_CYCLES;
@@ -170,7 +175,6 @@ module quarry_freeze (
             state <= LIVE;
           end else if (take_bist) begin
             state <= BIST;
-            bist_running <= 1'b1;
           end
         end
         LIVE: begin
@@ -196,9 +200,8 @@ module quarry_freeze (
           end
         end
         BIST: begin
-          if (settled && !bist_busy_stage[3]) begin
+          if (bist_finish) begin
             state <= IDLE;
-            bist_running <= 1'b0;
           end
         end
       endcase
@@ -297,7 +300,17 @@ module quarry_freeze (
 
   assign bist_all_done = macros_all_done && !bist_running;
 
-  assign macro_done = done_stage[3] & {40{!bist_running}};
+  // The masked bits are registered because the TAP samples them on tck, and a core reset in the middle of a
+  // run clears the mask and the done bits at one edge. The mask takes the next value of bist_running, so the
+  // bits read 0 in every cycle in which bist_running is high.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      macro_done <= 40'd0;
+    end else begin
+      macro_done <= done_stage[3] & {40{!bist_running_next}};
+    end
+  end
+
   assign macro_fail = fail_stage[3];
 
   // slice s sits in column s mod 4

@@ -570,7 +570,7 @@ module quarry_mce (
     .occupied      (stage_occupied[3])
   );
 
-  quarry_drain_merge u_drain_node6 (
+  quarry_drain_merge #(.PORT_NODE(1'b1)) u_drain_node6 (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),

@@ -572,7 +572,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "cfg_rst_n", "trst_n", "tap_request_reg", "tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "u_freeze.done_stage[*]_reg", "macro_fail*_reg"]
+from = ["core_rst_n", "cfg_rst_n", "trst_n", "tap_request_reg", "tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "macro_done*_reg", "macro_fail*_reg"]
 reason = "test_mode bypasses quarry_synchronizer and quarry_reset_synchronizer so that scan drives the resets and crossings directly; the SDC bounds these paths to one 10 ns scan cycle with set_max_delay and no hold check"
 
 [[crossing]]
@@ -582,9 +582,8 @@ reason = "the TAP's BIST request (four-phase handshake, held until acknowledged)
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "u_freeze.done_stage[*]_reg", "macro_fail*_reg"]
-gated_by = ["bist_running_reg"]
-reason = "the handshake acknowledge and the BIST status levels enter tck through u_tap.u_synchronizer, one two-flop synchronizer a bit; status bits hold until the next BIST start, so the TAP sees each one settled within three tck cycles; bounded to one core period in the SDC; the done bits are masked by bist_running ahead of their synchronizers, and never rise while it falls nor fall while it rises (they clear after a run starts and rise only while it runs), so the mask cannot glitch; the one exception is a core reset in the middle of a run, which clears both at once and can show a done bit to the TAP for one tck sample of a run that the reset has voided"
+from = ["tap_acknowledge_reg", "bist_running_reg", "bist_last_refused_reg", "macro_done*_reg", "macro_fail*_reg"]
+reason = "the handshake acknowledge and the BIST status levels enter tck through u_tap.u_synchronizer, one two-flop synchronizer a bit, bounded to one core period in the SDC. Status bits hold until the next BIST start, so the TAP sees each one settled within three tck cycles. The done bits are masked by bist_running and registered on core_clk in u_freeze, so each crosses from a flop."
 
 [[crossing]]
 scheme = "static"
