@@ -78,7 +78,7 @@
       "+test=axi",
       "+test=backpressure",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=bist_fail +stuck_macro=u_slice5.u_bank2:u_slice2.u_dirty_map +stuck_bit=37"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,10 +12,53 @@ module fakeregfile_128x64 (
 
   reg [63:0] memory [0:127];
 
+  // bench fault injection, with the plusargs and path match of fakeram_256x128
+  reg        stuck;
+  reg [63:0] stuck_mask;
+  reg [63:0] stuck_word;
+  string     raw_path;
+  string     path;
+  string     faults;
+  string     name;
+  integer    bit_index;
+  integer    value;
+
+  initial begin
+    stuck = 0;
+    stuck_mask = '0;
+    stuck_word = '0;
+    raw_path = $sformatf("%m");
+    path = "";
+    for (int i = 0; i < raw_path.len(); i++)
+      if (raw_path[i] != "\\" && raw_path[i] != " ") path = {path, raw_path.substr(i, i)};
+    if (!$value$plusargs("stuck_bit=%d", bit_index)) bit_index = 0;
+    if (!$value$plusargs("stuck_value=%d", value)) value = 1;
+    if ($value$plusargs("stuck_macro=%s", faults)) begin
+      faults = {faults, ":"};
+      name = "";
+      for (int i = 0; i < faults.len(); i++) begin
+        if (faults[i] != ":") begin
+          name = {name, faults.substr(i, i)};
+          continue;
+        end
+        for (int j = 0; name.len() != 0 && j + name.len() <= path.len(); j++)
+          if (path.substr(j, j + name.len() - 1) == name) stuck = 1;
+        name = "";
+      end
+    end
+    if (stuck && bit_index >= 0 && bit_index < 64) begin
+      stuck_mask[bit_index] = 1'b1;
+      stuck_word[bit_index] = value[0];
+      $display("fault: %s read bit %0d stuck at %0d", path, bit_index, value[0]);
+    end else begin
+      stuck = 0;
+    end
+  end
+
   // a read and a write of one word at one edge return the old word
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= memory[raddr_in];
+      rdata_out <= stuck ? (memory[raddr_in] & ~stuck_mask) | (stuck_word & stuck_mask) : memory[raddr_in];
   end
 
   always @(posedge wclk) begin

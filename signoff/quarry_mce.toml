@@ -456,6 +456,13 @@ sdc = ["constraints/quarry_mce.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/quarry_mce.mbist.sdc"]
 
+# The bench's runs beyond the twelve of design.json: a second random seed, drain_ready toggling at the port,
+# and a core reset in the middle of a BIST run with the TAP sampling the done bits.
+[[extra_bench]]
+top = "quarry_mce_tb"
+files = ["tb/quarry_reference_model.sv", "tb/quarry_mce_tb.sv"]
+plusargs = ["+test=random +seed=2", "+test=drain_toggle", "+test=bist_reset"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]

@@ -184,6 +184,16 @@ package quarry_mce_bench;
     // TAP
     bit tap_shifting;
 
+    // drain_ready toggles every cycle before this edge
+    longint drain_toggle_until;
+    longint toggle_ready_cycles;
+    longint toggle_idle_cycles;
+
+    // notifies placed at fixed offsets from the acknowledge edge
+    int probe_slice;
+    int probe_offset [$];
+    int probe_page [$];
+
     // virus measurement
     longint packet_ready_edge [$];
     bit packet_all_ready [$];
@@ -284,6 +294,12 @@ package quarry_mce_bench;
             stream_counter[s]++;
           end
         end
+        if (s == probe_slice && capture_running && freeze_seen)
+          foreach (probe_offset[i])
+            if (next_edge == acknowledge_edge + probe_offset[i]) begin
+              next_notify_valid[s] = 1;
+              next_notify_page[s] = 13'(probe_page[i]);
+            end
       end
       while (targeted_slice.size() != 0) begin
         int s = targeted_slice.pop_front();
@@ -324,6 +340,14 @@ package quarry_mce_bench;
       end
       if (capture_running && freeze_seen && cycle == acknowledge_edge) begin
         for (int s = 0; s < 8; s++) if (capture_mask[s]) model.slices[s].freeze(cycle);
+        if (probe_slice >= 0)
+          foreach (probe_offset[i])
+            if (probe_offset[i] > 0)
+              foreach (model.slices[probe_slice].frozen[j])
+                if (model.slices[probe_slice].frozen[j].page == probe_page[i]) begin
+                  model.slices[probe_slice].frozen[j].status_with_skips = MAY;
+                  model.slices[probe_slice].frozen[j].status_without_skips = MAY;
+                end
       end
       freeze_previous = ports.freeze_request;
     endfunction
@@ -597,6 +621,15 @@ package quarry_mce_bench;
         packet_all_ready.push_back(all_ready);
       end
 
+      if (core_checking && capture_running && cycle < drain_toggle_until && ports.drain_ready) begin
+        bit all_ready = 1;
+        for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) all_ready = 0;
+        if (all_ready) begin
+          toggle_ready_cycles++;
+          if (!ports.drain_valid) toggle_idle_cycles++;
+        end
+      end
+
       freeze_step(cycle, core_checking);
 
       if (!ports.cfg_clk) axi_step(cycle);
@@ -604,6 +637,7 @@ package quarry_mce_bench;
       // inputs for the next edge
       cluster_inputs(cycle);
       next_drain_ready = !drain_held_low(cycle + 1) && random_range(0, 99) < drain_ready_percent;
+      if (cycle + 1 < drain_toggle_until) next_drain_ready = !drain_held_low(cycle + 1) && (cycle + 1) % 2 == 1;
       acknowledge_inputs(cycle);
 
       if (cycle >= watchdog_cycles) begin
@@ -1010,18 +1044,24 @@ package quarry_mce_bench;
     endtask
 
     task check_bist_passed(bit refused, bit through_tap = 1);
+      check_bist_result('0, refused, through_tap);
+    endtask
+
+    // every macro done, and fail on exactly the macros of failing
+    task check_bist_result(bit [39:0] failing, bit refused, bit through_tap = 1);
       bit [81:0] tap_status;
       expect_read(MBIST_CONTROL, {28'b0, 1'b1, refused, 2'b00});
       expect_read(MBIST_DONE_LOW, 32'h000fffff);
       expect_read(MBIST_DONE_HIGH, 32'h000fffff);
-      expect_read(MBIST_FAIL_LOW, 32'h0);
-      expect_read(MBIST_FAIL_HIGH, 32'h0);
+      expect_read(MBIST_FAIL_LOW, {12'b0, failing[19:0]});
+      expect_read(MBIST_FAIL_HIGH, {12'b0, failing[39:20]});
       for (int s = 0; s < 8; s++)
-        expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 3'b0, 5'b0, 3'b0, 5'b11111, 1'b0, 7'h10}, ~32'ha);
+        expect_read(slice_register(s, SLICE_STATUS), {8'(entries), 3'b0, failing[5 * s +: 5], 3'b0, 5'b11111, 1'b0, 7'h10},
+                    ~32'ha);
       if (!through_tap) return;
       tap_mbist_status(tap_status);
-      if (tap_status != {40'b0, {40{1'b1}}, refused, 1'b0})
-        fail($sformatf("TAP MBIST_STATUS %h after a passing BIST", tap_status));
+      if (tap_status != {failing, {40{1'b1}}, refused, 1'b0})
+        fail($sformatf("TAP MBIST_STATUS %h after BIST, expected fail %h and every done", tap_status, failing));
     endtask
 
     // issue an access and return at once
@@ -1058,14 +1098,28 @@ package quarry_mce_bench;
       return edge_time - real'(edge_count - cycle) * period_ns;
     endfunction
 
+    // drain time per packet while every slice has a record waiting
+    function real drain_page_mean(longint window_start, longint window_end);
+      longint interval_sum = 0;
+      int intervals = 0;
+      for (int i = 0; i + 1 < packet_ready_edge.size(); i++) begin
+        if (!packet_all_ready[i] || packet_ready_edge[i] < window_start || packet_ready_edge[i + 1] > window_end) continue;
+        interval_sum += packet_ready_edge[i + 1] - packet_ready_edge[i];
+        intervals++;
+      end
+      if (intervals == 0) begin
+        fail("no drain interval with every slice ready");
+        return 0;
+      end
+      return real'(interval_sum) / real'(intervals);
+    endfunction
+
     task test_virus();
       bit [127:0] pattern_a = 128'h3c5a96e10f87c3a55aa5c33c69f01e2d;
       bit [127:0] pattern_c = pattern_a ^ {8{16'h00ff}};
       longint window_start;
       longint window_end;
       real slowest = 0;
-      longint interval_sum = 0;
-      int intervals = 0;
       real drain_mean;
       watchdog_cycles = 60000;
       power_on();
@@ -1105,12 +1159,7 @@ package quarry_mce_bench;
         else if (real'(last - first) / real'(pages - 1) > slowest) slowest = real'(last - first) / real'(pages - 1);
       end
 
-      // drain while every slice has a record waiting
-      for (int i = 0; i + 1 < packet_ready_edge.size(); i++) begin
-        if (!packet_all_ready[i] || packet_ready_edge[i] < window_start || packet_ready_edge[i + 1] > window_end) continue;
-        interval_sum += packet_ready_edge[i + 1] - packet_ready_edge[i];
-        intervals++;
-      end
+      drain_mean = drain_page_mean(window_start, window_end);
       for (int i = 0; i + 8 <= packet_ready_edge.size(); i++) begin
         bit all_ready = 1;
         bit [7:0] seen = '0;
@@ -1119,12 +1168,6 @@ package quarry_mce_bench;
           seen[model.packet_slices[j]] = 1;
         end
         if (all_ready && seen != 8'hff) fail($sformatf("packets %0d to %0d with every slice ready cover slices %b", i, i + 7, seen));
-      end
-      if (intervals == 0) begin
-        fail("no drain interval with every slice ready");
-        drain_mean = 0;
-      end else begin
-        drain_mean = real'(interval_sum) / real'(intervals);
       end
       $display("FIGURE virus_start_ns %0.1f", time_of(window_start));
       $display("FIGURE virus_end_ns %0.1f", time_of(window_end));
@@ -1242,6 +1285,8 @@ package quarry_mce_bench;
         if (recopied_count[s] != 0 || skipped_count[s] != 0)
           fail($sformatf("slice %0d: %0d pages recopied, %0d clears skipped under a merging stream", s,
                          recopied_count[s], skipped_count[s]));
+
+      measure_notify_window();
     endtask
 
     task test_widths();
@@ -2044,6 +2089,279 @@ package quarry_mce_bench;
       end
     endtask
 
+    task test_drain_toggle();
+      longint window_start;
+      real drain_mean;
+      watchdog_cycles = 100000;
+      power_on();
+      quiet_traffic();
+      for (int s = 0; s < 8; s++) begin
+        set_descriptor(s, 0, 300 * s + 20, 16, 2);
+        set_descriptor(s, 1, 5000 + 200 * s, 6, s % 3);
+        set_descriptor(s, 2, 7000 + 100 * s, 4, 2);
+        use_descriptor_pages(s, 4);
+        notify_mode[s] = LIVE_WRITES;
+        write_percent[s] = 3;
+        request_ready_percent[s] = random_range(75, 100);
+      end
+
+      // toggling from the start, then random for the rest of the capture
+      drain_ready_percent = 45;
+      drain_toggle_until = edge_count + 2500;
+      start_capture(8'hff);
+      finish_capture();
+
+      // random first, toggling across the freeze
+      drain_ready_percent = 70;
+      start_capture(8'hff);
+      while (!freeze_seen && edge_count < capture_start_edge + 20000) @(posedge ports.core_clk);
+      drain_toggle_until = edge_count + 1500;
+      finish_capture();
+      drain_toggle_until = 0;
+      $display("drain_ready high with every slice ready while toggling: %0d cycles, %0d without a beat",
+               toggle_ready_cycles, toggle_idle_cycles);
+      if (toggle_ready_cycles == 0) fail("no toggling cycle with every slice ready");
+      if (toggle_idle_cycles != 0)
+        fail($sformatf("%0d cycles with drain_ready high and every slice ready carried no beat", toggle_idle_cycles));
+
+      // the virus conditions again, with drain_ready held high
+      quiet_traffic();
+      fixed_latency = 3;
+      for (int s = 0; s < 8; s++) begin
+        clear_descriptors(s);
+        set_descriptor(s, 0, 256 * s + 16, 24, 2);
+        set_descriptor(s, 1, 4096 + 128 * s + 40, 24, 2);
+      end
+      start_capture(8'hff);
+      wait_first_request();
+      window_start = first_request_edge;
+      while (edge_count <= window_start + 1000) @(posedge ports.core_clk);
+      drain_mean = drain_page_mean(window_start, window_start + 1000);
+      $display("FIGURE drain_page_cycles %0.2f", drain_mean);
+      if (drain_mean > 16.0) fail($sformatf("drain takes %0.2f cycles per page after toggling, limit 16", drain_mean));
+      finish_capture();
+    endtask
+
+    // macros that +stuck_macro names, by the match rule of the macro models, as numbers 5 s + k
+    function bit [39:0] stuck_macros();
+      string faults;
+      bit [39:0] found = '0;
+      if (!$value$plusargs("stuck_macro=%s", faults)) return found;
+      faults = {faults, ":"};
+      for (int m = 0; m < 40; m++) begin
+        string path = m % 5 == 4 ? $sformatf("quarry_mce_tb.dut.u_slice%0d.u_dirty_map.u_macro", m / 5)
+                                 : $sformatf("quarry_mce_tb.dut.u_slice%0d.u_bank%0d.u_macro", m / 5, m % 5);
+        string name = "";
+        for (int i = 0; i < faults.len(); i++) begin
+          if (faults[i] != ":") begin
+            name = {name, faults.substr(i, i)};
+            continue;
+          end
+          for (int j = 0; name.len() != 0 && j + name.len() <= path.len(); j++)
+            if (path.substr(j, j + name.len() - 1) == name) found[m] = 1;
+          name = "";
+        end
+      end
+      return found;
+    endfunction
+
+    task test_bist_fail();
+      bit [39:0] failing = stuck_macros();
+      int count = 0;
+      watchdog_cycles = 60000;
+      for (int m = 0; m < 40; m++) count += failing[m];
+      $display("macros with a stuck read bit: %h (%0d of 40)", failing, count);
+      if (count == 0) fail("+stuck_macro names no macro");
+      power_on();
+      quiet_traffic();
+      tap_idle();
+
+      expect_write(MBIST_CONTROL, 1);
+      bist_wait();
+      check_bist_result(failing, 0);
+
+      tap_mbist_start();
+      bist_wait();
+      check_bist_result(failing, 0);
+    endtask
+
+    // An 82-bit MBIST_STATUS shift, or its first length bits, from Run-Test/Idle back to it. The register
+    // loads at the rising tck edge that leaves Capture-DR, the third of the shift.
+    task tap_status_snapshot(input int length, output bit [81:0] status, output longint capture_edge);
+      bit [127:0] captured;
+      bit value;
+      tap_move(1);
+      tap_move(0);
+      tap_move(0);
+      capture_edge = edge_count;
+      captured = '0;
+      tap_shifting = 1;
+      for (int i = 0; i < length; i++) begin
+        tap_clock(i == length - 1, 0, value);
+        captured[i] = value;
+      end
+      tap_shifting = 0;
+      tap_move(1);
+      tap_move(0);
+      status = captured[81:0];
+    endtask
+
+    // a voided run shows no done bit
+    function void check_no_done(bit [81:0] status, longint capture_edge, string when);
+      if (status[41:2] != 0)
+        fail($sformatf("TAP MBIST_STATUS shows done %h %s, %0d core cycles after the last core_rst_n fall",
+                       status[41:2], when, capture_edge - core_assert_edge));
+    endfunction
+
+    // A run from AXI, sampled through the TAP from its start until it shows every done bit. The 42-bit
+    // shifts hold busy, refused and every done bit, so a sample is taken every 47 tck cycles.
+    task bist_reset_new_run();
+      bit [81:0] status;
+      bit [39:0] seen = '0;
+      longint capture_edge;
+      longint start_edge = edge_count;
+      axi_access start = post_access(1, MBIST_CONTROL, 1);
+      bit ended = 0;
+      for (int snapshot = 0; snapshot < 8 && !ended; snapshot++) begin
+        tap_status_snapshot(42, status, capture_edge);
+        if (capture_edge < start_edge + 4000) check_no_done(status, capture_edge, "early in a new run");
+        if ((seen & ~status[41:2]) != 0) fail($sformatf("done bits %h fell during a run", seen & ~status[41:2]));
+        seen |= status[41:2];
+        ended = !status[0] && status[41:2] == '1;
+      end
+      if (start.response != OKAY) fail("BIST start of a new run not answered OKAY");
+      if (!ended) fail("a new BIST run never showed every done bit to the TAP");
+      bist_wait();
+    endtask
+
+    // A run from AXI or the TAP, cut by a core reset about 2,900 cycles in. The reset falls d core cycles
+    // (plus 0.7 ns) ahead of the tck edge that lies k tck cycles before a Capture-DR. At d 3 it reaches the
+    // core registers in the core cycle that this tck edge samples, and k 2 fits a two-flop synchronizer.
+    // Each trial follows a finished run, so done bits were set until this start cleared them.
+    task bist_reset_trial(bit through_tap, int k, int d);
+      bit [81:0] status;
+      longint capture_edge;
+      realtime capture_time;
+      realtime reset_time;
+      axi_access start = null;
+      if (through_tap) begin
+        tap_mbist_start();
+        tap_instruction(4'b1001);
+      end else begin
+        start = post_access(1, MBIST_CONTROL, 1);
+      end
+      repeat (10) tap_move(0);
+
+      // the spacer ends in Run-Test/Idle at a rising tck edge, and the next shift captures three edges later
+      capture_time = $realtime + (42 + 5) * 50.0 + 3 * 50.0;
+      reset_time = capture_time - k * 50.0 - d * period_ns - period_ns;
+      fork
+        begin
+          #(reset_time - $realtime);
+          core_reset_pulse(6);
+        end
+      join_none
+      tap_status_snapshot(42, status, capture_edge);
+      check_no_done(status, capture_edge, "in a run before its reset");
+      if (start != null && (!start.done || start.response != OKAY)) fail("BIST start through AXI not answered OKAY");
+      tap_status_snapshot(42, status, capture_edge);
+      $display("reset at k %0d d %0d: core_rst_n fell %0d core cycles before the capture, done %h", k, d,
+               capture_edge - core_assert_edge, status[41:2]);
+      check_no_done(status, capture_edge, $sformatf("after a reset placed at k %0d d %0d", k, d));
+    endtask
+
+    task test_bist_reset();
+      bit [81:0] status;
+      longint capture_edge;
+      watchdog_cycles = 250000;
+      power_on();
+      quiet_traffic();
+      tap_idle();
+      tap_instruction(4'b1001);
+      tap_status_snapshot(82, status, capture_edge);
+      if (status != 0) fail($sformatf("TAP MBIST_STATUS %h before any BIST", status));
+      bist_reset_new_run();
+
+      // starts from AXI
+      for (int k = 2; k <= 3; k++)
+        for (int d = 3; d <= 5; d++) begin
+          bist_reset_trial(0, k, d);
+          bist_reset_new_run();
+        end
+      check_bist_passed(0);
+
+      // starts from the TAP
+      for (int d = 3; d <= 5; d++) begin
+        bist_reset_trial(1, 2, d);
+        bist_reset_new_run();
+      end
+      check_bist_passed(0);
+    endtask
+
+    // Notifies at edge A + offset, where A is the edge at which freeze_acknowledge is first sampled high,
+    // to clean pages of the first map word that the frozen pass reads. A page is recopied only if the
+    // frozen pass's map read saw its notify.
+    task notify_probe_capture(int offsets [$], int pages [$], output bit copied [$]);
+      slice_model slice = model.slices[0];
+      probe_slice = 0;
+      probe_offset = offsets;
+      probe_page = pages;
+      start_capture(1);
+      finish_capture();
+      probe_slice = -1;
+      copied.delete();
+      foreach (pages[i]) begin
+        bit found = 0;
+        foreach (slice.frozen[j]) if (slice.frozen[j].page == pages[i] && slice.frozen[j].copied) found = 1;
+        copied.push_back(found);
+      end
+    endtask
+
+    // The ports show only how late after A a notify still reaches the frozen pass, which is the walker's
+    // first map read less the notify's latency to it. The latency itself is internal.
+    task measure_notify_window();
+      int page = 64 * 30 + 10;
+      int single_window = -1;
+      int pair_window = -1;
+      for (int s = 0; s < 4; s++) begin
+        clear_descriptors(s);
+        notify_mode[s] = NO_NOTIFY;
+        write_percent[s] = 0;
+        write_pages[s].delete();
+      end
+      ack_delay_min = 2;
+      ack_delay_max = 6;
+      set_descriptor(0, 0, page, 6, 2);
+      start_capture(1);
+      finish_capture();
+
+      // one notify
+      for (int offset = 0; offset <= 8; offset++) begin
+        bit copied [$];
+        notify_probe_capture('{offset}, '{page + 2}, copied);
+        $display("notify at A + %0d: recopied %0b", offset, copied[0]);
+        if (offset == 0 && !copied[0]) fail("a notify at the acknowledge edge was not recopied");
+        if (copied[0]) begin
+          if (single_window != offset - 1) fail($sformatf("a notify at A + %0d was recopied after a later miss", offset));
+          single_window = offset;
+        end
+      end
+
+      // two notifies to one map word on consecutive edges
+      for (int offset = -1; offset <= 8; offset++) begin
+        bit copied [$];
+        notify_probe_capture('{offset, offset + 1}, '{page + 1, page + 4}, copied);
+        $display("notifies at A + %0d and A + %0d: recopied %0b %0b", offset, offset + 1, copied[0], copied[1]);
+        if (offset == -1 && !(copied[0] && copied[1])) fail("notifies at A - 1 and A were not both recopied");
+        if (copied[1] && !copied[0]) fail($sformatf("the first of two notifies at A + %0d was lost", offset));
+        if (copied[1]) pair_window = offset + 1;
+      end
+      clear_descriptors(0);
+
+      $display("FIGURE notify_window_cycles %0d", single_window);
+      $display("FIGURE map_forward_window_cycles %0d", pair_window);
+    endtask
+
     task run_test();
       case (test_name)
         "virus": test_virus();
@@ -2057,6 +2375,9 @@ package quarry_mce_bench;
         "axi": test_axi();
         "backpressure": test_backpressure();
         "random": test_random();
+        "drain_toggle": test_drain_toggle();
+        "bist_reset": test_bist_reset();
+        "bist_fail": test_bist_fail();
         default: fail({"unknown test ", test_name});
       endcase
     endtask
@@ -2093,6 +2414,10 @@ package quarry_mce_bench;
       ports.tdi = 0;
       ports.tck_running = 1;
       tap_shifting = 0;
+      drain_toggle_until = 0;
+      toggle_ready_cycles = 0;
+      toggle_idle_cycles = 0;
+      probe_slice = -1;
       period_ns = 1.0;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
       quarter_period = period_ns / 4.0;
