@@ -50,7 +50,7 @@ $(2)/synth.v: $(2)/synth.stamp
 
 $(2)/floorplan.stamp: $(2)/synth.v $(5) FORCE
 	@$(STAMP) $$@ $$< $(4) $(5) $(SESSION) flow/lib/scan.tcl flow/lib/run_floorplan.tcl \
-		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/bumps.tcl)
 
 $(2)/02_floorplan.odb: $(2)/floorplan.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_floorplan,floorplan)
@@ -392,3 +392,20 @@ clock-report:
 		done; \
 	done; \
 	exit $$status
+
+# the bump table matches the outline, and every slice sees one bump pattern
+.PHONY: bumps-check bumps-check-bad
+bumps-check:
+	@python3 scripts/bumps.py --check
+
+# slices on a 140 um step leave the 50 um bump grid
+bumps-check-bad:
+	@rm -rf build/bumps_bad && mkdir -p build/bumps_bad
+	@cp -r scripts flow signoff build/bumps_bad/
+	@sed -i 's/^set slice_step 150.0/set slice_step 140.0/' build/bumps_bad/flow/quarry_mce/setup.tcl
+	@python3 build/bumps_bad/scripts/bumps.py > build/bumps_bad/check.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL u_slice1 sees another bump pattern" build/bumps_bad/check.log; then \
+		echo "bumps.py rejected slices off the bump grid, as it must"; \
+	else \
+		echo "bumps.py did not reject slices off the bump grid"; exit 1; \
+	fi

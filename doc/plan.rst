@@ -187,7 +187,29 @@ The top is a long rectangle of 650 x 290.2 um, the height following the slices' 
 
 ``core_clk`` enters on the east edge and runs as a trunk along the spine to its middle, then splits to the four column taps, which feed both slices' clock pins and the column's spine registers. Signals use up to M7. M7 straps cross the slices' M6 pins, and M8 and M9 carry power from the bumps.
 
-Bumps are 16 um pads on a 50 um grid. VDD and VSS alternate by row, and the spine's centre line is a bump row, so every slice, normal or mirrored, sees one bump pattern. The rail with fewer rows gets wider M8 and M9 straps along the die's north and south edges.
+Top power grid
+~~~~~~~~~~~~~~
+
+Bumps are 16 um pads on a 50 um grid, in columns from x = 25 um. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern: three VSS pads 33 um from its spine edge and three VDD pads 83 um from it, at 15, 65 and 115 um from its west edge. The outline of 650 x 290.2 um, which the floorplan snaps to 290.52 um in height, has 39 VDD pads in three rows and 26 VSS pads in two.
+
+The grid carries the current from the pads down to the slices' M6 supply pins and to the rails of the spine, the channels and the east region.
+
+======== ============================= ==================================================================================================
+Layer    Straps                        Placement
+======== ============================= ==================================================================================================
+M1, M2   rails                         every row outside the slices
+M5       0.12 um, 5.4 um pitch         spine, channels and east region
+M6       0.288 um, 5.4 um pitch        spine, channels and east region
+M7       0.544 um, 10.8 um pitch       the whole die, with vias to the slices' M6 pins where they cross
+M8       1.6 um, at least 4 um apart   under each pad row two of its rail between two of the other, a pair of both rails at each quarter pitch between rows, two VSS straps along the north and south edges
+M9       1.6 um, at least 4 um apart   VDD, VSS, VDD, VSS under each pad column, a pair of both rails at each quarter pitch between columns
+======== ============================= ==================================================================================================
+
+The pads, the M8 and M9 straps and the sign-off feed points come from one bump table, ``flow/quarry_mce/bumps.tcl``, which ``python3 scripts/bumps.py`` writes from the outlines in the top's and the slice's setup files. The same command rewrites the feed points in ``signoff/quarry_mce.toml``, three along each M9 strap of the pad's rail under the pad. It fails if a slice sees another bump pattern than ``u_slice0``, if a pad has fewer than two straps of its rail on M8 or on M9, or if two straps of one layer stand closer than 4 um. With ``--check`` it also fails if either file is stale. The floorplan and ``make ir-split`` refuse a table written for another die, so the table must be written again whenever the die, the spine or the slice outline changes.
+
+The M8 pairs between the pad rows put their VSS strap nearer the spine, so the grid is mirrored about the spine as the slices are. VSS has fewer rows and gets the edge straps, and a pair that would stand closer than 4 um to another strap is left out. The spine lies on a VDD row, so its VSS current comes from the rows 50 um away, and the straps of the other rail beside each pad row and the M9 pairs between the columns are there for that current.
+
+Rows are cut back to the slices' 1 um halo, but the core grid keeps only the halo less one row (0.73 um) clear of the slices. The M5 straps then always reach past the outer rail of the rows beside a slice, whatever the phase of the rows against the halo. A clear band of the full halo stops the straps 0.05 um short of the halo, and at the 34 um spine the outer VDD rail of the spine's north and south rows lies 0.07 um short of it, too close for the via. pdngen then drops that rail's vias at every strap (PDN-0195), and the rail is fed only in the channels and the east region, up to 140 um away.
 
 Power and IR drop
 -----------------

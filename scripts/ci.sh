@@ -50,6 +50,10 @@ floorplan_check() {
 step floorplan-slice floorplan_check
 step floorplan-bad make check-floorplan-bad
 
+# bump table of the top
+step bumps make bumps-check
+step bumps-bad make bumps-check-bad
+
 # constraints and taps before routing
 step early-slice signoff run signoff/quarry_slice.toml --early build/quarry_slice/03_gpl.odb -j "$cores"
 step early-top bash -c "make synth-top-early && signoff run signoff/quarry_mce.toml --early build/quarry_mce_early/synth.v -j $cores"

@@ -156,21 +156,19 @@ foreach inst $slices {
 }
 close $channel
 
-# Bumps are 16 um pads on the bump grid, rows alternating from VDD on the spine's centre line. Every pad
-# feeds the M9 straps of its rail under it, and a pad without one is a floorplan error.
-set pad_size 16.0
+# Every pad of the bump table feeds the M9 straps of its rail under it, and a pad without one is a floorplan
+# error.
+source [file join $flow_dir quarry_mce bumps.tcl]
 set die [$block getDieArea]
-set die_width [microns [$die xMax]]
-set die_height [microns [$die yMax]]
-set spine_centre [expr {$die_height / 2}]
-set first_row [expr {$spine_centre - floor(($spine_centre - $pad_size / 2) / $bump_pitch) * $bump_pitch}]
+if {abs([lindex $bump_outline 0] - [microns [$die xMax]]) > 0.001 || abs([lindex $bump_outline 1] - [microns [$die yMax]]) > 0.001} {
+  puts "FAIL the bump table is for a die of $bump_outline, not that of [$block getName]"
+  exit 1
+}
+set pad_size $bump_size
 set bumps [dict create VDD {} VSS {}]
-for {set y $first_row} {$y + $pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-  set row [expr {round(($y - $spine_centre) / $bump_pitch)}]
-  set net [expr {$row % 2 == 0 ? "VDD" : "VSS"}]
-  for {set x $bump_column_offset} {$x + $pad_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    dict lappend bumps $net [list $x $y]
-  }
+foreach pad $bump_pads {
+  lassign $pad net x y
+  dict lappend bumps $net [list $x $y]
 }
 
 proc strap_under {net x y size} {

@@ -74,32 +74,20 @@ add_pdn_stripe -grid top -layer M5 -width $strap_m5_width -spacing 0.072 -pitch 
 add_pdn_stripe -grid top -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing 0.5 -pitch $strap_m7_pitch -offset 2.0
 
-# bump rows alternate VDD and VSS every pitch with VDD on the spine, so VSS has fewer rows
-set row_offset [expr {fmod($spine_centre, 2 * $bump_pitch) - $core_margin}]
-set strap_pitch [expr {$strap_top_width + $strap_top_gap}]
-foreach position {-0.5 0.5} {
-  set offset [expr {$row_offset + $position * $strap_pitch}]
-  add_pdn_stripe -grid top -layer M8 -nets VDD -width $strap_top_width -pitch [expr {2 * $bump_pitch}] -offset $offset
-  add_pdn_stripe -grid top -layer M8 -nets VSS -width $strap_top_width -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$offset + $bump_pitch}]
+# M8 rows and M9 columns from the bump table, which must match this outline
+source [file join $flow_dir quarry_mce bumps.tcl]
+if {abs([lindex $bump_outline 0] - $die_width) > 0.001 || abs([lindex $bump_outline 1] - $die_height) > 0.001} {
+  error "flow/quarry_mce/bumps.tcl is for a die of $bump_outline, not $die_width x $die_height; run python3 scripts/bumps.py"
 }
-foreach step {0.25 0.5 0.75} {
-  add_pdn_stripe -grid top -layer M8 -width $strap_top_width -spacing $strap_top_gap -pitch $bump_pitch \
-    -offset [expr {$row_offset + $step * $bump_pitch}]
+foreach strap $bump_straps_m8 {
+  lassign $strap net y
+  add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_top_width -number_of_straps 1 \
+    -pitch $die_height -offset [expr {$y - $core_margin}]
 }
-
-# VSS edge straps along the die's north and south edges, where its rows end farther from the edge
-set edge_band [expr {$spine_south - $slice_height - $core_margin}]
-for {set strap 0} {$strap < 2} {incr strap} {
-  add_pdn_stripe -grid top -layer M8 -nets VSS -width $strap_top_width \
-    -offset [expr {0.5 + $strap_top_width / 2 + $strap * $strap_pitch}] -pitch [expr {$core_top - $core_margin - $edge_band}]
-}
-
-# M9 under every bump column, two straps of each rail across the pad
-set column_centre [expr {$bump_column_offset - $core_margin}]
-foreach position {-1.5 -0.5 0.5 1.5} net {VDD VSS VDD VSS} {
-  add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_top_width -pitch $bump_pitch \
-    -offset [expr {$column_centre + $position * $strap_pitch}]
+foreach strap $bump_straps_m9 {
+  lassign $strap net x
+  add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_top_width -number_of_straps 1 \
+    -pitch $die_width -offset [expr {$x - $core_margin}]
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -111,7 +99,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # the slices' M6 supply pins take vias from every M7 strap that crosses them
+# The grid halo is one row narrower than the placement halo. The M5 straps then reach past the outer rail
+# of the rows cut back to the halo. With the full halo they stopped short of it wherever that rail lay
+# within about 0.1 um of the halo, so pdngen dropped its vias (PDN-0195).
 define_pdn_grid -name slices -macro -cells [list $block_master] -voltage_domains Core \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 [expr {$macro_halo - $row_height}]]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen

@@ -41,11 +41,14 @@ set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
+set bump_size 16.0
 set bump_pitch 50.0
 set bump_column_offset 25.0
 set strap_top_width 1.6
 # pdngen drops M8 and M9 straps that stand closer than about 2.2 um to their neighbours
 set strap_top_gap 2.4
+# pdngen refuses a strap whose offset plus its width passes the core's north edge
+set edge_clearance 1.0
 
 # placement and routing
 set signal_layers M2-M7
