@@ -109,9 +109,60 @@ foreach net_name [dict keys $changed_nets] {
 global_route -end_incremental
 stage_log "$rerouted nets to reroute"
 
-# The router can stop on a pin without an access point on a net that the edits did not touch (DRT-1231).
-# The nets of the named pins then lose their wires too and the route is tried again. Only after three such
-# rounds is every signal net routed again on the kept guides.
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the edits did not touch,
+# when a new cell was legalized against it. The cell then gets a padding of two sites, its neighbours are
+# legalized again around it, and the nets of every cell that moved lose their wires before the next try.
+# Only after three such rounds is every signal net routed again on the kept guides.
+proc clear_pin_access {inst} {
+  global design
+  set box [$inst getBBox]
+  set row [expr {round(0.27 * [$design getDbUnitsPerMicron])}]
+  set reach [expr {3 * [$design getDbUnitsPerMicron]}]
+  set movable [list $inst]
+  foreach other [$design getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ne "PLACED" || [[$other getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] + $row && [$other_box yMax] > [$box yMin] - $row
+        && [$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
+      lappend movable $other
+    }
+  }
+  set before {}
+  foreach cell $movable {
+    dict set before $cell [$cell getLocation]
+  }
+  set locked {}
+  foreach cell [$design getInsts] {
+    if {[$cell getPlacementStatus] eq "PLACED" && $cell ni $movable} {
+      $cell setPlacementStatus LOCKED
+      lappend locked $cell
+    }
+  }
+  dpl::set_padding_inst $inst 2 2
+  detailed_placement
+  dpl::set_padding_inst $inst 0 0
+  foreach cell $locked {
+    $cell setPlacementStatus PLACED
+  }
+  set released 0
+  dict for {cell location} $before {
+    if {$cell ne $inst && [$cell getLocation] eq $location} {
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  stage_log "[$inst getName]: [expr {[llength $movable] - 1}] neighbours legalized again, $released nets lose their wires"
+  return $released
+}
+
 set route_log [report_file eco_route.log]
 set route_done 0
 for {set attempt 0} {$attempt < 3 && !$route_done} {incr attempt} {
@@ -133,15 +184,8 @@ for {set attempt 0} {$attempt < 3 && !$route_done} {incr attempt} {
     if {$pin eq "NULL"} {
       continue
     }
-    foreach iterm [[$pin getInst] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
+    incr released [clear_pin_access [$pin getInst]]
   }
-  stage_log "$released nets at the named pins lose their wires"
   if {$released == 0} {
     break
   }
