@@ -303,7 +303,7 @@ flat-timing-bad:
 	fi
 	@mkdir -p $(TARGETS)/flat_timing_bad
 	@awk '/^\*D_NET/ { nets++ } nets < 2' $(TARGETS)/flat_timing/quarry_slice_ss.spef > $(TARGETS)/flat_timing_bad/one_net.spef
-	@bash scripts/flat_timing.sh --out $(TARGETS)/flat_timing_bad --slice-spef $(TARGETS)/flat_timing_bad/one_net.spef \
+	@bash scripts/flat_timing.sh --modes func --out $(TARGETS)/flat_timing_bad --slice-spef $(TARGETS)/flat_timing_bad/one_net.spef \
 		> $(TARGETS)/flat_timing_bad.log 2>&1; \
 	status=$$?; \
 	grep "^FAIL" $(TARGETS)/flat_timing_bad.log; \

@@ -22,11 +22,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The slice's timing view is written at SS only, so the slices take twice the standard cells' derate.
-set slices [get_cells u_slice*]
-set_timing_derate -early 0.90 -cell_delay $slices
-set_timing_derate -late 1.10 -cell_delay $slices
-
 # test controls
 if {$timing_mode eq "shift"} {
   # shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open

@@ -5,11 +5,14 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 data_dir=build/targets/flat_timing
 slice_spef=""
+modes="func shift mbist"
+threads=${FLAT_THREADS:-2}
 while [ $# -gt 0 ]; do
   case $1 in
     --out) data_dir=$2; shift 2 ;;
     --slice-spef) slice_spef=$2; shift 2 ;;
-    *) echo "usage: $0 [--out DIR] [--slice-spef FILE]"; exit 2 ;;
+    --modes) modes=$2; shift 2 ;;
+    *) echo "usage: $0 [--out DIR] [--slice-spef FILE] [--modes \"func shift mbist\"]"; exit 2 ;;
   esac
 done
 mkdir -p "$data_dir"
@@ -36,7 +39,7 @@ else
   cp build/quarry_mce/04_place.odb "$data_dir/quarry_mce.odb"
   cp build/quarry_slice/quarry_slice.lib "$data_dir/"
   for level in quarry_slice quarry_mce; do
-    FLAT_STEP=placed LEVEL=$level DATA_DIR="$data_dir" openroad -exit -no_init -threads 4 scripts/flat_timing.tcl \
+    FLAT_STEP=placed LEVEL=$level DATA_DIR="$data_dir" openroad -exit -no_init -threads "$threads" scripts/flat_timing.tcl \
       > "$data_dir/${level}_placed.log" 2>&1 || { grep "ERROR\|Error" "$data_dir/${level}_placed.log"; echo "FAIL $level netlist"; exit 1; }
   done
 fi
@@ -48,13 +51,16 @@ if [ -n "$slice_spef" ]; then
 fi
 
 status=0
-for corner in SS FF; do
-  FLAT_STEP=timing CORNER=$corner DATA_KIND=$kind DATA_DIR="$data_dir" sta -no_init -no_splash -exit -threads 4 \
-    scripts/flat_timing.tcl > "$data_dir/timing_$corner.log" 2>&1 || status=1
-  grep "^data:\|^note:\|^ok\|^FAIL" "$data_dir/timing_$corner.log"
-  if ! grep -q "flat .* at $corner: worst slack" "$data_dir/timing_$corner.log"; then
-    echo "FAIL flat timing at $corner stopped: $(grep -m1 "^Error" "$data_dir/timing_$corner.log")"
-    status=1
-  fi
+for mode in $modes; do
+  for corner in SS FF; do
+    log="$data_dir/timing_${mode}_$corner.log"
+    FLAT_STEP=timing MODE=$mode CORNER=$corner DATA_KIND=$kind DATA_DIR="$data_dir" \
+      sta -no_init -no_splash -exit -threads "$threads" scripts/flat_timing.tcl > "$log" 2>&1 || status=1
+    grep "^data:\|^note:\|^ok\|^FAIL" "$log"
+    if ! grep -q "flat hold in $mode at $corner: worst slack" "$log"; then
+      echo "FAIL flat timing in $mode at $corner stopped: $(grep -m1 "^Error" "$log")"
+      status=1
+    fi
+  done
 done
 exit $status

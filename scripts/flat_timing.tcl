@@ -47,12 +47,12 @@ if {$::env(FLAT_STEP) eq "placed"} {
   exit 0
 }
 
-# one corner a session: setup at SS, hold at FF
+# one mode and corner a session: setup and hold at SS, hold at FF
+set mode $::env(MODE)
 set corner $::env(CORNER)
-set side [expr {$corner eq "SS" ? "max" : "min"}]
-set check [expr {$side eq "max" ? "setup" : "hold"}]
 set scene [string tolower $corner]
-set sdc [file normalize [file join $flow_dir .. constraints quarry_mce.func.sdc]]
+set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
+set sdc [file normalize [file join $flow_dir .. constraints quarry_mce.$mode.sdc]]
 foreach path [list $data_dir/quarry_slice.v $data_dir/quarry_mce.v $data_dir/quarry_mce_$scene.spef \
     $data_dir/quarry_slice_$scene.spef $sdc] {
   if {![file exists $path]} {
@@ -60,8 +60,27 @@ foreach path [list $data_dir/quarry_slice.v $data_dir/quarry_mce.v $data_dir/qua
   }
 }
 
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, which in shift mode leaves every
+# register behind a clock gate untimed. The flops are read from copies without the when of the gate's arcs.
+proc flop_liberty {lib} {
+  global data_dir
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    return $lib
+  }
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  regsub -all {(timing_type : combinational_(?:rise|fall);\s*\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+  set copy $data_dir/[file tail $lib]
+  set channel [open $copy.part w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.part $copy
+  return $copy
+}
+
 foreach lib [kit_liberty $corner] {
-  read_liberty $lib
+  read_liberty [flop_liberty $lib]
 }
 foreach name $macro_names {
   read_liberty [macro_liberty $name]
@@ -78,13 +97,24 @@ read_spef $data_dir/quarry_mce_$scene.spef
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $data_dir/quarry_slice_$scene.spef
 }
+
+# The port budgets count from the mean clock arrival only once the tree is built. Without the flag they
+# count from the ideal edge, which puts every routed port path a whole insertion delay out.
+if {$::env(DATA_KIND) eq "routed"} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
 read_sdc $sdc
 if {$::env(DATA_KIND) eq "routed"} {
-  set_propagated_clock [all_clocks]
   puts "data: routed netlists and extracted parasitics of both levels, propagated clocks"
 } else {
   puts "data: placed netlists with parasitics estimated from placement (set_wire_rc), ideal clocks"
 }
+
+# the slice's own SDC derates its SRAMs, whose views exist at one corner only, and the top's SDC cannot
+set sram_cells [get_lib_cells [lmap name $macro_names {string cat */ $name}]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # every driver with a load carries parasitics
 proc load_count {name} {
@@ -138,13 +168,37 @@ if {[llength $partial] > 0} {
   set failed 1
 }
 
-report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format summary -sort_by_slack \
-  > $data_dir/${check}_$scene.summary
-report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $data_dir/${check}_$scene.paths
-set slack [worst_slack -$side]
-set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
-set endpoint [expr {[llength $paths] ? [get_full_name [[lindex $paths 0] pin]] : "none"}]
-set verdict [expr {$slack >= 0 ? "ok  " : "FAIL"}]
-puts [format "%s flat %s at %s: worst slack %.1f ps at %s" $verdict $check $corner $slack $endpoint]
-exit [expr {$failed || $slack < 0}]
+# port budgets against a register, and every register clocked
+if {$::env(DATA_KIND) eq "routed"} {
+  foreach clock [lmap object [all_clocks] {get_name $object}] {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] == 0} {
+      puts "FAIL $clock port budgets count from the ideal clock edge"
+      set failed 1
+      continue
+    }
+    set pin [string range [lindex $chosen 0] [string length $clock,] end]
+    puts [format "data: %s budgets from %s, mean arrival %.1f ps" $clock $pin [mean_clock_arrival $clock]]
+  }
+}
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+if {[regexp {There \S+ (\d+) unclocked} $unclocked -> count]} {
+  puts "FAIL $count register clock pins without a clock at $corner"
+  set failed 1
+}
+
+set worst 0
+foreach check $checks {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format summary -sort_by_slack \
+    > $data_dir/${mode}_${check}_$scene.summary
+  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 1 > $data_dir/${mode}_${check}_$scene.paths
+  set slack [worst_slack -$side]
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  set endpoint [expr {[llength $paths] ? [get_full_name [[lindex $paths 0] pin]] : "none"}]
+  set verdict [expr {$slack >= 0 ? "ok  " : "FAIL"}]
+  puts [format "%s flat %s in %s at %s: worst slack %.1f ps at %s" $verdict $check $mode $corner $slack $endpoint]
+  set worst [expr {min($worst, $slack)}]
+}
+exit [expr {$failed || $worst < 0}]
