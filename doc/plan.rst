@@ -172,11 +172,29 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is drawn as a north slice. The south copies are placed mirrored about the x axis. The outline is fixed at RTL freeze from the measured cell area at 56% utilization (standard cells over the core less the macros and their halos). The width is 140 um, set by the 150 um slice step and the 10 um channels. The first outline, 140 x 106 um, reached exactly 56% after the clock tree and hold repair, but global routing overflowed on M2 and M4 in the north and south bands, through which every net between columns A and B must pass. The outline is therefore 140 x 118.8 um for now, with a wider south band, at 45.6% after hold repair, and the 56% target stays open.
+The slice is drawn as a north slice. The south copies are placed mirrored about the x axis. The outline is fixed at RTL freeze from the measured cell area at 56% utilization (standard cells over the core less the macros and their halos). The width is 140 um, set by the 150 um slice step and the 10 um channels. The height is 106.92 um, the last multiple of two rows (0.54 um) under the 15,000 um2 goal, so the die is 140.02 x 106.92 um (14,971 um2). On this outline the slice reaches 55.7% after the repairs at global routing, and detailed routing ends with no violations.
 
 The banks stand in one row across the middle. Bank 0 (MY, pins east) is at the west edge, bank 1 (R0, pins west) faces it, bank 2 (MY) is back to back with bank 1, and bank 3 (R0) is at the east edge. Column A, between banks 0 and 1, faces two banks' pins and carries bits 127:0 of every wide line and drain beat. Column B, between banks 2 and 3, carries bits 255:128.
 
-The cluster interface (requester, walker, descriptor table, tracker and coalescer) fills the north ends of columns A and B. The map macro stands at the north end of column B beside the tracker. A north band at least 8 um clear of halos carries the coalescer's 128-bit line to column B on M2 and M4, because nothing can signal over a bank. The south band holds the drain output registers, the BIST controller and the configuration interface, and the clock pin is at the middle of the south edge.
+The cluster interface (requester, walker, descriptor table, tracker and coalescer) fills the north ends of columns A and B. The map macro stands at the north end of column B beside the tracker. The drain output and skid registers of each half stand at the south end of their own column, above their drain pins.
+
+The south pins are grouped by the column whose logic they serve. Column A has the drain's low half and its sideband (``drain_header``, ``drain_valid``, ``drain_first``, ``drain_last`` and ``drain_ready``), because the header register reads bank pair data in column A. Column B has the drain's high half and every configuration, status, capture, BIST and scan port, beside the descriptor table and the walker that read and write them. The clock pin is at the middle of the south edge, where the clock trees split by column.
+
+Bands between the columns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing can signal over a bank, so every net between columns A and B passes through the north band over banks 1 and 2 or the south band under them. Both bands have no rows between the columns. A cell there takes the crossing tracks for its own pins and wires, and with the configuration ports and the descriptor table under banks 1 and 2 the south band overflowed at this height.
+
+The bands are sized from the nets that cross the line between banks 1 and 2 at global routing. The horizontal layers give 25.9 M2 tracks (seven per 0.27 um row) and 20.8 M4 tracks (0.048 um pitch) per um of band height, and global routing holds back 25% of each (``route_adjustment``), so a band carries 35 nets per um. The 2 um halo strip beside the banks counts as band height, since the halo keeps out only cells. The core is 105.84 um tall, and the banks and their halos take 88 um, which leaves 17.84 um of clear height for both bands.
+
+========== ============== ========================= ============= =========== ======
+Band       Clear height   Height with halo strip    Nets carried  Nets across Load
+========== ============== ========================= ============= =========== ======
+North      10.78 um       12.78 um                  448           340         76%
+South      7.06 um        9.06 um                   318           178         56%
+========== ============== ========================= ============= =========== ======
+
+The north band carries most of the coalescer's half line to column B, the tracker's and requester's nets between the columns and the bank control, and needs 9.7 um with its halo strip, or 7.7 um clear. The south band carries the rest of the half line, the descriptor table's and the register window's nets to column A and the drain control, and needs 5.1 um, or 3.1 um clear. The 7 um left over is shared so that neither band is loaded over 80%. The north band takes the larger part, because its rows west of bank 1 hold the requester, the densest logic of the slice. The north band must stay at least 8 um clear, the floorplan check's limit. The bank row is set by ``north_band_clear`` (10.8 um), and the macro placer's snap leaves 10.78 um.
 
 Signals use M1 to M5. M6 carries the slice's grid and its supply pins, with M5 straps over the banks.
 

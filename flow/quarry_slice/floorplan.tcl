@@ -41,8 +41,12 @@ foreach inst [concat $banks [list $map]] {
   set_macro_halo $inst $macro_halo
 }
 
-# north band over banks 1 and 2 is kept for the coalescer's line to column B, so it has no rows
-cut_rows_in_region [expr {$column_a_east - $macro_halo}] $bank_top [expr {$column_b_west + $macro_halo}] $die_height
+# The bands over and under banks 1 and 2 carry only the nets between the columns, so they have no rows.
+# A cell placed there would take the crossing tracks for its own pins and wires.
+set band_west [expr {$column_a_east - $macro_halo}]
+set band_east [expr {$column_b_west + $macro_halo}]
+cut_rows_in_region $band_west $bank_top $band_east $die_height
+cut_rows_in_region $band_west 0 $band_east $bank_y
 
 # pins
 set cluster_ports [port_names cluster_*]
@@ -58,18 +62,19 @@ foreach name [port_names drain_data*] {
     lappend drain_high $name
   }
 }
-set south_ports [ports_except [port_names *] [concat $cluster_ports $drain_low $drain_high core_clk]]
+set drain_side [ports_except [port_names drain_*] [concat $drain_low $drain_high]]
+set control_ports [ports_except [port_names *] [concat $cluster_ports [port_names drain_*] core_clk]]
 
+# South pins stand under the column whose logic they serve, the drain's sideband under column A beside the
+# header register, and the configuration, status, capture, BIST and scan ports under column B beside the
+# descriptor table and the walker. The clock pin stays in the middle, where clock.tcl splits the columns.
 set middle [expr {($column_a_east + $column_b_west) / 2}]
-set half [expr {[llength $south_ports] / 2}]
-set clock_gap 2.0
+set drain_split [expr {$column_a_west + 10.0}]
 place_pin_at core_clk $pin_layer_vertical bottom $middle
-place_pin_row [lrange $south_ports 0 [expr {$half - 1}]] $pin_layer_vertical bottom \
-  $column_a_east [expr {$middle - $clock_gap}]
-place_pin_row [lrange $south_ports $half end] $pin_layer_vertical bottom \
-  [expr {$middle + $clock_gap}] $column_b_west
-place_pin_row $drain_low $pin_layer_vertical bottom $core_west $column_a_east
-place_pin_row $drain_high $pin_layer_vertical bottom $column_b_west $core_east
+place_pin_row $drain_low $pin_layer_vertical bottom $core_west $drain_split
+place_pin_row $drain_side $pin_layer_vertical bottom $drain_split $column_a_east
+place_pin_row $control_ports $pin_layer_vertical bottom $column_b_west $map_x
+place_pin_row $drain_high $pin_layer_vertical bottom $map_x $core_east
 place_pin_row $request_ports $pin_layer_vertical top $core_west $column_a_east
 place_pin_row $notify_ports $pin_layer_vertical top $column_b_west $map_x
 

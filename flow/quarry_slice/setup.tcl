@@ -12,13 +12,13 @@ set synth_blackboxes {}
 set scan_exclude_patterns {}
 set scan_chain_ports {0 4}
 set die_width 140.0
-set die_height 118.8
+set die_height 106.92
 set core_margin 0.54
 set utilization_target 0.56
 set bank_master fakeram_256x128
 set map_master fakeregfile_128x64
 set macro_halo 2.0
-set north_band_clear 8.1
+set north_band_clear 10.8
 set map_channel 10.0
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
