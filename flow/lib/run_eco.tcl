@@ -234,6 +234,7 @@ foreach {corner side} {SS max SS min FF min} {
   }
 }
 if {$violations > 0} {
+  file copy -force $build_dir/06_eco.odb $build_dir/06_eco_failed.odb
   check_fail "$violations detailed route violations, see [report_file eco_drc.rpt]"
 }
 stage_log [format "eco: %d cells added, %d nets rerouted, %.1f min" $added $rerouted \
