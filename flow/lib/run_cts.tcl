@@ -20,6 +20,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a block that asks for repeaters on long wires gets them again around the new tree
+if {[info exists repair_design_options]} {
+  repair_design {*}$repair_design_options
+}
+
 # setup, then hold at both corners
 repair_timing -setup -repair_tns 100 -verbose
 # hold repair may use the kit's delay cells, which the dont_use list bars with every other xp cell

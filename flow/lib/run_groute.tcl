@@ -11,26 +11,43 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # global route, kept even with overflow so that the congestion map can be read
-tee -variable route_log [list global_route -guide_file $build_dir/route.guide -congestion_iterations 30 \
-  -congestion_report_file [report_file congestion.rpt] -allow_congestion -verbose]
-set overflow 0
-foreach line [split $route_log "\n"] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-    set overflow $total
+proc route_overflow {} {
+  global build_dir design_name
+  tee -variable route_log [list global_route -guide_file $build_dir/route.guide -congestion_iterations 30 \
+    -congestion_report_file [report_file congestion.rpt] -allow_congestion -verbose]
+  set overflow 0
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  file mkdir runs/pictures
+  save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} runs/pictures/${design_name}_congestion.png
+  stage_log "global route overflow $overflow"
+  if {$overflow > 0} {
+    save_stage 06_groute
+    error "global route left $overflow overflow, see [report_file congestion.rpt]"
   }
 }
-file mkdir runs/pictures
-save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Routing Congestion} true} runs/pictures/${design_name}_congestion.png
-stage_log "global route overflow $overflow"
-if {$overflow > 0} {
-  save_stage 06_groute
-  error "global route left $overflow overflow, see [report_file congestion.rpt]"
+route_overflow
+
+# A block may balance its clock tree again on the routed wires. Its new buffers are then placed and
+# everything is routed again, three times at most.
+estimate_parasitics -global_routing
+if {[llength [info procs balance_routed_clocks]]} {
+  for {set pass 0} {$pass < 3 && [balance_routed_clocks] > 0} {incr pass} {
+    detailed_placement
+    route_overflow
+    estimate_parasitics -global_routing
+  }
 }
 
 # repair on global route parasitics
-estimate_parasitics -global_routing
-repair_design
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+repair_design {*}$repair_design_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

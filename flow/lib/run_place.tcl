@@ -5,7 +5,10 @@ suppress_message STA 1212
 load_stage 03_gpl
 estimate_parasitics -placement
 
-repair_design
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+repair_design {*}$repair_design_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

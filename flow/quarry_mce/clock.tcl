@@ -1,9 +1,12 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_main]
 
-proc clock_buffer {name x y input_net} {
+proc clock_buffer {name x y input_net {master ""}} {
   global block buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   set dbu [$block getDbUnitsPerMicron]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -78,24 +81,24 @@ dict for {key iterms} $sinks {
   }
 }
 
-# trunk from the east edge along the spine to its middle, repeated at most 80 um apart
-set trunk_step 80.0
+# trunk from the east edge along the spine to its middle, with the branches and taps on the same strong buffer
+set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
 set root_x [expr {$die_width - $core_margin - 3.0}]
-set net [clock_buffer clock_trunk_0 $root_x $spine_centre $clock_net]
-set repeats [expr {int(ceil(($root_x - $middle) / $trunk_step))}]
+set net [clock_buffer clock_trunk_0 $root_x $spine_centre $clock_net $trunk_master]
+set repeats [expr {int(ceil(($root_x - $middle) / $clock_trunk_step))}]
 for {set index 1} {$index <= $repeats} {incr index} {
   set x [expr {$root_x - ($root_x - $middle) * $index / $repeats}]
-  set net [clock_buffer clock_trunk_$index $x $spine_centre $net]
+  set net [clock_buffer clock_trunk_$index $x $spine_centre $net $trunk_master]
 }
 
 # one branch each way from the middle and a tap at each column; a tap feeds its two slices directly
 # and its registers through a buffer of their own
 set register_nets {}
 foreach branch [list $west_branch $east_branch] columns {{0 1} {2 3}} side {west east} {
-  set branch_net [clock_buffer clock_branch_$side $branch $spine_centre $net]
+  set branch_net [clock_buffer clock_branch_$side $branch $spine_centre $net $trunk_master]
   foreach column $columns {
     set x [lindex $column_centres $column]
-    set tap_net [clock_buffer clock_tap_$column $x $spine_centre $branch_net]
+    set tap_net [clock_buffer clock_tap_$column $x $spine_centre $branch_net $trunk_master]
     foreach iterm [dict get $sinks $column,slices] {
       $iterm disconnect
       $iterm connect $tap_net
@@ -354,6 +357,16 @@ for {set column 0} {$column < 4} {incr column} {
   stage_log [format "column %d: registers %.1f ps, slice pins %.1f ps, slice latency %.1f ps, %d delay buffers" \
     $column $registers $pins $slice_latency $added]
 }
+
+# far registers, then every early leaf up to the goal
+set clock_local_buffers 0
+set clock_delay_buffers 0
+stage_log "core_clk: [localize_clock_loads core_clk $clock_leaf_reach] local buffers"
+estimate_parasitics -placement
+lassign [balance_clock_leaves core_clk $goal $clock_delay_placed 8 -placement] added
+lassign [clock_spread core_clk ss] mean earliest latest
+stage_log [format "core_clk: %d leaf delay buffers, goal %.1f ps, mean %.1f ps, registers %+.1f to %+.1f ps" \
+  $added $goal $mean $earliest $latest]
 
 # cfg_clk is timed with core_clk, so its registers meet the same mean
 set cfg_net [[$block findBTerm cfg_clk] getNet]
