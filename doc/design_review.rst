@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan, and DR-23 and DR-24, found in sign-off reports, changed the RTL. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,9 @@ The plan was reviewed before design work by reading it against the requirements.
      - ``virus`` power report
    * - DR-6
      - serious
-     - The kit's bank model ORs writes into the word, so a march reads ones and every bank fails. The register file's view has single-port pins.   m
-     - Behavioural models of both macros from their Liberty pins, named as the ``mbist`` on RTL and netlists, acros' models.
-     - ``virus`` (wraps the banks)
+     - The kit's bank model ORs writes into the word, so a march reads ones and every bank fails. The register file's view has single-port pins.
+     - Behavioural models of both macros from their Liberty pins, named as the macros' models.
+     - ``mbist`` on RTL and netlists, ``virus`` (wraps the banks)
    * - DR-7
      - serious
      - A 32-bit descriptor at base page 2048 needs more than 18 address bits, and a 32-bit page takes 130 cycles, not 34.
@@ -68,14 +68,14 @@ The plan was reviewed before design work by reading it against the requirements.
      - slice placement and global route
    * - DR-12
      - serious
-     - Slice port budgets derived without the top's clock latency pass in the slice and fail flat. East-region registers on an early branch put a    b 300 ps hold step on every east-to-spine path.
-     - Clock latency plan: slice insertion stated in its views, the top alanced against the slices' registers, slice pins listed as offsets.  le
-     - flat timing, clock check at both vels
+     - Slice port budgets derived without the top's clock latency pass in the slice and fail flat. East-region registers on an early branch put a 300 ps hold step on every east-to-spine path.
+     - Clock latency plan: slice insertion stated in its views, the top balanced against the slices' registers, slice pins listed as offsets.
+     - flat timing, clock check at both levels
    * - DR-13
      - serious
      - One source point per bump reads about 2.7% of drop, above the top's first share of 1.8%. The rail with fewer bump rows is 70 um from the die edge.
-     - Shares of 0.4% (slice) and 2.0% (top). Bumps modeled as 16 um pads. The rail with fewer rows gets wider edge straps.                       c
-     - grid-only analysis of the top, IR heck at both levels
+     - Shares of 0.4% (slice) and 2.0% (top). Bumps modeled as 16 um pads. The rail with fewer rows gets wider edge straps.
+     - grid-only analysis of the top, IR check at both levels
    * - DR-14
      - minor
      - Done and fail set in one cycle can be sampled by the TAP as done without fail.
