@@ -37,29 +37,17 @@ proc load_groups {points size span} {
 # family has none (the hold cells). On other nets the wire is at fault, and the loads are split into local
 # groups, each behind its own buffer.
 proc mend_slew {nets group_buffer group_size group_span} {
-  # Every decision is read on the extracted wires before the first edit. The resizer keeps no consistent
-  # state on extracted parasitics once the netlist changes (EST-0104), so the edits and the repairs after
-  # them run on placement estimates.
-  set driver_slews {}
-  dict for {net_name worst} $nets {
-    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      dict set driver_slews $net_name [get_property $driver slew_max]
-    }
-  }
-  estimate_parasitics -placement
-
   set resized 0
   set groups 0
   dict for {net_name worst} $nets {
     set net [get_nets $net_name]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {![dict exists $driver_slews $net_name]} {
+    if {[llength $driver] != 1} {
       stage_log "$net_name is over the slew limit and has no cell driver"
       continue
     }
-    if {[dict get $driver_slews $net_name] > 2.0 / 3.0 * $worst} {
+    if {[get_property $driver slew_max] > 2.0 / 3.0 * $worst} {
       set cell [get_cells -of_objects $driver]
       set stronger ""
       if {[regexp {^([A-Z0-9]+)x(\d+)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> family drive flavour]} {

@@ -5,9 +5,8 @@ set_max_transition 290 [current_design]
 mend_slew [slew_violating_nets] BUFx4f_ASAP7_75t_$vt_main 24 20.0
 set_max_transition 320 [current_design]
 
-# Setup and hold are repaired on placement estimates, which read better than the extracted wires on the
-# longest paths, so the setup margin is wider than the rerouted wires alone would need.
-repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
+# setup and hold with a margin for the rerouted wires
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
