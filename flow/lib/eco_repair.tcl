@@ -65,22 +65,30 @@ proc mend_slew {nets group_buffer group_size group_span} {
         replace_cell $cell $stronger
         incr resized
       } else {
-        insert_buffer -buffer_cell $group_buffer -net $net -load_pins $loads -location [pin_location $driver] \
+        # the whole net is buffered in net mode, because the resizer stops on EST-0104 when -net and
+        # -load_pins name every load of a net with extracted parasitics
+        insert_buffer -buffer_cell $group_buffer -net $net -location [pin_location $driver] \
           -buffer_name eco_slew_buffer -net_name eco_slew_net
         incr groups
       }
       continue
     }
     set points [lmap pin $loads {concat [list $pin] [pin_location $pin]}]
-    foreach group [load_groups $points $group_size $group_span] {
+    set load_groups [load_groups $points $group_size $group_span]
+    foreach group $load_groups {
       set x 0.0
       set y 0.0
       foreach point $group {
         set x [expr {$x + [lindex $point 1] / [llength $group]}]
         set y [expr {$y + [lindex $point 2] / [llength $group]}]
       }
-      insert_buffer -buffer_cell $group_buffer -net $net -load_pins [lmap point $group {lindex $point 0}] \
-        -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net
+      if {[llength $load_groups] == 1} {
+        insert_buffer -buffer_cell $group_buffer -net $net -location [list $x $y] \
+          -buffer_name eco_slew_buffer -net_name eco_slew_net
+      } else {
+        insert_buffer -buffer_cell $group_buffer -net $net -load_pins [lmap point $group {lindex $point 0}] \
+          -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net
+      }
       incr groups
     }
   }
