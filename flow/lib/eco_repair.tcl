@@ -33,10 +33,11 @@ proc load_groups {points size span} {
     [load_groups [lrange $sorted $half end] $size $span]]
 }
 
-# A driver whose own output is slow gets a buffer beside it. On other nets the wire is at fault, and the
-# loads are split into local groups, each behind its own buffer.
+# A driver whose own output is slow gets a cell of three times its drive, or a buffer beside it where its
+# family has none (the hold cells). On other nets the wire is at fault, and the loads are split into local
+# groups, each behind its own buffer.
 proc mend_slew {nets group_buffer group_size group_span} {
-  set resized 0
+  set resizes {}
   set groups 0
   dict for {net_name worst} $nets {
     set net [get_nets $net_name]
@@ -46,12 +47,29 @@ proc mend_slew {nets group_buffer group_size group_span} {
       stage_log "$net_name is over the slew limit and has no cell driver"
       continue
     }
-    # A slow driver gets a buffer beside it for the whole net. A stronger size would serve as well, but
-    # replace_cell on extracted parasitics makes every later insert_buffer stop on EST-0104.
     if {[get_property $driver slew_max] > 2.0 / 3.0 * $worst} {
-      insert_buffer -buffer_cell $group_buffer -net $net -location [pin_location $driver] \
-        -buffer_name eco_slew_buffer -net_name eco_slew_net
-      incr resized
+      set cell [get_cells -of_objects $driver]
+      set stronger ""
+      if {[regexp {^([A-Z0-9]+)x(\d+)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> family drive flavour]} {
+        set sizes {}
+        foreach lib_cell [get_lib_cells */${family}x*_$flavour] {
+          if {[regexp "^${family}x(\\d+)_$flavour\$" [get_name $lib_cell] -> size] && $size >= 3 * $drive} {
+            lappend sizes $size
+          }
+        }
+        if {[llength $sizes] > 0} {
+          set stronger ${family}x[tcl::mathfunc::min {*}$sizes]_$flavour
+        }
+      }
+      if {$stronger ne ""} {
+        lappend resizes $cell $stronger
+      } else {
+        # the whole net is buffered in net mode, because naming every load with -load_pins stops the
+        # resizer on extracted parasitics (EST-0104)
+        insert_buffer -buffer_cell $group_buffer -net $net -location [pin_location $driver] \
+          -buffer_name eco_slew_buffer -net_name eco_slew_net
+        incr groups
+      }
       continue
     }
     set points [lmap pin $loads {concat [list $pin] [pin_location $pin]}]
@@ -73,5 +91,11 @@ proc mend_slew {nets group_buffer group_size group_span} {
       incr groups
     }
   }
-  stage_log "[dict size $nets] nets over the slew limit: $resized buffered at the driver, $groups load groups buffered"
+
+  # Drivers are resized after every buffer is in, since an insert_buffer after replace_cell stops the
+  # resizer on extracted parasitics (EST-0104).
+  foreach {cell stronger} $resizes {
+    replace_cell $cell $stronger
+  }
+  stage_log "[dict size $nets] nets over the slew limit: [expr {[llength $resizes] / 2}] drivers resized, $groups buffers added"
 }

@@ -5,9 +5,11 @@ set_max_transition 290 [current_design]
 mend_slew [slew_violating_nets] BUFx4f_ASAP7_75t_$vt_main 24 20.0
 set_max_transition 320 [current_design]
 
-# setup and hold with a margin for the rerouted wires
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Setup and hold with a margin for the rerouted wires. The new buffers' wires are estimated, which reads
+# optimistic next to the extracted ones, so hold cells go only where setup keeps 60 ps (slice-10's ECO put
+# a 93 ps hold cell on a mux select that then missed setup by 83 ps).
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose
 set_dont_use $delay_cells
