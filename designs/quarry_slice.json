@@ -57,7 +57,7 @@
       "+test=axi",
       "+test=backpressure",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=bist_fail +stuck_macro=u_slice0.u_bank2:u_slice0.u_dirty_map +stuck_bit=37"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,3 +30,9 @@ ir-split-2,quarry_mce,grid-only IR at 1.25 times the virus estimate (06_route),,
 slice-8,quarry_slice,column clock trees and south grid halo: global route,-3.2,,10.0,0,,,0.457,30797,,slice_second_pass.rst
 slice-8,quarry_slice,detailed route,-1.5,,5.3,0,0,,,,,slice_second_pass.rst
 slice-8,quarry_slice,eco stopped: router left 266 violations,-27.9,,7.5,,266,,0.458,30874,,slice_second_pass.rst
+slice-9,quarry_slice,detailed route on 140 x 118.8 um with column clock trees,-1.5,,5.3,0,0,,0.457,30797,,slice_eco.rst
+slice-9,quarry_slice,eco stopped on DRT-1231 then left 266 violations,-25.4,,6.0,,266,,0.458,30874,,slice_eco.rst
+slice-10,quarry_slice,global route on 140 x 106.92 um,3.6,,10.0,0,,,0.557,30707,,slice_outline.rst
+slice-10,quarry_slice,detailed route,-20.5,,4.0,0,0,,,,,slice_outline.rst
+slice-10,quarry_slice,eco1 with driver buffers,-83.1,,6.8,,0,,0.560,30864,,slice_eco.rst
+slice-10,quarry_slice,eco2 and sign-off,2.4,0.0,5.0,0,0,4212.6,0.559,30793,,slice_eco.rst

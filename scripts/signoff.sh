@@ -53,6 +53,8 @@ step sram-power sram-power make sram-power
 step sram-power-bad "" make sram-power-bad
 step ir-split ir-split make ir-split
 step ir-split-bad "" make ir-split-bad
+step bumps "" make bumps-check
+step bumps-bad "" make bumps-check-bad
 step clock-report "" make clock-report
 
 echo "signoff: $passed passed, $open open, $failed failed"

@@ -56,11 +56,11 @@ sdc = ["constraints/quarry_slice.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/quarry_slice.mbist.sdc"]
 
-# BIST pass and fail per macro with stuck read bits that the bench puts into the macros' models of this slice
+# the bench's runs beyond the twelve of the slice's design file
 [[extra_bench]]
 top = "quarry_mce_tb"
 files = ["rtl/quarry_synchronizer.sv", "rtl/quarry_reset_synchronizer.sv", "rtl/quarry_spine_stage.sv", "rtl/quarry_drain_merge.sv", "rtl/quarry_config_bridge.sv", "rtl/quarry_axi_lite.sv", "rtl/quarry_tap.sv", "rtl/quarry_freeze.sv", "rtl/quarry_mce.sv", "tb/quarry_reference_model.sv", "tb/quarry_mce_tb.sv"]
-plusargs = ["+test=bist_fail +stuck_macro=u_slice0.u_bank2:u_slice0.u_dirty_map +stuck_bit=37"]
+plusargs = ["+test=random +seed=2"]
 
 [[macro]]
 name = "fakeram_256x128"
