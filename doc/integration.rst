@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``quarry_mce`` is a hardened block of 650.052 x 290.52 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 118.8 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Figures of the slice come from run slice-6 and figures of the top from run top-8, which was built on the views of slice-6.
+``quarry_mce`` is a hardened block of 650.052 x 266.76 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 106.92 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Figures of the slice come from run slice-10. Figures of the top come from run top-9, which was built on slice-10, where the table names it, and otherwise from run top-8 on the earlier 140 x 118.8 um slice.
 
 The block is not signed off. The misses that concern the chip are listed at the end of this document.
 
@@ -68,7 +68,7 @@ The block balances its own registers against the slices' registers and clocks ea
 =================================================================== ======== ======== ======== ========
 Figure                                                              SS       TT       FF       Run
 =================================================================== ======== ======== ======== ========
-Slice ``core_clk`` latency at its pin, as stated in its timing view 261.0 ps 196.2 ps 159.3 ps slice-6
+Slice ``core_clk`` latency at its pin, as stated in its timing view 275.6 ps 211.4 ps 174.2 ps slice-10
 Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    313.8 ps 227.1 ps 179.0 ps slice-6
 Top ``core_clk`` mean insertion at the top's registers              818.9 ps 631.0 ps 522.4 ps top-8
 Top ``core_clk`` skew at the top's registers                        152.7 ps 123.0 ps 106.4 ps top-8
@@ -114,29 +114,41 @@ Level            Pin      Layer   Shapes
 ``quarry_slice`` ``VSS``  M6      22 straps of 0.288 um
 ================ ======== ======= ======================================================================================
 
-The block is fed from bumps of 16 um pads on a 50 um grid, which the chip's bump array must have over it. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern. Coordinates are from the block's origin at its south-west corner.
+The block is fed from bumps of 16 um pads on a 50 um grid, which the chip's bump array must have over it. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern: VSS pads 33 um and VDD pads 83 um from the slice's spine edge, at 15, 65 and 115 um from its west edge. ``scripts/bumps.py`` generates the pads, the M8 and M9 straps and the feed points of the IR analysis from the outlines in one table (``flow/quarry_mce/bumps.tcl``), and fails if any slice sees another pattern. For the 650.05 x 266.76 um outline of run top-9 (coordinates from the block's south-west corner):
 
-======= ============================ ================================ =======
-Rail    Rows, y                      Columns, x                       Bumps
-======= ============================ ================================ =======
-``VDD`` 45.26, 145.26, 245.26 um     25 um + 50 *k*, *k* = 0 to 12    39
-``VSS`` 95.26, 195.26 um             25 um + 50 *k*, *k* = 0 to 12    26
-======= ============================ ================================ =======
-
-M8 straps run under each row and M9 straps under each column. ``VSS`` has fewer rows and gets two extra M8 straps along the die's edge, which the layout of top-8 has along the south edge only (y = 1.84 and 5.84 um).
+======= ================================ ================================ =======
+Rail    Rows, y                          Columns, x                       Bumps
+======= ================================ ================================ =======
+``VDD`` 33.38, 133.38, 233.38 um         25 um + 50 *k*, *k* = 0 to 12    39
+``VSS`` 83.38, 183.38 um                 25 um + 50 *k*, *k* = 0 to 12    26
+======= ================================ ================================ =======
 
 The static IR-drop limit is 3% of 0.63 V per rail at 1.25 times the virus power, which is 2.4% at virus power. The levels share it, 0.4% (2.5 mV) inside each slice from its M6 pins and 2.0% (12.6 mV) in the top from the bump pads. The analysis feeds the top at the pads, so the drop in the bumps and the package is not part of these shares.
 
+Virus power
+~~~~~~~~~~~
+
+Power is averaged over the virus window of ``+test=virus`` at SS, 0.63 V. Each SRAM counts at its Liberty power plus the floor of the specification (4 mW for a 256x128 bank, 1.5 mW for the 128x64 map), so every figure that contains an SRAM is an estimate.
+
 =========================================== ==================================== =========
-Result at virus power                       Measured                             Run
+Item                                        Virus power                          Run
 =========================================== ==================================== =========
-Virus power, slice                          45.2 mW (estimate)                   slice-6
-Virus power, whole block                    372.4 mW (estimate)                  top-8
-Static IR drop, slice, share 0.4%           VDD 0.95%, VSS 1.22%, missed         slice-6
-Static IR drop, top, share 2.0%             VDD 31.0%, VSS 5.4%, missed          top-8
+Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty)  slice-10
+Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          slice-10
+One slice, SRAMs included                   45.5 mW                              slice-10
+Eight slices                                364.0 mW                             slice-10
+Whole block                                 372.4 mW                             top-8
 =========================================== ==================================== =========
 
-The feed points of the top's IR analysis lie at y = 30.14 um and every 100 um from it for VDD, and at 80.14 and 180.14 um for VSS, which is 15.12 um south of the bump rows of the top-8 layout. The top's figure is therefore not yet a measure of the pattern above.
+The top's own logic drew about 11 mW in top-8 (372.4 mW less eight slices of slice-6 at 45.2 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
+
+=========================================== ==================================== =========
+Static IR drop at virus power               Measured                             Run
+=========================================== ==================================== =========
+Slice, share 0.4%                           VDD 0.68%, VSS 0.71%, missed         slice-10
+Top, share 2.0%, before the bump table      VDD 31.0%, VSS 5.4%, missed          top-8
+Top grid only, 2.5% at 1.25 times           VDD 11.4 mV, VSS 14.4 mV, met        top-8 database, new grid
+=========================================== ==================================== =========
 
 Scan
 ----
@@ -146,9 +158,9 @@ Every flop except the synchronizers and the TAP is an ``SDFH`` scan flop on one 
 ============================ =========================================== ================================ =======
 Chains                       Flops per chain                             Clocks                           Run
 ============================ =========================================== ================================ =======
-4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-6
-32                           763                                         ``cfg_clk``, then ``core_clk``   top-8
-33 to 39                     764, 763, 764, 764, 763, 764, 764           ``core_clk``                     top-8
+4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-10
+32                           768                                         ``cfg_clk``, then ``core_clk``   top-9
+33 to 39                     769, 768, 769, 769, 768, 769, 769           ``core_clk``                     top-9
 ============================ =========================================== ================================ =======
 
 The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``make scan-sim`` on slice-6 and top-8).

@@ -4,54 +4,63 @@ Quarry-MCE is the memory-content capture engine of the emulator compute chip. It
 
 ![routed slice](runs/pictures/quarry_slice_routed.png)
 
-The routed slice (run slice-6): banks 0 to 3 from west to east, the dirty map at the north end of column B, cluster pins on the north edge.
+The routed slice (run slice-10) on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
 
 ## State
 
-The design is **not signed off**. Both levels have been taken from RTL to GDS and through `signoff run` in every mode, and the RTL is frozen (below). The slice misses its IR share, its clock check and, by 3.5 ps, its slew limit. The top misses setup on one clock gate enable, hold at FF at the slice pins, slew after its ECO, its clock check and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The slice now stands on the 56% outline of the specification and misses only its IR share. The top was rebuilt on it and is listed below with what its own run reached. Every miss stands in `signoff/pending` with its figure.
 
-Slice figures come from run slice-6 (flow of commit 6f193bf). Top figures come from run top-8 (flow of commit 9fc2ae9), which was built on the views of slice-6. A clean clone of commit ae1cf3c passed `.ci/run` with an empty HOME. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Slice figures come from run slice-10: stages to detailed routing by the flow of commit 0b5ad1d, its ECO, final stage and views by `make final-slice` at commit 27616e7, and `signoff run --record` on that database. Top figures come from run top-9 where the table names it (stage logs of its run on slice-10, `runs/top_second_pass.rst`), and otherwise from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit a55f206 passed `.ci/run` with an empty HOME. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | bench `+test=virus` |
-| Drain page time, every slice busy | at most 16 cycles | 16.00 | bench `+test=virus` |
-| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | slice-6 |
-| Top cells of its own at synthesis | 15,000 (estimate) | 20,942 | top-8 |
-| Setup and hold, every mode, slice | not negative | +20.0 ps / +5.6 ps | slice-6 sign-off |
-| Setup and hold, every mode, top | not negative | -238.8 ps (SS) / -34.9 ps (FF), missed | top-8 sign-off |
-| Port registers within 50 ps of the mean clock, slice / top | every corner | 22 of 1,455 over (+86 ps) / 275 of 311 over at SS (-109 ps), missed | sign-off, `make clock-report` |
-| Clock-pin slew at TT, slice / top | at most 60 ps | 113 ps at 63 pins / 143 ps at 9 pins, missed | sign-off |
-| Slew, slice / top | at most 320 ps | 323.5 ps at 4 pins / 1,016 ps at 88 pins, missed | sign-off |
-| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.95%, VSS 1.22% (estimate), missed | slice-6 sign-off |
-| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 31.0%, VSS 5.4% (estimate), missed | top-8 sign-off |
-| Per-rail IR maps before the fixes | pictures | `runs/pictures/ir_signoff_*.png` (slice-6, top-8) | `scripts/ir_map.py` |
-| Virus power, slice / die | | 45.2 mW / 372.4 mW (estimate) | sign-off |
-| Slice utilization after hold repair | 56% | 45.8% on 140 x 118.8 um, missed | slice-6 |
-| SLVT share, slice / top | at most 35% | 9.6% / 1.7% | `make slvt-share` on slice-6, top-8 |
-| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` |
-| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `make scan-sim` on slice-6, top-8 |
-| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` |
-| DRC, LVS, equivalence, gate-level simulation, slice / top | pass | pass / pass | sign-off |
-| Structure and crossings, slice / top | pass | pass at both levels once the constant ports, unread inputs and crossings are listed | `signoff run --only structure` and `--only crossings` |
-| Mutants caught, slice / top | 26 of 30 and 14 of 20 | pass at both levels | sign-off |
-| Line and branch coverage, slice / top | 90% | pass at both levels | sign-off |
+| Drain page time, every slice busy | at most 16 cycles | 16.00, also with `drain_ready` toggling before | bench `+test=virus`, `+test=drain_toggle` |
+| Notify to dirty bit seen by the walker | at most 5 cycles | a notify up to 6 cycles after `freeze_acknowledge` is still recopied | bench `+test=notify_stream` (`notify_window_cycles`) |
+| Back-to-back updates to one map word | forwarded in one cycle | a pair 5 and 6 cycles after `freeze_acknowledge` both recopied | bench `+test=notify_stream` (`map_forward_window_cycles`) |
+| BIST done and fail per macro, AXI4-Lite and TAP | all 40 macros | fail on exactly the two faulted macros, done on all 40, on RTL and on the slice's synthesized and final netlists | bench `+test=bist_fail`, slice gatesim |
+| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | slice-10 |
+| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,339 | top-9 |
+| Slice outline | at most 15,000 um2 | 14,971 um2 (140 x 106.92 um) | slice-10 sign-off |
+| Slice utilization | 56% | 55.9% after the ECO (48.6% placed) | slice-10 stage log |
+| Setup and hold, every mode, slice | not negative | +2.4 ps / +5.0 ps | slice-10 sign-off |
+| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | slice-10 sign-off, slack |
+| Port registers within 50 ps of the mean clock, slice | every corner | all within | slice-10 sign-off, clocks |
+| Clock-pin slew at TT, slice | at most 60 ps | within | slice-10 sign-off, clocks |
+| Slew, slice | at most 320 ps | within | slice-10 sign-off, electrical |
+| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.68%, VSS 0.71% (estimate), missed | slice-10 sign-off |
+| Virus power, slice | | 45.5 mW (estimate) | slice-10 sign-off |
+| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-10 sign-off |
+| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | pass | slice-10 sign-off |
+| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-9 floorplan |
+| Setup and hold, every mode, top | not negative | -134.9 ps setup at SS, -4.6 ps hold at FF at global routing, missed | top-9 stage log |
+| Port registers within 50 ps of the mean clock, top | every corner | -33 to +76 ps at SS at global routing, missed | top-9 stage log |
+| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 31.0%, VSS 5.4% (estimate, top-8 grid), missed | top-8 sign-off |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 11.4 mV, VSS 14.4 mV with the bump table on top-8's database | `make ir-split`, `runs/top_grid.rst` |
+| Virus power, die | | 372.4 mW (estimate) | top-8 sign-off |
+| SLVT share, slice / top | at most 35% | 9.7% / 5.7% (placed) | `make slvt-share` on slice-10, top-9 |
+| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-10 |
+| Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_top_*.png` (top-8) | `scripts/ir_map.py` |
+| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-9's synthesis |
 
-## RTL freeze
+## RTL changes after the freeze
 
-The RTL is frozen at commit 508ed5c, the last commit that changes `rtl/` or `macros/`. The runs of the first full pass called for no RTL change, since each of their misses lies in the floorplan, the clock trees or the grid. The one RTL weakness that they brought up, the BIST done-bit mask below, is listed instead. The outlines follow from the measured cell areas of that RTL: the slice has 4,191.5 um2 of standard cells after routing and its ECO (slice-6), on 140 x 118.8 um (45.8% of the core less the macros and their halos), and the top has 4,796.9 um2 of its own on 650 x 290.2 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, each for a reason from a sign-off report or a listed weakness, and each with a bench run (design review rows DR-23 and DR-24):
+
+- `drain_ready` reaches flops only. Run top-8 missed setup by 238.8 ps at SS from `drain_ready` into the enable of the last merge node's clock gate. That node's clock gates now open on registered state, and `drain_ready` only selects whether its output register holds. Bench `+test=drain_toggle`.
+- The BIST done bits cross to `tck` from registers. A core reset in the middle of a run cleared the mask and the done bits at one edge, so their combinational mask could show a done bit of the voided run to the TAP. Bench `+test=bist_reset` (which cannot show the old glitch, since the simulations have no delays, and passes on both).
 
 ## Open
 
-- Top setup. The clock gate of the last merge node (`u_drain_node6.u_main_gate`) takes its enable from `drain_ready`, which arrives 550 ps into the cycle, and its clock pin sees the clock a whole gated subtree ahead of its registers (-239 ps at SS). The gate must move down its tree, one copy beside each leaf, or the enable must come from a register.
-- Top clock balance. The top's registers spread over 153 ps at SS after routing, so the register that the SDC takes as the reference of the port budgets lies 75 ps after the mean at SS. That costs every input budget, and 316 hold misses at FF at the slice pins follow from the same spread. The tree is balanced on placement estimates only.
-- Top slew. The ECO's rule splits a slow net's loads into local groups, which leaves long spine nets with 1 ns of slew ahead of the new buffers. The top needs repeaters along those nets.
-- Top IR drop. The rows along the spine's north edge reach 195 mV on VDD, which points at rails that lose their vias to the straps beside the north slices' halos. The own grid-only check (`make ir-split` on the routed top) shows the same rows (run ir-split-2).
-- Slice IR drop and clocks. Both were diagnosed and fixed separately in run slice-7 (clock trees split by column, grid straps at the macro edges), which then overflowed global routing (`runs/slice_second_pass.rst`). Neither fix is in the flow yet.
-- The flat timing across both levels (`make flat-timing`) reads -829 ps at SS at `drain_first` on the routed data, which has not been diagnosed.
-- The slice utilization target of 56% was routed once, on 140 x 106 um, and overflowed in the two bands that join the columns.
-- A core reset in the middle of a BIST run can show a done bit to the TAP for one `tck` sample, since `macro_done` is a mask of two registers that the reset clears at once.
-- `make signoff` rebuilds both levels and runs everything, but the top's detailed routing runs past its entry limits (`ROUTE_PAST_ENTRY` in the Makefile) until the clock gate above is fixed.
+- Slice IR drop. VDD 0.68% and VSS 0.71% against the slice's 0.4%, worst at the map's clock buffers in the channel west of the map. The grid fixes of this pass (a south halo of 1 um for the bank grid, an M6 pair at the north edge, M5 straps at 1.35 um over the map) took the drop from 0.95% and 1.22%. The channel beside the map has not been mended yet.
+- Top setup at the slice reset pins and at `drain_ready`. One register, `core_reset_reg`, drives the reset pins of all eight slices across the spine, and `drain_ready` fans out to 290 output registers through one mux level. Both missed setup by over 100 ps at global routing in top-9. The reset needs a register per column, which is an RTL change, and the `drain_ready` tree needs its registers held together at the port.
+- Top clock balance. The balance on global-route wires added leaf delay buffers in three passes without converging: the registers spread from -33 to +76 ps about a mean that moved from 778 to 863 ps at SS.
+- Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
+- Flat timing found the script's fault (budgets counted from the ideal clock). On slice-6 and top-8 the flat hold at the slice pins is -14.8 ps at SS and -26.1 ps at FF (`runs/flat_timing.rst`), because the top balanced the slice pins against the midpoint of the view's clock paths, not the mean of the slice's registers.
+- The top was routed past its entry limits (`ROUTE_PAST_ENTRY` in the Makefile), and its stages ran from the Makefile's stage scripts with the slice views taken from slice-10's routed database before its ECO (`runs/top_second_pass.rst`). `make signoff` from a clean checkout has not been run on this state.
+- The slice's utilization check reads the placed database (48.6%), before the tree and repairs, while the 56% of the specification is met after the ECO (55.9%).
+- `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
+- A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
 
 ## Layout of the repository
 
@@ -76,13 +85,15 @@ The required tools are `signoff` (the project's sign-off command, whose verdict 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the floorplan and scan target check with its bad-input case, and early sign-off of both levels |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the floorplan and scan target check with its bad-input case, early sign-off of both levels, and the bump table check with its bad-input case |
+| `make bench` | builds the testbench with Verilator and runs the twelve runs of `design.json` |
 | `make model` | runs both Murphi models (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-slice`, `make final-top`, `make signoff-layouts` | each level to GDS (the slice with its views), and both levels in order |
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each level, and every project check with its bad twin |
 | `make scan-sim`, `make four-state`, `make ir-split`, `make flat-timing`, `make slvt-share`, `make sram-power` | the project's own checks, each with a `-bad` twin that must fail |
 | `make clock-report` | insertion delay, skew and port-register spread of each level at SS, TT and FF |
+| `make bumps-check`, `make bumps-check-bad` | the bump table (`scripts/bumps.py`) matches the top's outline and every slice sees one bump pattern |
+| `make handoff` | both levels to GDS and the hand-off set of each level in `build/handoff/` (see the integration notes) |
 
 `build/` is where every result goes. It may be a link to a cache folder, and everything in it is rebuilt from committed files.
