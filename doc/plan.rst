@@ -201,14 +201,14 @@ Signals use M1 to M5. M6 carries the slice's grid and its supply pins, with M5 s
 Top
 ~~~
 
-The top is a long rectangle of 650 x 290.2 um, the height following the slices' outline and a spine of 34 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. The spine between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries.
+The top is a long rectangle of 650 x 266.44 um, which the floorplan snaps to 266.76 um (173,408 um2), the height following the slices' 106.92 um outline, a spine of 34 um and edge channels of 9.3 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. The spine between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries.
 
 ``core_clk`` enters on the east edge and runs as a trunk along the spine to its middle, then splits to the four column taps, which feed both slices' clock pins and the column's spine registers. Signals use up to M7. M7 straps cross the slices' M6 pins, and M8 and M9 carry power from the bumps.
 
 Top power grid
 ~~~~~~~~~~~~~~
 
-Bumps are 16 um pads on a 50 um grid, in columns from x = 25 um. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern: three VSS pads 33 um from its spine edge and three VDD pads 83 um from it, at 15, 65 and 115 um from its west edge. The outline of 650 x 290.2 um, which the floorplan snaps to 290.52 um in height, has 39 VDD pads in three rows and 26 VSS pads in two.
+Bumps are 16 um pads on a 50 um grid, in columns from x = 25 um. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern: three VSS pads 33 um from its spine edge and three VDD pads 83 um from it, at 15, 65 and 115 um from its west edge. The outline of 650.05 x 266.76 um has 39 VDD pads in three rows and 26 VSS pads in two.
 
 The grid carries the current from the pads down to the slices' M6 supply pins and to the rails of the spine, the channels and the east region.
 
