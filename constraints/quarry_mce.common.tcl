@@ -36,7 +36,11 @@ if {$timing_mode eq "shift"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with timing_views set, because write_timing_model folds every driving cell,
+# the clock's too, into the arcs of the view.
+if {!([info exists ::timing_views] && $::timing_views)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets

@@ -13,6 +13,9 @@ foreach lib [kit_liberty $corner] {
 foreach name $macro_names {
   read_liberty [macro_liberty $name]
 }
+foreach view $block_views {
+  read_liberty [block_liberty $view $corner]
+}
 read_db $build_dir/06_final.odb
 read_constraints
 read_spef $build_dir/${design_name}_[string tolower $corner].spef
