@@ -95,3 +95,29 @@ The worst drop now lies at the two clock buffers of the map, in the channel betw
    VSS drop of slice-10, on the same scale.
 
 Not run on slice-10: the project's own checks (scan shift, four-state, SLVT share, SRAM power floors, clock report), which read the top as well and run with the top's sign-off.
+
+Insertion delay and hold buffers
+--------------------------------
+
+The plan sets the slice's insertion delay at about 200 ps at SS. Slice-10's timing view states 275.6 ps at SS (211.4 ps at TT, 174.2 ps at FF), counted from the clock pin without a driving cell, and the stage logs read 407 ps with the BUFx2 driver of the flow's SDC, whose 288 ps input slew alone costs about 130 ps. The tree sets the rest. Each column's root buffer stands in the south band, the gated branches (a clock gate and its own subtree under it) are the latest, and the free registers of each column are delayed to meet them:
+
+.. code-block:: text
+
+   stage: built, column A: free registers 297.3 ps, gated 350.9 to 380.5 ps
+   stage: goal 380.5 ps, delay buffers: 4 free, 18 gated, 0 single registers
+   stage: after balancing, column A: free registers 373.1 ps, gated 380.9 to 394.7 ps
+
+So the insertion is that of the slowest gated branch: root, two or three levels to the gate, the gate itself, and four levels below it to the leaves. A lower insertion needs the gates nearer the root or fewer levels below them. It costs nothing at the slice's own ports, whose budgets count from the mean arrival, and the top takes it into its balance.
+
+The tree and hold repair took the placed slice from 26,286 cells to 30,415, and the final slice has 3,466 hold cells. A count of what each chain of hold cells drives, on slice-10's final database:
+
+============================================================ =======
+Load of the hold cells                                        Cells
+============================================================ =======
+``SI`` of the next scan flop (shift mode)                     2,320
+Logic ahead of the banks' write data and the map's pins       about 1,000
+``wdata_in``, ``wmask_in`` and ``ren_in`` of the map          61
+``D`` of a flop                                               37
+============================================================ =======
+
+Two thirds of them sit on the scan paths, where a flop's ``QN`` reaches the next flop's ``SI`` through a short wire and the two flops lie on different leaves or branches of the tree. The rest serve the 50 ps hold requirement of the SRAM inputs. Stitching the chains by clock leaf, so that neighbours in a chain share a leaf, would remove most of the first kind. That was not tried.
