@@ -115,9 +115,9 @@ The tree and hold repair took the placed slice from 26,286 cells to 30,415, and 
 Load of the hold cells                                        Cells
 ============================================================ =======
 ``SI`` of the next scan flop (shift mode)                     2,320
-Logic ahead of the banks' write data and the map's pins       about 1,000
+A logic gate (functional paths, not traced further)           1,085
 ``wdata_in``, ``wmask_in`` and ``ren_in`` of the map          61
 ``D`` of a flop                                               37
 ============================================================ =======
 
-Two thirds of them sit on the scan paths, where a flop's ``QN`` reaches the next flop's ``SI`` through a short wire and the two flops lie on different leaves or branches of the tree. The rest serve the 50 ps hold requirement of the SRAM inputs. Stitching the chains by clock leaf, so that neighbours in a chain share a leaf, would remove most of the first kind. That was not tried.
+Two thirds of them sit on the scan paths, where a flop's ``QN`` reaches the next flop's ``SI`` through a short wire and the two flops lie on different leaves or branches of the tree. The functional ones were not traced past their first logic gate, so how many of them serve the 50 ps hold requirement of the SRAM inputs is not known. Stitching the chains by clock leaf, so that neighbours in a chain share a leaf, would remove most of the first kind. That was not tried.
