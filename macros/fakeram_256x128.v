@@ -10,8 +10,9 @@ module fakeram_256x128 (
   reg [127:0] mem [0:255];
 
   // Bench fault injection. +stuck_macro=PATH[:PATH...] holds read bit +stuck_bit (default 0) at
-  // +stuck_value (default 1) in every instance whose %m contains one PATH. Backslashes and spaces are
-  // dropped from %m first, so u_slice5.u_bank2 also finds the escaped \u_bank2.u_macro of a flat netlist.
+  // +stuck_value (default 1) in every instance whose %m holds the parts of one PATH in order. Backslashes
+  // and spaces are dropped from %m first, so u_slice5.u_bank2 also finds the escaped \u_bank2.u_macro of a
+  // netlist.
   reg         stuck;
   reg [127:0] stuck_mask;
   reg [127:0] stuck_word;
@@ -21,6 +22,32 @@ module fakeram_256x128 (
   string      name;
   integer     bit_index;
   integer     value;
+
+  // every dot-separated part of name is found in path, in order, so that u_slice0.u_bank2 also finds
+  // u_slice0.u_u_bank2.u_macro of a netlist flattened with its hierarchy in the instance names
+  function automatic bit names_in_order(string path, string name);
+    int from;
+    string part;
+    bit found;
+    from = 0;
+    part = "";
+    name = {name, "."};
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] != ".") begin
+        part = {part, name.substr(i, i)};
+        continue;
+      end
+      found = 0;
+      for (int j = from; part.len() != 0 && j + part.len() <= path.len() && !found; j++)
+        if (path.substr(j, j + part.len() - 1) == part) begin
+          found = 1;
+          from = j + part.len();
+        end
+      if (part.len() != 0 && !found) return 0;
+      part = "";
+    end
+    return 1;
+  endfunction
 
   initial begin
     stuck = 0;
@@ -40,8 +67,7 @@ module fakeram_256x128 (
           name = {name, faults.substr(i, i)};
           continue;
         end
-        for (int j = 0; name.len() != 0 && j + name.len() <= path.len(); j++)
-          if (path.substr(j, j + name.len() - 1) == name) stuck = 1;
+        if (name.len() != 0 && names_in_order(path, name)) stuck = 1;
         name = "";
       end
     end
