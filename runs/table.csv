@@ -36,3 +36,8 @@ slice-10,quarry_slice,global route on 140 x 106.92 um,3.6,,10.0,0,,,0.557,30707,
 slice-10,quarry_slice,detailed route,-20.5,,4.0,0,0,,,,,slice_outline.rst
 slice-10,quarry_slice,eco1 with driver buffers,-83.1,,6.8,,0,,0.560,30864,,slice_eco.rst
 slice-10,quarry_slice,eco2 and sign-off,2.4,0.0,5.0,0,0,4212.6,0.559,30793,,slice_eco.rst
+top-9,quarry_mce,place on slice-10's routed views,-42.3,-106.9,,,,,0.092,36915,0.040,top_second_pass.rst
+top-9,quarry_mce,cts with local buffers and leaf balance,-20.8,,-4.6,,,,0.104,41716,,top_second_pass.rst
+top-9,quarry_mce,global route with three balance passes,-134.9,,-4.6,0,,,0.110,44384,,top_second_pass.rst
+top-9,quarry_mce,route past the entry limits,-95.1,,-45.0,0,0,,,,,top_second_pass.rst
+top-9,quarry_mce,eco stopped on GRT-0703; final from the routed database,-95.1,,-45.0,0,0,,,,,top_second_pass.rst

@@ -32,3 +32,28 @@ The balance on global-route wires ran its three passes and did not converge. Eac
    stage 06_groute: SS setup -134.9 hold 14.3 ps, FF setup 127.5 hold -4.6 ps, core_clk ss latency 823.2 skew 106.3 ps
 
 Both kinds of worst path lost what the mean gained. The reset register now launches about 100 ps later against slice pins that did not move (-134.9 ps), and the drain output registers' budgets count from a mean that moved while ``drain_ready``'s buffer tree to 290 registers did not (-115.5 ps at ``drain_header[21]_reg``). The balance must hold the mean, or move the slice pins' taps with it, and the reset needs a register per column.
+
+Detailed routing and the ECO
+----------------------------
+
+The route stage refused the database at its entry limits and, with ``ROUTE_PAST_ENTRY`` set, routed it to 0 violations in 59 minutes on eight threads:
+
+.. code-block:: text
+
+   stage: open: global route slack setup -122.2 ps, hold -2.7 ps, below the entry limits of detailed routing, routed past them
+   stage: detailed route violations 0
+   stage: routed: SS setup -95.1 hold 6.2 ps, FF hold -45.0 ps
+
+The ECO mended 68 nets over the slew bar and then stopped inside setup repair, after taking the worst path from -95.1 to -15.1 ps, on an error of the incremental global router:
+
+.. code-block:: text
+
+   stage: 68 nets over the slew limit: 16 drivers resized, 92 buffers added
+   [INFO RSZ-0094] Found 147 endpoints with setup violations.
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+There was no time left in the session for a second ECO, so the final stage and the GDS were written from the routed database as it stood, with no ECO. That database is what sign-off below judges:
+
+.. code-block:: text
+
+   stage 06_final: SS setup -95.1 hold 6.2 ps, FF setup 134.5 hold -45.0 ps, core_clk ss latency 797.5 skew 98.4 ps, core_clk ff latency 537.2 skew 83.1 ps
