@@ -123,6 +123,13 @@ add_pdn_stripe -grid slice -layer M6 -width $strap_m6_width -spacing 0.096 -pitc
 add_pdn_stripe -grid slice -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch \
   -offset [expr {$core_top - $core_margin - 1.06}] -number_of_straps 1
 
+# The rows beside the map end 4 to 5 um past the nearest strap, and the map's clock buffers stand at those ends.
+# One more pair is therefore placed at the row ends on each side of the map, over the map and its halo only.
+set pair_west [expr {$map_x - $macro_halo - $map_pair_inset}]
+set pair_pitch [expr {$map_width + 2 * ($macro_halo + $map_pair_inset)}]
+add_pdn_stripe -grid slice -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $pair_pitch \
+  -offset [expr {$pair_west - $core_west}] -number_of_straps 2
+
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
@@ -141,4 +148,24 @@ define_pdn_grid -name map -macro -cells $map_master -voltage_domains Core -halo 
 add_pdn_stripe -grid map -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $map_strap_pitch -offset 1.0
 add_pdn_connect -grid map -layers {M4 M5}
 add_pdn_connect -grid map -layers {M5 M6}
+
+# M5 blockages above and below the map stop the side pairs while pdngen runs, so that the logic of column B
+# keeps its M5 tracks there. They are removed once the grid is built. Their edges lie midway between two rails
+# outside the halo, because pdngen drops the vias of a rail at the very end of a strap (PDN-0195).
+set halo_rows_south [expr {floor(($bank_top - $map_height - $macro_halo - $core_margin) / $row_height)}]
+set halo_rows_north [expr {ceil(($bank_top + $macro_halo - $core_margin) / $row_height)}]
+set pair_south [expr {$core_margin + ($halo_rows_south + 0.5) * $row_height}]
+set pair_north [expr {$core_margin + ($halo_rows_north - 0.5) * $row_height}]
+set pair_layer [[ord::get_db_tech] findLayer M5]
+set pair_blockages {}
+foreach x [list $pair_west [expr {$pair_west + $pair_pitch}]] {
+  foreach {south north} [list 0 $pair_south $pair_north $die_height] {
+    lappend pair_blockages [odb::dbObstruction_create $block $pair_layer \
+      [expr {round(($x - $strap_m5_width) * $dbu)}] [expr {round($south * $dbu)}] \
+      [expr {round(($x + 0.072 + 2 * $strap_m5_width) * $dbu)}] [expr {round($north * $dbu)}]]
+  }
+}
 pdngen
+foreach blockage $pair_blockages {
+  odb::dbObstruction_destroy $blockage
+}

@@ -31,6 +31,7 @@ set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set map_strap_pitch 1.35
 set grid_halo_south 1.0
+set map_pair_inset 0.4
 
 # placement and routing
 set signal_layers M2-M5
