@@ -1,4 +1,5 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/lib/kit.tcl
 source $flow_dir/$::env(BLOCK)/setup.tcl
 source $flow_dir/lib/scan.tcl
 
