@@ -100,3 +100,17 @@ Not run
 -------
 
 Only the ``timing`` group of sign-off was run. The layouts were not rebuilt, so no flow stage has run with the SDC that lacks the slice derate, and the views of later slice runs were not used. Flat timing was not run at TT.
+
+Slice-10 in top-9
+-----------------
+
+``bash scripts/flat_timing.sh --modes func`` on the routed slice-10 and top-9 (top-9 without its ECO):
+
+.. code-block:: text
+
+   data: core_clk budgets from u_slice6/u_tracker.entry_data[2][45]_reg/CLK, mean arrival 754.3 ps
+   FAIL flat setup in func at SS: worst slack -61.8 ps at drain_header[20]_reg/D
+   FAIL flat hold in func at SS: worst slack -8.9 ps at config_write_data[71]_reg/SI
+   FAIL flat hold in func at FF: worst slack -43.0 ps at config_valid[3]_reg/D
+
+The setup miss is the ``drain_ready`` path that the top's own sign-off also misses (-104.1 ps there, whose budget counts from the top's registers alone). The FF hold miss is the top's own ``config_valid`` path. Shift and mbist were not run on this pair.

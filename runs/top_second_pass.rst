@@ -57,3 +57,27 @@ There was no time left in the session for a second ECO, so the final stage and t
 .. code-block:: text
 
    stage 06_final: SS setup -95.1 hold 6.2 ps, FF setup 134.5 hold -45.0 ps, core_clk ss latency 797.5 skew 98.4 ps, core_clk ff latency 537.2 skew 83.1 ps
+
+Sign-off
+--------
+
+``signoff run signoff/quarry_mce.toml`` on top-9 with every group but DRC, mutants and coverage (which ran on the RTL in CI) passed lock, size, structure, design, equivalence, bench, RTL, gate-level simulation (BIST fail per macro on the synthesized and final netlists among it), crossings with the registered done bits, placement, grid, macros, LVS, parasitics and corners. Timing and slew fail as the stage logs foretold:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10409 ns (at least 0), drain_ready to drain_header[20]_reg/D; 104 of 14203 endpoints miss
+   fail hold/func/FF: -0.044975 ns (at least 0), u_axi_lite.read_address[9]_reg/QN to config_valid[3]_reg/D; 35 of 14117 endpoints miss
+   fail slew/func/SS: 274 pins over; worst _24302_/A2 0.3878 ns (at most 0.32)
+
+``make clock-report`` on top-9 puts all 296 port registers of ``core_clk`` within 50 ps of the mean at SS, TT and FF (widest -32.6 ps at ``drain_first_reg`` at SS), against 275 of 311 beyond it at SS in top-8. ``make scan-sim`` passes the eight top chains and the four slice chains, ``make four-state`` passes, and the SLVT share is 5.0%.
+
+=================================== ================== ==================
+Figure                              top-8              top-9
+=================================== ================== ==================
+Outline                             650 x 290.52 um    650.05 x 266.76 um
+Setup at SS                         -238.8 ps          -104.1 ps
+Hold at FF                          -34.9 ps           -45.0 ps
+Port registers over 50 ps, SS       275 of 311         none of 296
+Skew at SS after routing            152.7 ps           98.4 ps
+Slew over 320 ps                    88 pins (ECO)      274 pins (no ECO)
+=================================== ================== ==================

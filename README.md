@@ -8,9 +8,9 @@ The routed slice (run slice-10) on its 140 x 106.92 um outline: banks 0 to 3 fro
 
 ## State
 
-The design is **not signed off**. The slice now stands on the 56% outline of the specification and misses only its IR share. The top was rebuilt on it and is listed below with what its own run reached. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The slice now stands on the 56% outline of the specification and misses only its IR share. The top was rebuilt on it (run top-9) and misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
 
-Slice figures come from run slice-10: stages to detailed routing by the flow of commit 0b5ad1d, its ECO, final stage and views by `make final-slice` at commit 27616e7, and `signoff run --record` on that database. Top figures come from run top-9 where the table names it (stage logs of its run on slice-10, `runs/top_second_pass.rst`), and otherwise from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit a55f206 passed `.ci/run` with an empty HOME. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Slice figures come from run slice-10: stages to detailed routing by the flow of commit 0b5ad1d, its ECO, final stage and views by `make final-slice` at commit 27616e7, and `signoff run --record` on that database. Top figures come from run top-9 where the table names it: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit a55f206 passed `.ci/run` with an empty HOME. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,15 +33,20 @@ Slice figures come from run slice-10: stages to detailed routing by the flow of 
 | DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-10 sign-off |
 | Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | pass | slice-10 sign-off |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-9 floorplan |
-| Setup and hold, every mode, top | not negative | -134.9 ps setup at SS, -4.6 ps hold at FF at global routing, missed | top-9 stage log |
-| Port registers within 50 ps of the mean clock, top | every corner | -33 to +76 ps at SS at global routing, missed | top-9 stage log |
+| Setup and hold, every mode, top | not negative | -104.1 ps setup at SS at `drain_ready`, -45.0 ps hold at FF, missed (finished without its ECO) | top-9 sign-off |
+| Port registers within 50 ps of the mean clock, top | every corner | all 296 within, widest -32.6 ps at SS | top-9, `make clock-report` |
+| Slew, top | at most 320 ps | 387.8 ps at 274 pins, missed (no ECO) | top-9 sign-off |
+| Flat timing, func, slice-10 in top-9 | not negative | setup -61.8 ps at SS, hold -8.9 ps at SS and -43.0 ps at FF, missed | `scripts/flat_timing.sh --modes func` |
+| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-9 sign-off, gatesim |
+| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | LVS, equivalence, gatesim and crossings pass; DRC not run on top-9 | top-9 sign-off |
 | Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 31.0%, VSS 5.4% (estimate, top-8 grid), missed | top-8 sign-off |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 11.4 mV, VSS 14.4 mV with the bump table on top-8's database | `make ir-split`, `runs/top_grid.rst` |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 11.4 mV, VSS 14.4 mV with the bump table on top-8's database | `runs/top_grid.rst` |
 | Virus power, die | | 372.4 mW (estimate) | top-8 sign-off |
-| SLVT share, slice / top | at most 35% | 9.7% / 5.7% (placed) | `make slvt-share` on slice-10, top-9 |
+| SLVT share, slice / top | at most 35% | 9.7% / 5.0% | `make slvt-share` on slice-10, top-9 |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-10 |
+| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `make scan-sim` on slice-10, top-9 |
 | Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_top_*.png` (top-8) | `scripts/ir_map.py` |
-| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-9's synthesis |
+| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-9's synthesis, with its bad twin |
 
 ## RTL changes after the freeze
 
@@ -52,12 +57,13 @@ The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, ea
 
 ## Open
 
-- Slice IR drop. VDD 0.68% and VSS 0.71% against the slice's 0.4%, worst at the map's clock buffers in the channel west of the map. The grid fixes of this pass (a south halo of 1 um for the bank grid, an M6 pair at the north edge, M5 straps at 1.35 um over the map) took the drop from 0.95% and 1.22%. The channel beside the map has not been mended yet.
-- Top setup at the slice reset pins and at `drain_ready`. One register, `core_reset_reg`, drives the reset pins of all eight slices across the spine, and `drain_ready` fans out to 290 output registers through one mux level. Both missed setup by over 100 ps at global routing in top-9. The reset needs a register per column, which is an RTL change, and the `drain_ready` tree needs its registers held together at the port.
-- Top clock balance. The balance on global-route wires added leaf delay buffers in three passes without converging: the registers spread from -33 to +76 ps about a mean that moved from 778 to 863 ps at SS.
+- Slice IR drop. VDD 0.68% and VSS 0.71% against the slice's 0.4%, worst at the map's clock buffers in the channel west of the map. The grid fixes of this pass (a south halo of 1 um for the bank grid, an M6 pair at the north edge, M5 straps at 1.35 um over the map) took the drop from 0.95% and 1.22%. A grid change for the rows beside the map is committed but has not been run through the flow (below).
+- Top setup and hold. In top-9 `drain_ready` misses setup by 104.1 ps at SS into the 290 drain output registers, one mux level behind it, and `core_reset_reg`, one register for the reset pins of all eight slices, is next. Hold misses by 45.0 ps at FF from the AXI read address into `config_valid`. The reset needs a register per column, which is an RTL change, and the drain output registers need to stand together at the port with their buffer tree. The top's ECO, which had taken setup to -15.1 ps, stopped on GRT-0703 in the incremental global router, so top-9 has no ECO and keeps 274 pins over the slew limit.
+- Top clock balance. After routing every port register lies within 50 ps of the mean at every corner, but the balance on global-route wires added delay buffers in three passes and raised the mean from 778 to 863 ps at SS while the slice pins stayed, which is what costs the paths into the slices. A trial that holds the mean is recorded in `runs/top_balance_diagnosis.rst` and is not in the flow.
 - Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
-- Flat timing found the script's fault (budgets counted from the ideal clock). On slice-6 and top-8 the flat hold at the slice pins is -14.8 ps at SS and -26.1 ps at FF (`runs/flat_timing.rst`), because the top balanced the slice pins against the midpoint of the view's clock paths, not the mean of the slice's registers.
-- The top was routed past its entry limits (`ROUTE_PAST_ENTRY` in the Makefile), and its stages ran from the Makefile's stage scripts with the slice views taken from slice-10's routed database before its ECO (`runs/top_second_pass.rst`). `make signoff` from a clean checkout has not been run on this state.
+- Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
+- The top was routed past its entry limits (`ROUTE_PAST_ENTRY` in the Makefile). Its stages ran from the Makefile's stage scripts, with the slice views taken from slice-10's routed database before its ECO up to detailed routing, and its sign-off left out DRC, mutants and coverage. `make signoff` from a clean checkout has not been run on this state.
+- The slice grid change beside the dirty map (commit 3850169) was checked by a static solve on slice-10's placement only (VDD 0.44%, VSS 0.51%, `runs/slice_map_grid.rst`) and has not been run through the flow.
 - The slice's utilization check reads the placed database (48.6%), before the tree and repairs, while the 56% of the specification is met after the ECO (55.9%).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
