@@ -48,7 +48,7 @@ FF               0.77 V     0 C
 
 The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
 
-The hand-off set has not been written for slice-6 and top-8. Slice-6 has its GDS, abstract, timing views and parasitics at the three corners. Top-8 has its GDS, a netlist and its parasitics at the three corners, and the top's timing views and abstract have not been built.
+The hand-off set has not been written by ``make handoff`` for slice-10 and top-9. Slice-10 has its GDS, abstract, timing views and parasitics at the three corners, and top-9 its GDS, netlist and parasitics. The top's views stage was checked once on top-8 (SS).
 
 Clocks
 ------
@@ -69,13 +69,13 @@ The block balances its own registers against the slices' registers and clocks ea
 Figure                                                              SS       TT       FF       Run
 =================================================================== ======== ======== ======== ========
 Slice ``core_clk`` latency at its pin, as stated in its timing view 275.6 ps 211.4 ps 174.2 ps slice-10
-Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    313.8 ps 227.1 ps 179.0 ps slice-6
-Top ``core_clk`` mean insertion at the top's registers              818.9 ps 631.0 ps 522.4 ps top-8
-Top ``core_clk`` skew at the top's registers                        152.7 ps 123.0 ps 106.4 ps top-8
-Top ``cfg_clk`` mean insertion                                      754.5 ps 561.2 ps 453.2 ps top-8
-Top ``cfg_clk`` skew                                                122.4 ps 54.3 ps  46.0 ps  top-8
-Top ``tck`` mean insertion                                          220.4 ps 165.6 ps 135.2 ps top-8
-Top ``tck`` skew                                                    44.1 ps  29.8 ps  21.9 ps  top-8
+Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    407.3 ps 287.3 ps 220.7 ps slice-10
+Top ``core_clk`` mean insertion at the top's registers              797.5 ps 633.4 ps 537.2 ps top-9
+Top ``core_clk`` skew at the top's registers                        98.4 ps  86.5 ps  83.1 ps  top-9
+Top ``cfg_clk`` mean insertion                                      667.0 ps 494.3 ps 398.1 ps top-9
+Top ``cfg_clk`` skew                                                112.0 ps 49.9 ps  21.7 ps  top-9
+Top ``tck`` mean insertion                                          234.6 ps 167.0 ps 130.2 ps top-9
+Top ``tck`` skew                                                    32.3 ps  25.3 ps  20.7 ps  top-9
 =================================================================== ======== ======== ======== ========
 
 The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's insertion delay as stated in its own timing view has not been measured, since that view has not been built.
@@ -163,7 +163,7 @@ Chains                       Flops per chain                             Clocks 
 33 to 39                     769, 768, 769, 769, 768, 769, 769           ``core_clk``                     top-9
 ============================ =========================================== ================================ =======
 
-The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``make scan-sim`` on slice-6 and top-8).
+The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``make scan-sim`` on slice-10 and top-9).
 
 Memory BIST
 -----------
@@ -249,17 +249,16 @@ After every reset, with ``tck`` stopped too, no control output was unknown in fo
 Open misses
 -----------
 
-The following misses of top-8 and slice-6 bear on integration. Each stands on the pending list of sign-off.
+The following misses of top-9 and slice-10 bear on integration. Each stands on the pending list of sign-off.
 
-============================================= ======================================================================= =======
+============================================= ======================================================================= ========
 Check                                         Measured                                                                Run
-============================================= ======================================================================= =======
-Setup, top                                    -238.8 ps at SS, from ``drain_ready`` to the clock gate of node 6       top-8
-Hold, top                                     -34.9 ps at FF, from ``cluster*_request_ready`` to the slice pins       top-8
-Top registers within 50 ps of the mean clock  275 of 586 port registers beyond it at SS, 209 at TT, 64 at FF          top-8
-Static IR drop, top and slice                 as in the power results above                                           top-8, slice-6
-Clock-pin slew at TT, at most 60 ps           113 ps at 63 pins of the slice, 143 ps at 9 pins of the top             slice-6, top-8
-Slew, at most 320 ps                          323.5 ps at 4 pins of the slice, 1,016 ps at 88 pins of the top         slice-6, top-8
-============================================= ======================================================================= =======
+============================================= ======================================================================= ========
+Setup, top                                    -104.1 ps at SS, from ``drain_ready`` to the drain output registers     top-9
+Hold, top                                     -45.0 ps at FF, from the AXI read address to ``config_valid``            top-9
+Slew, at most 320 ps                          387.8 ps at 274 pins of the top, which was finished without its ECO     top-9
+Static IR drop, slice                         VDD 0.68%, VSS 0.71% against 0.4%                                       slice-10
+Static IR drop, top                           VDD 31.0%, VSS 5.4% against 2.0%, on the grid before the bump table     top-8
+============================================= ======================================================================= ========
 
-The clock gate of node 6 takes its enable from ``drain_ready``, which arrives 550 ps into the cycle, while its clock pin sees the clock a gated subtree ahead of its registers. The hold misses follow from the spread of the top's registers about the mean, which starts every input budget late at SS (run record Top first pass to GDS and sign-off, Clock tree).
+The ``drain_ready`` budget of 550 ps leaves 420 ps after uncertainty for the buffer tree to 290 registers and their mux, which top-9 does not yet meet.
