@@ -17,7 +17,8 @@ TOP_SDC ?= constraints/quarry_mce.flow.sdc
 
 SESSION := flow/lib/kit.tcl flow/lib/session.tcl flow/lib/query.tcl
 SLICE_LIBS := $(SLICE)/quarry_slice.lib $(SLICE)/quarry_slice_tt.lib $(SLICE)/quarry_slice_ff.lib
-SLICE_VIEWS := $(SLICE_LIBS) $(SLICE)/quarry_slice.lef
+SLICE_CLOCKS := $(SLICE)/quarry_slice_clock_ss.txt $(SLICE)/quarry_slice_clock_tt.txt $(SLICE)/quarry_slice_clock_ff.txt
+SLICE_VIEWS := $(SLICE_LIBS) $(SLICE)/quarry_slice.lef $(SLICE_CLOCKS)
 
 # The top misses the entry limits of detailed routing on clock gates enabled from drain_ready (see
 # runs/top_first_signoff.rst), and is routed past them until its clock gates are moved down the tree.
@@ -138,7 +139,8 @@ $(SLICE_VIEWS) &: $(SLICE)/views.stamp
 	done
 
 # abstract and timing views of the routed top, for the chip that places it
-TOP_VIEWS := $(TOP)/quarry_mce.lib $(TOP)/quarry_mce_tt.lib $(TOP)/quarry_mce_ff.lib $(TOP)/quarry_mce.lef
+TOP_VIEWS := $(TOP)/quarry_mce.lib $(TOP)/quarry_mce_tt.lib $(TOP)/quarry_mce_ff.lib $(TOP)/quarry_mce.lef \
+	$(TOP)/quarry_mce_clock_ss.txt $(TOP)/quarry_mce_clock_tt.txt $(TOP)/quarry_mce_clock_ff.txt
 
 $(TOP)/views.stamp: $(TOP)/06_final.odb $(SLICE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(SLICE_VIEWS) $(TOP_SDC) $(SESSION) flow/lib/corners.tcl flow/lib/run_views.tcl flow/quarry_mce/setup.tcl

@@ -41,6 +41,8 @@ if {[llength [info procs balance_routed_clocks]]} {
     route_overflow
     estimate_parasitics -global_routing
   }
+  # the port budgets count from the register nearest the mean, which the balance has moved
+  read_constraints
 }
 
 # repair on global route parasitics
@@ -59,7 +61,12 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# a block may route its repairs in a way of its own, with the congestion checked at the end
+if {[llength [info procs route_repairs]]} {
+  route_repairs
+} else {
+  global_route -end_incremental
+}
 
 # the kit has no antenna rules, so this normally finds nothing
 if {[check_antennas] > 0} {

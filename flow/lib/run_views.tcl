@@ -23,7 +23,13 @@ set_propagated_clock [all_clocks]
 
 set view [block_liberty $build_dir/$design_name.lib $corner]
 write_timing_model -library_name ${design_name}_[string tolower $corner] -cell_name $design_name $view
-stage_log "[file tail $view] written, core_clk latency [format %.1f [mean_clock_arrival core_clk]] ps at $corner"
+set latency [format %.1f [mean_clock_arrival core_clk]]
+stage_log "[file tail $view] written, core_clk latency $latency ps at $corner"
+
+# the mean register latency, which a parent level's tree must lead the block's clock pin by
+set channel [open $build_dir/${design_name}_clock_[string tolower $corner].txt w]
+puts $channel "core_clk_latency_ps $latency"
+close $channel
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
 }

@@ -21,11 +21,16 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# the slice's mean register latency at SS, midway between the clock tree paths of its view
+# The slice's budgets count from the mean of its registers, which need not lie midway between the clock
+# tree paths of its view. The views stage writes that mean, and it must lie within those paths.
 set view_text [read [open [lindex $block_views 0]]]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> slice_early
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> slice_late
-set slice_latency [expr {($slice_early + $slice_late) / 2}]
+set slice_latency [slice_clock_latency]
+if {$slice_latency < $slice_early || $slice_latency > $slice_late} {
+  error "slice latency $slice_latency ps lies outside the view's clock tree paths, $slice_early to $slice_late ps"
+}
+stage_log "slice latency $slice_latency ps, view clock tree paths $slice_early to $slice_late ps"
 
 # tap positions: the centre of each slice column, on the spine
 set slices [macros_by_master $block_master]

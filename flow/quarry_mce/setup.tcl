@@ -15,6 +15,18 @@ if {[info exists ::env(SLICE_PORTS_ONLY)]} {
 } else {
   set block_views [list $slice_dir/quarry_slice.lib]
 }
+
+# mean latency of the slice's registers at SS, which its clock pin must lead the top's registers by
+proc slice_clock_latency {} {
+  global slice_dir
+  set channel [open $slice_dir/quarry_slice_clock_ss.txt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {core_clk_latency_ps\s+([0-9.]+)} $text -> latency]} {
+    error "no core_clk latency in $slice_dir/quarry_slice_clock_ss.txt"
+  }
+  return $latency
+}
 set block_view_cells [list $block_master]
 set block_lefs [list $slice_dir/quarry_slice.lef]
 set synth_blackboxes [list $block_master]
@@ -153,31 +165,68 @@ proc localize_clock_loads {clock reach} {
 }
 
 # Every leaf whose registers come early at SS is delayed by buffers ahead of its driver until it meets the
-# goal, and a late leaf gives back the delay buffers of its own. That evens out the gated branches and the
-# far corners of each subtree, which the tree builder balances only on its own wire model. On routed wires
-# one round is taken at a time, since the new buffers are timed right only once they are routed.
+# goal. A late leaf gives back the delay buffers of its own, and where it has none, the nearest branch
+# delay buffer above it goes once the leaves below that buffer are late on average. That evens out the
+# gated branches and the far corners of each subtree from both sides, so the mean stays near the goal.
+# On routed wires one round is taken at a time, since the new buffers are timed right only once they are
+# routed. The result is the buffers added and removed, and the move of the mean that they should make.
 proc balance_clock_leaves {clock goal step rounds parasitics} {
   global clock_delay_cell
   set added 0
   set removed 0
+  set moved 0.0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics $parasitics
+    set leaves [clock_leaf_arrivals $clock ss]
+    set registers 0
     set lags {}
-    dict for {net times} [clock_leaf_arrivals $clock ss] {
+    set branch_lags {}
+    dict for {net times} $leaves {
+      incr registers [llength $times]
       set lag [expr {$goal - [tcl::mathop::+ {*}$times] / [llength $times]}]
       set driver [clock_driver $net]
-      if {abs($lag) > $step / 2 && $driver ne ""} {
-        dict set lags $driver $lag
+      if {$driver eq ""} {
+        continue
+      }
+      set branch [branch_delay_above $driver]
+      if {abs($lag) > $step / 2} {
+        dict set lags $driver [list $lag [llength $times] $branch]
+      }
+      if {$branch ne ""} {
+        dict lappend branch_lags $branch [expr {$lag * [llength $times]}] [llength $times]
       }
     }
-    if {[dict size $lags] == 0} {
+    # a branch buffer goes only where its leaves are late on average, and its own leaves then keep theirs
+    set late_branches {}
+    dict for {branch weights} $branch_lags {
+      set sum 0.0
+      set count 0
+      foreach {weighted number} $weights {
+        set sum [expr {$sum + $weighted}]
+        incr count $number
+      }
+      if {$sum / $count < -$step / 2} {
+        dict set late_branches $branch $count
+      }
+    }
+    if {[dict size $lags] == 0 && [dict size $late_branches] == 0} {
       break
     }
     # A change to the netlist under global route parasitics stops the next repair_design with EST-0104,
     # so the estimate goes back to placement first.
     estimate_parasitics -placement
     set changed 0
-    dict for {driver lag} $lags {
+    dict for {branch count} $late_branches {
+      remove_clock_buffer $branch
+      set moved [expr {$moved - $step * $count / $registers}]
+      incr removed
+      incr changed
+    }
+    dict for {driver figures} $lags {
+      lassign $figures lag count branch
+      if {$branch ne "" && [dict exists $late_branches $branch]} {
+        continue
+      }
       set input [$driver findITerm A]
       if {$input eq "NULL"} {
         set input [$driver findITerm CLK]
@@ -190,20 +239,17 @@ proc balance_clock_leaves {clock goal step rounds parasitics} {
         if {$delay eq "" || ![string match clock_leaf_delay_* [$delay getName]] || [llength [[$input getNet] getITerms]] != 2} {
           continue
         }
-        set source [[$delay findITerm A] getNet]
-        set output [$input getNet]
-        $input disconnect
-        $input connect $source
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
+        remove_clock_buffer $delay
+        set moved [expr {$moved - $step * $count / $registers}]
         incr removed
         incr changed
         continue
       }
       lassign [$driver getLocation] x y
-      for {set count 0} {$count < round($lag / $step)} {incr count} {
+      for {set index 0} {$index < round($lag / $step)} {incr index} {
         clock_cell $clock_delay_cell clock_leaf_delay_[incr ::clock_delay_buffers] [microns $x] [microns $y] \
           [$input getNet] [list $input]
+        set moved [expr {$moved + $step * $count / $registers}]
         incr added
         incr changed
       }
@@ -213,7 +259,42 @@ proc balance_clock_leaves {clock goal step rounds parasitics} {
     }
   }
   estimate_parasitics -placement
-  return [list $added $removed]
+  return [list $added $removed $moved]
+}
+
+# the nearest delay buffer of the tree script's branch balance above a clock driver, if any
+proc branch_delay_above {inst} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set inst [clock_driver [$input getNet]]
+    if {$inst eq ""} {
+      return ""
+    }
+    if {[string match clock_gate_delay_* [$inst getName]] || [string match clock_free_delay_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# a buffer of the tree leaves it, with its loads on its input net
+proc remove_clock_buffer {inst} {
+  set source [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {$iterm ne [$inst findITerm Y]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc clock_spread {clock corner} {
@@ -222,21 +303,91 @@ proc clock_spread {clock corner} {
   return [list $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
 }
 
-# routed clock wires are slower than the placement estimate, and not alike in every branch, so the early
-# leaves are brought up to the routed mean
+# clock pins of the slices, by the net that drives them
+proc slice_clock_nets {} {
+  global block_master
+  set nets {}
+  foreach inst [macros_by_master $block_master] {
+    set iterm [$inst findITerm core_clk]
+    dict lappend nets [$iterm getNet] $iterm
+  }
+  return $nets
+}
+
+proc slice_pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/core_clk]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk ss]
+  return [expr {$arrival * [sta::time_sta_ui 1.0]}]
+}
+
+# The slices of a column share the net behind their column's tap, so they move together. Each column's
+# pins go to the top's expected mean less the slice's own latency, by a BUFx12 a step at the slices' end
+# of the net, or by giving back the last delay buffer there. The arrivals are read before the leaves change.
+proc slice_clock_arrivals {} {
+  set arrivals {}
+  dict for {net iterms} [slice_clock_nets] {
+    set times [lmap iterm $iterms {slice_pin_arrival $iterm}]
+    dict set arrivals $net [list $iterms [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return $arrivals
+}
+
+proc balance_slice_clocks {arrivals goal step} {
+  global vt_main
+  set changed 0
+  dict for {net figures} $arrivals {
+    lassign $figures iterms arrival
+    set lag [expr {$goal - $arrival}]
+    set driver [clock_driver $net]
+    set names [lmap iterm $iterms {[$iterm getInst] getName}]
+    if {$lag > $step / 2} {
+      lassign [$driver getLocation] x y
+      for {set index 0} {$index < round($lag / $step)} {incr index} {
+        set name clock_slice_routed_[incr ::clock_slice_buffers]
+        set buffer [clock_cell BUFx12_ASAP7_75t_$vt_main $name [microns $x] [microns $y] $net $iterms]
+        set net [[$buffer findITerm Y] getNet]
+        incr changed
+      }
+    } elseif {$lag < -$step / 2 && ([string match clock_slice_delay_* [$driver getName]]
+        || [string match clock_slice_routed_* [$driver getName]])} {
+      remove_clock_buffer $driver
+      incr changed
+    }
+    stage_log [format "slices %s: clock pins %.1f ps, goal %.1f ps" [join $names ,] $arrival $goal]
+  }
+  return $changed
+}
+
+# Routed clock wires are slower than the placement estimate, and not alike in every branch, so every leaf
+# is brought to the routed mean from both sides, and the slice pins to that mean less the slice latency.
 proc balance_routed_clocks {} {
   global clock_delay_routed
   set ::clock_delay_buffers 0
+  set ::clock_slice_buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_leaf_delay_(\d+)$} [$inst getName] -> index]} {
       set ::clock_delay_buffers [expr {max($::clock_delay_buffers, $index)}]
     }
+    if {[regexp {^clock_slice_routed_(\d+)$} [$inst getName] -> index]} {
+      set ::clock_slice_buffers [expr {max($::clock_slice_buffers, $index)}]
+    }
   }
   lassign [clock_spread core_clk ss] mean earliest latest
   stage_log [format "core_clk on routed wires: mean %.1f ps, registers %+.1f to %+.1f ps" $mean $earliest $latest]
-  lassign [balance_clock_leaves core_clk $mean $clock_delay_routed 1 -global_routing] added removed
-  stage_log "core_clk rebalanced: $added leaf delay buffers added, $removed removed"
-  return [expr {$added + $removed}]
+  set slice_arrivals [slice_clock_arrivals]
+  lassign [balance_clock_leaves core_clk $mean $clock_delay_routed 1 -global_routing] added removed moved
+  stage_log [format "core_clk rebalanced: %d leaf delay buffers added, %d removed, mean expected to move %+.1f ps" \
+    $added $removed $moved]
+  set slices [balance_slice_clocks $slice_arrivals [expr {$mean + $moved - [slice_clock_latency]}] 40.0]
+  return [expr {$added + $removed + $slices}]
+}
+
+# Hold buffers along the spine stopped the last incremental route of the global route stage on GRT-0116.
+# That route may congest, and the whole design is then routed again with the congestion iterations,
+# which stops the stage on any overflow left.
+proc route_repairs {} {
+  global_route -end_incremental -allow_congestion
+  route_overflow
 }
 
 # routing and finishing
