@@ -115,7 +115,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains Core -pins M6
 add_pdn_stripe -grid slice -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid slice -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid slice -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 0.3
+add_pdn_stripe -grid slice -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $core_strap_m5_pitch -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 0.5
 
 # The last periodic M6 pair lies 3.3 um below the core top, which is too far for the busy north band. One

@@ -27,6 +27,9 @@ set pin_layer_horizontal M4
 set rail_width 0.018
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
+# Rails ending against a macro halo reached their first core strap 4 to 5 um away at 5.4 um, which set the
+# slice's worst drop, so the core's own M5 pairs stand at half that pitch.
+set core_strap_m5_pitch 2.7
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set map_strap_pitch 1.35
