@@ -41,3 +41,5 @@ top-9,quarry_mce,cts with local buffers and leaf balance,-20.8,,-4.6,,,,0.104,41
 top-9,quarry_mce,global route with three balance passes,-134.9,,-4.6,0,,,0.110,44384,,top_second_pass.rst
 top-9,quarry_mce,route past the entry limits,-95.1,,-45.0,0,0,,,,,top_second_pass.rst
 top-9,quarry_mce,eco stopped on GRT-0703; final from the routed database,-95.1,,-45.0,0,0,,,,,top_second_pass.rst
+slice-11,quarry_slice,global route with core M5 at 5.4 um (stopped in detailed route),1.5,,22.2,0,,,0.556,30600,,slice_grid_pitch.rst
+slice-11,quarry_slice,global route with core M5 at 2.7 um (trial build),5.9,,24.0,0,,,0.555,30553,,slice_grid_pitch.rst
