@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan, and DR-23 and DR-24, found in sign-off reports, changed the RTL. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan, and DR-23 to DR-25, found in sign-off reports, changed the RTL. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +131,8 @@ The plan was reviewed before design work by reading it against the requirements.
      - A core reset in the middle of a BIST run clears ``bist_running`` and the done bits at one edge, so their combinational mask can pulse and show a done bit of the voided run to the TAP for one ``tck`` sample.
      - The masked done bits are registered on ``core_clk`` and cleared by the core reset, so only flops cross to ``tck``. The mask takes the next value of ``bist_running``, so AXI still reads them as 0 while ``BUSY`` is high.
      - ``bist_reset``, ``mbist``, crossing check
+   * - DR-25
+     - serious
+     - One register in the east region drives the ``core_reset`` pins of all eight slices, so its wire to the west columns ends in a slice's input budget. Run top-9 missed setup by 134.9 ps at SS on global-route wires at the slices' reset pins.
+     - Each column has its own reset register, loaded from ``core_reset_root`` and kept apart in synthesis, for its two slices and its merge node. The east register keeps the other top units. Every register still sees the reset one cycle after the synchronizer, and the long wire now runs between two top registers.
+     - ``core_reset``, every other bench run, top sign-off timing

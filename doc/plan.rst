@@ -153,7 +153,7 @@ The slice's port budgets are derived from the top's against the same mean arriva
 Resets
 ------
 
-Each domain has its own reset: ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. A raw core or configuration reset is sampled by two flops of its own clock on both its edges, so that the domain's registers, which reset synchronously, see the reset rise and fall only on their own clock. An asynchronously asserted reset would reach the data logic of a running domain at different times and could create a transfer in the other domain. A reset pulse must therefore last at least four cycles of its domain's clock. The core reset then runs along the spine as a pipelined synchronous reset to each slice.
+Each domain has its own reset: ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. A raw core or configuration reset is sampled by two flops of its own clock on both its edges, so that the domain's registers, which reset synchronously, see the reset rise and fall only on their own clock. An asynchronously asserted reset would reach the data logic of a running domain at different times and could create a transfer in the other domain. A reset pulse must therefore last at least four cycles of its domain's clock. The core reset then runs along the spine as a pipelined synchronous reset to each slice. Its one register stage after the synchronizer has a register in each column for the column's two slices and its merge node, and one in the east region for the rest of the top.
 
 The TAP's flops reset asynchronously and directly from ``trst_n``, as IEEE 1149.1 requires, because ``tck`` may be stopped. A release synchronizer would make the TAP miss its first two ``tck`` edges, so the tester must hold ``tms`` high while ``trst_n`` rises instead.
 

@@ -241,10 +241,22 @@ module quarry_mce (
     .reset_out  (cfg_reset)
   );
 
-  // one register after the synchronizer feeds every core register and slice, so that a reset of four cycles
-  // reaches the whole core domain before it ends. Its net crosses the spine in one cycle.
+  // one register stage after the synchronizer feeds every core register and slice, so that a reset of four
+  // cycles reaches the whole core domain before it ends. Each column has its own copy, kept apart in synthesis,
+  // because a single register in the east region missed setup at the west slices' reset pins.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     core_reset <= core_reset_root;
+  end
+
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    (* keep *)
+    logic core_reset_copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      core_reset_copy <= core_reset_root;
+    end
   end
 
   // configuration
@@ -384,7 +396,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node0 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (g_column[0].core_reset_copy),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[0]),
     .input0_ready  (slice_drain_ready[0]),
@@ -409,7 +421,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node1 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (g_column[1].core_reset_copy),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[1]),
     .input0_ready  (slice_drain_ready[1]),
@@ -434,7 +446,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node2 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (g_column[2].core_reset_copy),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[2]),
     .input0_ready  (slice_drain_ready[2]),
@@ -459,7 +471,7 @@ module quarry_mce (
 
   quarry_drain_merge u_drain_node3 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (g_column[3].core_reset_copy),
     .scan_en       (scan_en),
     .input0_valid  (slice_drain_valid[3]),
     .input0_ready  (slice_drain_ready[3]),
@@ -603,7 +615,7 @@ module quarry_mce (
   // slices: north 0 to 3, south 4 to 7, column s mod 4
   quarry_slice u_slice0 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[0].core_reset_copy),
     .cluster_request_valid   (cluster0_request_valid),
     .cluster_request_ready   (cluster0_request_ready),
     .cluster_request_address ({cluster0_request_address[21:2], slice_address_low[0]}),
@@ -644,7 +656,7 @@ module quarry_mce (
 
   quarry_slice u_slice1 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[1].core_reset_copy),
     .cluster_request_valid   (cluster1_request_valid),
     .cluster_request_ready   (cluster1_request_ready),
     .cluster_request_address ({cluster1_request_address[21:2], slice_address_low[1]}),
@@ -685,7 +697,7 @@ module quarry_mce (
 
   quarry_slice u_slice2 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[2].core_reset_copy),
     .cluster_request_valid   (cluster2_request_valid),
     .cluster_request_ready   (cluster2_request_ready),
     .cluster_request_address ({cluster2_request_address[21:2], slice_address_low[2]}),
@@ -726,7 +738,7 @@ module quarry_mce (
 
   quarry_slice u_slice3 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[3].core_reset_copy),
     .cluster_request_valid   (cluster3_request_valid),
     .cluster_request_ready   (cluster3_request_ready),
     .cluster_request_address ({cluster3_request_address[21:2], slice_address_low[3]}),
@@ -767,7 +779,7 @@ module quarry_mce (
 
   quarry_slice u_slice4 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[0].core_reset_copy),
     .cluster_request_valid   (cluster4_request_valid),
     .cluster_request_ready   (cluster4_request_ready),
     .cluster_request_address ({cluster4_request_address[21:2], slice_address_low[4]}),
@@ -808,7 +820,7 @@ module quarry_mce (
 
   quarry_slice u_slice5 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[1].core_reset_copy),
     .cluster_request_valid   (cluster5_request_valid),
     .cluster_request_ready   (cluster5_request_ready),
     .cluster_request_address ({cluster5_request_address[21:2], slice_address_low[5]}),
@@ -849,7 +861,7 @@ module quarry_mce (
 
   quarry_slice u_slice6 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[2].core_reset_copy),
     .cluster_request_valid   (cluster6_request_valid),
     .cluster_request_ready   (cluster6_request_ready),
     .cluster_request_address ({cluster6_request_address[21:2], slice_address_low[6]}),
@@ -890,7 +902,7 @@ module quarry_mce (
 
   quarry_slice u_slice7 (
     .core_clk                (core_clk),
-    .core_reset              (core_reset),
+    .core_reset              (g_column[3].core_reset_copy),
     .cluster_request_valid   (cluster7_request_valid),
     .cluster_request_ready   (cluster7_request_ready),
     .cluster_request_address ({cluster7_request_address[21:2], slice_address_low[7]}),

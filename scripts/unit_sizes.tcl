@@ -25,7 +25,7 @@ set owner_rules(quarry_mce) {
   {^node_header\[([0-9]+)\]} {u_drain_node 32 0}
   {^stage_data\[([0-9]+)\]} {u_drain_stage 256 2}
   {^stage_header\[([0-9]+)\]} {u_drain_stage 32 2}
-  {^core_reset_reg} quarry_mce
+  {^(core_reset|g_column\[[0-3]\]\.core_reset_copy)_reg} quarry_mce
 }
 
 # cells that the flow adds after synthesis

@@ -50,15 +50,16 @@ Slice figures come from run slice-10: stages to detailed routing by the flow of 
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, each for a reason from a sign-off report or a listed weakness, and each with a bench run (design review rows DR-23 and DR-24):
+The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb and a third after run top-9, each for a reason from a sign-off report or a listed weakness, and each with a bench run (design review rows DR-23 to DR-25):
 
 - `drain_ready` reaches flops only. Run top-8 missed setup by 238.8 ps at SS from `drain_ready` into the enable of the last merge node's clock gate. That node's clock gates now open on registered state, and `drain_ready` only selects whether its output register holds. Bench `+test=drain_toggle`.
 - The BIST done bits cross to `tck` from registers. A core reset in the middle of a run cleared the mask and the done bits at one edge, so their combinational mask could show a done bit of the voided run to the TAP. Bench `+test=bist_reset` (which cannot show the old glitch, since the simulations have no delays, and passes on both).
+- A reset register per column. In run top-9 the single `core_reset_reg` in the east region missed setup by 134.9 ps at SS on global-route wires at the reset pins of the slices. Each column now has its own copy (`g_column[0].core_reset_copy_reg` to `g_column[3].core_reset_copy_reg`), loaded from the synchronizer and kept in synthesis, for its two slices and its merge node. Bench `+test=core_reset` and the full bench. No layout has been built on it yet.
 
 ## Open
 
 - Slice IR drop. VDD 0.68% and VSS 0.71% against the slice's 0.4%, worst at the map's clock buffers in the channel west of the map. The grid fixes of this pass (a south halo of 1 um for the bank grid, an M6 pair at the north edge, M5 straps at 1.35 um over the map) took the drop from 0.95% and 1.22%. A grid change for the rows beside the map is committed but has not been run through the flow (below).
-- Top setup and hold. In top-9 `drain_ready` misses setup by 104.1 ps at SS into the 290 drain output registers, one mux level behind it, and `core_reset_reg`, one register for the reset pins of all eight slices, is next. Hold misses by 45.0 ps at FF from the AXI read address into `config_valid`. The reset needs a register per column, which is an RTL change, and the drain output registers need to stand together at the port with their buffer tree. The top's ECO, which had taken setup to -15.1 ps, stopped on GRT-0703 in the incremental global router, so top-9 has no ECO and keeps 274 pins over the slew limit.
+- Top setup and hold. In top-9 `drain_ready` misses setup by 104.1 ps at SS into the 290 drain output registers, one mux level behind it, and `core_reset_reg`, one register for the reset pins of all eight slices, is next. Hold misses by 45.0 ps at FF from the AXI read address into `config_valid`. The reset now has a register per column in the RTL, which no layout run has used yet, and the drain output registers still need to stand together at the port with their buffer tree. The top's ECO, which had taken setup to -15.1 ps, stopped on GRT-0703 in the incremental global router, so top-9 has no ECO and keeps 274 pins over the slew limit.
 - Top clock balance. After routing every port register lies within 50 ps of the mean at every corner, but the balance on global-route wires added delay buffers in three passes and raised the mean from 778 to 863 ps at SS while the slice pins stayed, which is what costs the paths into the slices. A trial that holds the mean is recorded in `runs/top_balance_diagnosis.rst` and is not in the flow.
 - Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
 - Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
