@@ -60,6 +60,28 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
 # scan flops
 stage_log "scan flops swapped: [swap_scan_flops scan_en $scan_exclude_patterns]"
 
+# Each column's reset register stands in the spine at its column, so that its wires to the column's slices
+# are short and the long wire from the synchronizer in the east region has a whole cycle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_column\[(\d)\]\.core_reset_copy_reg$} [string map {\\ ""} [$inst getName]] -> column]} {
+    dict set reset_registers $column $inst
+  }
+}
+if {[dict size $reset_registers] != 4} {
+  error "expected four column reset registers, found [dict size $reset_registers]"
+}
+dict for {column inst} $reset_registers {
+  set box [[lindex $slices $column] getBBox]
+  set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set region [odb::dbRegion_create $block reset_column_$column]
+  odb::dbBox_create $region [expr {round(($centre - 5.0) * $dbu)}] [expr {round(($spine_centre - 5.0) * $dbu)}] \
+    [expr {round(($centre + 5.0) * $dbu)}] [expr {round(($spine_centre + 5.0) * $dbu)}]
+  [odb::dbGroup_create $region reset_column_$column] addInst $inst
+}
+
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -88,6 +88,8 @@ set clock_leaf_reach 40.0
 # a BUFx2 ahead of a leaf buffer, at SS, as estimated before and after routing
 set clock_delay_placed 25.0
 set clock_delay_routed 45.0
+# a BUFx12 ahead of a column's two slices, at SS on global-route wires
+set clock_slice_routed 70.0
 
 proc clock_leaf_arrivals {clock corner} {
   set scale [sta::time_sta_ui 1.0]
@@ -361,7 +363,7 @@ proc balance_slice_clocks {arrivals goal step} {
 # Routed clock wires are slower than the placement estimate, and not alike in every branch, so every leaf
 # is brought to the routed mean from both sides, and the slice pins to that mean less the slice latency.
 proc balance_routed_clocks {} {
-  global clock_delay_routed
+  global clock_delay_routed clock_slice_routed
   set ::clock_delay_buffers 0
   set ::clock_slice_buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -378,7 +380,7 @@ proc balance_routed_clocks {} {
   lassign [balance_clock_leaves core_clk $mean $clock_delay_routed 1 -global_routing] added removed moved
   stage_log [format "core_clk rebalanced: %d leaf delay buffers added, %d removed, mean expected to move %+.1f ps" \
     $added $removed $moved]
-  set slices [balance_slice_clocks $slice_arrivals [expr {$mean + $moved - [slice_clock_latency]}] 40.0]
+  set slices [balance_slice_clocks $slice_arrivals [expr {$mean + $moved - [slice_clock_latency]}] $clock_slice_routed]
   return [expr {$added + $removed + $slices}]
 }
 
