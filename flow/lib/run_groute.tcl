@@ -41,8 +41,10 @@ if {[llength [info procs balance_routed_clocks]]} {
     route_overflow
     estimate_parasitics -global_routing
   }
-  # the port budgets count from the register nearest the mean, which the balance has moved
+  # the port budgets count from the register nearest the mean, which the balance has moved, and the
+  # parasitics are estimated again after the SDC, or the repairs stop on EST-0104
   read_constraints
+  estimate_parasitics -global_routing
 }
 
 # repair on global route parasitics
