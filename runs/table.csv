@@ -43,3 +43,5 @@ top-9,quarry_mce,route past the entry limits,-95.1,,-45.0,0,0,,,,,top_second_pas
 top-9,quarry_mce,eco stopped on GRT-0703; final from the routed database,-95.1,,-45.0,0,0,,,,,top_second_pass.rst
 slice-11,quarry_slice,global route with core M5 at 5.4 um (stopped in detailed route),1.5,,22.2,0,,,0.556,30600,,slice_grid_pitch.rst
 slice-11,quarry_slice,global route with core M5 at 2.7 um (trial build),5.9,,24.0,0,,,0.555,30553,,slice_grid_pitch.rst
+top-10 trial 2,quarry_mce,global route on interim slice views (full route each pass),-42.2,,-4.6,0,,,0.110,44108,,top_balance_trials.rst
+top-10 trial 3,quarry_mce,global route on interim slice views (incremental passes; rejected),-42.7,,-50.6,0,,,0.109,43620,,top_balance_trials.rst
