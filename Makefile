@@ -165,6 +165,7 @@ define handoff_block
 	@cp $(2)/$(1).lib $(HANDOFF)/$(1)/$(1)_ss.lib
 	@cp $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
 	@cp $(2)/$(1)_ss.spef $(2)/$(1)_tt.spef $(2)/$(1)_ff.spef $(HANDOFF)/$(1)/
+	@cp $(2)/$(1)_clock_ss.txt $(2)/$(1)_clock_tt.txt $(2)/$(1)_clock_ff.txt $(HANDOFF)/$(1)/
 	@for mode in func shift mbist; do \
 		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$(1) BLOCK=$(1) BUILD_DIR=$(2) SDC_FILES= \
 			$(OPENROAD) flow/lib/run_handoff.tcl > $(HANDOFF)/$(1)_$$mode.log 2>&1 \

@@ -35,6 +35,7 @@ File                                                         Content
 ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``            timing views, one corner per file, each written in its own session
 ``NAME.v``                                                   routed netlist without taps, fill and decap
 ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``         parasitics by corner
+``NAME_clock_ss.txt``, ``_tt.txt``, ``_ff.txt``              mean latency of the block's registers from its ``core_clk`` pin, by corner
 ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_mbist.sdc``    constraints of each mode, read onto the routed database and written out again
 ============================================================ ================================================================================
 
