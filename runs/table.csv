@@ -45,3 +45,6 @@ slice-11,quarry_slice,global route with core M5 at 5.4 um (stopped in detailed r
 slice-11,quarry_slice,global route with core M5 at 2.7 um (trial build),5.9,,24.0,0,,,0.555,30553,,slice_grid_pitch.rst
 top-10 trial 2,quarry_mce,global route on interim slice views (full route each pass),-42.2,,-4.6,0,,,0.110,44108,,top_balance_trials.rst
 top-10 trial 3,quarry_mce,global route on interim slice views (incremental passes; rejected),-42.7,,-50.6,0,,,0.109,43620,,top_balance_trials.rst
+slice-11,quarry_slice,detailed route on the 2.7 um core grid,21.9,,13.6,0,0,,,,,slice_grid_eco.rst
+slice-11,quarry_slice,eco stopped twice on DRT-1231 then kept 2597 violations,19.1,,7.1,,2597,,0.558,30703,,slice_grid_eco.rst
+slice-11,quarry_slice,sign-off on the routed database without the ECO: IR 0.27% / 0.27%,9.5,,4.2,0,0,4185.0,0.555,,,slice_grid_eco.rst
