@@ -48,3 +48,4 @@ top-10 trial 3,quarry_mce,global route on interim slice views (incremental passe
 slice-11,quarry_slice,detailed route on the 2.7 um core grid,21.9,,13.6,0,0,,,,,slice_grid_eco.rst
 slice-11,quarry_slice,eco stopped twice on DRT-1231 then kept 2597 violations,19.1,,7.1,,2597,,0.558,30703,,slice_grid_eco.rst
 slice-11,quarry_slice,sign-off on the routed database without the ECO: IR 0.27% / 0.27%,9.5,,4.2,0,0,4185.0,0.555,,,slice_grid_eco.rst
+top-10 trial 4,quarry_mce,global route on slice-11's routed views with per-column resets,-74.5,,-19.3,0,,,0.110,43984,,top_balance_trials.rst

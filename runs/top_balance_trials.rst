@@ -22,8 +22,31 @@ Each full route of the passes moved the slice pins by up to 40 ps and the mean b
 
 The slice pins' step was set to 70 ps, what one BUFx12 ahead of a column's two slices added in run 1 (the first setting, 40 ps, made the pins swing about their goal from pass to pass).
 
+Trial on slice-11's views
+-------------------------
+
+A fourth trial ran the top's stages to global routing from commit 69ca4cd, with the per-column reset registers, in a build outside the repository on views written from slice-11's routed database before its ECO (slice latency 274.1 ps at SS, 209.4 at TT, 172.0 at FF):
+
+.. code-block:: text
+
+   stage 04_place: worst setup slack -90.6 ps, tns -3361.2 ps, utilization 0.094, 37665 cells, 1.7% SLVT
+   stage 05_cts: SS setup -60.5 hold 11.4 ps, FF setup 159.9 hold 5.2 ps, core_clk ss latency 684.8 skew 48.4 ps
+   stage 06_groute: SS setup -74.5 hold -4.7 ps, FF setup 135.7 hold -19.3 ps, core_clk ss latency 759.6 skew 48.6 ps
+
+No path from a reset register is among the forty worst at SS, where top-9's ``core_reset_reg`` to the west slices had missed by 134.9 ps. The misses are now the scan inputs of the west slices and ``drain_ready``:
+
+.. code-block:: text
+
+   scan_in[2] (input)     u_slice0/scan_in[2] (quarry_slice)            -74.47
+   drain_ready (input)    drain_data[253]_reg/D (SDFHx1_ASAP7_75t_L)    -50.56
+   scan_in[4] (input)     u_slice1/scan_in[0] (quarry_slice)            -44.35
+
+The flow's constraints give a scan input 300 ps from the port to the slice pin, which a wire of about 600 um to ``u_slice0`` does not meet with repeaters. Hold at FF misses by 19.3 ps on a scan path between the drain stage and node registers and by 17.5 ps at the slices' ``cluster_request_ready`` pins.
+
 Open
 ----
 
 - The variation of the clock arrivals between global routes of the same placement was not explained. The clock nets are not held to their layers by the global router, which would account for it, but that was not checked.
-- Both runs miss the entry limit of detailed routing (-20 ps) on setup, so the top stays in ``ROUTE_PAST_ENTRY``.
+- Every trial misses the entry limit of detailed routing (-20 ps) on setup, so the top stays in ``ROUTE_PAST_ENTRY``.
+- The scan inputs of the west slices need either a larger share of the cycle in the flow's constraints, derived again in the plan, or a pipeline stage, which would change the scan chains.
+- No trial was routed in detail, and none ran the ECO, so the handling of ``GRT-0703`` in the top's ECO is untried.
