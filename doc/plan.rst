@@ -198,6 +198,8 @@ The north band carries most of the coalescer's half line to column B, the tracke
 
 Signals use M1 to M5. M6 carries the slice's grid and its supply pins, with M5 straps over the banks.
 
+The slice's share of the static drop is 0.4% of 0.63 V, 2.52 mV. At 45.5 mW over 15,000 um2 the 18 nm M1 and M2 rails set most of it, and the drop along a rail grows with the square of its length to the nearest strap. With the core's M5 pairs at 5.4 um, rows that end against a macro halo reached their first strap up to 4.6 um away, and the slice dropped 0.68% (VDD) and 0.71% (VSS). At 2.7 um every rail end lies within 2.7 um of a strap, and the slice drops 0.27% on both rails (runs slice-10 and slice-11). The pairs take about one M5 track in seven in the columns, and the global route kept no overflow.
+
 Top
 ~~~
 
