@@ -109,72 +109,25 @@ foreach net_name [dict keys $changed_nets] {
 global_route -end_incremental
 stage_log "$rerouted nets to reroute"
 
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the edits did not touch,
-# when a new cell was legalized against it. The cell then gets a padding of two sites, its neighbours are
-# legalized again around it, and the nets of every cell that moved lose their wires before the next try.
-# Only after three such rounds is every signal net routed again on the kept guides.
-proc clear_pin_access {inst} {
-  global design
-  set box [$inst getBBox]
-  set row [expr {round(0.27 * [$design getDbUnitsPerMicron])}]
-  set reach [expr {3 * [$design getDbUnitsPerMicron]}]
-  set movable [list $inst]
-  foreach other [$design getInsts] {
-    if {$other eq $inst || [$other getPlacementStatus] ne "PLACED" || [[$other getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box yMin] < [$box yMax] + $row && [$other_box yMax] > [$box yMin] - $row
-        && [$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
-      lappend movable $other
-    }
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the edits did not touch.
+# The nets on the pins it names then lose their wires and it runs once more. If that stops again, or either
+# run ends with violations (slice-11 held 2,597 from pass 5 to 64), every signal net loses its wires and is
+# routed again on the kept guides.
+proc drc_count {} {
+  if {![file exists [report_file eco_drc.rpt]]} {
+    return 0
   }
-  set before {}
-  foreach cell $movable {
-    dict set before $cell [$cell getLocation]
-  }
-  set locked {}
-  foreach cell [$design getInsts] {
-    if {[$cell getPlacementStatus] eq "PLACED" && $cell ni $movable} {
-      $cell setPlacementStatus LOCKED
-      lappend locked $cell
-    }
-  }
-  dpl::set_padding_inst $inst 2 2
-  detailed_placement
-  dpl::set_padding_inst $inst 0 0
-  foreach cell $locked {
-    $cell setPlacementStatus PLACED
-  }
-  set released 0
-  dict for {cell location} $before {
-    if {$cell ne $inst && [$cell getLocation] eq $location} {
-      continue
-    }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
-  }
-  stage_log "[$inst getName]: [expr {[llength $movable] - 1}] neighbours legalized again, $released nets lose their wires"
-  return $released
+  set channel [open [report_file eco_drc.rpt]]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
 }
 
-set route_log [report_file eco_route.log]
-set route_done 0
-for {set attempt 0} {$attempt < 3 && !$route_done} {incr attempt} {
-  file delete [report_file eco_drc.rpt]
-  if {![catch {tee -file $route_log eco_detailed_route} message]} {
-    set route_done 1
-    break
-  }
+proc release_pin_nets {route_log} {
+  global design
   set channel [open $route_log]
   set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  stage_log "detailed route stopped: $message"
   set released 0
   foreach {line pin_name} $pins {
     set pin [$design findITerm $pin_name]
@@ -184,28 +137,49 @@ for {set attempt 0} {$attempt < 3 && !$route_done} {incr attempt} {
     if {$pin eq "NULL"} {
       continue
     }
-    incr released [clear_pin_access [$pin getInst]]
+    foreach iterm [[$pin getInst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
   }
-  if {$released == 0} {
+  stage_log "[expr {[llength $pins] / 2}] pins without access, $released nets lose their wires"
+  return $released
+}
+
+set route_log [report_file eco_route.log]
+set route_done 0
+for {set attempt 0} {$attempt < 2 && !$route_done} {incr attempt} {
+  file delete [report_file eco_drc.rpt]
+  if {[catch {tee -file $route_log eco_detailed_route} message]} {
+    stage_log "detailed route stopped: $message"
+    if {[release_pin_nets $route_log] == 0} {
+      break
+    }
+    continue
+  }
+  set route_done 1
+  if {[drc_count] > 0} {
+    stage_log "detailed route ended with [drc_count] violations"
+    set route_done 0
     break
   }
 }
 if {!$route_done} {
-  stage_log "rerouting every signal net"
+  set released 0
   foreach net [$design getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr released
     }
   }
+  stage_log "$released signal nets routed again on the kept guides"
   file delete [report_file eco_drc.rpt]
-  eco_detailed_route
+  tee -file $route_log eco_detailed_route
 }
-set violations 0
-if {[file exists [report_file eco_drc.rpt]]} {
-  set channel [open [report_file eco_drc.rpt]]
-  set violations [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
+set violations [drc_count]
 stage_log "detailed route violations $violations"
 
 # the database is saved ahead of extraction, which drops the router's patches
