@@ -168,6 +168,20 @@ if {[llength $partial] > 0} {
   set failed 1
 }
 
+# The scan inputs' false path in func and mbist rests on the scan mux, so with it taken away no path from
+# scan_in may reach a register.
+if {$mode in {func mbist}} {
+  reset_path -from [get_ports scan_in*]
+  set scan_paths [find_timing_paths -from [get_ports scan_in*] -path_delay min_max -group_path_count 10]
+  if {[llength $scan_paths] > 0} {
+    puts "FAIL [llength $scan_paths] paths from scan_in in $mode, such as to [get_full_name [[lindex $scan_paths 0] pin]]"
+    set failed 1
+  } else {
+    puts "ok   no path from scan_in reaches a register in $mode at $corner"
+  }
+  set_false_path -from [get_ports scan_in*]
+}
+
 # port budgets against a register, and every register clocked
 if {$::env(DATA_KIND) eq "routed"} {
   foreach clock [lmap object [all_clocks] {get_name $object}] {
