@@ -148,18 +148,22 @@ if {$timing_mode eq "shift" || $timing_mode eq "flow"} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 }
 
-# scan inputs outside shift
+# scan ports outside shift
 if {$timing_mode eq "func" || $timing_mode eq "mbist"} {
   # scan_en is held low, so a scan input reaches only scan flops' SI pins, which the scan mux does not
   # select. The slice's timing view has no case analysis inside, and would time its scan_in pins at 1 ns.
   # Flat timing shows that no path from scan_in reaches a register in these modes.
   set_false_path -from [get_ports scan_in*]
+  # The tester samples scan_out only in shift, on the 10 ns scan clock (integration notes, scan), so the
+  # last flop of a chain is not timed to the port at 1 ns.
+  set_false_path -to [get_ports scan_out*]
 }
 
 if {$timing_mode eq "flow"} {
-  # A scan input carries data only in shift, on the 10 ns scan clock, so the flow gives its paths that
+  # The scan ports carry data only in shift, on the 10 ns scan clock, so the flow gives their paths that
   # cycle. Their hold check stays.
   set_max_delay 10000 -from [get_ports scan_in*]
+  set_max_delay 10000 -to [get_ports scan_out*]
 
   # scan_en switches between the shift and capture cycles of the 10 ns scan clock, so the flow gives its
   # paths that cycle. Their hold check stays.

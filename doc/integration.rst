@@ -99,7 +99,7 @@ Raw resets          ``core_rst_n``, ``cfg_rst_n``                            non
 TAP reset           ``trst_n``                                               none         1,000 ps at most for recovery
 =================== ======================================================== ============ =================================================
 
-The raw resets and ``trst_n`` have no hold or removal check. ``scan_in`` is timed in shift mode only, because in function and BIST ``scan_en`` is low and the scan inputs reach no register. Inside the block the slice keeps 580 ps of the cycle at its cluster pins and 550 ps at the pins that face the spine (design plan, Clock latency plan).
+The raw resets and ``trst_n`` have no hold or removal check. The scan ports are timed in shift mode only. In function and BIST ``scan_en`` is low, so the scan inputs reach no register, and ``scan_out`` must be sampled only while ``scan_en`` is high. Inside the block the slice keeps 580 ps of the cycle at its cluster pins and 550 ps at the pins that face the spine (design plan, Clock latency plan).
 
 Power
 -----

@@ -21,3 +21,4 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 eco_repair -hold -hold_margin $hold_margin -setup_margin 60 -verbose
 set_dont_use $delay_cells
+mend_hold 2 60.0

@@ -166,6 +166,20 @@ proc localize_clock_loads {clock reach} {
   return $added
 }
 
+# The drain port's output registers take drain_ready 550 ps into the cycle through a fan-out of 290 and one
+# mux level, while their outputs leave with over 200 ps to spare. Their leaves aim 30 ps after the goal,
+# which stays inside the 50 ps that a port register may stand from the mean.
+set drain_clock_offset 30.0
+proc leaf_offset {net} {
+  global drain_clock_offset
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match drain_* [[$iterm getInst] getName]]} {
+      return 0.0
+    }
+  }
+  return $drain_clock_offset
+}
+
 # Every leaf whose registers come early at SS is delayed by buffers ahead of its driver until it meets the
 # goal. A late leaf gives back the delay buffers of its own, and where it has none, the nearest branch
 # delay buffer above it goes once the leaves below that buffer are late on average. That evens out the
@@ -185,7 +199,7 @@ proc balance_clock_leaves {clock goal step rounds parasitics} {
     set branch_lags {}
     dict for {net times} $leaves {
       incr registers [llength $times]
-      set lag [expr {$goal - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      set lag [expr {$goal + [leaf_offset $net] - [tcl::mathop::+ {*}$times] / [llength $times]}]
       set driver [clock_driver $net]
       if {$driver eq ""} {
         continue
@@ -384,10 +398,57 @@ proc balance_routed_clocks {} {
   return [expr {$added + $removed + $slices}]
 }
 
+# Hold repair gives up on some endpoints (RSZ-0064), mostly scan inputs behind a later gated branch and
+# slice pins with the slice's own hold time. Each gets a small buffer ahead of its pin, one a round, while
+# setup at the pin keeps the margin and the 40 ps that the buffer adds at SS. A hold cell would add over
+# 150 ps at SS for 20 ps at FF.
+proc mend_hold {rounds setup_margin} {
+  global hold_mend_cell
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # the paths are read before any timing query, which frees them
+    set ends [lmap path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -sort_by_slack -slack_max 0.0] {get_full_name [$path pin]}]
+    set pins {}
+    foreach name [lsort -unique $ends] {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] > $setup_margin + 40.0} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach pin $pins {
+      set net [get_nets -of_objects $pin]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set name hold_mend_[incr ::hold_mend_buffers]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [list [microns $x] [microns $y]]
+      if {[llength $loads] == 1} {
+        insert_buffer -buffer_cell $hold_mend_cell -net $net -location $location -buffer_name $name \
+          -net_name ${name}_net
+      } else {
+        insert_buffer -buffer_cell $hold_mend_cell -net $net -load_pins [list $pin] -location $location \
+          -buffer_name $name -net_name ${name}_net
+      }
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  stage_log "hold: $added delay cells ahead of endpoints that repair left"
+  return $added
+}
+set hold_mend_buffers 0
+set hold_mend_cell BUFx2_ASAP7_75t_R
+
 # Hold buffers along the spine stopped the last incremental route of the global route stage on GRT-0116.
 # That route may congest, and the whole design is then routed again with the congestion iterations,
 # which stops the stage on any overflow left.
 proc route_repairs {} {
+  mend_hold 3 60.0
   global_route -end_incremental -allow_congestion
   route_overflow
 }
