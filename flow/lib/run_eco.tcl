@@ -107,12 +107,12 @@ foreach net_name [dict keys $changed_nets] {
   incr rerouted
 }
 global_route -end_incremental
-stage_log "$rerouted nets to reroute"
+stage_log "$rerouted nets changed by the edits"
 
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the edits did not touch.
-# The nets on the pins it names then lose their wires and it runs once more. If that stops again, or either
-# run ends with violations (slice-11 held 2,597 from pass 5 to 64), every signal net loses its wires and is
-# routed again on the kept guides.
+# Every signal net is routed again on the kept guides, in one detailed route. Routing only the changed
+# nets stopped on pins without an access point (DRT-1231) on cells that the edits had not touched, in
+# slice-8, slice-11 and slice-12, and a second detailed route in the same session held about 2,600
+# violations from its fourth pass to its last, both after a full release and after a partial one.
 proc drc_count {} {
   if {![file exists [report_file eco_drc.rpt]]} {
     return 0
@@ -123,62 +123,16 @@ proc drc_count {} {
   return $count
 }
 
-proc release_pin_nets {route_log} {
-  global design
-  set channel [open $route_log]
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set released 0
-  foreach {line pin_name} $pins {
-    set pin [$design findITerm $pin_name]
-    if {$pin eq "NULL"} {
-      set pin [$design findITerm [string map {\\ ""} $pin_name]]
-    }
-    if {$pin eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$pin getInst] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
-  }
-  stage_log "[expr {[llength $pins] / 2}] pins without access, $released nets lose their wires"
-  return $released
-}
-
-set route_log [report_file eco_route.log]
-set route_done 0
-for {set attempt 0} {$attempt < 2 && !$route_done} {incr attempt} {
-  file delete [report_file eco_drc.rpt]
-  if {[catch {tee -file $route_log eco_detailed_route} message]} {
-    stage_log "detailed route stopped: $message"
-    if {[release_pin_nets $route_log] == 0} {
-      break
-    }
-    continue
-  }
-  set route_done 1
-  if {[drc_count] > 0} {
-    stage_log "detailed route ended with [drc_count] violations"
-    set route_done 0
-    break
+set released 0
+foreach net [$design getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
   }
 }
-if {!$route_done} {
-  set released 0
-  foreach net [$design getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  }
-  stage_log "$released signal nets routed again on the kept guides"
-  file delete [report_file eco_drc.rpt]
-  tee -file $route_log eco_detailed_route
-}
+stage_log "$released signal nets routed again on the kept guides"
+file delete [report_file eco_drc.rpt]
+tee -file [report_file eco_route.log] eco_detailed_route
 set violations [drc_count]
 stage_log "detailed route violations $violations"
 
