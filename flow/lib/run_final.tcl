@@ -9,6 +9,36 @@ set ::clock_tree_built 1
 load_stage_corners 06_eco {SS FF}
 set_propagated_clock [all_clocks]
 
+# Drivers of nets still over the slew limit on the ECO's extraction take the next faster flavour, which has
+# the same footprint and pins, so that no wire moves. Slice-12's full reroute left four pins up to 333 ps.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/06_eco.spef
+}
+set faster {R L L SL}
+set swapped {}
+tee -quiet -variable slew_log {report_check_types -max_slew -violators -max_count 100000 -scenes {ss ff}}
+foreach line [split $slew_log "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    stage_log "$pin_name is over the slew limit without a cell driver"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[lsearch -exact $swapped [$inst getName]] >= 0} {
+    continue
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem tag]} {
+    stage_log "[$inst getName] drives $pin_name over the slew limit and has no faster flavour"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stem[dict get $faster $tag]]
+  lappend swapped [$inst getName]
+}
+stage_log "[llength $swapped] drivers of nets over the slew limit take a faster flavour"
+
 # fill of every threshold flavour, no decap, since decap placed after routing can break spacing to the wires
 set fill_cells {}
 foreach tag $vt_tags {
