@@ -114,3 +114,21 @@ Slice-10 in top-9
    FAIL flat hold in func at FF: worst slack -43.0 ps at config_valid[3]_reg/D
 
 The setup miss is the ``drain_ready`` path that the top's own sign-off also misses (-104.1 ps there, whose budget counts from the top's registers alone). The FF hold miss is the top's own ``config_valid`` path. Shift and mbist were not run on this pair.
+
+Scan inputs in func and mbist
+-----------------------------
+
+The top's constraints (commit 96ce423 and after) give the scan inputs no setup or hold check in func and mbist. The flat script now takes that exception away in those modes and lists every endpoint of a path from ``scan_in``. Its first form asked for no path at all, and failed on the placed databases of slice-12 and the top (22 paths, such as to ``access_strobe[1]_reg/SI``), since OpenSTA keeps an SI pin's setup and hold checks whatever the SE pin holds, although their ``when`` conditions need SE high. The check now requires each endpoint to be an SI pin whose SE pin the case analysis holds at 0:
+
+.. code-block:: text
+
+   ok   40 endpoints from scan_in in func at SS, each an SI pin with SE held at 0
+   ok   40 endpoints from scan_in in func at FF, each an SI pin with SE held at 0
+
+With ``scan_en`` held at 1 instead of 0 in a scratch copy of the constraints, the same data fails it, as it must:
+
+.. code-block:: text
+
+   FAIL 40 paths from scan_in in func reach a pin that is not a deselected SI, such as access_strobe[1]_reg/SI
+
+Both runs were on placed databases with estimated parasitics (``make flat-timing`` before the top was routed), so their setup and hold figures are not results.

@@ -168,16 +168,28 @@ if {[llength $partial] > 0} {
   set failed 1
 }
 
-# The scan inputs' false path in func and mbist rests on the scan mux, so with it taken away no path from
-# scan_in may reach a register.
+# The scan inputs' false path in func and mbist rests on the scan mux. With it taken away, every path from
+# scan_in must end at a scan flop's SI pin whose SE pin the case analysis holds at 0, since such a flop
+# samples SI only with SE high. OpenSTA keeps the SI checks whatever SE holds.
 if {$mode in {func mbist}} {
-  reset_path -from [get_ports scan_in*]
-  set scan_paths [find_timing_paths -from [get_ports scan_in*] -path_delay min_max -group_path_count 10]
-  if {[llength $scan_paths] > 0} {
-    puts "FAIL [llength $scan_paths] paths from scan_in in $mode, such as to [get_full_name [[lindex $scan_paths 0] pin]]"
+  unset_path_exceptions -from [get_ports scan_in*]
+  set ends [lmap path [find_timing_paths -from [get_ports scan_in*] -path_delay min_max -group_path_count 1000 \
+    -endpoint_path_count 1] {get_full_name [$path pin]}]
+  set selected {}
+  foreach end [lsort -unique $ends] {
+    set cell [file dirname $end]
+    if {[file tail $end] ne "SI" || [sta::pin_sim_logic_value [get_pins $cell/SE]] ne "0"} {
+      lappend selected $end
+    }
+  }
+  if {[llength $ends] == 0} {
+    puts "FAIL no path from scan_in found in $mode, so the scan mux was not checked"
+    set failed 1
+  } elseif {[llength $selected] > 0} {
+    puts "FAIL [llength $selected] paths from scan_in in $mode reach a pin that is not a deselected SI, such as [lindex $selected 0]"
     set failed 1
   } else {
-    puts "ok   no path from scan_in reaches a register in $mode at $corner"
+    puts "ok   [llength [lsort -unique $ends]] endpoints from scan_in in $mode at $corner, each an SI pin with SE held at 0"
   }
   set_false_path -from [get_ports scan_in*]
 }
