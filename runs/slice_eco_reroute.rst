@@ -48,3 +48,31 @@ Setup and hold stayed within 1.5 ps of the routed database before the edits (SS 
    stage 06_final: SS setup 21.5 hold 15.1 ps, FF setup 184.7 hold 7.6 ps, core_clk ss latency 420.9 skew 26.1 ps
 
 The views stage then wrote a mean register latency of 277.7 ps at SS, 212.6 ps at TT and 174.9 ps at FF (slice-11's routed database before its ECO: 274.1, 209.4 and 172.0 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/quarry_slice.toml -j 6 --record`` on the build of ``make final-slice`` at commit 4273e4e, with the rows ``quarry_slice:electrical`` and ``quarry_mce:levels`` taken off the pending list (a first run with them still there failed only on "nothing fails under the pending row"):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS quarry_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== =================== =================== ===================
+Figure                              slice-10            slice-11, no ECO    slice-12
+=================================== =================== =================== ===================
+Setup / hold, worst mode and corner +2.4 / +5.0 ps      +9.5 / +4.2 ps      +12.6 / +7.6 ps
+Pins over the 320 ps slew limit     0                   172 at SS           0
+Static IR drop, VDD / VSS           0.68% / 0.71%       0.27% / 0.27%       0.27% / 0.27%
+Virus power                         45.5 mW             45.5 mW             45.6 mW
+core_clk skew, port skew            41 ps, within 50    33.2 ps, 15.1 ps    27.4 ps, 16.5 ps
+Cell area                           4,212.6 um2         4,185.0 um2         4,204.8 um2
+Mutants, lines, branches            29 of 30            29 of 30            29 of 30, 100%, 99.7%
+=================================== =================== =================== ===================
+
+The one surviving mutant is the tracker's ``entry_valid[1]`` in the notify merge, listed with its reasoning in ``runs/function_checks.rst``. The IR figure rests on the SRAMs' abstract power models and is an estimate. ``signoff run --release`` was not run on the slice.

@@ -49,3 +49,9 @@ slice-11,quarry_slice,detailed route on the 2.7 um core grid,21.9,,13.6,0,0,,,,,
 slice-11,quarry_slice,eco stopped twice on DRT-1231 then kept 2597 violations,19.1,,7.1,,2597,,0.558,30703,,slice_grid_eco.rst
 slice-11,quarry_slice,sign-off on the routed database without the ECO: IR 0.27% / 0.27%,9.5,,4.2,0,0,4185.0,0.555,,,slice_grid_eco.rst
 top-10 trial 4,quarry_mce,global route on slice-11's routed views with per-column resets,-74.5,,-19.3,0,,,0.110,43984,,top_balance_trials.rst
+slice-12,quarry_slice,eco (incremental then full release in one session): 2600 violations,,,,,2600,,,,,slice_eco_reroute.rst
+slice-12,quarry_slice,eco (every signal net in one detailed route),21.5,,7.6,0,0,,0.558,30703,,slice_eco_reroute.rst
+top-10 trial 5,quarry_mce,global route on slice-11's routed views with scan constraints,-35.8,,-20.2,0,,,0.111,44416,,top_balance_trials.rst
+top-10 trial 6,quarry_mce,global route as trial 5 with drain clock offset and hold mend,-36.3,,-15.4,0,,,0.111,44389,,top_balance_trials.rst
+slice-12,quarry_slice,sign-off: SIGNOFF PASS,12.6,,7.6,0,0,4204.8,0.558,,,slice_eco_reroute.rst
+top-11,quarry_mce,global route on slice-12's views (make final-top),-20.7,,-16.8,0,,,0.111,44685,,

@@ -50,3 +50,33 @@ Open
 - Every trial misses the entry limit of detailed routing (-20 ps) on setup, so the top stays in ``ROUTE_PAST_ENTRY``.
 - The scan inputs of the west slices need either a larger share of the cycle in the flow's constraints, derived again in the plan, or a pipeline stage, which would change the scan chains.
 - No trial was routed in detail, and none ran the ECO, so the handling of ``GRT-0703`` in the top's ECO is untried.
+
+Trials on slice-11's views with the scan and drain changes
+----------------------------------------------------------
+
+Two more trials ran the top's stages from the floorplan to global routing in a build outside the repository, on views written from slice-11's routed database (274.1 ps at SS), six threads.
+
+Trial 5 (commit 96ce423) gave the scan inputs the 10 ns scan cycle in the flow's constraints. ``scan_in`` left the worst list, and the tree stage read SS setup -1.1 ps. Global routing then read:
+
+.. code-block:: text
+
+   stage 06_groute: SS setup -35.8 hold -11.0 ps, FF setup 123.4 hold -20.2 ps, core_clk ss latency 762.2 skew 58.0 ps
+   u_slice0/scan_out[0] (quarry_mce)    scan_out[0] (output)                  -35.84
+   drain_ready (input)                  drain_data[230]_reg/D (SDFHx1_ASAP7_75t_L)  -15.78
+   cluster5_request_ready (input)       u_slice5/cluster_request_ready (quarry_slice)  -20.17   (hold, FF)
+   u_drain_stage2.output_first_reg/QN   node_data[504]_reg/SI                  -19.46   (hold, FF)
+
+Hold repair reported 842 endpoints and ended with ``RSZ-0064`` at -20.4 ps. The endpoints it left had over 700 ps of setup slack (scan paths between the drain stages, which a later gated branch captures) or over 100 ps (the slices' ``cluster_request_ready``, where the slice's view asks 126.5 ps of hold at FF). A small buffer ahead of each such pin, placed by script, took FF hold from -19.5 to -1.7 ps on that database; hold cells added over 150 ps at SS and broke setup at the slice pins. ``drain_ready`` missed because the budget counts from the reference register's late clock (825 ps at SS with the 5% derate) while the drain output registers capture on their early clock (707 ps), with no common path credited, so the 290-register fan-out has about 300 ps.
+
+Trial 6 (commit fa1cf4c) added the buffer ahead of each hold endpoint that repair leaves, timed ``scan_out`` like ``scan_in``, and aimed the drain output registers' clock leaves 30 ps after the mean:
+
+.. code-block:: text
+
+   stage 05_cts: SS setup 8.8 hold 7.5 ps, FF setup 155.8 hold -19.3 ps, core_clk ss latency 684.6 skew 45.5 ps
+   stage: hold: 31 delay cells ahead of endpoints that repair left
+   stage 06_groute: SS setup -36.3 hold 12.5 ps, FF setup 128.8 hold -15.4 ps, core_clk ss latency 778.8 skew 87.1 ps
+   u_drain_node4.grant_reg/QN           node_data[1103]_reg/D                  -36.31
+   drain_ready (input)                  drain_data[255]_reg/D                  -6.82
+   access_write_reg/QN                  config_write[3]_reg/D                  -15.41   (hold, FF)
+
+``drain_ready`` rose from -15.8 to -6.8 ps. The worst paths are now inside the tree (node 4's grant into its 290 output registers) and hold between configuration registers, after the last full global route of the stage raised the skew from 45.5 to 87.1 ps. The trial's detailed route was stopped after its first pass to free the cores for the run of record.
