@@ -4,13 +4,13 @@ Quarry-MCE is the memory-content capture engine of the emulator compute chip. It
 
 ![routed slice](runs/pictures/quarry_slice_routed.png)
 
-The routed slice (run slice-11, before its ECO) on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
+The routed slice (run slice-12, after its ECO) on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
 
 ## State
 
-The design is **not signed off**. The slice stands on the 56% outline of the specification. With its core M5 straps at half pitch (run slice-11) it meets its IR share, 0.27% on both rails against 0.4%, but that run's ECO did not finish, so its routed database misses slew at 172 pins and `make final-slice` stops at the ECO. Slice-10, on the earlier grid, passed everything but IR. The top was last built on slice-10 (run top-9) and misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-12, the slice of `make final-slice` at commit 4273e4e on the 56% outline, with its core M5 straps at half pitch (IR 0.27% on both rails against 0.4%) and an ECO that routes every signal net again in one detailed route. The top has not been signed off on that slice. Its run top-11 (`make final-top` at commit 8060eb1, on slice-12's views) reached global routing at -20.7 ps of setup at SS and -16.8 ps of hold at FF and was being routed in detail when these figures were written. The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
 
-Slice figures come from run slice-10 where the table names it: stages to detailed routing by the flow of commit 0b5ad1d, its ECO, final stage and views by `make final-slice` at commit 27616e7, and `signoff run --record` on that database. Slice-11 figures come from `make final-slice` at commit 808ee67 up to detailed routing, and from a full `signoff run` on that routed database, finished by the flow's final-stage and GDS scripts outside `make` because the ECO had stopped (`runs/slice_grid_eco.rst`). Top figures come from run top-9 where the table names it: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit 2f4c2c5 passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Slice figures come from run slice-12 where the table names it: `make final-slice` at commits 8e4c6cb (stages to detailed routing, the same database as slice-11), 4d56bca (ECO) and 4273e4e (final stage, GDS and views), and `signoff run --record` on that build (`runs/slice_eco_reroute.rst`). Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-9 where the table names it: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit 2f4c2c5 passed `.ci/run` with an empty HOME (9 of 9 steps); CI has not been run on the later commits. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,16 +22,16 @@ Slice figures come from run slice-10 where the table names it: stages to detaile
 | Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | slice-10 |
 | Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,339 | top-9 |
 | Slice outline | at most 15,000 um2 | 14,971 um2 (140 x 106.92 um) | slice-10 sign-off |
-| Slice utilization | 56% | 55.9% after the ECO (48.6% placed) | slice-10 stage log |
-| Setup and hold, every mode, slice | not negative | +2.4 ps / +5.0 ps; +9.5 ps / +4.2 ps before the ECO | slice-10 sign-off; slice-11 sign-off |
-| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | slice-10 sign-off, slack |
-| Port registers within 50 ps of the mean clock, slice | every corner | all within (15.1 ps in slice-11) | slice-10 and slice-11 sign-off, clocks |
-| Clock-pin slew at TT, slice | at most 60 ps | within | slice-10 sign-off, clocks |
-| Slew, slice | at most 320 ps | within; 172 pins over at SS, worst 447.7 ps, without the ECO, missed | slice-10 sign-off; slice-11 sign-off |
-| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate); 0.68% and 0.71% on the earlier grid | slice-11 sign-off; slice-10 sign-off |
-| Virus power, slice | | 45.5 mW (estimate) | slice-10 and slice-11 sign-off |
-| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-10 and slice-11 sign-off |
-| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-11 sign-off |
+| Slice utilization | 56% | 55.8% after the ECO (48.6% placed) | slice-12 stage log |
+| Setup and hold, every mode, slice | not negative | +12.6 ps / +7.6 ps | slice-12 sign-off |
+| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | slice-12 sign-off, slack |
+| Port registers within 50 ps of the mean clock, slice | every corner | all within (16.5 ps) | slice-12 sign-off, clocks |
+| Clock-pin slew at TT, slice | at most 60 ps | within (37.7 ps) | slice-12 sign-off, clocks |
+| Slew, slice | at most 320 ps | within (worst 316.4 ps) | slice-12 sign-off |
+| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate); 0.68% and 0.71% on the earlier grid | slice-12 sign-off; slice-10 sign-off |
+| Virus power, slice | | 45.6 mW (estimate) | slice-12 sign-off |
+| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-12 sign-off |
+| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-12 sign-off |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-9 floorplan |
 | Setup and hold, every mode, top | not negative | -104.1 ps setup at SS at `drain_ready`, -45.0 ps hold at FF, missed (finished without its ECO) | top-9 sign-off |
 | Port registers within 50 ps of the mean clock, top | every corner | all 296 within, widest -32.6 ps at SS | top-9, `make clock-report` |
@@ -43,7 +43,7 @@ Slice figures come from run slice-10 where the table names it: stages to detaile
 | Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 11.4 mV, VSS 14.4 mV with the bump table on top-8's database | `runs/top_grid.rst` |
 | Virus power, die | | 372.4 mW (estimate) | top-8 sign-off |
 | SLVT share, slice / top | at most 35% | 9.7% / 5.0% | `make slvt-share` on slice-10, top-9 |
-| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-10 |
+| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `scripts/sram_power.py` on slice-12's sign-off |
 | Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `make scan-sim` on slice-10, top-9 |
 | Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_slice11_*.png` (slice-11), `ir_signoff_top_*.png` (top-8) | `scripts/ir_map.py` |
 | Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-9's synthesis, with its bad twin |
@@ -54,17 +54,20 @@ The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb and
 
 - `drain_ready` reaches flops only. Run top-8 missed setup by 238.8 ps at SS from `drain_ready` into the enable of the last merge node's clock gate. That node's clock gates now open on registered state, and `drain_ready` only selects whether its output register holds. Bench `+test=drain_toggle`.
 - The BIST done bits cross to `tck` from registers. A core reset in the middle of a run cleared the mask and the done bits at one edge, so their combinational mask could show a done bit of the voided run to the TAP. Bench `+test=bist_reset` (which cannot show the old glitch, since the simulations have no delays, and passes on both).
-- A reset register per column. In run top-9 the single `core_reset_reg` in the east region missed setup by 134.9 ps at SS on global-route wires at the reset pins of the slices. Each column now has its own copy (`g_column[0].core_reset_copy_reg` to `g_column[3].core_reset_copy_reg`), loaded from the synchronizer and kept in synthesis, for its two slices and its merge node. Bench `+test=core_reset` and the full bench. No layout has been built on it yet.
+- A reset register per column. In run top-9 the single `core_reset_reg` in the east region missed setup by 134.9 ps at SS on global-route wires at the reset pins of the slices. Each column now has its own copy (`g_column[0].core_reset_copy_reg` to `g_column[3].core_reset_copy_reg`), loaded from the synchronizer and kept in synthesis, for its two slices and its merge node. Bench `+test=core_reset` and the full bench. Run top-11 is the first layout built on it.
+
+## Constraints after the freeze
+
+The top's scan ports are timed in shift mode only. In func and mbist `scan_en` is held low, so a scan input reaches only SI pins that the scan mux does not select, and `scan_out` is sampled only in shift (integration notes). The slice's timing view has no case analysis inside, so without the exception its scan pins were timed at 1 ns across 600 um of the die. In the flow's own mode they get the 10 ns scan cycle, with their hold checks kept. `make flat-timing` shows, with the exception taken away, that every path from `scan_in` ends at an SI pin whose SE is held at 0 (`runs/flat_timing.rst`).
 
 ## Open
 
-- Slice ECO on the half-pitch grid. In slice-11 the ECO's detailed route stopped twice on DRT-1231 at pins it had not touched, and the third route kept 2,597 violations from its fifth pass to its 64th, so `make final-slice` stops there and the routed database misses slew at 172 pins. The next attempt should release every signal net at the first stop and route on the kept guides (`runs/slice_grid_eco.rst`).
-- Top setup and hold. In top-9 `drain_ready` misses setup by 104.1 ps at SS into the 290 drain output registers, one mux level behind it, and `core_reset_reg`, one register for the reset pins of all eight slices, is next. Hold misses by 45.0 ps at FF from the AXI read address into `config_valid`. The reset now has a register per column, held in the spine at its column, and in a trial of the top's stages on slice-11's routed views no reset path was among the worst (`runs/top_balance_trials.rst`). The drain output registers still need to stand together at the port with their buffer tree, and `scan_in` misses its 300 ps share in the flow's constraints on the way to the west slices. The top's ECO, which had taken setup to -15.1 ps, stopped on GRT-0703 in the incremental global router, so top-9 has no ECO and keeps 274 pins over the slew limit.
-- Top clock balance. In top-9 the balance on global-route wires raised the mean from 778 to 863 ps at SS while the slice pins stayed. The flow now balances from both sides, places the slice pins at the top's mean less the slice's own mean latency (which the slice's views stage writes), and reads the SDC again after the balance (commits 0606012 to d88f64c). Trials on interim slice views held the mean within 30 ps over the passes, but each full global route still moves the clock arrivals by up to 40 ps (`runs/top_balance_trials.rst`). None of this has reached a routed top.
+- Top timing. Run top-11 is the first top on the final slice's views built by `make`. At global routing it reads -20.7 ps of setup at SS, from the grant register of drain node 4 into its 290 output registers, and -16.8 ps of hold at FF, from `drain_ready` into the drain output registers and between configuration registers. The flow now gives the scan ports the 10 ns scan cycle, and they are not timed in func and mbist (see Constraints below). The drain output registers are clocked 30 ps after the mean, which took `drain_ready`'s setup from -15.8 to -6.8 ps in a trial but moved the miss to hold. Each port path loses about 10% of the top's 760 ps insertion delay to the 5% derate, since the budget counts from a reference register's clock with no common path credited, and that sets both misses. The top's insertion delay is the open cause. The top was routed past its entry limits (`ROUTE_PAST_ENTRY` stays in the Makefile), and its ECO now routes every signal net again, as the slice's does, which no top run has finished yet (`runs/top_balance_trials.rst`).
+- Top clock balance. Each full global route of the same placement still moves the clock arrivals, so the skew after the stage's last route rose to 76.1 ps in top-11 while the balance had left the registers within 33 to 52 ps of the mean.
 - Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
 - Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
-- The top was routed past its entry limits (`ROUTE_PAST_ENTRY` in the Makefile). Its stages ran from the Makefile's stage scripts, with the slice views taken from slice-10's routed database before its ECO up to detailed routing, and its sign-off left out DRC, mutants and coverage. `make signoff` from a clean checkout has not been run on this state.
-- The slice's utilization check reads the placed database (48.6% in slice-10 and slice-11), before the tree and repairs, while the 56% of the specification is met after the ECO (55.9% in slice-10).
+- `make signoff` from a clean checkout has not been run on this state, and top-9's sign-off left out DRC, mutants and coverage.
+- The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
 
