@@ -75,4 +75,13 @@ Cell area                           4,212.6 um2         4,185.0 um2         4,20
 Mutants, lines, branches            29 of 30            29 of 30            29 of 30, 100%, 99.7%
 =================================== =================== =================== ===================
 
-The one surviving mutant is the tracker's ``entry_valid[1]`` in the notify merge, listed with its reasoning in ``runs/function_checks.rst``. The IR figure rests on the SRAMs' abstract power models and is an estimate. ``signoff run --release`` was not run on the slice.
+The one surviving mutant is the tracker's ``entry_valid[1]`` in the notify merge, listed with its reasoning in ``runs/function_checks.rst``. The IR figure rests on the SRAMs' abstract power models and is an estimate.
+
+With nothing pending at the slice, ``signoff run signoff/quarry_slice.toml -j 6 --release`` was then run on the same build at commit 6b60c2d (working tree, not a clean checkout):
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is not the release of the design, which needs the top and a clean checkout.

@@ -8,7 +8,7 @@ The routed slice (run slice-12, after its ECO) on its 140 x 106.92 um outline: b
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-12, the slice of `make final-slice` at commit 4273e4e on the 56% outline, with its core M5 straps at half pitch (IR 0.27% on both rails against 0.4%) and an ECO that routes every signal net again in one detailed route. The top has not been signed off on that slice. Its run top-11 (`make final-top` started at commit 4273e4e, on slice-12's views) reached global routing at -20.7 ps of setup at SS and -16.8 ps of hold at FF and was being routed in detail when these figures were written. The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-12, the slice of `make final-slice` at commit 4273e4e on the 56% outline, with its core M5 straps at half pitch (IR 0.27% on both rails against 0.4%) and an ECO that routes every signal net again in one detailed route. `signoff run --release` on the same build also gives SIGNOFF PASS. The top has not been signed off on that slice. Its run top-11 (`make final-top` started at commit 4273e4e, on slice-12's views) reached global routing at -20.7 ps of setup at SS and -16.8 ps of hold at FF and was being routed in detail when these figures were written. The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
 
 Slice figures come from run slice-12 where the table names it: `make final-slice` at commits 8e4c6cb (stages to detailed routing, the same database as slice-11), 4d56bca (ECO) and 4273e4e (final stage, GDS and views), and `signoff run --record` on that build (`runs/slice_eco_reroute.rst`). Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-9 where the table names it: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
