@@ -69,3 +69,16 @@ Run ir-split-2 on the routed top
 
 The VDD drop sits in the row of cells along the spine's north edge, next to the north slices, from x 150 to 550 um (the pictures above are now those of this run), and the sign-off IR check of top-8 shows the same row (195 mV at its virus power). The grid analysis reports all VDD shapes connected, so the row is fed, but only from far away. It has not yet been traced which vias the row lost when the spine grew from 30 to 34 um.
 
+
+Run ir-split-3 on top-11
+------------------------
+
+``scripts/ir_split.sh`` was run on the newest database of top-11 at the time, its clock tree stage (``05_cts.odb``), with the bump table and the grid halo of ``runs/top_grid.rst``, and the placed slice of slice-12:
+
+.. code-block:: text
+
+   virus estimate: slice 42.54 mW each, top logic 35.33 mW, total 375.6 mW, analysed at 1.25 times (469.6 mW)
+   ok   VDD worst drop 8.74 mV, 1.39% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+   ok   VSS worst drop 13.30 mV, 2.11% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+
+Both rails meet the split. The pictures in ``runs/pictures`` are still those of ir-split-2, and the run was not repeated on a routed top, whose repairs add cells but no grid.

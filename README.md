@@ -40,7 +40,7 @@ Slice figures come from run slice-12 where the table names it: `make final-slice
 | BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-9 sign-off, gatesim |
 | DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | LVS, equivalence, gatesim and crossings pass; DRC not run on top-9 | top-9 sign-off |
 | Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 31.0%, VSS 5.4% (estimate, top-8 grid), missed | top-8 sign-off |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 11.4 mV, VSS 14.4 mV with the bump table on top-8's database | `runs/top_grid.rst` |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 8.74 mV, VSS 13.30 mV | top-11 tree stage, `scripts/ir_split.sh` (`runs/ir_split.rst`) |
 | Virus power, die | | 372.4 mW (estimate) | top-8 sign-off |
 | SLVT share, slice / top | at most 35% | 9.7% / 5.0% | `make slvt-share` on slice-10, top-9 |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `scripts/sram_power.py` on slice-12's sign-off |
