@@ -54,4 +54,6 @@ slice-12,quarry_slice,eco (every signal net in one detailed route),21.5,,7.6,0,0
 top-10 trial 5,quarry_mce,global route on slice-11's routed views with scan constraints,-35.8,,-20.2,0,,,0.111,44416,,top_balance_trials.rst
 top-10 trial 6,quarry_mce,global route as trial 5 with drain clock offset and hold mend,-36.3,,-15.4,0,,,0.111,44389,,top_balance_trials.rst
 slice-12,quarry_slice,sign-off: SIGNOFF PASS,12.6,,7.6,0,0,4204.8,0.558,,,slice_eco_reroute.rst
-top-11,quarry_mce,global route on slice-12's views (make final-top),-20.7,,-16.8,0,,,0.111,44685,,
+top-11,quarry_mce,global route on slice-12's views (make final-top),-20.7,,-16.8,0,,,0.111,44685,,top_third_pass.rst
+top-11,quarry_mce,detailed route (past the entry limits) on slice-12's views,-58.2,,-33.1,0,0,,,,,top_third_pass.rst
+top-11,quarry_mce,eco: edits done then stopped in its full reroute at the session's end,-13.4,,-3.2,,,,,,,top_third_pass.rst

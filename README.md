@@ -8,7 +8,7 @@ The routed slice (run slice-12, after its ECO) on its 140 x 106.92 um outline: b
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-12, the slice of `make final-slice` at commit 4273e4e on the 56% outline, with its core M5 straps at half pitch (IR 0.27% on both rails against 0.4%) and an ECO that routes every signal net again in one detailed route. `signoff run --release` on the same build also gives SIGNOFF PASS. The top has not been signed off on that slice. Its run top-11 (`make final-top` started at commit 4273e4e, on slice-12's views) reached global routing at -20.7 ps of setup at SS and -16.8 ps of hold at FF and was being routed in detail when these figures were written. The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-12, the slice of `make final-slice` at commit 4273e4e on the 56% outline, with its core M5 straps at half pitch (IR 0.27% on both rails against 0.4%) and an ECO that routes every signal net again in one detailed route. `signoff run --release` on the same build also gives SIGNOFF PASS. The top has not been signed off on that slice. Its run top-11 (`make final-top` started at commit 4273e4e, on slice-12's views) routed to 0 violations past its entry limits, with -58.2 ps of setup at SS and -33.1 ps of hold at FF on its extraction, and its ECO was stopped in its full reroute at the end of the session (`runs/top_third_pass.rst`). The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
 
 Slice figures come from run slice-12 where the table names it: `make final-slice` at commits 8e4c6cb (stages to detailed routing, the same database as slice-11), 4d56bca (ECO) and 4273e4e (final stage, GDS and views), and `signoff run --record` on that build (`runs/slice_eco_reroute.rst`). Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-9 where the table names it: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -62,7 +62,7 @@ The top's scan ports are timed in shift mode only. In func and mbist `scan_en` i
 
 ## Open
 
-- Top timing. Run top-11 is the first top on the final slice's views built by `make`. At global routing it reads -20.7 ps of setup at SS, from the grant register of drain node 4 into its 290 output registers, and -16.8 ps of hold at FF, from `drain_ready` into the drain output registers and between configuration registers. The flow now gives the scan ports the 10 ns scan cycle, and they are not timed in func and mbist (see Constraints below). The drain output registers are clocked 30 ps after the mean, which took `drain_ready`'s setup from -15.8 to -6.8 ps in a trial but moved the miss to hold. Each port path loses about 10% of the top's 760 ps insertion delay to the 5% derate, since the budget counts from a reference register's clock with no common path credited, and that sets both misses. The top's insertion delay is the open cause. The top was routed past its entry limits (`ROUTE_PAST_ENTRY` stays in the Makefile), and its ECO now routes every signal net again, as the slice's does, which no top run has finished yet (`runs/top_balance_trials.rst`).
+- Top timing. Run top-11 is the first top on the final slice's views built by `make`. At global routing it reads -20.7 ps of setup at SS, from the grant register of drain node 4 into its 290 output registers, and -16.8 ps of hold at FF, from `drain_ready` into the drain output registers and between configuration registers. Routed and extracted it reads -58.2 ps and -33.1 ps on the same kinds of path, and its ECO's repairs reached about -13 ps and -3 ps on estimated wires before the full reroute, which takes about two hours on eight threads, was stopped. The flow now gives the scan ports the 10 ns scan cycle, and they are not timed in func and mbist (see Constraints below). The drain output registers are clocked 30 ps after the mean, which took `drain_ready`'s setup from -15.8 to -6.8 ps in a trial but moved the miss to hold. Each port path loses about 10% of the top's 760 ps insertion delay to the 5% derate, since the budget counts from a reference register's clock with no common path credited, and that sets both misses. The top's insertion delay is the open cause. The top was routed past its entry limits (`ROUTE_PAST_ENTRY` stays in the Makefile), and its ECO now routes every signal net again, as the slice's does, which no top run has finished yet (`runs/top_balance_trials.rst`).
 - Top clock balance. Each full global route of the same placement still moves the clock arrivals, so the skew after the stage's last route rose to 76.1 ps in top-11 while the balance had left the registers within 33 to 52 ps of the mean.
 - Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
 - Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
