@@ -152,7 +152,7 @@ if {$timing_mode eq "shift" || $timing_mode eq "flow"} {
 if {$timing_mode eq "func" || $timing_mode eq "mbist"} {
   # scan_en is held low, so a scan input reaches only scan flops' SI pins, which the scan mux does not
   # select. The slice's timing view has no case analysis inside, and would time its scan_in pins at 1 ns.
-  # Flat timing shows that no path from scan_in reaches a register in these modes.
+  # Flat timing shows that every path from scan_in ends at such an SI pin in these modes.
   set_false_path -from [get_ports scan_in*]
   # The tester samples scan_out only in shift, on the 10 ns scan clock (integration notes, scan), so the
   # last flop of a chain is not timed to the port at 1 ns.
