@@ -43,6 +43,8 @@ module quarry_drain_merge #(
   logic         skid_valid_next;
   logic         main_clock;
   logic         skid_clock;
+  logic [289:0] input0_beat;
+  logic [289:0] input1_beat;
   logic [289:0] incoming_beat;
   logic [287:0] main_beat;
   logic [289:0] next_beat;
@@ -50,7 +52,8 @@ module quarry_drain_merge #(
 
   // selected input
   assign incoming = (input0_valid && input0_ready) || (input1_valid && input1_ready);
-  assign incoming_beat = grant ? {input1_first, input1_last, input1_header, input1_data} : {input0_first, input0_last, input0_header, input0_data};
+  assign input0_beat = {input0_first, input0_last, input0_header, input0_data};
+  assign input1_beat = {input1_first, input1_last, input1_header, input1_data};
   assign incoming_last = grant ? input1_last : input0_last;
   assign granted_valid = grant ? input1_valid : input0_valid;
   assign other_valid = grant ? input0_valid : input1_valid;
@@ -91,7 +94,33 @@ module quarry_drain_merge #(
     .gated_clock (skid_clock)
   );
 
-  assign next_beat = skid_valid ? skid_beat : incoming_beat;
+  // The grant and the skid's valid flag each select all 290 bits of a beat. Each group of 29 bits takes
+  // both selects from registers of its own, loaded as grant and skid_valid are and kept apart in synthesis,
+  // so that no select net spans the node's registers: one register drove 290 mux selects across the spine
+  // and set the top's worst setup path after routing.
+  localparam int SELECT_GROUPS = 10;
+  localparam int GROUP_BITS = 29;
+
+  logic [SELECT_GROUPS-1:0] grant_copy;
+  logic [SELECT_GROUPS-1:0] skid_valid_copy;
+
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        grant_copy[group] <= 1'b0;
+        skid_valid_copy[group] <= 1'b0;
+      end else begin
+        grant_copy[group] <= grant_next;
+        skid_valid_copy[group] <= skid_valid_next;
+      end
+    end
+
+    assign incoming_beat[group*GROUP_BITS +: GROUP_BITS] = grant_copy[group]
+      ? input1_beat[group*GROUP_BITS +: GROUP_BITS] : input0_beat[group*GROUP_BITS +: GROUP_BITS];
+    assign next_beat[group*GROUP_BITS +: GROUP_BITS] = skid_valid_copy[group]
+      ? skid_beat[group*GROUP_BITS +: GROUP_BITS] : incoming_beat[group*GROUP_BITS +: GROUP_BITS];
+  end
 
   always_ff @(posedge main_clock) begin
     if (!PORT_NODE || main_free) begin
@@ -142,6 +171,10 @@ module quarry_drain_merge #(
 
   // skid register never overwritten
   assert property (@(posedge core_clk) disable iff (core_reset) !incoming || !skid_valid);
+
+  // every select copy follows its register
+  assert property (@(posedge core_clk) disable iff (core_reset)
+    grant_copy == {SELECT_GROUPS{grant}} && skid_valid_copy == {SELECT_GROUPS{skid_valid}});
 
   // no switch inside a packet
   assert property (@(posedge core_clk) disable iff (core_reset) !in_packet || grant == $past(grant));
