@@ -26,6 +26,9 @@ module quarry_drain_merge #(
   output logic         occupied
 );
 
+  localparam int SELECT_GROUPS = 10;
+  localparam int GROUP_BITS = 29;
+
   logic         grant;
   logic         grant_next;
   logic         in_packet;
@@ -34,21 +37,12 @@ module quarry_drain_merge #(
   logic         other_valid;
   logic         incoming;
   logic         incoming_last;
-  logic         main_free;
-  logic         main_load;
-  logic         skid_load;
-  logic         main_enable;
-  logic         skid_enable;
-  logic         skid_valid;
-  logic         skid_valid_next;
-  logic         main_clock;
-  logic         skid_clock;
+  logic         next_ready;
   logic [289:0] input0_beat;
   logic [289:0] input1_beat;
   logic [289:0] incoming_beat;
-  logic [287:0] main_beat;
-  logic [289:0] next_beat;
-  logic [289:0] skid_beat;
+
+  logic [SELECT_GROUPS-1:0] grant_copy;
 
   // selected input
   assign incoming = (input0_valid && input0_ready) || (input1_valid && input1_ready);
@@ -68,80 +62,217 @@ module quarry_drain_merge #(
     end
   end
 
-  // output register with skid
-  assign main_free = !output_valid || output_ready;
-  assign main_load = main_free && (skid_valid || incoming);
-  assign skid_load = incoming && !main_free;
-  assign skid_valid_next = (skid_valid || incoming) && !main_free;
-
-  // At the drain port output_ready arrives late in the cycle and must reach no clock gate. There both gates
-  // open on registered state alone (the skid's on every beat that meets a full output register), and
-  // output_ready only selects whether the output register holds.
-  assign main_enable = PORT_NODE ? skid_valid || incoming : main_load;
-  assign skid_enable = PORT_NODE ? incoming && output_valid : skid_load;
-
-  quarry_clock_gate u_main_gate (
-    .clock       (core_clk),
-    .enable      (main_enable),
-    .test_enable (scan_en),
-    .gated_clock (main_clock)
-  );
-
-  quarry_clock_gate u_skid_gate (
-    .clock       (core_clk),
-    .enable      (skid_enable),
-    .test_enable (scan_en),
-    .gated_clock (skid_clock)
-  );
-
-  // The grant and the skid's valid flag each select all 290 bits of a beat. Each group of 29 bits takes
-  // both selects from registers of its own, loaded as grant and skid_valid are and kept apart in synthesis,
-  // so that no select net spans the node's registers: one register drove 290 mux selects across the spine
-  // and set the top's worst setup path after routing.
-  localparam int SELECT_GROUPS = 10;
-  localparam int GROUP_BITS = 29;
-
-  logic [SELECT_GROUPS-1:0] grant_copy;
-  logic [SELECT_GROUPS-1:0] skid_valid_copy;
-
-  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select
+  // The grant selects all 290 bits of a beat. Each group of 29 bits takes it from a register of its own,
+  // loaded as grant is and kept apart in synthesis, so that no select net spans the node's registers: one
+  // register drove 290 mux selects across the spine and set the top's worst setup path after routing.
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_grant
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
         grant_copy[group] <= 1'b0;
-        skid_valid_copy[group] <= 1'b0;
       end else begin
         grant_copy[group] <= grant_next;
-        skid_valid_copy[group] <= skid_valid_next;
       end
     end
 
     assign incoming_beat[group*GROUP_BITS +: GROUP_BITS] = grant_copy[group]
       ? input1_beat[group*GROUP_BITS +: GROUP_BITS] : input0_beat[group*GROUP_BITS +: GROUP_BITS];
-    assign next_beat[group*GROUP_BITS +: GROUP_BITS] = skid_valid_copy[group]
-      ? skid_beat[group*GROUP_BITS +: GROUP_BITS] : incoming_beat[group*GROUP_BITS +: GROUP_BITS];
   end
 
-  always_ff @(posedge main_clock) begin
-    if (!PORT_NODE || main_free) begin
+  if (!PORT_NODE) begin : g_skid
+    // output register with skid
+    logic         main_free;
+    logic         main_load;
+    logic         skid_load;
+    logic         skid_valid;
+    logic         skid_valid_next;
+    logic         main_clock;
+    logic         skid_clock;
+    logic [287:0] main_beat;
+    logic [289:0] next_beat;
+    logic [289:0] skid_beat;
+    logic [SELECT_GROUPS-1:0] skid_valid_copy;
+
+    assign main_free = !output_valid || output_ready;
+    assign main_load = main_free && (skid_valid || incoming);
+    assign skid_load = incoming && !main_free;
+    assign skid_valid_next = (skid_valid || incoming) && !main_free;
+    assign next_ready = !skid_valid_next;
+
+    quarry_clock_gate u_main_gate (
+      .clock       (core_clk),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clock (main_clock)
+    );
+
+    quarry_clock_gate u_skid_gate (
+      .clock       (core_clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clock (skid_clock)
+    );
+
+    // the skid's valid flag selects all 290 bits too, and is copied by group as the grant is
+    for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+          skid_valid_copy[group] <= 1'b0;
+        end else begin
+          skid_valid_copy[group] <= skid_valid_next;
+        end
+      end
+
+      assign next_beat[group*GROUP_BITS +: GROUP_BITS] = skid_valid_copy[group]
+        ? skid_beat[group*GROUP_BITS +: GROUP_BITS] : incoming_beat[group*GROUP_BITS +: GROUP_BITS];
+    end
+
+    always_ff @(posedge main_clock) begin
       main_beat <= next_beat[287:0];
     end
-  end
 
-  // The framing flags are reset so that the drain never shows an unknown
-  // first or last flag, which the header and data may do before the first beat.
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      output_first <= 1'b0;
-      output_last <= 1'b0;
-    end else if (main_load) begin
-      output_first <= next_beat[289];
-      output_last <= next_beat[288];
+    // The framing flags are reset so that the drain never shows an unknown
+    // first or last flag, which the header and data may do before the first beat.
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        output_first <= 1'b0;
+        output_last <= 1'b0;
+      end else if (main_load) begin
+        output_first <= next_beat[289];
+        output_last <= next_beat[288];
+      end
     end
-  end
 
-  always_ff @(posedge skid_clock) begin
-    skid_beat <= incoming_beat;
+    always_ff @(posedge skid_clock) begin
+      skid_beat <= incoming_beat;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        output_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else begin
+        output_valid <= !main_free || skid_valid || incoming;
+        skid_valid <= skid_valid_next;
+      end
+    end
+
+    assign {output_header, output_data} = main_beat;
+    assign occupied = output_valid || skid_valid;
+
+    // skid register never overwritten
+    assert property (@(posedge core_clk) disable iff (core_reset) !incoming || !skid_valid);
+
+    // every select copy follows its register
+    assert property (@(posedge core_clk) disable iff (core_reset)
+      grant_copy == {SELECT_GROUPS{grant}} && skid_valid_copy == {SELECT_GROUPS{skid_valid}});
+  end else begin : g_buffer
+    // At the drain port output_ready arrives late in the cycle. The node holds up to two beats in two
+    // entries that are written in turn and read in turn, and the port shows the entry that the read
+    // pointer names. A beat is written on registered state alone and never moves between entries, so
+    // output_ready reaches only the pointer, the count and the readies, all registers, and no clock
+    // gate or data register.
+    logic         drain;
+    logic         write_pointer;
+    logic         read_pointer;
+    logic [1:0]   count;
+    logic [1:0]   count_next;
+    logic         entry0_clock;
+    logic         entry1_clock;
+    logic [287:0] entry0_beat;
+    logic [287:0] entry1_beat;
+    logic [1:0]   entry0_flags;
+    logic [1:0]   entry1_flags;
+    logic [289:0] entry0_full;
+    logic [289:0] entry1_full;
+    logic [289:0] shown_beat;
+    logic [SELECT_GROUPS-1:0] read_copy;
+
+    assign drain = output_valid && output_ready;
+    assign count_next = count + {1'b0, incoming} - {1'b0, drain};
+    assign next_ready = count_next != 2'd2;
+
+    quarry_clock_gate u_entry0_gate (
+      .clock       (core_clk),
+      .enable      (incoming && !write_pointer),
+      .test_enable (scan_en),
+      .gated_clock (entry0_clock)
+    );
+
+    quarry_clock_gate u_entry1_gate (
+      .clock       (core_clk),
+      .enable      (incoming && write_pointer),
+      .test_enable (scan_en),
+      .gated_clock (entry1_clock)
+    );
+
+    always_ff @(posedge entry0_clock) begin
+      entry0_beat <= incoming_beat[287:0];
+    end
+
+    always_ff @(posedge entry1_clock) begin
+      entry1_beat <= incoming_beat[287:0];
+    end
+
+    // The framing flags are reset so that the drain never shows an unknown
+    // first or last flag, which the header and data may do before the first beat.
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        entry0_flags <= 2'b00;
+        entry1_flags <= 2'b00;
+      end else if (incoming) begin
+        if (write_pointer) begin
+          entry1_flags <= incoming_beat[289:288];
+        end else begin
+          entry0_flags <= incoming_beat[289:288];
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        count <= 2'd0;
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        output_valid <= 1'b0;
+      end else begin
+        count <= count_next;
+        write_pointer <= write_pointer ^ incoming;
+        read_pointer <= read_pointer ^ drain;
+        output_valid <= count_next != 2'd0;
+      end
+    end
+
+    // the read pointer selects all 290 bits at the port, and is copied by group as the grant is
+    assign entry0_full = {entry0_flags, entry0_beat};
+    assign entry1_full = {entry1_flags, entry1_beat};
+
+    for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+          read_copy[group] <= 1'b0;
+        end else begin
+          read_copy[group] <= read_pointer ^ drain;
+        end
+      end
+
+      assign shown_beat[group*GROUP_BITS +: GROUP_BITS] = read_copy[group]
+        ? entry1_full[group*GROUP_BITS +: GROUP_BITS] : entry0_full[group*GROUP_BITS +: GROUP_BITS];
+    end
+
+    assign {output_first, output_last, output_header, output_data} = shown_beat;
+    assign occupied = output_valid;
+
+    // no beat is written into a full buffer, and the entry shown is never the one written while it is held
+    assert property (@(posedge core_clk) disable iff (core_reset) !(incoming && count == 2'd2));
+    assert property (@(posedge core_clk) disable iff (core_reset)
+      write_pointer == (read_pointer ^ count[0]) && output_valid == (count != 2'd0));
+
+    // every select copy follows its register
+    assert property (@(posedge core_clk) disable iff (core_reset)
+      grant_copy == {SELECT_GROUPS{grant}} && read_copy == {SELECT_GROUPS{read_pointer}});
   end
 
   // the readies are registered, so the grant is decided one cycle ahead
@@ -149,32 +280,18 @@ module quarry_drain_merge #(
     if (core_reset) begin
       grant <= 1'b0;
       in_packet <= 1'b0;
-      output_valid <= 1'b0;
-      skid_valid <= 1'b0;
       input0_ready <= 1'b0;
       input1_ready <= 1'b0;
     end else begin
       grant <= grant_next;
       in_packet <= in_packet_next;
-      output_valid <= !main_free || skid_valid || incoming;
-      skid_valid <= skid_valid_next;
-      input0_ready <= !skid_valid_next && !grant_next;
-      input1_ready <= !skid_valid_next && grant_next;
+      input0_ready <= next_ready && !grant_next;
+      input1_ready <= next_ready && grant_next;
     end
   end
 
-  assign {output_header, output_data} = main_beat;
-  assign occupied = output_valid || skid_valid;
-
   // one input at a time
   assert property (@(posedge core_clk) disable iff (core_reset) !(input0_ready && input1_ready));
-
-  // skid register never overwritten
-  assert property (@(posedge core_clk) disable iff (core_reset) !incoming || !skid_valid);
-
-  // every select copy follows its register
-  assert property (@(posedge core_clk) disable iff (core_reset)
-    grant_copy == {SELECT_GROUPS{grant}} && skid_valid_copy == {SELECT_GROUPS{skid_valid}});
 
   // no switch inside a packet
   assert property (@(posedge core_clk) disable iff (core_reset) !in_packet || grant == $past(grant));
