@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan, and DR-23 to DR-25, found in sign-off reports, changed the RTL. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+The plan was reviewed before design work by reading it against the requirements. Each reviewer worked concrete cases through it and reported only faults that could be shown with a failing case. A second round of cases (DR-17 to DR-22) was worked through the plan and the interface specification later. Every fault below changed the plan, and DR-23 to DR-27, found in sign-off reports, changed the RTL. The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,13 @@ The plan was reviewed before design work by reading it against the requirements.
      - One register in the east region drives the ``core_reset`` pins of all eight slices, so its wire to the west columns ends in a slice's input budget. Run top-9 missed setup by 134.9 ps at SS on global-route wires at the slices' reset pins.
      - Each column has its own reset register, loaded from ``core_reset_root`` and kept apart in synthesis, for its two slices and its merge node. The east register keeps the other top units. Every register still sees the reset one cycle after the synchronizer, and the long wire now runs between two top registers.
      - ``core_reset``, every other bench run, top sign-off timing
+   * - DR-26
+     - serious
+     - Each merge node's grant and skid valid flag select all 290 bits of a beat, so one register drives 290 mux selects spread along the spine. Run top-11 missed setup by 58.2 ps at SS after routing from ``u_drain_node4.grant_reg`` and by 52.7 ps from ``u_drain_node6.grant_reg``.
+     - Each 29-bit group of the beat takes its selects from registers of its own, loaded with the same next value and kept apart in synthesis. The single registers still drive the node's control.
+     - every bench run (an assertion compares each copy with its register), top sign-off timing
+   * - DR-27
+     - serious
+     - With the DR-23 fix, ``drain_ready`` still reaches 288 hold selects through a buffer tree. Its path must fit between a hold bound of about 110 ps (the drain registers' clock lead and the derate on 740 ps of insertion) and a setup bound of about 320 ps, and the spread of the buffer tree left no room: top-11's ECO ended at -3.2 ps of hold at ``drain_header[15]_reg`` with setup at its limit.
+     - The port node holds two beats in two entries written and read in turn, and the port shows the entry that its read pointer names. A beat never moves between entries, so ``drain_ready`` reaches only the read pointer and its copies, the count and the readies. Each 29-bit group of the port takes its select from its own copy of the read pointer. The drain latency and the page time are unchanged.
+     - ``drain_toggle``, ``backpressure``, ``virus`` (drain page time), assertions on the count and pointers, top sign-off timing

@@ -50,11 +50,13 @@ Slice figures come from run slice-12 where the table names it: `make final-slice
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb and a third after run top-9, each for a reason from a sign-off report or a listed weakness, and each with a bench run (design review rows DR-23 to DR-25):
+The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, a third after run top-9 and two more after run top-11, each for a reason from a sign-off report or a listed weakness, and each with a bench run (design review rows DR-23 to DR-27):
 
 - `drain_ready` reaches flops only. Run top-8 missed setup by 238.8 ps at SS from `drain_ready` into the enable of the last merge node's clock gate. That node's clock gates now open on registered state, and `drain_ready` only selects whether its output register holds. Bench `+test=drain_toggle`.
 - The BIST done bits cross to `tck` from registers. A core reset in the middle of a run cleared the mask and the done bits at one edge, so their combinational mask could show a done bit of the voided run to the TAP. Bench `+test=bist_reset` (which cannot show the old glitch, since the simulations have no delays, and passes on both).
 - A reset register per column. In run top-9 the single `core_reset_reg` in the east region missed setup by 134.9 ps at SS on global-route wires at the reset pins of the slices. Each column now has its own copy (`g_column[0].core_reset_copy_reg` to `g_column[3].core_reset_copy_reg`), loaded from the synchronizer and kept in synthesis, for its two slices and its merge node. Bench `+test=core_reset` and the full bench. Run top-11 is the first layout built on it.
+- Select copies in the merge nodes (commit 39b76a5). In run top-11 the grant register of a merge node drove 290 mux selects along the spine and missed setup by 58.2 ps at SS after routing. Each 29-bit group of a beat now takes the grant, and in the inner nodes the skid's valid flag, from a register of its own, loaded with the same next value and kept in synthesis. An assertion compares every copy with its register in every bench run.
+- A two-entry output buffer at the drain port (commit 296f52a). With the earlier fix `drain_ready` still reached 288 hold selects through a buffer tree, whose spread left no room between its setup and hold bounds in top-11's ECO. The port node now writes its two entries in turn and shows the one that its read pointer names, so `drain_ready` reaches only the pointer and its copies, the count and the readies. The drain latency and page time are unchanged. Bench `+test=drain_toggle`, `+test=backpressure` and `+test=virus`, with assertions on the count and pointers.
 
 ## Constraints after the freeze
 
