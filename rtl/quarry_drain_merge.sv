@@ -173,10 +173,11 @@ module quarry_drain_merge #(
     // pointer names. A beat is written on registered state alone and never moves between entries, so
     // output_ready reaches only the pointer, the count and the readies, all registers, and no clock
     // gate or data register.
-    logic         drain;
     logic         write_pointer;
     logic         read_pointer;
     logic [1:0]   count;
+    logic [1:0]   count_kept;
+    logic [1:0]   count_taken;
     logic [1:0]   count_next;
     logic         entry0_clock;
     logic         entry1_clock;
@@ -189,9 +190,12 @@ module quarry_drain_merge #(
     logic [289:0] shown_beat;
     logic [SELECT_GROUPS-1:0] read_copy;
 
-    assign drain = output_valid && output_ready;
-    assign count_next = count + {1'b0, incoming} - {1'b0, drain};
-    assign next_ready = count_next != 2'd2;
+    // Every register that output_ready reaches takes it as the last select, between two next values made
+    // from registered state, so that its path in the node can be a single gate deep.
+    assign count_kept = count + {1'b0, incoming};
+    assign count_taken = count_kept - {1'b0, output_valid};
+    assign count_next = output_ready ? count_taken : count_kept;
+    assign next_ready = output_ready ? count_taken != 2'd2 : count_kept != 2'd2;
 
     quarry_clock_gate u_entry0_gate (
       .clock       (core_clk),
@@ -239,8 +243,8 @@ module quarry_drain_merge #(
       end else begin
         count <= count_next;
         write_pointer <= write_pointer ^ incoming;
-        read_pointer <= read_pointer ^ drain;
-        output_valid <= count_next != 2'd0;
+        read_pointer <= output_ready ? read_pointer ^ output_valid : read_pointer;
+        output_valid <= output_ready ? count_taken != 2'd0 : count_kept != 2'd0;
       end
     end
 
@@ -254,7 +258,7 @@ module quarry_drain_merge #(
         if (core_reset) begin
           read_copy[group] <= 1'b0;
         end else begin
-          read_copy[group] <= read_pointer ^ drain;
+          read_copy[group] <= output_ready ? read_pointer ^ output_valid : read_pointer;
         end
       end
 
