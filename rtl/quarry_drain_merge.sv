@@ -28,6 +28,8 @@ module quarry_drain_merge #(
 
   localparam int SELECT_GROUPS = 10;
   localparam int GROUP_BITS = 29;
+  localparam int PORT_GROUP_BITS = 16;
+  localparam int PORT_GROUPS = 19;
 
   logic         grant;
   logic         grant_next;
@@ -188,7 +190,7 @@ module quarry_drain_merge #(
     logic [289:0] entry0_full;
     logic [289:0] entry1_full;
     logic [289:0] shown_beat;
-    logic [SELECT_GROUPS-1:0] read_copy;
+    logic [PORT_GROUPS-1:0] read_copy;
 
     // Every register that output_ready reaches takes it as the last select, between two next values made
     // from registered state, so that its path in the node can be a single gate deep.
@@ -248,11 +250,15 @@ module quarry_drain_merge #(
       end
     end
 
-    // the read pointer selects all 290 bits at the port, and is copied by group as the grant is
+    // The read pointer selects all 290 bits at the port, and is copied by group as the grant is. The
+    // groups are of 16 bits, since the port's output paths start at these copies and have 450 ps.
     assign entry0_full = {entry0_flags, entry0_beat};
     assign entry1_full = {entry1_flags, entry1_beat};
 
-    for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select
+    for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_select
+      localparam int LOW = group * PORT_GROUP_BITS;
+      localparam int WIDTH = 290 - LOW < PORT_GROUP_BITS ? 290 - LOW : PORT_GROUP_BITS;
+
       (* keep *)
       always_ff @(posedge core_clk) begin
         if (core_reset) begin
@@ -262,8 +268,7 @@ module quarry_drain_merge #(
         end
       end
 
-      assign shown_beat[group*GROUP_BITS +: GROUP_BITS] = read_copy[group]
-        ? entry1_full[group*GROUP_BITS +: GROUP_BITS] : entry0_full[group*GROUP_BITS +: GROUP_BITS];
+      assign shown_beat[LOW +: WIDTH] = read_copy[group] ? entry1_full[LOW +: WIDTH] : entry0_full[LOW +: WIDTH];
     end
 
     assign {output_first, output_last, output_header, output_data} = shown_beat;
@@ -276,7 +281,7 @@ module quarry_drain_merge #(
 
     // every select copy follows its register
     assert property (@(posedge core_clk) disable iff (core_reset)
-      grant_copy == {SELECT_GROUPS{grant}} && read_copy == {SELECT_GROUPS{read_pointer}});
+      grant_copy == {SELECT_GROUPS{grant}} && read_copy == {PORT_GROUPS{read_pointer}});
   end
 
   // the readies are registered, so the grant is decided one cycle ahead

@@ -166,20 +166,6 @@ proc localize_clock_loads {clock reach} {
   return $added
 }
 
-# The drain port's output registers take drain_ready 550 ps into the cycle through a fan-out of 290 and one
-# mux level, while their outputs leave with over 200 ps to spare. Their leaves aim 30 ps after the goal,
-# which stays inside the 50 ps that a port register may stand from the mean.
-set drain_clock_offset 30.0
-proc leaf_offset {net} {
-  global drain_clock_offset
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match drain_* [[$iterm getInst] getName]]} {
-      return 0.0
-    }
-  }
-  return $drain_clock_offset
-}
-
 # Every leaf whose registers come early at SS is delayed by buffers ahead of its driver until it meets the
 # goal. A late leaf gives back the delay buffers of its own, and where it has none, the nearest branch
 # delay buffer above it goes once the leaves below that buffer are late on average. That evens out the
@@ -199,7 +185,7 @@ proc balance_clock_leaves {clock goal step rounds parasitics} {
     set branch_lags {}
     dict for {net times} $leaves {
       incr registers [llength $times]
-      set lag [expr {$goal + [leaf_offset $net] - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      set lag [expr {$goal - [tcl::mathop::+ {*}$times] / [llength $times]}]
       set driver [clock_driver $net]
       if {$driver eq ""} {
         continue
