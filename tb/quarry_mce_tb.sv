@@ -189,6 +189,9 @@ package quarry_mce_bench;
     longint toggle_ready_cycles;
     longint toggle_idle_cycles;
 
+    // drain_ready flipped late in every cycle
+    bit drain_probe;
+
     // notifies placed at fixed offsets from the acknowledge edge
     int probe_slice;
     int probe_offset [$];
@@ -219,6 +222,24 @@ package quarry_mce_bench;
       if (drain_hold_low) return 1;
       return capture_running && freeze_fell && cycle < freeze_fall_edge + drain_hold_after_freeze;
     endfunction
+
+    // a record counts as ready once its last word has had time to reach the banks
+    function bit every_slice_ready(longint cycle);
+      for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) return 0;
+      return 1;
+    endfunction
+
+    // drain_ready is sampled by registers alone, so flipping it late in the cycle moves no drain output
+    task drain_ready_probe();
+      logic valid = ports.drain_valid;
+      logic [321:0] beat = {ports.drain_first, ports.drain_last, ports.drain_header, ports.drain_data};
+      ports.drain_ready = !ports.drain_ready;
+      #(quarter_period / 4.0);
+      if (ports.drain_valid !== valid ||
+          (valid === 1'b1 && {ports.drain_first, ports.drain_last, ports.drain_header, ports.drain_data} !== beat))
+        fail("drain outputs followed a late change of drain_ready");
+      ports.drain_ready = !ports.drain_ready;
+    endtask
 
     // cluster model
     function int latency_for(int s);
@@ -613,20 +634,19 @@ package quarry_mce_bench;
 
       // drain
       model.drain_step(cycle, ports.drain_valid, ports.drain_ready, ports.drain_data, ports.drain_header, ports.drain_first, ports.drain_last,
-                       core_checking, drain_ready_percent >= 100 && !drain_held_low(cycle));
+                       core_checking);
       if (model.packet_starts.size() > packet_ready_edge.size()) begin
-        bit all_ready = 1;
-        for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) all_ready = 0;
         packet_ready_edge.push_back(cycle);
-        packet_all_ready.push_back(all_ready);
+        packet_all_ready.push_back(every_slice_ready(cycle));
       end
 
-      if (core_checking && capture_running && cycle < drain_toggle_until && ports.drain_ready) begin
-        bit all_ready = 1;
-        for (int s = 0; s < 8; s++) if (model.slices[s].ready_records(cycle, 30) == 0) all_ready = 0;
-        if (all_ready) begin
-          toggle_ready_cycles++;
-          if (!ports.drain_valid) toggle_idle_cycles++;
+      // a beat on every cycle with drain_ready high while every slice has a record ready, under any drain_ready pattern
+      if (core_checking && capture_running && ports.drain_ready && (!ports.drain_valid || cycle < drain_toggle_until) &&
+          every_slice_ready(cycle)) begin
+        if (cycle < drain_toggle_until) toggle_ready_cycles++;
+        if (!ports.drain_valid) begin
+          if (cycle < drain_toggle_until) toggle_idle_cycles++;
+          else fail("drain_ready high with every slice ready, and no beat");
         end
       end
 
@@ -918,10 +938,11 @@ package quarry_mce_bench;
           return;
         end
       end while (!status[4]);
-      for (int s = 0; s < 8; s++) begin
-        int allowed = drain_ready_percent >= 100 ? 0 : 1;
-        if (capture_mask[s] && model.slices[s].records.size() > allowed)
-          fail($sformatf("capture DONE while slice %0d still holds %0d records", s, model.slices[s].records.size()));
+      if (!model.drained(capture_mask)) begin
+        for (int s = 0; s < 8; s++)
+          if (capture_mask[s] && model.slices[s].records.size() != 0)
+            $display("slice %0d still holds %0d records", s, model.slices[s].records.size());
+        fail($sformatf("capture DONE before its last beat left the drain port (packet open %0b)", model.packet_open));
       end
       if (status[0] || status[1] || status[2]) fail($sformatf("CAPTURE_STATUS %h with DONE set", status));
       if (!freeze_fell) fail("capture DONE before freeze_request fell");
@@ -1114,6 +1135,24 @@ package quarry_mce_bench;
       return real'(interval_sum) / real'(intervals);
     endfunction
 
+    // Every eight packets in a row with every slice ready hold one packet of each slice. Under back-pressure
+    // the tree only fills up some packets after the last slice became ready, so a run may ask for that many
+    // earlier packets with every slice ready too.
+    function int check_rotation(longint window_start, longint window_end, int lead);
+      int checked = 0;
+      for (int i = lead; i + 8 <= packet_ready_edge.size(); i++) begin
+        bit all_ready = 1;
+        bit [7:0] seen = '0;
+        for (int j = i - lead; j < i + 8; j++)
+          if (!packet_all_ready[j] || packet_ready_edge[j] < window_start || packet_ready_edge[j] > window_end) all_ready = 0;
+        if (!all_ready) continue;
+        for (int j = i; j < i + 8; j++) seen[model.packet_slices[j]] = 1;
+        if (seen != 8'hff) fail($sformatf("packets %0d to %0d with every slice ready cover slices %b", i, i + 7, seen));
+        checked++;
+      end
+      return checked;
+    endfunction
+
     task test_virus();
       bit [127:0] pattern_a = 128'h3c5a96e10f87c3a55aa5c33c69f01e2d;
       bit [127:0] pattern_c = pattern_a ^ {8{16'h00ff}};
@@ -1160,15 +1199,7 @@ package quarry_mce_bench;
       end
 
       drain_mean = drain_page_mean(window_start, window_end);
-      for (int i = 0; i + 8 <= packet_ready_edge.size(); i++) begin
-        bit all_ready = 1;
-        bit [7:0] seen = '0;
-        for (int j = i; j < i + 8; j++) begin
-          if (!packet_all_ready[j] || packet_ready_edge[j] > window_end) all_ready = 0;
-          seen[model.packet_slices[j]] = 1;
-        end
-        if (all_ready && seen != 8'hff) fail($sformatf("packets %0d to %0d with every slice ready cover slices %b", i, i + 7, seen));
-      end
+      void'(check_rotation(window_start, window_end, 0));
       $display("FIGURE virus_start_ns %0.1f", time_of(window_start));
       $display("FIGURE virus_end_ns %0.1f", time_of(window_end));
       $display("FIGURE slice_page_cycles %0.2f", slowest);
@@ -2091,10 +2122,13 @@ package quarry_mce_bench;
 
     task test_drain_toggle();
       longint window_start;
+      longint rotation_start;
+      int rotations;
       real drain_mean;
       watchdog_cycles = 100000;
       power_on();
       quiet_traffic();
+      drain_probe = 1;
       for (int s = 0; s < 8; s++) begin
         set_descriptor(s, 0, 300 * s + 20, 16, 2);
         set_descriptor(s, 1, 5000 + 200 * s, 6, s % 3);
@@ -2108,6 +2142,7 @@ package quarry_mce_bench;
       // toggling from the start, then random for the rest of the capture
       drain_ready_percent = 45;
       drain_toggle_until = edge_count + 2500;
+      rotation_start = edge_count;
       start_capture(8'hff);
       finish_capture();
 
@@ -2123,6 +2158,9 @@ package quarry_mce_bench;
       if (toggle_ready_cycles == 0) fail("no toggling cycle with every slice ready");
       if (toggle_idle_cycles != 0)
         fail($sformatf("%0d cycles with drain_ready high and every slice ready carried no beat", toggle_idle_cycles));
+      rotations = check_rotation(rotation_start, edge_count, 8);
+      $display("%0d runs of eight packets with every slice ready while drain_ready toggled or was random", rotations);
+      if (rotations == 0) fail("no run of eight packets with every slice ready under back-pressure");
 
       // the virus conditions again, with drain_ready held high
       quiet_traffic();
@@ -2415,6 +2453,7 @@ package quarry_mce_bench;
       ports.tck_running = 1;
       tap_shifting = 0;
       drain_toggle_until = 0;
+      drain_probe = 0;
       toggle_ready_cycles = 0;
       toggle_idle_cycles = 0;
       probe_slice = -1;
@@ -2671,11 +2710,13 @@ module quarry_mce_tb;
   end
 
 
-  // every input changes on the falling edge of core_clk, AXI inputs only after a cfg_clk edge
+  // Every input changes on the falling edge of core_clk, AXI inputs only after a cfg_clk edge. The drain probe
+  // then flips drain_ready for a moment once the outputs are sampled, and restores it before the rising edge.
   always @(negedge ports.core_clk) begin
     environment.apply();
     #(environment.quarter_period);
     environment.step();
+    if (environment.drain_probe && environment.core_ever_released) environment.drain_ready_probe();
   end
 
   // Registers hold random values until every reset has reached them, and the design's own

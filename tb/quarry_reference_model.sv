@@ -539,7 +539,6 @@ package quarry_reference_model;
     bit [63:0] previous_header;
     bit previous_first;
     bit previous_last;
-    bit previous_transfer_inner;
     page_image_t image [int];
     int interrupted_packets;
     longint packet_starts [$];
@@ -558,7 +557,6 @@ package quarry_reference_model;
       previous_header = '0;
       previous_first = 0;
       previous_last = 0;
-      previous_transfer_inner = 0;
       interrupted_packets = 0;
     endfunction
 
@@ -569,21 +567,22 @@ package quarry_reference_model;
       packet_record = null;
       previous_valid = 0;
       previous_ready = 0;
-      previous_transfer_inner = 0;
       sequence_number = 0;
     endfunction
 
     function void drain_step(longint cycle, bit valid, bit ready, bit [255:0] data, bit [63:0] header,
-                             bit first, bit last, bit checking, bit ready_held_high);
+                             bit first, bit last, bit checking);
       if (checking && previous_valid && !previous_ready) begin
         if (!valid) fail("drain_valid fell before drain_ready");
         else if (data != previous_data || header != previous_header || first != previous_first ||
                  last != previous_last)
           fail("drain payload changed while waiting for drain_ready");
       end
-      if (checking && ready_held_high && previous_transfer_inner && !valid)
-        fail("drain packet paused with drain_ready high");
-      previous_transfer_inner = 0;
+
+      // once started, a packet waits only for drain_ready
+      if (checking && packet_open && ready && !valid)
+        fail($sformatf("drain packet paused at beat %0d with drain_ready high", packet_beat));
+
       if (!checking) begin
         if (valid && ready && packet_open) begin
           interrupted_packets++;
@@ -627,8 +626,6 @@ package quarry_reference_model;
             image[packet_record.slice * PAGES + packet_record.page] = packet_record.image;
             owner.drained.push_back(packet_record);
             packet_open = 0;
-          end else begin
-            previous_transfer_inner = 1;
           end
         end
       end
