@@ -82,6 +82,42 @@ dict for {column inst} $reset_registers {
   [odb::dbGroup_create $region reset_column_$column] addInst $inst
 }
 
+# The port node's input ready registers take drain_ready 550 ps into the cycle and drive the spine stage and
+# merge node far west of it, so they stand beside the drain_ready pin and the long wire gets a whole cycle.
+proc registers_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+      dict set found [string map {\\ ""} [$inst getName]] $inst
+    } elseif {$depth > 1} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [dict merge $found [registers_after [$output getNet] [expr {$depth - 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set ready_registers [dict filter [registers_after [[$block findBTerm drain_ready] getNet] 12] key *ready_reg]
+if {[dict size $ready_registers] != 2} {
+  error "expected the drain port's two input ready registers after drain_ready, found [dict keys $ready_registers]"
+}
+set east [expr {$die_width - $core_margin}]
+set region [odb::dbRegion_create $block drain_readies]
+odb::dbBox_create $region [expr {round(($east - 16.0) * $dbu)}] [expr {round(($spine_north - 6.0) * $dbu)}] \
+  [expr {round(($east - 2.0) * $dbu)}] [expr {round(($spine_north + 6.0) * $dbu)}]
+set group [odb::dbGroup_create $region drain_readies]
+foreach inst [dict values $ready_registers] {
+  $group addInst $inst
+}
+stage_log "drain ready registers by the drain_ready pin: [dict keys $ready_registers]"
+
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
