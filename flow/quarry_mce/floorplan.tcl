@@ -50,7 +50,11 @@ set half [expr {[llength $spine_ports] / 2}]
 place_pin_at core_clk $pin_layer_horizontal right $spine_centre
 place_pin_row [lrange $spine_ports 0 [expr {$half - 1}]] $pin_layer_horizontal right $spine_south [expr {$spine_centre - 2}]
 place_pin_row [lrange $spine_ports $half end] $pin_layer_horizontal right [expr {$spine_centre + 2}] $spine_north
-place_pin_row $drain_ports $pin_layer_horizontal right $spine_north $core_top
+# The drain pins stand three tracks apart from the spine up, since the port's output paths pass a mux after
+# their registers: spread over the whole edge, the far pins lay 100 um from the merge tree's end.
+set drain_pitch [microns [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]]
+set drain_top [expr {$spine_north + 3 * $drain_pitch * [llength $drain_ports]}]
+place_pin_row $drain_ports $pin_layer_horizontal right $spine_north $drain_top
 place_pin_row $south_ports $pin_layer_horizontal right $core_margin $spine_south
 
 # taps and endcaps, with rows cut back to the halos
