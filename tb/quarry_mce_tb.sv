@@ -1578,6 +1578,23 @@ package quarry_mce_bench;
       if (!served) fail("no slice read was served after the core reset ended");
     endtask
 
+    // Every slice sees freeze_acknowledge, so a slice that has taken no start since the core reset is given
+    // descriptors of its own and must still copy nothing, show no pass and keep its table open to writes.
+    task capture_leaving_out(int mask, int base);
+      for (int s = 0; s < 8; s++) begin
+        expect_read(slice_register(s, SLICE_STATUS), 32'h0, 32'hf);
+        set_descriptor(s, 0, base + 100 * s, 3, 1);
+      end
+      start_capture(mask);
+      finish_capture();
+      for (int s = 0; s < 8; s++) begin
+        if (mask[s]) continue;
+        expect_read(slice_register(s, SLICE_STATUS), 32'h10, 32'h7f);
+        expect_read(slice_register(s, PAGES_COPIED), 32'h0);
+        set_descriptor(s, 0, 0, 0, 0);
+      end
+    endtask
+
     task test_core_reset();
       bit [31:0] status;
       axi_access access;
@@ -1717,11 +1734,12 @@ package quarry_mce_bench;
       bist_wait();
       check_bist_passed(0, 0);
 
-      // normal operation after it
+      // normal operation after it, then after one more reset, each time with half the slices left out
       for (int s = 0; s < 8; s++) notify_mode[s] = NO_NOTIFY;
-      set_descriptor(0, 0, 6000, 3, 1);
-      start_capture(1);
-      finish_capture();
+      capture_leaving_out(8'h0f, 6000);
+      core_reset_pulse(6);
+      wait_core_reset_done();
+      capture_leaving_out(8'hf0, 6400);
     endtask
 
     task test_cfg_reset();
