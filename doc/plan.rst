@@ -106,6 +106,8 @@ Node *c* (0 to 3) merges slices *c* and *c* + 4 in column *c*. Nodes 4 and 5 mer
 
 The readies between the stages of the drain tree are registered. Every merge node and spine stage therefore holds the whole 290-bit beat twice, in its output register and in a skid register beside it, and the tree holds 82% of the top's own cells (Sizes and budgets).
 
+Node 6 holds its two beats in two entries that are written in turn and read in turn, and the drain port shows the entry that its read pointer names. A beat never moves between the entries, so ``drain_ready``, which arrives 550 ps into the cycle, reaches only the pointer, the count, ``drain_valid`` and the two ready registers toward the tree. A grant, a skid's valid flag or a read pointer selects all 290 bits of a beat, so each is copied into one register per group of bits (29 bits in the tree, 16 at the port), and no select net spans a node.
+
 Every capture and BIST start, from AXI or from the TAP, is decided by the capture controller in one place on ``core_clk``. A start that is still on its way to the slices is therefore already counted as running, and a capture start and a BIST start that meet in one cycle resolve to the capture.
 
 Throughput
@@ -203,7 +205,7 @@ The slice's share of the static drop is 0.4% of 0.63 V, 2.52 mV. At 45.5 mW over
 Top
 ~~~
 
-The top is a long rectangle of 650 x 266.44 um, which the floorplan snaps to 266.76 um (173,408 um2), the height following the slices' 106.92 um outline, a spine of 34 um and edge channels of 9.3 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. The spine between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries.
+The top is a long rectangle of 650 x 266.44 um, which the floorplan snaps to 266.76 um (173,408 um2), the height following the slices' 106.92 um outline, a spine of 34 um and edge channels of 9.3 um. Four slice columns stand on a 150 um step, three bump pitches, with channels of at most 10 um. North slices 0 to 3 are placed R0 and south slices 4 to 7 are mirrored, from west to east, with their cluster edges on the die's north and south edges. The spine between the rows holds the merge nodes, spine stages, configuration bus and freeze distribution. The east region holds the drain output, AXI4-Lite, freeze, TAP, scan ports and both clock entries. The drain pins stand three M4 tracks apart on the east edge from the spine's north edge up (about 47 um), with the handshake nearest the spine, and node 6's ready registers stand beside the ``drain_ready`` pin.
 
 ``core_clk`` enters on the east edge and runs as a trunk along the spine to its middle, then splits to the four column taps, which feed both slices' clock pins and the column's spine registers. Signals use up to M7. M7 straps cross the slices' M6 pins, and M8 and M9 carry power from the bumps.
 
