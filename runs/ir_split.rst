@@ -82,3 +82,17 @@ Run ir-split-3 on top-11
    ok   VSS worst drop 13.30 mV, 2.11% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
 
 Both rails meet the split. The pictures in ``runs/pictures`` are still those of ir-split-2, and the run was not repeated on a routed top, whose repairs add cells but no grid.
+
+
+Run ir-split-4 on top-12
+------------------------
+
+``make ir-split`` on the tree stage of top-12 (commit 3e065cb, ``05_cts.odb``) and the placed slice of slice-13:
+
+.. code-block:: text
+
+   virus estimate: slice 42.54 mW each, top logic 35.22 mW, total 375.5 mW, analysed at 1.25 times (469.4 mW)
+   ok   VDD worst drop 8.05 mV, 1.28% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+   ok   VSS worst drop 13.80 mV, 2.19% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+
+The pictures ``runs/pictures/ir_split_vdd.png`` and ``ir_split_vss.png`` are now those of this run.

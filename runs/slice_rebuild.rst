@@ -30,3 +30,22 @@ The ECO routes every signal net again because routing only the changed nets stop
        Completing 60% with 2228 violations.        elapsed time = 00:17:14
 
 The router's first pass still worked through the whole block, at the pace of a full route, and the named pin is on ``scan_en``, a net of every scan flop, which the edits had not touched. A route of the changed nets alone therefore saves no time here, and the variant was stopped and dropped.
+
+Sign-off
+--------
+
+``signoff run signoff/quarry_slice.toml -j 4 --record`` on slice-13, with the bench of commit 3e065cb (the drain port's two-entry buffer and the bench's added drain rules), gave SIGNOFF PASS with slice-12's figures:
+
+.. code-block:: text
+
+   slack setup/func/SS 0.012593 ns (at least 0), drain_ready to drain_data[58]_reg/D
+   slack hold/func/SS 0.015098 ns (at least 0), drain_header[3]_reg/QN to u_bank_buffer.skid_data0[17]_reg/SI
+   clocks port_skew/func/SS/core_clk 0.013072 ns (at most 0.05); 0 of 1454 port registers over
+   electrical slew/func/SS 0 pins over; worst eco_slew_buffer7237/A 0.3164 ns (at most 0.32)
+   ir drop/VDD 0.27127 % (at most 0.4), 1.71 mV at u_bank2.u_macro (72.191, 51.504)
+   ir drop/VSS 0.27032 % (at most 0.4), 1.7 mV at u_bank2.u_macro (72.191, 51.504)
+   power total 45.58 mW on the run test=virus, mode func, corner SS
+   mutants all 96.667 % (at least 85), 29 of 30 caught; control 100 %, 20 of 20 caught
+   SIGNOFF PASS quarry_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` did not change, since every recorded figure equals slice-12's. The IR and power figures rest on the SRAMs' abstract models and are estimates. ``make scan-sim`` passed on slice-13 and top-12's placement (4 slice chains and 8 top chains).

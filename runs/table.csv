@@ -57,3 +57,17 @@ slice-12,quarry_slice,sign-off: SIGNOFF PASS,12.6,,7.6,0,0,4204.8,0.558,,,slice_
 top-11,quarry_mce,global route on slice-12's views (make final-top),-20.7,,-16.8,0,,,0.111,44685,,top_third_pass.rst
 top-11,quarry_mce,detailed route (past the entry limits) on slice-12's views,-58.2,,-33.1,0,0,,,,,top_third_pass.rst
 top-11,quarry_mce,eco: edits done then stopped in its full reroute at the session's end,-13.4,,-3.2,,,,,,,top_third_pass.rst
+slice-13,quarry_slice,global route (slice-11's database again),5.9,,24.0,0,,,0.555,30553,,slice_rebuild.rst
+slice-13,quarry_slice,eco (every signal net in one detailed route),21.5,,7.6,0,0,,0.558,30703,,slice_rebuild.rst
+slice-13,quarry_slice,sign-off: SIGNOFF PASS,12.6,,7.6,0,0,4204.8,0.558,,0.104,slice_rebuild.rst
+eco-trial,quarry_slice,eco routing the changed nets alone: DRT-1231 on scan_en at full-route pace; stopped,,,,,2228,,,,,slice_rebuild.rst
+top-B,quarry_mce,place on scratch slice views (grant copies),-18.3,-716.1,,,,,0.094,37607,0.012,top_drain_port.rst
+top-C,quarry_mce,tree stage on scratch slice views (port two-entry buffer),12.8,,-26.7,,,,0.108,43449,,top_drain_port.rst
+top-D,quarry_mce,tree stage on scratch slice views (drain_ready as last select),-9.7,,-10.9,,,,0.107,42921,,top_drain_port.rst
+top-E,quarry_mce,tree stage on scratch slice views (16-bit port copies),-2.9,,-21.9,,,,0.108,42955,,top_drain_port.rst
+top-E,quarry_mce,global route on scratch slice views,-74.2,,-40.1,0,,,0.111,44447,,top_drain_port.rst
+top-F,quarry_mce,place on scratch slice views (ready registers by the drain_ready pin),-37.4,-159.2,,,,,0.094,37408,0.009,top_drain_port.rst
+top-G,quarry_mce,place on scratch slice views (drain pins three tracks apart),13.2,0.0,,,,,0.093,37386,0.008,top_drain_port.rst
+top-12,quarry_mce,place on slice-13's views (make final-top),94.4,0.0,,,,,0.093,37508,0.009,top_fourth_pass.rst
+top-12,quarry_mce,tree stage,13.2,,-15.5,,,,0.107,43089,,top_fourth_pass.rst
+top-12,quarry_mce,global route,4.7,,-15.2,0,,,0.110,44169,,top_fourth_pass.rst

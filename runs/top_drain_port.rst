@@ -59,8 +59,52 @@ Top-E copies the read pointer for every 16 bits instead of 29, and the 30 ps clo
 
 The FF hold misses at the tree stage are the cluster ready inputs into the slices' pins (-21.9 ps), which the global route stage repairs.
 
+Top-E went on through global routing, where the port's ready registers, still next to the upstream nodes, set the worst setup and the spine's stage registers the worst hold, both on clock arrivals that had spread again after the stage's last global route:
+
+.. code-block:: text
+
+   stage 06_groute: SS setup -74.2 hold 10.2 ps, FF setup 97.3 hold -40.1 ps, core_clk ss latency 767.6 skew 106.5 ps
+   drain_ready (input)  u_drain_node6.input0_ready_reg/D                    -74.19
+   stage_data[85]_reg/QN  u_drain_stage3.skid_beat[85]_reg/D (hold, FF)     -40.15
+
+Two floorplan changes followed, each judged at placement on top-E's synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Change
+     - Placement, worst setup (ideal clocks)
+   * - top-F
+     - 7120304
+     - the port node's two input ready registers, found after ``drain_ready``, in a 14 x 12 um region beside its pin
+     - -37.4 ps, ``read_copy[13]`` to ``drain_data[218]``, with ``drain_ready`` into the ready registers gone from the list
+   * - top-G
+     - 3e065cb
+     - drain pins three M4 tracks apart from the spine's north edge up (about 47 um) instead of over the whole edge (115.7 um)
+     - +13.2 ps
+
+In top-F the far output bits still ran about 100 um from their mux to the pin, through three repeaters and the port buffer (``NAND2x1``, ``OA21x2``, then 128 ps of buffers). Packing the pins near the end of the merge tree in top-G removed that wire. Run top-12 is ``make final-top`` on these changes and slice-13's views (``runs/top_fourth_pass.rst``).
+
+Clock routing layers
+--------------------
+
+The spread of the clock arrivals between global routes was measured on top-E's tree-stage database, with the global route alone repeated in one session and the arrivals read each time:
+
+.. code-block:: text
+
+   route 1, clock M4-M7: mean 760.3 ps, registers -31.4 to +34.0 ps
+   route 2 (same netlist), clock M4-M7: mean 761.8 ps, registers -33.0 to +41.7 ps
+   route, clock M6-M7: mean 726.1 ps, registers -35.8 to +45.3 ps
+   route again, clock M6-M7: mean 726.1 ps, registers -35.8 to +45.3 ps
+   route, clock M5-M7: mean 752.4 ps, registers -39.9 to +41.8 ps
+   route again, clock M5-M7: mean 752.4 ps, registers -39.9 to +41.8 ps
+
+A repeated route of the same netlist moved the latest register by 8 ps after the session's first route, and not at all between two later routes with the same layers. The larger moves between the stage's balance passes (30 ps of the mean in top-E) therefore come mostly from the buffers that each pass adds and the placement around them. That was inferred from these figures and not measured pass by pass. Clock wires on M6 and M7 alone would take 34 ps off the insertion delay, about 3 ps of each port path's derate; the flow keeps M4 to M7, since the tree is balanced on M5 estimates and the change was not taken through a tree stage.
+
 Open
 ----
 
-- The port's output paths start at a read pointer copy and pass a mux, so they take about 435 ps of the 450 ps that the 550 ps budget leaves. The drain pins fill the east edge from the spine to the die's corner (about 100 um), and the muxes of the far bits sit between the entries and their pins.
-- ``drain_ready`` reaches the input ready registers through about six gates and a long wire, with 12.8 ps to spare at the tree stage.
+- The port's output paths start at a read pointer copy and pass a mux, so they have less room than from a register. With the pins packed they are no longer among the worst paths in top-12.
+- ``drain_ready`` reaches the read pointer copies through the pointer's next value, 4.7 ps to spare in top-12 at global routing.

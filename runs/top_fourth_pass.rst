@@ -1,0 +1,39 @@
+Top on slice-13 with the new drain port (top-12)
+================================================
+
+Run top-12 is ``make final-top THREADS=8``, started at commit 3e065cb on the views of slice-13 (mean register latency 277.7 ps at SS, 212.6 at TT, 174.9 at FF, the same as slice-12's). It is the first top with the merge nodes' select copies, the port node's two-entry buffer, its ready registers beside the ``drain_ready`` pin and the drain pins packed near the spine (``runs/top_drain_port.rst``). Synthesis gives 21,874 cells (6,559 flops), against 21,339 for top-9.
+
+Stages
+------
+
+.. code-block:: text
+
+   stage: drain ready registers by the drain_ready pin: u_drain_node6.input0_ready_reg u_drain_node5.output_ready_reg
+   stage 04_place: worst setup slack 94.4 ps, tns 0.0 ps, utilization 0.093, 37508 cells, 0.9% SLVT
+   stage: core_clk: 173 leaf delay buffers, goal 692.4 ps, mean 690.1 ps, registers -10.5 to +22.6 ps
+   stage 05_cts: SS setup 13.2 hold 10.7 ps, FF setup 191.3 hold -15.5 ps, core_clk ss latency 684.8 skew 56.8 ps
+   stage: core_clk on routed wires: mean 729.3 ps, registers -35.2 to +42.3 ps
+   stage: core_clk on routed wires: mean 734.7 ps, registers -22.7 to +29.1 ps
+   stage: hold: 31 delay cells ahead of endpoints that repair left
+   stage 06_groute: SS setup 4.7 hold 0.7 ps, FF setup 187.5 hold -15.2 ps, core_clk ss latency 770.7 skew 52.4 ps
+   stage: open: global route slack setup 4.7 ps, hold -15.2 ps, below the entry limits of detailed routing, routed past them
+
+============================== ================================ ================================
+Figure                         top-11 (commit 4273e4e)          top-12 (commit 3e065cb)
+============================== ================================ ================================
+Placement, worst setup         -112.5 ps (``drain_ready``)      +94.4 ps
+Tree stage, SS setup / FF hold +11.5 / -26.5 ps                 +13.2 / -15.5 ps
+Global route, SS setup         -20.7 ps (node 4's grant)        +4.7 ps (``drain_ready``)
+Global route, FF hold          -16.8 ps                         -15.2 ps
+Global route, core_clk skew    76.1 ps                          52.4 ps
+============================== ================================ ================================
+
+Setup at global routing is met for the first time. The worst setup path is ``drain_ready`` into the read pointer copies of the port node (4.7 ps), and the output paths from those copies are no longer among the worst. The FF hold misses are paths from the configuration bridge's ``access_*`` registers into the ``config_write_data`` and ``config_strobe`` registers of the spine, on the arrivals of the stage's last global route, which follows the hold repair:
+
+.. code-block:: text
+
+   access_write_data[3]_reg/QN   config_write_data[99]_reg/D    -15.18   (hold, FF)
+   access_strobe[0]_reg/QN       config_strobe[12]_reg/D        -12.71   (hold, FF)
+   u_axi_lite.write_data_held_reg/QN  config_address[26]_reg/D  -11.45   (hold, FF)
+
+The hold side is still below the entry limit of detailed routing (-5 ps), so ``ROUTE_PAST_ENTRY`` stays in the Makefile.
