@@ -49,3 +49,10 @@ Sign-off
    SIGNOFF PASS quarry_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``runs/signoff.csv`` did not change, since every recorded figure equals slice-12's. The IR and power figures rest on the SRAMs' abstract models and are estimates. ``make scan-sim`` passed on slice-13 and top-12's placement (4 slice chains and 8 top chains).
+
+With nothing pending at the slice, ``signoff run signoff/quarry_slice.toml -j 4 --release`` was run on the same build with the bench of commit 1823473 (working tree, not a clean checkout):
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

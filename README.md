@@ -8,7 +8,7 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine. Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). The top has not been signed off on that slice. Its run top-12 (`make final-top` started at commit 3e065cb on slice-13's views, with the drain port changes below) meets setup at global routing for the first time (+4.7 ps at SS) and misses hold at FF by 15.2 ps there. It was in detailed routing when this state landed (`runs/top_fourth_pass.rst`). The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine. Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout). The top has not been signed off on that slice. Its run top-12 (`make final-top` started at commit 3e065cb on slice-13's views, with the drain port changes below) meets setup at global routing for the first time (+4.7 ps at SS) and misses hold at FF by 15.2 ps there. It was in detailed routing when this state landed (`runs/top_fourth_pass.rst`). The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
 
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's stage logs where the table names it, and otherwise from run top-9: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps); it was not repeated on this state. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
