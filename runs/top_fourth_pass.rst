@@ -37,3 +37,28 @@ Setup at global routing is met for the first time. The worst setup path is ``dra
    u_axi_lite.write_data_held_reg/QN  config_address[26]_reg/D  -11.45   (hold, FF)
 
 The hold side is still below the entry limit of detailed routing (-5 ps), so ``ROUTE_PAST_ENTRY`` stays in the Makefile.
+
+Hold after the last global route (trial top-H)
+----------------------------------------------
+
+The top's last step in the global route stage is a full global route that checks congestion, after the hold repair and the hold mend. It moves the clock arrivals, so the hold repair's work is partly undone. Trial top-H ran the global route stage again on a copy of top-12's ``05_cts.odb``, at four threads, with one more hold repair on the wires of that last route and an incremental route after it (commit cc7165b on branch ``top-hold``, a change to ``route_repairs`` in ``flow/quarry_mce/setup.tcl``). Its balance passes repeated top-12's line for line, and the extra repair gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 188 endpoints with hold violations.
+       final |       1 |       0 |            0 |    +0.0% |  -8.144 |  -8.144 | u_slice2/cluster_request_ready
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   stage 06_groute: SS setup 4.7 hold 15.0 ps, FF setup 187.5 hold -8.1 ps, core_clk ss latency 770.7 skew 52.4 ps
+
+============================== ================== ==================
+Global route stage             top-12             top-H
+============================== ================== ==================
+SS setup                       +4.7 ps            +4.7 ps
+SS hold                        +0.7 ps            +15.0 ps
+FF hold                        -15.2 ps           -8.1 ps
+Cells                          44,169             44,353
+============================== ================== ==================
+
+The one endpoint left is ``cluster2_request_ready`` into slice 2's pin (-8.1 ps at FF), whose setup slack at SS is only 31 to 47 ps on the four columns' ports, inside the 60 ps setup margin of the hold repair. Its path runs from the north pin straight down to the slice's pin, so the window between the top's 0 ps minimum input delay and the slice's own hold time at that pin is narrow. The change stays on its branch and is not merged yet. Every stage of the top depends on ``setup.tcl``, so merging it would send the next ``make`` back to the top's floorplan, while top-12's build, whose route and ECO were still running at the landing, is that of main as it stands. It goes into the next top run.
+
+A global route of top-H's saved database in a new session, with no change to the netlist, read SS setup +14.4 ps and FF hold -23.4 ps against the stage's +4.7 and -8.1 ps, so a route of its own moves the arrivals by about 15 ps at FF. Detailed routing follows the guides of the stage's last route, so it starts from the stage's figures, not from those of a new route.
