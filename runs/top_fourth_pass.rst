@@ -59,6 +59,34 @@ FF hold                        -15.2 ps           -8.1 ps
 Cells                          44,169             44,353
 ============================== ================== ==================
 
-The one endpoint left is ``cluster2_request_ready`` into slice 2's pin (-8.1 ps at FF), whose setup slack at SS is only 31 to 47 ps on the four columns' ports, inside the 60 ps setup margin of the hold repair. Its path runs from the north pin straight down to the slice's pin, so the window between the top's 0 ps minimum input delay and the slice's own hold time at that pin is narrow. The change stays on its branch and is not merged yet. Every stage of the top depends on ``setup.tcl``, so merging it would send the next ``make`` back to the top's floorplan, while top-12's build, whose route and ECO were still running at the landing, is that of main as it stands. It goes into the next top run.
+The one endpoint left is ``cluster2_request_ready`` into slice 2's pin (-8.1 ps at FF), whose setup slack at SS is only 31 to 47 ps on the four columns' ports, inside the 60 ps setup margin of the hold repair. Its path runs from the north pin straight down to the slice's pin, so the window between the top's 0 ps minimum input delay and the slice's own hold time at that pin is narrow. The change, as a diff of ``flow/quarry_mce/setup.tcl``:
+
+.. code-block:: diff
+
+   @@ -433,10 +433,22 @@ set hold_mend_cell BUFx2_ASAP7_75t_R
+    # Hold buffers along the spine stopped the last incremental route of the global route stage on GRT-0116.
+    # That route may congest, and the whole design is then routed again with the congestion iterations,
+    # which stops the stage on any overflow left.
+   +# The full route that checks congestion moves the clock arrivals, which left hold misses of 15 ps at FF in
+   +# top-12, so hold is repaired once more on its wires and routed incrementally.
+    proc route_repairs {} {
+   +  global hold_margin
+      mend_hold 3 60.0
+      global_route -end_incremental -allow_congestion
+      route_overflow
+   +  estimate_parasitics -global_routing
+   +  global_route -start_incremental
+   +  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+   +  unset_dont_use $delay_cells
+   +  repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose
+   +  set_dont_use $delay_cells
+   +  detailed_placement
+   +  mend_hold 2 60.0
+   +  global_route -end_incremental -allow_congestion
+    }
+    
+    # routing and finishing
+
+The change stays on its branch and is not merged yet. Every stage of the top depends on ``setup.tcl``, so merging it would send the next ``make`` back to the top's floorplan, while top-12's build, whose route and ECO were still running at the landing, is that of main as it stands. It goes into the next top run.
 
 A global route of top-H's saved database in a new session, with no change to the netlist, read SS setup +14.4 ps and FF hold -23.4 ps against the stage's +4.7 and -8.1 ps, so a route of its own moves the arrivals by about 15 ps at FF. Detailed routing follows the guides of the stage's last route, so it starts from the stage's figures, not from those of a new route.
