@@ -87,6 +87,6 @@ The one endpoint left is ``cluster2_request_ready`` into slice 2's pin (-8.1 ps 
     
     # routing and finishing
 
-The change stays on its branch and is not merged yet. Every stage of the top depends on ``setup.tcl``, so merging it would send the next ``make`` back to the top's floorplan, while top-12's build, whose route and ECO were still running at the landing, is that of main as it stands. It goes into the next top run.
+An incremental route of hold buffers along the spine once stopped on GRT-0116 (the comment above the procedure), which is why the stage ends on a full route. In top-H the added incremental route ended without it, on one trial only. The change stays on its branch and is not merged yet. Every stage of the top depends on ``setup.tcl``, so merging it would send the next ``make`` back to the top's floorplan, while top-12's build, whose route and ECO were still running at the landing, is that of main as it stands. It goes into the next top run.
 
 A global route of top-H's saved database in a new session, with no change to the netlist, read SS setup +14.4 ps and FF hold -23.4 ps against the stage's +4.7 and -8.1 ps, so a route of its own moves the arrivals by about 15 ps at FF. Detailed routing follows the guides of the stage's last route, so it starts from the stage's figures, not from those of a new route.

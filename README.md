@@ -65,7 +65,7 @@ The top's scan ports are timed in shift mode only. In func and mbist `scan_en` i
 
 ## Open
 
-- Top timing. Run top-12 is the first top with the merge nodes' select copies, the drain port's two-entry buffer, the port node's ready registers beside the `drain_ready` pin and the drain pins packed three tracks apart from the spine up (`runs/top_drain_port.rst`). At global routing it meets setup (+4.7 ps at SS, `drain_ready` into the read pointer copies) and misses hold at FF by 15.2 ps, between the configuration bridge's `access_*` registers and the spine's `config_*` registers, on the clock arrivals of the stage's last global route. Its detailed route (past the entry limits, so `ROUTE_PAST_ENTRY` stays in the Makefile), its ECO, which routes every signal net again and took about two hours in top-11, and its sign-off have not been run to their end. The derate still takes about 10% of the 690 to 770 ps insertion delay from each port path, since the budget counts from a reference register's clock with no common path credited.
+- Top timing. Run top-12 is the first top with the merge nodes' select copies, the drain port's two-entry buffer, the port node's ready registers beside the `drain_ready` pin and the drain pins packed three tracks apart from the spine up (`runs/top_drain_port.rst`). At global routing it meets setup (+4.7 ps at SS, `drain_ready` into the read pointer copies) and misses hold at FF by 15.2 ps, between the configuration bridge's `access_*` registers and the spine's `config_*` registers, on the clock arrivals of the stage's last global route. A trial with one more hold repair after the stage's last full global route took that hold miss to -8.1 ps (branch `top-hold`, commit cc7165b, not merged so that top-12's build stays that of main; `runs/top_fourth_pass.rst`). Top-12's detailed route (past the entry limits, so `ROUTE_PAST_ENTRY` stays in the Makefile), its ECO, which routes every signal net again and took about two hours in top-11, and its sign-off have not been run to their end. The derate still takes about 10% of the 690 to 770 ps insertion delay from each port path, since the budget counts from a reference register's clock with no common path credited.
 - Top clock balance. Each balance pass of the global route stage adds delay buffers and places them, and the next global route moves the arrivals again, by up to 30 ps of the mean. In top-12 the registers ended within -22.7 to +29.1 ps of the mean before the hold repair, and the skew read 52.4 ps after the last route. A repeated route of an unchanged netlist moved them by at most 8 ps (`runs/top_drain_port.rst`).
 - Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
 - Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
