@@ -71,3 +71,6 @@ top-G,quarry_mce,place on scratch slice views (drain pins three tracks apart),13
 top-12,quarry_mce,place on slice-13's views (make final-top),94.4,0.0,,,,,0.093,37508,0.009,top_fourth_pass.rst
 top-12,quarry_mce,tree stage,13.2,,-15.5,,,,0.107,43089,,top_fourth_pass.rst
 top-12,quarry_mce,global route,4.7,,-15.2,0,,,0.110,44169,,top_fourth_pass.rst
+top-H,quarry_mce,global route with one more hold repair after the last full route (branch top-hold),4.7,,-8.1,0,,,0.110,44353,,top_fourth_pass.rst
+top-12,quarry_mce,detailed route (past the entry limits) on slice-13's views,18.4,,-29.9,0,0,,,,,top_fourth_pass.rst
+top-12,quarry_mce,eco edits (setup met at 40 ps margin; hold to -10.8 ps at the cluster ready ports); full reroute running at the landing,41.1,,-10.8,,,,,,,top_fourth_pass.rst

@@ -38,6 +38,39 @@ Setup at global routing is met for the first time. The worst setup path is ``dra
 
 The hold side is still below the entry limit of detailed routing (-5 ps), so ``ROUTE_PAST_ENTRY`` stays in the Makefile.
 
+Detailed route and extraction
+-----------------------------
+
+The route stage refused the database at its entry limits and, with ``ROUTE_PAST_ENTRY`` set, routed it to 0 violations in 94 minutes on eight threads (13,749 violations after the first pass, 1,881 after the second, 5 in the stubborn-tiles passes, then 0). The ECO stage's reading of the extraction, with the flow's constraints:
+
+.. code-block:: text
+
+   stage: routed: SS setup 18.4 hold -1.7 ps, FF hold -29.9 ps
+
+============================== ================================ ================================
+Routed and extracted           top-11                           top-12
+============================== ================================ ================================
+SS setup                       -58.2 ps                         +18.4 ps
+SS hold                        +19.9 ps                         -1.7 ps
+FF hold                        -33.1 ps                         -29.9 ps
+============================== ================================ ================================
+
+Setup is met after routing for the first time. The ECO's edits, on the extraction with estimated wires for the new cells:
+
+.. code-block:: text
+
+   stage: 88 nets over the slew limit: 41 drivers resized, 73 buffers added
+   [INFO RSZ-0094] Found 21 endpoints with setup violations.
+       final |       0 |       4 |        0 |      0 |     1 |    +0.0% |   41.113 | ... | u_drain_node6.g_buffer.read_copy\[8\]_reg/D
+   [INFO RSZ-0046] Found 557 endpoints with hold violations.
+       final |       0 |     550 |            0 |    +0.0% | -10.805 |  -24.417 | u_slice2/cluster_request_ready
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   stage: hold: 0 delay cells ahead of endpoints that repair left
+   stage: 1400 nets changed by the edits
+   stage: 35778 signal nets routed again on the kept guides
+
+Setup repair met its 40 ps margin with four resized cells and no GRT-0703 stop, which ended the ECOs of top-9 and top-11. Hold repair added 550 buffers and left the cluster ready ports into the slices' pins, down to -10.8 ps at ``u_slice2/cluster_request_ready``, the same narrow window as in top-H. The ECO's full reroute was running when this record landed, so top-12 has no final stage and no sign-off in this record.
+
 Hold after the last global route (trial top-H)
 ----------------------------------------------
 
