@@ -8,7 +8,7 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine. Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout). The top has not been signed off on that slice. Its run top-12 (`make final-top` started at commit 3e065cb on slice-13's views, with the drain port changes below) meets setup at global routing for the first time (+4.7 ps at SS) and misses hold at FF by 15.2 ps there. It was in detailed routing when this state landed (`runs/top_fourth_pass.rst`). The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine. Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout). The top has not been signed off on that slice. Its run top-12 (`make final-top` started at commit 3e065cb on slice-13's views, with the drain port changes below) meets setup at global routing for the first time (+4.7 ps at SS) and, routed to 0 violations and extracted, reads SS setup +18.4 ps and FF hold -29.9 ps, against -58.2 ps and -33.1 ps in top-11. Its ECO's edits met setup at their 40 ps margin and left hold at -10.8 ps on the estimate, and its full reroute was running when this state landed (`runs/top_fourth_pass.rst`). The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
 
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's stage logs where the table names it, and otherwise from run top-9: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps); it was not repeated on this state. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -34,7 +34,7 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-13 sign-off |
 | Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only design,bench,coverage,mutants` at commit 1823473 |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-9 floorplan |
-| Setup and hold, every mode, top | not negative | -104.1 ps setup at SS at `drain_ready`, -45.0 ps hold at FF, missed (finished without its ECO); +4.7 ps setup at SS and -15.2 ps hold at FF on global-route wires in top-12 | top-9 sign-off; top-12 stage log |
+| Setup and hold, every mode, top | not negative | -104.1 ps setup at SS at `drain_ready`, -45.0 ps hold at FF, missed (finished without its ECO); +18.4 ps setup at SS and -29.9 ps hold at FF routed and extracted before the ECO in top-12, in the flow's mode | top-9 sign-off; top-12 ECO stage log |
 | Port registers within 50 ps of the mean clock, top | every corner | all 296 within, widest -32.6 ps at SS | top-9, `make clock-report` |
 | Slew, top | at most 320 ps | 387.8 ps at 274 pins, missed (no ECO) | top-9 sign-off |
 | Flat timing, func, slice-10 in top-9 | not negative | setup -61.8 ps at SS, hold -8.9 ps at SS and -43.0 ps at FF, missed | `scripts/flat_timing.sh --modes func` |
@@ -65,7 +65,7 @@ The top's scan ports are timed in shift mode only. In func and mbist `scan_en` i
 
 ## Open
 
-- Top timing. Run top-12 is the first top with the merge nodes' select copies, the drain port's two-entry buffer, the port node's ready registers beside the `drain_ready` pin and the drain pins packed three tracks apart from the spine up (`runs/top_drain_port.rst`). At global routing it meets setup (+4.7 ps at SS, `drain_ready` into the read pointer copies) and misses hold at FF by 15.2 ps, between the configuration bridge's `access_*` registers and the spine's `config_*` registers, on the clock arrivals of the stage's last global route. A trial with one more hold repair after the stage's last full global route took that hold miss to -8.1 ps (branch `top-hold`, commit cc7165b, not merged so that top-12's build stays that of main; `runs/top_fourth_pass.rst`). Top-12's detailed route (past the entry limits, so `ROUTE_PAST_ENTRY` stays in the Makefile), its ECO, which routes every signal net again and took about two hours in top-11, and its sign-off have not been run to their end. The derate still takes about 10% of the 690 to 770 ps insertion delay from each port path, since the budget counts from a reference register's clock with no common path credited.
+- Top timing. Run top-12 is the first top with the merge nodes' select copies, the drain port's two-entry buffer, the port node's ready registers beside the `drain_ready` pin and the drain pins packed three tracks apart from the spine up (`runs/top_drain_port.rst`). At global routing it meets setup (+4.7 ps at SS, `drain_ready` into the read pointer copies) and misses hold at FF by 15.2 ps, between the configuration bridge's `access_*` registers and the spine's `config_*` registers, on the clock arrivals of the stage's last global route. A trial with one more hold repair after the stage's last full global route took that hold miss to -8.1 ps (branch `top-hold`, commit cc7165b, not merged so that top-12's build stays that of main; `runs/top_fourth_pass.rst`). Top-12 was routed past the entry limits (`ROUTE_PAST_ENTRY` stays in the Makefile) to 0 violations in 94 minutes, and reads SS setup +18.4 ps and FF hold -29.9 ps on its extraction. Its ECO's repairs met setup and left the cluster ready ports into the slices' pins at -10.8 ps of hold at FF, a path with only 31 to 47 ps of setup at SS, inside the repair's 60 ps setup margin. The ECO's full reroute, which took about two hours in top-11, and the top's sign-off have not been run to their end. The derate still takes about 10% of the 690 to 770 ps insertion delay from each port path, since the budget counts from a reference register's clock with no common path credited.
 - Top clock balance. Each balance pass of the global route stage adds delay buffers and places them, and the next global route moves the arrivals again, by up to 30 ps of the mean. In top-12 the registers ended within -22.7 to +29.1 ps of the mean before the hold repair, and the skew read 52.4 ps after the last route. A repeated route of an unchanged netlist moved them by at most 8 ps (`runs/top_drain_port.rst`).
 - Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
 - Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
