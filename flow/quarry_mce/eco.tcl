@@ -22,3 +22,9 @@ unset_dont_use $delay_cells
 eco_repair -hold -hold_margin $hold_margin -setup_margin 60 -verbose
 set_dont_use $delay_cells
 mend_hold 2 60.0
+
+# In top-12 the endpoints left after the two repairs above were the cluster ready ports into the slices'
+# pins: -8 to -11 ps of hold at FF against 31 to 47 ps of setup at SS, inside the 60 ps margin. A buffer
+# there costs about twice at SS what it gains at FF, so these take one buffer a round while setup keeps
+# 30 ps before it.
+mend_hold 3 -10.0
