@@ -24,7 +24,7 @@ set_dont_use $delay_cells
 mend_hold 2 60.0
 
 # In top-12 the endpoints left after the two repairs above were the cluster ready ports into the slices'
-# pins: -8 to -11 ps of hold at FF against 31 to 47 ps of setup at SS, inside the 60 ps margin. A buffer
-# there costs about twice at SS what it gains at FF, so these take one buffer a round while setup keeps
-# 30 ps before it.
-mend_hold 3 -10.0
+# pins of columns 2 and 3: routed and extracted before the ECO, hold -3.2 to -10.8 ps at FF with setup
+# 70.5 to 91.2 ps at SS, under the 100 ps that the first mend asks. These take one buffer a round while
+# setup keeps 10 ps after the 40 ps that the buffer adds at SS.
+mend_hold 3 10.0
