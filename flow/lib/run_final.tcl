@@ -39,6 +39,48 @@ foreach line [split $slew_log "\n"] {
 }
 stage_log "[llength $swapped] drivers of nets over the slew limit take a faster flavour"
 
+# Endpoints that miss hold, or meet it by less than the trim margin, take the next slower flavour on their
+# launching register, which has the same footprint and pins, so that no wire moves. In top-12 the ECO's
+# full reroute brought a clock leaf's wire back 17 ps slower and left 13 endpoints of drain stage 3 at up
+# to -4.2 ps at FF; an LVT register in place of each launching one gave about 7 ps. A register is swapped
+# only while every path through its pins keeps 50 ps of setup, and never one that the slew rule made faster.
+set slower {SL L L R}
+set hold_trim_margin 3.0
+set trimmed {}
+for {set round 0} {$round < 3} {incr round} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max $hold_trim_margin] {
+    lappend starts [get_property $path startpoint]
+  }
+  set added 0
+  foreach pin $starts {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[lsearch -exact $swapped [$inst getName]] >= 0 || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} \
+        [[$inst getMaster] getName] -> stem tag]} {
+      continue
+    }
+    set setup [tcl::mathfunc::min {*}[lmap p [get_pins -of_objects $cell] {
+      set slack [get_property $p slack_max]
+      expr {[string is double -strict $slack] ? $slack : [continue]}}] 1e9]
+    if {$setup <= 50.0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stem[dict get $slower $tag]]
+    lappend trimmed [$inst getName]
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+stage_log [format "%d launching registers of hold endpoints under %.1f ps take a slower flavour, FF hold now %.1f ps" \
+  [llength $trimmed] $hold_trim_margin [corner_slack FF min]]
+
 # fill of every threshold flavour, no decap, since decap placed after routing can break spacing to the wires
 set fill_cells {}
 foreach tag $vt_tags {
