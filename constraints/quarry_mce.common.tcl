@@ -152,8 +152,11 @@ if {$timing_mode eq "shift" || $timing_mode eq "flow"} {
 if {$timing_mode eq "func" || $timing_mode eq "mbist"} {
   # scan_en is held low, so a scan input reaches only scan flops' SI pins, which the scan mux does not
   # select. The slice's timing view has no case analysis inside, and would time its scan_in pins at 1 ns.
-  # Flat timing shows that every path from scan_in ends at such an SI pin in these modes.
-  set_false_path -from [get_ports scan_in*]
+  # Flat timing shows that every path from scan_in ends at such an SI pin in these modes. The paths get
+  # the 10 ns scan cycle and no hold check, not a false path: a chain whose first register is on cfg_clk
+  # makes its scan input a crossing from core_clk, which needs a bound.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
   # The tester samples scan_out only in shift, on the 10 ns scan clock (integration notes, scan), so the
   # last flop of a chain is not timed to the port at 1 ns.
   set_false_path -to [get_ports scan_out*]

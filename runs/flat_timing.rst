@@ -132,3 +132,9 @@ With ``scan_en`` held at 1 instead of 0 in a scratch copy of the constraints, th
    FAIL 40 paths from scan_in in func reach a pin that is not a deselected SI, such as access_strobe[1]_reg/SI
 
 Both runs were on placed databases with estimated parasitics (``make flat-timing`` before the top was routed), so their setup and hold figures are not results.
+
+
+Top-12 on slice-13
+------------------
+
+``make flat-timing`` on the final netlists and parasitics of slice-13 and top-12 (final stage at commit 0e142c7), all three modes at SS and FF. Every path from ``scan_in`` ends at an SI pin with SE held at 0, 40 endpoints in func and in mbist. Hold is met everywhere (worst +2.8 ps at FF at ``stage_data[494]_reg/D``, as in the top's own timing); setup is met in shift (+81.7 ps) and misses by up to 4.6 ps at SS in func and mbist, at 14 registers inside ``u_slice7`` and ``u_slice3`` fed from ``cluster7_request_ready`` and ``cluster3_request_ready`` (``runs/top_fourth_pass.rst``, Flat timing of top-12). The earlier misses at ``drain_ready`` and at the ``config_*`` registers are gone.

@@ -96,3 +96,17 @@ Run ir-split-4 on top-12
    ok   VSS worst drop 13.80 mV, 2.19% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
 
 The pictures ``runs/pictures/ir_split_vdd.png`` and ``ir_split_vss.png`` are now those of this run.
+
+
+Run ir-split-5 on top-12's final database
+-----------------------------------------
+
+``make ir-split`` on top-12's final stage (``06_final.odb``, commit 0e142c7), with the placed slice of slice-13:
+
+.. code-block:: text
+
+   virus estimate: slice 42.54 mW each, top logic 35.88 mW, total 376.2 mW, analysed at 1.25 times (470.2 mW)
+   ok   VDD worst drop 7.97 mV, 1.27% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+   ok   VSS worst drop 13.40 mV, 2.13% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+
+Both rails meet the split on the routed top, within 0.4 mV of ir-split-4 on its tree stage. The pictures ``runs/pictures/ir_split_vdd.png`` and ``ir_split_vss.png`` are now those of this run. Sign-off on the same database reads 4.14% and 4.10% at the slices' points and 2.44% at the top's own worst cell (``runs/top_fourth_pass.rst``), where each slice's current enters at one column; this check, which spreads it along the slice's pins, stands in for the top's IR item in ``signoff/pending``.

@@ -74,3 +74,6 @@ top-12,quarry_mce,global route,4.7,,-15.2,0,,,0.110,44169,,top_fourth_pass.rst
 top-H,quarry_mce,global route with one more hold repair after the last full route (branch top-hold),4.7,,-8.1,0,,,0.110,44353,,top_fourth_pass.rst
 top-12,quarry_mce,detailed route (past the entry limits) on slice-13's views,18.4,,-29.9,0,0,,,,,top_fourth_pass.rst
 top-12,quarry_mce,eco edits (setup met at 40 ps margin; hold to -10.8 ps at the cluster ready ports); full reroute running at the landing,41.1,,-10.8,,,,,,,top_fourth_pass.rst
+top-12,quarry_mce,eco again from the routed database (make final-top THREADS=14 at 5a9a718; last hold mend at 10 ps setup),36.6,,-4.2,,0,,0.111,44796,,top_fourth_pass.rst
+top-12,quarry_mce,final stage with hold trim (30 registers to a slower flavour; commit 0e142c7),36.6,,2.8,,,,,,0.013,top_fourth_pass.rst
+top-12,quarry_mce,signoff run --record (setup +32.0 ps and hold +2.8 ps every mode; fail on four stale pending rows and two new items; IR open),32.0,,2.8,,0,5094.1,,,,top_fourth_pass.rst

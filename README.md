@@ -8,9 +8,11 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine. Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout). The top has not been signed off on that slice. Its run top-12 (`make final-top` started at commit 3e065cb on slice-13's views, with the drain port changes below) meets setup at global routing for the first time (+4.7 ps at SS) and, routed to 0 violations and extracted, reads SS setup +18.4 ps and FF hold -29.9 ps, against -58.2 ps and -33.1 ps in top-11. Its ECO's edits met setup at their 40 ps margin and left hold at -10.8 ps on the estimate, and its full reroute was running when this state landed (`runs/top_fourth_pass.rst`). The last top with a sign-off is top-9, on slice-10, which misses setup, hold, slew and its IR share. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine, and again on the same database after its final stage and GDS were rebuilt at commit 0e142c7 (the database and views came out equal byte for byte). Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout).
 
-Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's stage logs where the table names it, and otherwise from run top-9: the flow of commit f60a394 on slice-10, run by the Makefile's stage scripts and finished without its ECO, and `signoff run` on it without DRC, mutants and coverage (`runs/top_second_pass.rst`). The others come from run top-8 on the earlier 140 x 118.8 um slice. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps); it was not repeated on this state. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+The top, run top-12, is signed off in timing but not as a whole. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views; its ECO ran again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). `signoff run` on it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, power and levels. It failed on four pending rows that nothing failed under any more (removed since), on two items new at this top, both mended in the constraints and the configuration since (a crossing entry for the slices' scan inputs, and a bound on the scan inputs in func and mbist), and it leaves IR open. The checks that those changes touch were run again with `--only` (below). IR stays open as a `tool:` row: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Flat timing misses setup by 4.6 ps inside two slices. Every miss stands in `signoff/pending` with its figure.
+
+Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps); it was not repeated on this state. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,21 +34,21 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Virus power, slice | | 45.6 mW (estimate) | slice-13 sign-off |
 | DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-13 sign-off |
 | Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-13 sign-off |
-| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only design,bench,coverage,mutants` at commit 1823473 |
-| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-9 floorplan |
-| Setup and hold, every mode, top | not negative | -104.1 ps setup at SS at `drain_ready`, -45.0 ps hold at FF, missed (finished without its ECO); +18.4 ps setup at SS and -29.9 ps hold at FF routed and extracted before the ECO in top-12, in the flow's mode | top-9 sign-off; top-12 ECO stage log |
-| Port registers within 50 ps of the mean clock, top | every corner | all 296 within, widest -32.6 ps at SS | top-9, `make clock-report` |
-| Slew, top | at most 320 ps | 387.8 ps at 274 pins, missed (no ECO) | top-9 sign-off |
-| Flat timing, func, slice-10 in top-9 | not negative | setup -61.8 ps at SS, hold -8.9 ps at SS and -43.0 ps at FF, missed | `scripts/flat_timing.sh --modes func` |
-| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-9 sign-off, gatesim |
-| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | LVS, equivalence, gatesim and crossings pass; DRC not run on top-9 | top-9 sign-off |
-| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 31.0%, VSS 5.4% (estimate, top-8 grid), missed | top-8 sign-off |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 8.05 mV, VSS 13.80 mV | top-12 tree stage, `make ir-split` (`runs/ir_split.rst`) |
-| Virus power, die | | 372.4 mW (estimate) | top-8 sign-off |
-| SLVT share, slice / top | at most 35% | 10.4% / 1.2% (placed) | `make slvt-share` on slice-13, top-12 |
+| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-12 sign-off |
+| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-12 sign-off, goals |
+| Setup and hold, every mode, top | not negative | +32.0 ps / +2.8 ps (func, shift and mbist at SS, TT and FF) | top-12 sign-off, slack |
+| Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest -24.0 ps (core_clk at SS) and +29.8 ps (cfg_clk at SS) | top-12 sign-off, clocks; `make clock-report` |
+| Slew, top | at most 320 ps | within | top-12 sign-off, electrical |
+| Flat timing, slice-13 in top-12, func, shift and mbist | not negative | hold met (worst +2.8 ps at FF); setup met in shift, -4.6 ps at SS in func and mbist at 14 registers inside `u_slice7` and `u_slice3`, missed | `make flat-timing` (`runs/top_fourth_pass.rst`) |
+| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-12 sign-off, gatesim |
+| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | DRC (357 of 1,782 windows), LVS, routing, equivalence and gatesim pass; crossings and constrained failed on two items new at this top, mended since and run again with `--only` | top-12 sign-off |
+| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own worst cell (estimate), open as a `tool:` row | top-12 sign-off, ir |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.40 mV | top-12 final stage, `make ir-split` (`runs/ir_split.rst`, ir-split-5) |
+| Virus power, die | | 376.8 mW (estimate) | top-12 sign-off |
+| SLVT share, slice / top | at most 35% | 10.4% / 1.3% (final) | `make slvt-share` on slice-13, top-12 final stages |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-13's sign-off |
 | Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `make scan-sim` on slice-13, top-12 |
-| Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_slice11_*.png` (slice-11), `ir_signoff_top_*.png` (top-8) | `scripts/ir_map.py` |
+| Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_slice11_*.png` (slice-11); top before the grid fixes `ir_signoff_top_*.png` (top-8), after them `ir_signoff_top12_*.png` (top-12) | `scripts/ir_map.py` |
 | Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-12's synthesis |
 
 ## RTL changes after the freeze
@@ -61,15 +63,14 @@ The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, a 
 
 ## Constraints after the freeze
 
-The top's scan ports are timed in shift mode only. In func and mbist `scan_en` is held low, so a scan input reaches only SI pins that the scan mux does not select, and `scan_out` is sampled only in shift (integration notes). The slice's timing view has no case analysis inside, so without the exception its scan pins were timed at 1 ns across 600 um of the die. In the flow's own mode they get the 10 ns scan cycle, with their hold checks kept. `make flat-timing` shows, with the exception taken away, that every path from `scan_in` ends at an SI pin whose SE is held at 0 (`runs/flat_timing.rst`).
+The top's scan ports are timed for data in shift mode only. In func and mbist `scan_en` is held low, so a scan input reaches only SI pins that the scan mux does not select, and `scan_out` is sampled only in shift (integration notes). The slice's timing view has no case analysis inside, so a 1 ns cycle timed its scan pins across 600 um of the die. In func and mbist the scan inputs therefore get the 10 ns scan cycle as a bound (`set_max_delay -ignore_clock_latency`) with no hold check, and `scan_out` a false path. The bound replaced a false path after top-12's sign-off: one chain there starts at a cfg_clk register straight from its scan input, whose budget counts from core_clk, and a false path left that crossing without a bound. In the flow's own mode the scan ports get the 10 ns scan cycle with their hold checks kept. `make flat-timing` shows that every path from `scan_in` ends at an SI pin whose SE is held at 0, in func and mbist (`runs/flat_timing.rst`, `runs/top_fourth_pass.rst`), which is also the reason of the crossing entry for the slices' scan inputs in `signoff/quarry_mce.toml`.
 
 ## Open
 
-- Top timing. Run top-12 is the first top with the merge nodes' select copies, the drain port's two-entry buffer, the port node's ready registers beside the `drain_ready` pin and the drain pins packed three tracks apart from the spine up (`runs/top_drain_port.rst`). At global routing it meets setup (+4.7 ps at SS, `drain_ready` into the read pointer copies) and misses hold at FF by 15.2 ps, between the configuration bridge's `access_*` registers and the spine's `config_*` registers, on the clock arrivals of the stage's last global route. A trial with one more hold repair after the stage's last full global route took that hold miss to -8.1 ps (branch `top-hold`, commit cc7165b, not merged so that top-12's build stays that of main; `runs/top_fourth_pass.rst`). Top-12 was routed past the entry limits (`ROUTE_PAST_ENTRY` stays in the Makefile) to 0 violations in 94 minutes, and reads SS setup +18.4 ps and FF hold -29.9 ps on its extraction. Its ECO's repairs met setup and left the cluster ready ports into the slices' pins at -10.8 ps of hold at FF, a path with only 31 to 47 ps of setup at SS, inside the repair's 60 ps setup margin. The ECO's full reroute, which took about two hours in top-11, and the top's sign-off have not been run to their end. The derate still takes about 10% of the 690 to 770 ps insertion delay from each port path, since the budget counts from a reference register's clock with no common path credited.
-- Top clock balance. Each balance pass of the global route stage adds delay buffers and places them, and the next global route moves the arrivals again, by up to 30 ps of the mean. In top-12 the registers ended within -22.7 to +29.1 ps of the mean before the hold repair, and the skew read 52.4 ps after the last route. A repeated route of an unchanged netlist moved them by at most 8 ps (`runs/top_drain_port.rst`).
-- Top IR drop. The bump table and the slices' grid halo took the grid-only drop of the top from 308 mV to 11.4 mV (VDD) and 14.4 mV (VSS) at 1.25 times the estimate, on top-8's routed database (`runs/top_grid.rst`), but sign-off on that database still read VDD 3.9% and VSS 4.2%, at the slices' pins, where sign-off puts each slice's current as point loads.
-- Flat timing found the script's fault (budgets counted from the ideal clock). On slice-10 and top-9 in func mode it reads setup -61.8 ps at SS at `drain_ready` and hold -8.9 ps at SS and -43.0 ps at FF (`runs/flat_timing.rst`). Shift and mbist were not run flat on top-9.
-- `make signoff` from a clean checkout has not been run on this state, and top-9's sign-off left out DRC, mutants and coverage.
+- Top sign-off as a whole. Top-12's sign-off met timing, slew, clocks, DRC and LVS, and failed on two items new at this top (the slices' scan inputs as unlisted crossings in func and mbist, and an unbounded crossing into a cfg_clk chain from its scan input). Both are mended in the configuration and the constraints; the whole run, which takes over two hours, was not repeated after the mends, and `--only timing,crossings,goals` was (`runs/top_fourth_pass.rst`).
+- Top clock balance between corners. The top's tree is balanced at SS. At FF the slices of columns 2 and 3 are clocked up to 27 ps after the top's registers, because the path to a slice's clock pin is mostly trunk wire, whose delay shrinks less from SS to FF than the buffers ahead of the top's registers. Top-12's ECO mended the hold misses that this leaves at the cluster ready ports with buffers, which costs those ports setup: flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist. The ECO's full reroute also routes the clock nets again, which moved one leaf of drain stage 3 by 17 ps and needed the final stage's hold trim (30 registers to a slower flavour). Balancing the slices' pins at FF too, and keeping the clock wires in the ECO's reroute, are the next changes; with one more hold repair after the global route stage's last full route (branch `top-13`, commit 8b62702, not run) they go into the next top run.
+- Top IR drop, a `tool:` row. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
+- `make signoff` from a clean checkout has not been run on this state. Top-12's stages come from three commits (3e065cb up to routing, 5a9a718 for the ECO, 0e142c7 for the final stage), and `ROUTE_PAST_ENTRY` stays in the Makefile, since top-12's global route stage missed hold at FF by 15.2 ps, beyond the -5 ps entry limit.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
