@@ -69,14 +69,14 @@ The block balances its own registers against the slices' registers and clocks ea
 =================================================================== ======== ======== ======== ========
 Figure                                                              SS       TT       FF       Run
 =================================================================== ======== ======== ======== ========
-Slice ``core_clk`` latency at its pin, as stated in its timing view 275.6 ps 211.4 ps 174.2 ps slice-10
-Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    407.3 ps 287.3 ps 220.7 ps slice-10
-Top ``core_clk`` mean insertion at the top's registers              797.5 ps 633.4 ps 537.2 ps top-9
-Top ``core_clk`` skew at the top's registers                        98.4 ps  86.5 ps  83.1 ps  top-9
-Top ``cfg_clk`` mean insertion                                      667.0 ps 494.3 ps 398.1 ps top-9
-Top ``cfg_clk`` skew                                                112.0 ps 49.9 ps  21.7 ps  top-9
-Top ``tck`` mean insertion                                          234.6 ps 167.0 ps 130.2 ps top-9
-Top ``tck`` skew                                                    32.3 ps  25.3 ps  20.7 ps  top-9
+Slice ``core_clk`` latency at its pin, as stated in its timing view 277.7 ps 212.6 ps 174.9 ps slice-13
+Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    420.9 ps 295.5 ps 226.5 ps slice-13
+Top ``core_clk`` mean insertion at the top's registers              751.5 ps 597.0 ps 506.2 ps top-12
+Top ``core_clk`` skew at the top's registers                        52.7 ps  47.8 ps  47.1 ps  top-12
+Top ``cfg_clk`` mean insertion                                      656.3 ps 487.3 ps 392.9 ps top-12
+Top ``cfg_clk`` skew                                                116.8 ps 57.8 ps  40.7 ps  top-12
+Top ``tck`` mean insertion                                          241.1 ps 172.4 ps 135.9 ps top-12
+Top ``tck`` skew                                                    34.3 ps  23.2 ps  17.4 ps  top-12
 =================================================================== ======== ======== ======== ========
 
 The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's insertion delay as stated in its own timing view has not been measured, since that view has not been built.
@@ -134,21 +134,23 @@ Power is averaged over the virus window of ``+test=virus`` at SS, 0.63 V. Each S
 =========================================== ==================================== =========
 Item                                        Virus power                          Run
 =========================================== ==================================== =========
-Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty)  slice-10
-Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          slice-10
-One slice, SRAMs included                   45.5 mW                              slice-10
-Eight slices                                364.0 mW                             slice-10
-Whole block                                 372.4 mW                             top-8
+Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty)  slice-13
+Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          slice-13
+One slice, SRAMs included                   45.6 mW                              slice-13
+Eight slices                                364.6 mW                             slice-13
+Whole block                                 376.8 mW                             top-12
 =========================================== ==================================== =========
 
-The top's own logic drew about 11 mW in top-8 (372.4 mW less eight slices of slice-6 at 45.2 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
+The top's own logic draws about 12 mW in top-12 (376.8 mW less eight slices of slice-13 at 45.6 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
 
 =========================================== ==================================== =========
 Static IR drop at virus power               Measured                             Run
 =========================================== ==================================== =========
-Slice, share 0.4%                           VDD 0.68%, VSS 0.71%, missed         slice-10
+Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            slice-13
 Top, share 2.0%, before the bump table      VDD 31.0%, VSS 5.4%, missed          top-8
 Top grid only, 2.5% at 1.25 times           VDD 11.4 mV, VSS 14.4 mV, met        top-8 database, new grid
+Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    top-12
+Top grid only, 2.5% at 1.25 times           VDD 7.97 mV, VSS 13.40 mV, met       top-12
 =========================================== ==================================== =========
 
 Scan
@@ -159,12 +161,12 @@ Every flop except the synchronizers and the TAP is an ``SDFH`` scan flop on one 
 ============================ =========================================== ================================ =======
 Chains                       Flops per chain                             Clocks                           Run
 ============================ =========================================== ================================ =======
-4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-10
-32                           768                                         ``cfg_clk``, then ``core_clk``   top-9
-33 to 39                     769, 768, 769, 769, 768, 769, 769           ``core_clk``                     top-9
+4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-13
+32                           786                                         ``cfg_clk``, then ``core_clk``   top-12
+33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     top-12
 ============================ =========================================== ================================ =======
 
-The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``make scan-sim`` on slice-10 and top-9).
+The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases of slice-13 and top-12).
 
 Memory BIST
 -----------
@@ -250,16 +252,17 @@ After every reset, with ``tck`` stopped too, no control output was unknown in fo
 Open misses
 -----------
 
-The following misses of top-9 and slice-10 bear on integration. Each stands on the pending list of sign-off.
+The following misses of top-12 and slice-13 bear on integration. Each stands on the pending list of sign-off.
 
 ============================================= ======================================================================= ========
 Check                                         Measured                                                                Run
 ============================================= ======================================================================= ========
-Setup, top                                    -104.1 ps at SS, from ``drain_ready`` to the drain output registers     top-9
-Hold, top                                     -45.0 ps at FF, from the AXI read address to ``config_valid``            top-9
-Slew, at most 320 ps                          387.8 ps at 274 pins of the top, which was finished without its ECO     top-9
-Static IR drop, slice                         VDD 0.68%, VSS 0.71% against 0.4%                                       slice-10
-Static IR drop, top                           VDD 31.0%, VSS 5.4% against 2.0%, on the grid before the bump table     top-8
+Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own      top-12
+                                              cells, against 2.0%; the grid-only split (VDD 7.97 mV, VSS 13.40 mV at
+                                              1.25 times, against 15.75 mV) stands in, since sign-off draws each
+                                              slice's current at one column
+Flat timing, setup                            -4.6 ps at SS in func and mbist inside ``u_slice7`` and ``u_slice3``,   top-12
+                                              from ``cluster7_request_ready`` and ``cluster3_request_ready``
 ============================================= ======================================================================= ========
 
-The ``drain_ready`` budget of 550 ps leaves 420 ps after uncertainty for the buffer tree to 290 registers and their mux, which top-9 does not yet meet.
+Timed by the slice's views, the top meets setup (+32.0 ps) and hold (+2.8 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (top-12 sign-off). The flat miss above lies at two of the cluster ready ports, whose hold at FF the top's ECO mended with buffers; the chip's timing of those ports is best read flat.

@@ -10,7 +10,7 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine, and again on the same database after its final stage and GDS were rebuilt at commit 0e142c7 (the database and views came out equal byte for byte). Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout).
 
-The top, run top-12, is signed off in timing but not as a whole. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views; its ECO ran again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). `signoff run` on it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, power and levels. It failed on four pending rows that nothing failed under any more (removed since), on two items new at this top, both mended in the constraints and the configuration since (a crossing entry for the slices' scan inputs, and a bound on the scan inputs in func and mbist), and it leaves IR open. The checks that those changes touch were run again with `--only` (below). IR stays open as a `tool:` row: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Flat timing misses setup by 4.6 ps inside two slices. Every miss stands in `signoff/pending` with its figure.
+The top, run top-12, is not signed off, but its sign-off run meets timing for the first time. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views; its ECO ran again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). `signoff run` on it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, power and levels. It failed on four pending rows that nothing failed under any more (removed since), on two items new at this top, both mended in the constraints and the configuration since (a crossing entry for the slices' scan inputs, and a bound on the scan inputs in func and mbist), and it leaves IR open. The checks that those changes touch were run again with `--only` (`runs/top_fourth_pass.rst`). IR stays open as a `tool:` row: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Flat timing misses setup by 4.6 ps inside two slices. Every miss stands in `signoff/pending` with its figure.
 
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps); it was not repeated on this state. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -47,7 +47,7 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Virus power, die | | 376.8 mW (estimate) | top-12 sign-off |
 | SLVT share, slice / top | at most 35% | 10.4% / 1.3% (final) | `make slvt-share` on slice-13, top-12 final stages |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-13's sign-off |
-| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `make scan-sim` on slice-13, top-12 |
+| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `scripts/scan_shift_sim.sh --database` on the final databases of slice-13 and top-12 |
 | Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_slice11_*.png` (slice-11); top before the grid fixes `ir_signoff_top_*.png` (top-8), after them `ir_signoff_top12_*.png` (top-12) | `scripts/ir_map.py` |
 | Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-12's synthesis |
 
