@@ -49,7 +49,7 @@ FF               0.77 V     0 C
 
 The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
 
-The hand-off set has not been written by ``make handoff`` for slice-10 and top-9. Slice-10 has its GDS, abstract, timing views and parasitics at the three corners, and top-9 its GDS, netlist and parasitics. The top's views stage was checked once on top-8 (SS).
+``make handoff`` wrote the whole set above for slice-13 and top-12 (top-12's final stage at commit 0e142c7), each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
 
 Clocks
 ------
@@ -71,6 +71,7 @@ Figure                                                              SS       TT 
 =================================================================== ======== ======== ======== ========
 Slice ``core_clk`` latency at its pin, as stated in its timing view 277.7 ps 212.6 ps 174.9 ps slice-13
 Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    420.9 ps 295.5 ps 226.5 ps slice-13
+Top ``core_clk`` latency at its pin, as stated in its timing view   735.9 ps 586.6 ps 499.1 ps top-12
 Top ``core_clk`` mean insertion at the top's registers              751.5 ps 597.0 ps 506.2 ps top-12
 Top ``core_clk`` skew at the top's registers                        52.7 ps  47.8 ps  47.1 ps  top-12
 Top ``cfg_clk`` mean insertion                                      656.3 ps 487.3 ps 392.9 ps top-12
@@ -79,7 +80,7 @@ Top ``tck`` mean insertion                                          241.1 ps 172
 Top ``tck`` skew                                                    34.3 ps  23.2 ps  17.4 ps  top-12
 =================================================================== ======== ======== ======== ========
 
-The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's insertion delay as stated in its own timing view has not been measured, since that view has not been built.
+The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's own view gives the mean latency of its registers with an ideal edge at its pin, as the slice's does.
 
 Port budgets
 ------------

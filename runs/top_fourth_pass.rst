@@ -247,3 +247,20 @@ What was not run
 
 - A whole ``signoff run`` of the top with the new crossing entry, the new scan-input bound and the pending rows removed. It takes over two hours; the checks that those changes touch were run again with ``--only timing,crossings,goals`` (below).
 - ``make signoff`` from a clean checkout. The top's stages up to routing are those of commit 3e065cb, its ECO of 5a9a718 and its final stage of 0e142c7.
+
+Checks run again after the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/quarry_mce.toml --only timing,crossings,goals -j 12`` on the same build, with the crossing entry, the scan-input bound and the pending rows as they are now:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 992 s
+           note: listed with a reason, and not verified: other/core_rst_n, other/scan_in, static/u_slice*.status_read_data[30], other/trst_n
+
+The early sign-off of the top (``make synth-top-early`` and ``signoff run --early``) passes with the new constraints (constrained 26 of 26, exceptions 3 of 3, sdc 31 of 31).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff THREADS=3`` wrote the top's timing views (core_clk latency 735.9 ps at SS, 586.6 ps at TT, 499.1 ps at FF, each corner in its own session) and both levels' sets of 15 files in ``build/handoff/``, which ``doc/integration.rst`` lists.
