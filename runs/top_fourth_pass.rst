@@ -69,7 +69,7 @@ Setup is met after routing for the first time. The ECO's edits, on the extractio
    stage: 1400 nets changed by the edits
    stage: 35778 signal nets routed again on the kept guides
 
-Setup repair met its 40 ps margin with four resized cells and no GRT-0703 stop, which ended the ECOs of top-9 and top-11. Hold repair added 550 buffers and left the cluster ready ports into the slices' pins, down to -10.8 ps at ``u_slice2/cluster_request_ready``, the same narrow window as in top-H. The ECO's full reroute was running when this record landed, so top-12 has no final stage and no sign-off in this record.
+Setup repair met its 40 ps margin with four resized cells and no GRT-0703 stop, which ended the ECOs of top-9 and top-11. Hold repair added 550 buffers and left the cluster ready ports into the slices' pins, down to -10.8 ps at ``u_slice2/cluster_request_ready``, the same narrow window as in top-H. The ECO's full reroute was running when the first version of this record landed and was stopped with that session; the ECO ran again from the routed database (section ECO, final stage and sign-off below).
 
 Hold after the last global route (trial top-H)
 ----------------------------------------------
@@ -257,6 +257,10 @@ Checks run again after the mends
 
    PASS  crossings    11 of 11 items passed, 992 s
            note: listed with a reason, and not verified: other/core_rst_n, other/scan_in, static/u_slice*.status_read_data[30], other/trst_n
+   PASS  parasitics   3 of 3 items passed, 1907 s
+   PASS  electrical   19 of 19 items passed, 1907 s
+   PASS  slack        54 of 54 items passed, 1908 s
+   PASS  corners      14 of 14 items passed, 1908 s
 
 The early sign-off of the top (``make synth-top-early`` and ``signoff run --early``) passes with the new constraints (constrained 26 of 26, exceptions 3 of 3, sdc 31 of 31).
 
