@@ -245,7 +245,7 @@ These are two of the four ports that the ECO's last mend buffered for hold. Time
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- A whole ``signoff run`` of the top with the new crossing entry, the new scan-input bound and the pending rows removed. It takes over two hours; the checks that those changes touch were run again with ``--only timing,crossings,goals`` (below).
+- A whole ``signoff run`` of the top with the new crossing entry, the new scan-input bound and the pending rows removed. It takes over two hours; the checks that those changes touch were run again with ``--only timing,crossings,goals`` (below), and its verdict would be SIGNOFF OPEN at best, with IR pending.
 - ``make signoff`` from a clean checkout. The top's stages up to routing are those of commit 3e065cb, its ECO of 5a9a718 and its final stage of 0e142c7.
 
 Checks run again after the mends
@@ -261,6 +261,16 @@ Checks run again after the mends
    PASS  electrical   19 of 19 items passed, 1907 s
    PASS  slack        54 of 54 items passed, 1908 s
    PASS  corners      14 of 14 items passed, 1908 s
+   PASS  clocks       33 of 33 items passed, 3856 s
+   PASS  constrained  26 of 26 items passed, 3856 s
+   PASS  exceptions   3 of 3 items passed, 3856 s
+   PASS  sdc          31 of 31 items passed, 3859 s
+   ERROR goals        0 of 3 items passed, 0 s
+           error bench_slice_page_cycles: this run measured no figure bench_slice_page_cycles; ...
+   figures: setup_slack_ns=0.031968 hold_slack_ns=0.002784 timed_endpoints=45334 exceptions=20 excepted_endpoints=1984
+   SIGNOFF FAIL quarry_mce (not signed off): 9 passed; failed: goals; not run: ...
+
+Every timing item and the crossings pass with the mends, at the same slack (+32.0 ps setup, +2.8 ps hold); the new bound adds one exception and 80 excepted endpoints. ``goals`` was a wrong choice for an ``--only`` run: it judges figures that the bench and placement checks measure, which this run left out, so it could not run and counts as an error, not a pass. In the whole run before, goals failed only on the pending row for the die area, since removed.
 
 The early sign-off of the top (``make synth-top-early`` and ``signoff run --early``) passes with the new constraints (constrained 26 of 26, exceptions 3 of 3, sdc 31 of 31).
 
