@@ -68,7 +68,7 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 ## Open
 
 - Top sign-off as a whole. Top-12's sign-off met timing, slew, clocks, DRC and LVS, and failed on two items new at this top (the slices' scan inputs as unlisted crossings in func and mbist, and an unbounded crossing into a cfg_clk chain from its scan input). Both are mended in the configuration and the constraints. The whole run, which takes over two hours, was not repeated after the mends; `--only timing,crossings,goals` was, and every timing item and crossings pass in it, while goals could not run without the bench's and placement's figures (`runs/top_fourth_pass.rst`). A whole run would end SIGNOFF OPEN at best, with IR pending.
-- Top clock balance between corners. The top's tree is balanced at SS. At FF the slices of columns 2 and 3 are clocked up to 27 ps after the top's registers, because the path to a slice's clock pin is mostly trunk wire, whose delay shrinks less from SS to FF than the buffers ahead of the top's registers. Top-12's ECO mended the hold misses that this leaves at the cluster ready ports with buffers, which costs those ports setup: flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist. The ECO's full reroute also routes the clock nets again, which moved one leaf of drain stage 3 by 17 ps and needed the final stage's hold trim (30 registers to a slower flavour). Balancing the slices' pins at FF too, and keeping the clock wires in the ECO's reroute, are the next changes; with one more hold repair after the global route stage's last full route (branch `top-13`, commit 8b62702, not run) they go into the next top run.
+- Top clock balance between corners. The top's tree is balanced at SS. At FF the slices of columns 2 and 3 are clocked up to 27 ps after the top's registers, because the path to a slice's clock pin is mostly trunk wire, whose delay shrinks less from SS to FF than the buffers ahead of the top's registers. Top-12's ECO mended the hold misses that this leaves at the cluster ready ports with buffers, which costs those ports setup: flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist. The ECO's full reroute also routes the clock nets again, which moved one leaf of drain stage 3 by 17 ps and needed the final stage's hold trim (30 registers to a slower flavour). Branch `top-13` (commit e5dc702, not run) holds the next changes: one more hold repair after the global route stage's last full route, with a last mend at 10 ps of setup (commit 8b62702), and clock nets whose pins did not change keep their wires in the ECO's full reroute (commit e5dc702, which reruns the slice's ECO too). Balancing the slices' pins at FF as well is not written yet.
 - Top IR drop, a `tool:` row. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - `make signoff` from a clean checkout has not been run on this state. Top-12's stages come from three commits (3e065cb up to routing, 5a9a718 for the ECO, 0e142c7 for the final stage), and `ROUTE_PAST_ENTRY` stays in the Makefile, since top-12's global route stage missed hold at FF by 15.2 ps, beyond the -5 ps entry limit.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
