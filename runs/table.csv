@@ -77,3 +77,7 @@ top-12,quarry_mce,eco edits (setup met at 40 ps margin; hold to -10.8 ps at the 
 top-12,quarry_mce,eco again from the routed database (make final-top THREADS=14 at 5a9a718; last hold mend at 10 ps setup),36.6,,-4.2,,0,,0.111,44796,,top_fourth_pass.rst
 top-12,quarry_mce,final stage with hold trim (30 registers to a slower flavour; commit 0e142c7),36.6,,2.8,,,,,,0.013,top_fourth_pass.rst
 top-12,quarry_mce,signoff run --record (setup +32.0 ps and hold +2.8 ps every mode; fail on four stale pending rows and two new items; IR open),32.0,,2.8,,0,5094.1,,,,top_fourth_pass.rst
+signoff-1,quarry_slice,make signoff at d610de8 on the cached stages of slice-13: SIGNOFF PASS,12.6,,7.6,,0,4204.8,,,,make_signoff.rst
+signoff-1,quarry_mce,make signoff at d610de8 on the cached stages of top-12: fail on the record alone (renewed since); IR open,32.0,,2.8,,0,5094.1,,,,make_signoff.rst
+top-I,quarry_mce,tree stage with a driver beside each slice clock pin (branch top-13),3.3,,-2.2,,,,0.107,43058,,top_clock_context.rst
+top-I,quarry_mce,global route (one shift path from a lockup latch at -28.0; +12.4 otherwise),-28.0,,1.2,0,,,0.111,44347,0.010,top_clock_context.rst

@@ -34,9 +34,18 @@ mkdir -p build/signoff_all build/signoff
 # every level to GDS and views, the slice's ECO included
 step layouts "" make signoff-layouts
 
-# the command at each level, slice first
-step signoff-slice "" signoff run signoff/quarry_slice.toml -j "$cores" --out build/signoff/quarry_slice
-step signoff-top "" signoff run signoff/quarry_mce.toml -j "$cores" --out build/signoff/quarry_mce
+# the command at each level, slice first, with the release bars where the level has no pending row
+level_run() {
+  local level=$1
+  local bars=()
+  if ! grep -q "^$level:" signoff/pending; then
+    bars=(--release)
+  fi
+  echo "signoff run signoff/$level.toml ${bars[*]}"
+  signoff run "signoff/$level.toml" "${bars[@]}" -j "$cores" --out "build/signoff/$level"
+}
+step signoff-slice "" level_run quarry_slice
+step signoff-top "" level_run quarry_mce
 
 # the project's own checks, each with its bad input
 step floorplan floorplan.utilization make check-floorplan

@@ -1,0 +1,74 @@
+Slice clocks in context (diagnosis and trial top-I)
+====================================================
+
+Flat timing of top-12 misses setup by 4.6 ps at SS inside ``u_slice7`` and ``u_slice3`` (``runs/top_fourth_pass.rst``), while sign-off, which times the slices by their views, gives every top path at least 32.0 ps. This record finds where the two disagree, and describes trial top-I, the tree change that follows from it.
+
+Register arrivals in context
+----------------------------
+
+The mean clock arrival of every register, flat, on top-12's final netlists and extracted parasitics of both levels (one OpenROAD session per corner, propagated clocks):
+
+================ =========== =========== =========== ===========
+Registers        SS mean     SS less top FF mean     FF less top
+================ =========== =========== =========== ===========
+top (6,165)      749.5 ps                505.0 ps
+``u_slice0``     770.3 ps    +20.8 ps    519.1 ps    +14.1 ps
+``u_slice1``     782.7 ps    +33.2 ps    530.1 ps    +25.1 ps
+``u_slice2``     772.9 ps    +23.4 ps    538.2 ps    +33.2 ps
+``u_slice3``     777.9 ps    +28.4 ps    541.2 ps    +36.2 ps
+``u_slice4``     762.1 ps    +12.6 ps    511.9 ps    +6.9 ps
+``u_slice5``     773.3 ps    +23.8 ps    521.8 ps    +16.8 ps
+``u_slice6``     763.9 ps    +14.4 ps    530.1 ps    +25.1 ps
+``u_slice7``     777.5 ps    +28.0 ps    540.9 ps    +35.9 ps
+================ =========== =========== =========== ===========
+
+Every slice runs late of the top's registers, by 13 to 33 ps at SS and 7 to 36 ps at FF, although the tree stage balanced each column's slice pins plus the view's latency against the top's registers. Three causes were found:
+
+- Clock-pin slew. The slice's view states its latency for an ideal edge at its clock pin. The routed slice alone, with a ramp of a given transition at ``core_clk``, gives a mean register latency of 277.7, 283.1, 287.3, 294.4, 299.7 and 304.2 ps at SS for 0, 25, 50, 100, 150 and 200 ps, and 174.9 to 187.5 ps at FF. The top's taps drove the slice pins over the spine with 118 to 165 ps of slew, which puts the slices 18 to 22 ps later at SS and 9 to 11 ps later at FF than the balance assumed.
+- Wire against buffers by column. The columns' slice pins were balanced at SS with delay buffers: 5 in each of columns 0 and 1, none or one in columns 2 and 3, whose pins lie farther along the branches. Wire delay shrinks less than a buffer's from SS to FF, so the slices of columns 2 and 3 fall later at FF (+25 to +36 ps) than at SS.
+- Reference and view arc. Flat timing counts the port budgets from the register nearest the mean of all registers, which at SS is ``u_slice7/u_tracker.read_word[0]_reg/CLK`` (818.6 ps); sign-off counts them from the top register nearest the top's mean (``u_drain_node5.g_skid.skid_beat[152]_reg/CLK``, 800.6 ps). The view's setup arc at ``u_slice7/cluster_request_ready`` is 51.7 ps, while the same path inside the slice, flat, takes about 69 ps. The path also carries three buffers that top-12's ECO added for hold at FF (about 84 ps).
+
+An estimate of the in-context arrivals on placement parasitics, written for this diagnosis, overstated the spread between columns against the flow's own routed figures and was not used.
+
+Trial top-I: a driver beside each slice's clock pin
+---------------------------------------------------
+
+Commit 9f4713d (branch ``top-13``) gives every slice's clock pin a BUFx24 of its own in the spine, 2 um from the pin, fed from its column's tap. The driver sets the pin's slew at that of a short net, so the view's latency holds in context, and the column balance moves the drivers' inputs instead of the slice pins. The stage log also prints each column's balance at FF. Branch ``top-13`` also holds commit 8b62702 (trial top-H): one more hold repair after the global route stage's last full route, and a last mend that keeps 10 ps of setup.
+
+The tree and global route stages ran with OpenROAD directly on five threads, on top-12's placement and slice-13's views, so that the slice's stages stay as they are:
+
+.. code-block:: text
+
+   stage: column 0: slice registers less own registers +8.4 ps at SS, +12.7 ps at FF
+   stage: column 1: slice registers less own registers -1.1 ps at SS, +9.8 ps at FF
+   stage: column 2: slice registers less own registers -3.6 ps at SS, +10.4 ps at FF
+   stage: column 3: slice registers less own registers -4.2 ps at SS, +7.0 ps at FF
+   stage: core_clk: 15 leaf delay buffers, goal 700.7 ps, mean 703.9 ps, registers -15.8 to +19.8 ps
+   stage 05_cts: SS setup 3.3 hold 11.6 ps, FF setup 215.4 hold -2.2 ps, core_clk ss latency 702.6 skew 37.6 ps
+   stage 06_groute: SS setup -28.0 hold 22.5 ps, FF setup 199.5 hold 1.2 ps, core_clk ss latency 750.5 skew 78.3 ps
+
+============================== ================================ ================================
+Figure                         top-12                           top-I
+============================== ================================ ================================
+Leaf delay buffers (core_clk)  173                              15
+Slices less top, stage, SS     -6.5 to +17.3 ps                 -4.2 to +8.4 ps
+Slices less top, stage, FF     +1 to +27 ps                     +7.0 to +12.7 ps
+Tree stage, SS setup / FF hold +13.2 / -15.5 ps                 +3.3 / -2.2 ps
+Global route, SS setup         +4.7 ps                          -28.0 ps (one scan path), +12.4 ps otherwise
+Global route, FF hold          -15.2 ps                         +1.2 ps
+Global route, core_clk skew    52.4 ps                          78.3 ps
+Cells after global route       44,169                           44,347
+============================== ================================ ================================
+
+The stage's balance puts each column's slices 7.0 to 12.7 ps after the top's registers at FF, where top-12 left them up to 27 ps after, and hold at FF is met at global routing for the first time, so the cluster ready ports no longer need the ECO's hold buffers that cost their setup. The one setup miss is a shift path that crosses the die, from the lockup latch ``scan_lockup_0`` on the falling edge of cfg_clk in the east region to ``u_drain_node0.g_skid.skid_beat[67]_reg/SI`` at the west end of the spine, through eleven repeaters:
+
+.. code-block:: text
+
+   scan_lockup_0/Q (DLLx3_ASAP7_75t_SL)                         1936.2 v
+   u_drain_node0.g_skid.skid_beat[67]_reg/SI (SDFHx1_ASAP7_75t_L)  2632.7 v   (104.4 ps last wire)
+   u_drain_node0.g_skid.skid_beat[67]_reg/CLK                    2682.0 ^
+                                                           -28.0   slack (VIOLATED)
+
+The next path has +12.4 ps (``slice_enable[2]_reg`` into ``u_freeze.settle_count[1]_reg``). The flow's constraints time this shift path at the functional clock, and a fresh global route of the same database reads this path at -0.5 ps, so it depends on the route of its last wire. The skew figure counts the slices' view paths and rose with them.
+
+The setup side misses the entry limit of detailed routing (-20 ps) on that path alone, so the route stage ran with ``ROUTE_PAST_ENTRY`` as for top-12, on ten threads.

@@ -8,9 +8,9 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `signoff run` of `quarry_slice` gives SIGNOFF PASS on run slice-13, which is `make route-slice` and `make final-slice` at commit dff7054 on a new machine, and again on the same database after its final stage and GDS were rebuilt at commit 0e142c7 (the database and views came out equal byte for byte). Its inputs are those of run slice-12 (commits 8e4c6cb, 4d56bca and 4273e4e), and every stage and sign-off figure came out equal to slice-12's (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gives SIGNOFF PASS (working tree, not a clean checkout).
+The design is **not signed off** as a whole. The slice is: `make signoff` (run signoff-1, a clean clone of commit d610de8 on the cached stages, `runs/make_signoff.rst`) gives SIGNOFF PASS for `quarry_slice`, with the figures of runs slice-12 and slice-13. Its database is slice-13's, `make route-slice` and `make final-slice` at commit dff7054 with the final stage and GDS again at commit 0e142c7, and it equals slice-12's byte for byte (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gave SIGNOFF PASS (working tree, not a clean checkout); `make signoff` now adds the release bars at a level with no pending row.
 
-The top, run top-12, is not signed off, but its sign-off run meets timing for the first time. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views; its ECO ran again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). `signoff run` on it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, power and levels. It failed on four pending rows that nothing failed under any more (removed since), on two items new at this top, both mended in the constraints and the configuration since (a crossing entry for the slices' scan inputs, and a bound on the scan inputs in func and mbist), and it leaves IR open. The checks that those changes touch were run again with `--only` (`runs/top_fourth_pass.rst`). IR stays open as a `tool:` row: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Flat timing misses setup by 4.6 ps inside two slices. Every miss stands in `signoff/pending` with its figure.
+The top, run top-12, is not signed off. In signoff-1 it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power, levels and goals. It failed on its record alone: top-12's figures were recorded before the scan inputs' false path in func and mbist became a bound, which is one more exception, and `--only exceptions --record` has renewed them since. IR stays open as a `tool:` row, tried again in signoff-1 with the same figures: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views, its ECO `make` again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). Of the project's scripts, flat timing misses setup by 4.6 ps inside two slices and the utilization check reads the placed slice, both listed in `signoff/pending`. Every other script passes, and each bad twin fails.
 
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit bdd3253 passed `.ci/run` with an empty HOME (9 of 9 steps); it was not repeated on this state. Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -67,10 +67,10 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 
 ## Open
 
-- Top sign-off as a whole. Top-12's sign-off met timing, slew, clocks, DRC and LVS, and failed on two items new at this top (the slices' scan inputs as unlisted crossings in func and mbist, and an unbounded crossing into a cfg_clk chain from its scan input). Both are mended in the configuration and the constraints. The whole run, which takes over two hours, was not repeated after the mends; `--only timing,crossings,goals` was, and every timing item and crossings pass in it, while goals could not run without the bench's and placement's figures (`runs/top_fourth_pass.rst`). A whole run would end SIGNOFF OPEN at best, with IR pending.
-- Top clock balance between corners. The top's tree is balanced at SS. At FF the slices of columns 2 and 3 are clocked up to 27 ps after the top's registers, because the path to a slice's clock pin is mostly trunk wire, whose delay shrinks less from SS to FF than the buffers ahead of the top's registers. Top-12's ECO mended the hold misses that this leaves at the cluster ready ports with buffers, which costs those ports setup: flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist. The ECO's full reroute also routes the clock nets again, which moved one leaf of drain stage 3 by 17 ps and needed the final stage's hold trim (30 registers to a slower flavour). Branch `top-13` (commit e5dc702, not run) holds the next changes: one more hold repair after the global route stage's last full route, with a last mend at 10 ps of setup (commit 8b62702), and clock nets whose pins did not change keep their wires in the ECO's full reroute (commit e5dc702, which reruns the slice's ECO too). Balancing the slices' pins at FF as well is not written yet.
+- Top sign-off as a whole. In signoff-1 the top failed only on its record, renewed since, and IR is open (below). A whole run after the renewal would end SIGNOFF OPEN at best.
+- Flat timing and the slices' clocks in context. Flat, every slice's registers are clocked 13 to 33 ps after the top's at SS and 7 to 36 ps at FF, because the top's taps reached the slice pins with 118 to 165 ps of slew while the view states its latency for a sharp edge, and because columns 2 and 3 reach their slices over wire whose delay shrinks less from SS to FF than buffers do. Top-12's ECO mended the resulting hold misses at the cluster ready ports with buffers, which cost those ports setup, and flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist (`runs/top_clock_context.rst`). Trial top-I on branch `top-13` gives every slice pin a driver of its own beside it. At global routing it meets hold at FF (+1.2 ps against -15.2 ps for top-12) and functional setup (+12.4 ps), and misses setup by 28.0 ps on one shift path from a lockup latch across the die. It is being routed past the entry limits; its ECO, final stage, flat timing and sign-off have not run.
 - Top IR drop, a `tool:` row. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
-- `make signoff` from a clean checkout has not been run on this state. Top-12's stages come from three commits (3e065cb up to routing, 5a9a718 for the ECO, 0e142c7 for the final stage), and `ROUTE_PAST_ENTRY` stays in the Makefile, since top-12's global route stage missed hold at FF by 15.2 ps, beyond the -5 ps entry limit.
+- `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. Top-12's stages come from three commits (3e065cb up to routing, 5a9a718 for the ECO, 0e142c7 for the final stage), and `ROUTE_PAST_ENTRY` stays in the Makefile, since top-12's global route stage missed hold at FF by 15.2 ps and top-I's misses setup on one shift path, both beyond the entry limits.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
