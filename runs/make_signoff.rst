@@ -23,6 +23,13 @@ Run signoff-1 at commit d610de8
 
 Every figure equals the earlier runs on the same databases: slice setup +12.6 ps, hold +7.6 ps, power 45.58 mW, IR 0.27% per rail; top setup +32.0 ps, hold +2.8 ps, power 376.8 mW, 0 DRC violations in the 357 windows drawn, LVS clean. The project's scripts gave the figures of top-12's record (``runs/top_fourth_pass.rst``): scan shift through 4 slice and 8 top chains, four-state, SLVT share 10.4% and 1.3%, SRAM floors, grid-only IR split at 7.97 and 13.40 mV, bump table and clock report pass, and each bad twin fails as it must.
 
-The top's only failure is its record. Top-12's figures were recorded before the false path on the scan inputs in func and mbist was replaced by a 10 ns bound without a hold check, which counts as one more exception over 80 more endpoints. ``signoff run signoff/quarry_mce.toml --only exceptions --record`` renewed those two figures in ``runs/signoff.csv``. The top's IR stays a ``tool:`` row. It was tried again in this run and reads the same 4.14% and 4.10%, because sign-off still draws each slice's current at one point.
+The top's only failure is its record. Top-12's figures were recorded before the false path on the scan inputs in func and mbist was replaced by a 10 ns bound without a hold check, which counts as one more exception over 80 more endpoints. ``signoff run signoff/quarry_mce.toml --only exceptions --record -j 4`` on the same build (85 min) renewed those two figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 5102 s
+   N/A   record       3 figures were written to runs/signoff.csv, not compared
+   figures: exceptions=20 excepted_endpoints=1984 max_delays_ns=11
+ The top's IR stays a ``tool:`` row. It was tried again in this run and reads the same 4.14% and 4.10%, because sign-off still draws each slice's current at one point.
 
 Not run: the stages themselves, since no input had changed, and the release bars, which ``scripts/signoff.sh`` now adds at a level with no pending row of its own.

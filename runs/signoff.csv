@@ -11,8 +11,8 @@ quarry_mce,bench_virus_start_ns,540.5
 quarry_mce,cell_area_um2,5094.08
 quarry_mce,core_area_um2,172419
 quarry_mce,die_area_um2,173408
-quarry_mce,excepted_endpoints,1904
-quarry_mce,exceptions,19
+quarry_mce,excepted_endpoints,1984
+quarry_mce,exceptions,20
 quarry_mce,hold_slack_ns,0.002784
 quarry_mce,max_delays_ns,11
 quarry_mce,period_ns,1
