@@ -32,4 +32,15 @@ The top's only failure is its record. Top-12's figures were recorded before the 
    figures: exceptions=20 excepted_endpoints=1984 max_delays_ns=11
  The top's IR stays a ``tool:`` row. It was tried again in this run and reads the same 4.14% and 4.10%, because sign-off still draws each slice's current at one point.
 
-Not run: the stages themselves, since no input had changed, and the release bars, which ``scripts/signoff.sh`` now adds at a level with no pending row of its own.
+Not run in signoff-1: the stages themselves, since no input had changed, and the release bars, which ``scripts/signoff.sh`` now adds at a level with no pending row of its own.
+
+Release bars of the slice
+-------------------------
+
+``signoff run signoff/quarry_slice.toml --release -j 5`` ran on the same build from a clean clone of commit e6f22df placed beside the locked limits, so that the lock check compared them (34 min):
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

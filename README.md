@@ -8,7 +8,7 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `make signoff` (run signoff-1, a clean clone of commit d610de8 on the cached stages, `runs/make_signoff.rst`) gives SIGNOFF PASS for `quarry_slice`, with the figures of runs slice-12 and slice-13. Its database is slice-13's, `make route-slice` and `make final-slice` at commit dff7054 with the final stage and GDS again at commit 0e142c7, and it equals slice-12's byte for byte (`runs/slice_rebuild.rst`). `signoff run --release` on the same build, with the bench of commit 1823473, also gave SIGNOFF PASS (working tree, not a clean checkout); `make signoff` now adds the release bars at a level with no pending row.
+The design is **not signed off** as a whole. The slice is: `make signoff` (run signoff-1, a clean clone of commit d610de8 on the cached stages, `runs/make_signoff.rst`) gives SIGNOFF PASS for `quarry_slice`, with the figures of runs slice-12 and slice-13. Its database is slice-13's, `make route-slice` and `make final-slice` at commit dff7054 with the final stage and GDS again at commit 0e142c7, and it equals slice-12's byte for byte (`runs/slice_rebuild.rst`). `signoff run signoff/quarry_slice.toml --release` on the same build, from a clean clone of commit e6f22df beside the locked limits, also gives SIGNOFF PASS (29 checks passed, the lock check among them), and `make signoff` now adds the release bars at a level with no pending row.
 
 The top, run top-12, is not signed off. In signoff-1 it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power, levels and goals. It failed on its record alone: top-12's figures were recorded before the scan inputs' false path in func and mbist became a bound, which is one more exception, and `--only exceptions --record` has renewed them since. IR stays open as a `tool:` row, tried again in signoff-1 with the same figures: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views, its ECO `make` again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). Of the project's scripts, flat timing misses setup by 4.6 ps inside two slices and the utilization check reads the placed slice, both listed in `signoff/pending`. Every other script passes, and each bad twin fails.
 
