@@ -81,4 +81,4 @@ signoff-1,quarry_slice,make signoff at d610de8 on the cached stages of slice-13:
 signoff-1,quarry_mce,make signoff at d610de8 on the cached stages of top-12: fail on the record alone (renewed since); IR open,32.0,,2.8,,0,5094.1,,,,make_signoff.rst
 top-I,quarry_mce,tree stage with a driver beside each slice clock pin (branch top-13),3.3,,-2.2,,,,0.107,43058,,top_clock_context.rst
 top-I,quarry_mce,global route (one shift path from a lockup latch at -28.0; +12.4 otherwise),-28.0,,1.2,0,,,0.111,44347,0.010,top_clock_context.rst
-signoff-1,quarry_slice,signoff run --release at e6f22df on slice-13 (lock compared): SIGNOFF PASS,12.6,,7.6,,0,4204.8,,,,make_signoff.rst
+slice-13,quarry_slice,signoff run --release at e6f22df (lock compared): SIGNOFF PASS,12.6,,7.6,,0,4204.8,,,,make_signoff.rst
