@@ -82,3 +82,8 @@ signoff-1,quarry_mce,make signoff at d610de8 on the cached stages of top-12: fai
 top-I,quarry_mce,tree stage with a driver beside each slice clock pin (branch top-13),3.3,,-2.2,,,,0.107,43058,,top_clock_context.rst
 top-I,quarry_mce,global route (one shift path from a lockup latch at -28.0; +12.4 otherwise),-28.0,,1.2,0,,,0.111,44347,0.010,top_clock_context.rst
 slice-13,quarry_slice,signoff run --release at e6f22df (lock compared): SIGNOFF PASS,12.6,,7.6,,0,4204.8,,,,make_signoff.rst
+top-I,quarry_mce,detailed route past the entry limits (ten threads; 94 min),,,,0,0,,,,,top_clock_context.rst
+top-I,quarry_mce,routed and extracted (ECO's first reading),20.9,,-15.2,,0,,,,,top_clock_context.rst
+top-I,quarry_mce,eco (fourteen threads; 180 cells added),42.2,,-3.3,,0,,0.111,44527,,top_clock_context.rst
+top-I,quarry_mce,final stage (hold trim of 2 registers; two cluster ready ports of column 3 at -1.5 and -0.9 ps),42.2,,-1.5,,,,,,,top_clock_context.rst
+top-I,quarry_mce,make flat-timing on the final stage (setup +40.9 at SS; hold -9.2 at FF in func and shift at 8 cluster port paths),40.9,,-9.2,,,,,,,top_clock_context.rst

@@ -71,4 +71,85 @@ The stage's balance puts each column's slices 7.0 to 12.7 ps after the top's reg
 
 The next path has +12.4 ps (``slice_enable[2]_reg`` into ``u_freeze.settle_count[1]_reg``). The flow's constraints time this shift path at the functional clock, and a fresh global route of the same database reads this path at -0.5 ps, so it depends on the route of its last wire. The skew figure counts the slices' view paths and rose with them.
 
-The setup side misses the entry limit of detailed routing (-20 ps) on that path alone, so the route stage ran with ``ROUTE_PAST_ENTRY`` as for top-12, on ten threads.
+The path is long because of the chain order. ``stitch_scan_chains`` takes the flops clock by clock in name order (cfg_clk, core_clk, tck), each in x order, and cuts the list into chains of equal length. The chain that passes from cfg_clk to core_clk therefore runs from the east-most cfg_clk flops, in the east region, to the west-most core_clk flops, at the west end of the spine. Taking the clocks in the order of their flops' mean x (core_clk, then cfg_clk and tck, both in the east region) would keep both crossings inside the east region. The change is in the shared scan script and moves the top's netlist, so it waits for a rebuild of both levels.
+
+The setup side misses the entry limit of detailed routing (-20 ps) on that path alone, so the route stage ran with ``ROUTE_PAST_ENTRY`` as for top-12, on ten threads. It reads the database again on a fresh global route, whose wires put hold at FF lower than the stage's own last incremental route:
+
+.. code-block:: text
+
+   stage: open: global route slack setup -28.0 ps, hold -12.7 ps, below the entry limits of detailed routing, routed past them
+   stage: detailed route violations 0                                    (94 min, ten threads)
+
+ECO and final stage
+-------------------
+
+The extraction, the ECO and the final stage ran as ``make`` runs them, with OpenROAD directly on fourteen threads. The routed and extracted database reads:
+
+.. code-block:: text
+
+   stage: routed: SS setup 20.9 hold 18.9 ps, FF hold -15.2 ps
+   stage: 78 nets over the slew limit: 45 drivers resized, 61 buffers added
+   stage: hold: 11 delay cells ahead of endpoints that repair left
+   stage 06_eco: SS setup 42.2 hold 20.4 ps, FF setup 213.2 hold -3.3 ps, core_clk ss latency 769.8 skew 74.6 ps
+   stage: eco: 180 cells added, 1183 nets rerouted, 71.2 min
+
+The lockup path's miss did not survive detailed routing. Hold at FF after routing is -15.2 ps, against -29.9 ps for top-12, and the worst endpoints are again the cluster ready pins of the slices (``u_slice7/cluster_request_ready`` at -14.4 ps, 122 endpoints at first), so the ECO's hold repair and mends still put buffers on those ports. The slices of the stage's balance stay 7 to 13 ps after the top's registers at FF, and the detailed route's wires differ from the global route's.
+
+The final stage took 3 min. Its hold trim gave two launching registers a slower flavour, and the two misses left are input ports, with no register to trim, into the slices of column 3:
+
+.. code-block:: text
+
+   stage: 2 launching registers of hold endpoints under 3.0 ps take a slower flavour, FF hold now -1.5 ps
+   stage 06_final: SS setup 42.2 hold 20.4 ps, FF setup 213.2 hold -1.5 ps, core_clk ss latency 769.8 skew 74.6 ps
+   cluster7_request_ready (input)       u_slice7/cluster_request_ready (quarry_slice)   -1.53
+   cluster3_request_ready (input)       u_slice3/cluster_request_ready (quarry_slice)   -0.93
+
+============================== ================================ ================================
+Final stage (flow's STA)       top-12                           top-I
+============================== ================================ ================================
+SS setup                       +36.6 ps                         +42.2 ps
+FF hold                        +2.8 ps (30 registers trimmed)   -1.5 ps (2 registers trimmed)
+core_clk latency / skew at SS  751.5 / 52.7 ps                  769.8 / 74.6 ps
+Cells                          44,796                           44,527
+============================== ================================ ================================
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` (five threads, 26 min) on top-I's final netlist and parasitics with slice-13's:
+
+.. code-block:: text
+
+   ok   flat setup in func at SS: worst slack 40.9 ps at u_slice2/cluster_request_address[5]_reg/D
+   ok   flat hold in func at SS: worst slack 15.3 ps at u_slice4/u_bank_buffer.skid_data0[17]_reg/SI
+   FAIL flat hold in func at FF: worst slack -9.2 ps at u_slice3/u_requester.skid_valid_reg/D
+   ok   flat setup in shift at SS: worst slack 79.1 ps at u_core_reset_synchronizer.stage_first_reg/D
+   FAIL flat hold in shift at FF: worst slack -9.2 ps at u_slice3/u_requester.skid_valid_reg/D
+   ok   flat setup in mbist at SS: worst slack 40.9 ps at u_slice2/cluster_request_address[5]_reg/D
+
+The FF hold misses, in func and shift alike, are eight paths from cluster ports into the slices of columns 2 and 3:
+
+.. code-block:: text
+
+   cluster3_request_ready (input)   u_slice3/u_requester.skid_valid_reg/D          -9.18
+   cluster7_request_ready (input)   u_slice7/u_requester.skid_valid_reg/D          -8.59
+   cluster3_request_ready (input)   u_slice3/cluster_request_valid_reg/D           -5.80
+   cluster7_request_ready (input)   u_slice7/cluster_request_valid_reg/D           -5.21
+   cluster3_notify_page[7] (input)  u_slice3/u_tracker.notify_held_page[7]_reg/D   -0.88
+   cluster6_request_ready (input)   u_slice6/u_requester.skid_valid_reg/D          -0.67
+   cluster2_request_ready (input)   u_slice2/u_requester.skid_valid_reg/D          -0.65
+   cluster3_notify_page[6] (input)  u_slice3/u_tracker.notify_held_page[6]_reg/D   -0.41
+
+================================ ================================ ================================
+Flat timing                      top-12                           top-I
+================================ ================================ ================================
+Setup at SS, func and mbist      -4.6 ps (14 endpoints)           +40.9 ps
+Setup at SS, shift               +81.7 ps                         +79.1 ps
+Hold at FF, every mode           +2.8 ps                          -9.2 ps (8 endpoints)
+Hold at SS, every mode           +10.4 ps                         +15.3 ps
+================================ ================================ ================================
+
+The tree change gives the cluster ready ports a window of 31.7 ps between their setup at SS and their hold at FF, where top-12 had none (-4.6 and +2.8 ps). The hold side is read about 8 ps more optimistically by the slice's FF view at its pins (-0.9 ps at ``u_slice3/cluster_request_ready`` in the flow's final stage) than flat (-9.2 ps), as the setup side was at SS, so the top's repairs stop short of what the slice needs. Top-12 remains the top of record.
+
+Next steps on branch ``top-13``, in one run: the column balance gives the slices a lead at FF as well (the stage's balance leaves them 7 to 13 ps late there), and the ECO's last mend holds the slices' input pins to a hold margin that covers the view's reading at FF. The route stage's entry limit needs the chain order above as well.
+
