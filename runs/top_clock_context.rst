@@ -157,8 +157,10 @@ Hold at SS, every mode           +10.4 ps                         +15.3 ps
    PASS  electrical   19 of 19 items passed, 1996 s
    PASS  slack        54 of 54 items passed, 1999 s
    PASS  corners      14 of 14 items passed, 1999 s
+   PASS  clocks       33 of 33 items passed, 4706 s
+   figures: period_ns=1 setup_slack_ns=0.041409 hold_slack_ns=0.001132
 
-Setup and hold are therefore met in every mode and corner by the views, although the flow's final stage read -1.5 ps. The clocks check had not ended when this record was written.
+Setup (+41.4 ps) and hold (+1.1 ps) are therefore met in every mode and corner by the views, although the flow's final stage read -1.5 ps, against +32.0 and +2.8 ps for top-12.
 
 The tree change gives the cluster ready ports a window of 31.7 ps between their setup at SS and their hold at FF, where top-12 had none (-4.6 and +2.8 ps). The hold side is read about 8 ps more optimistically by the slice's FF view at its pins (-0.9 ps at ``u_slice3/cluster_request_ready`` in the flow's final stage) than flat (-9.2 ps), as the setup side was at SS, so the top's repairs stop short of what the slice needs. Top-12 remains the top of record.
 
