@@ -88,3 +88,5 @@ top-I,quarry_mce,eco (fourteen threads; 180 cells added),42.2,,-3.3,,0,,0.111,44
 top-I,quarry_mce,final stage (hold trim of 2 registers; two cluster ready ports of column 3 at -1.5 and -0.9 ps),42.2,,-1.5,,,,,,,top_clock_context.rst
 top-I,quarry_mce,make flat-timing on the final stage (setup +40.9 at SS; hold -9.2 at FF in func and shift at 8 cluster port paths),40.9,,-9.2,,,,,,,top_clock_context.rst
 top-I,quarry_mce,signoff run --only slack clocks electrical corners parasitics (all five pass),41.4,,1.1,,,,,,,top_clock_context.rst
+top-J,quarry_mce,tree stage with the slices 12 ps ahead at SS (branch top-13j),23.5,,2.7,,,,0.107,43209,,top_clock_context.rst
+top-J,quarry_mce,global route (within both entry limits),18.0,,-2.1,0,,,0.111,44450,,top_clock_context.rst

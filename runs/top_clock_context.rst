@@ -166,3 +166,33 @@ The tree change gives the cluster ready ports a window of 31.7 ps between their 
 
 Next steps on branch ``top-13``, in one run: the column balance gives the slices a lead at FF as well (the stage's balance leaves them 7 to 13 ps late there), and the ECO's last mend holds the slices' input pins to a hold margin that covers the view's reading at FF. The route stage's entry limit needs the chain order above as well.
 
+Trial top-J: the slices ahead at SS
+-----------------------------------
+
+Commit 5d9763f (branch ``top-13j``, on top-I) clocks the slices 12 ps ahead of the top's registers at SS (``slice_clock_lead``), both in the tree stage's column balance and in the global route stage's balance on routed wires. The tree and global route stages ran with OpenROAD directly on six threads, on top-12's placement and slice-13's views, in a build folder of their own, so that top-I's databases stay:
+
+.. code-block:: text
+
+   stage: column 0: slice registers less own registers -13.8 ps at SS, -0.7 ps at FF
+   stage: column 1: slice registers less own registers -1.1 ps at SS, +9.8 ps at FF
+   stage: column 2: slice registers less own registers -3.6 ps at SS, +10.4 ps at FF
+   stage: column 3: slice registers less own registers -4.2 ps at SS, +7.0 ps at FF
+   stage: core_clk: 184 leaf delay buffers, goal 712.7 ps, mean 710.9 ps, registers -11.3 to +23.9 ps
+   stage 05_cts: SS setup 23.5 hold 8.3 ps, FF setup 210.4 hold 2.7 ps, core_clk ss latency 709.5 skew 35.3 ps
+   stage: slices u_slice0: clock pins 455.7 ps, goal 465.4 ps
+   stage 06_groute: SS setup 18.0 hold 19.9 ps, FF setup 202.2 hold -2.1 ps, core_clk ss latency 801.6 skew 55.5 ps
+
+The columns' lines above are taken before the leaf balance. With the lead, column 0's slices set the goal, so the leaf balance raises the top's registers 12 ps (184 leaf delay buffers, against 15 in top-I) and every column's slices end ahead of them. On routed wires every slice pin lies ahead of its goal, so the routed balance adds no slice delay.
+
+============================== ================================ ================================
+Global route stage             top-I                            top-J
+============================== ================================ ================================
+SS setup                       -28.0 ps (lockup path)           +18.0 ps (``capture_start`` into ``u_slice4``)
+FF hold                        +1.2 ps                          -2.1 ps (``drain_ready``)
+Cluster ready pins, FF hold    not read                         -0.4 ps (``u_slice7``), +0.1 ps (``u_slice3``)
+core_clk latency / skew at SS  750.5 / 78.3 ps                  801.6 / 55.5 ps
+Cells                          44,347                           44,450
+============================== ================================ ================================
+
+Top-J is the first top within both entry limits of detailed routing (-20 ps setup, -5 ps hold) at the global route stage, although the route stage reads the database again on a fresh global route, which read hold 14 ps lower than the stage for top-I. The lead costs 51 ps of insertion delay at SS. Its route, ECO, final stage and flat timing have not run.
+

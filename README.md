@@ -68,7 +68,7 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 ## Open
 
 - Top sign-off as a whole. In signoff-1 the top failed only on its record, renewed since, and IR is open (below). A whole run after the renewal would end SIGNOFF OPEN at best.
-- Flat timing and the slices' clocks in context. Flat, every slice's registers are clocked 13 to 33 ps after the top's at SS and 7 to 36 ps at FF, because the top's taps reached the slice pins with 118 to 165 ps of slew while the view states its latency for a sharp edge, and because columns 2 and 3 reach their slices over wire whose delay shrinks less from SS to FF than buffers do. Top-12's ECO mended the resulting hold misses at the cluster ready ports with buffers, which cost those ports setup, and flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist (`runs/top_clock_context.rst`). Trial top-I on branch `top-13` gives every slice pin a driver of its own beside it, and was taken through routing, ECO and final stage. Flat, it meets setup with 40.9 ps to spare but misses hold at FF by 9.2 ps at eight cluster port paths into the slices of columns 2 and 3, where the slice's FF view reads about 8 ps more hold than flat, and the flow's final stage reads -1.5 ps at those pins. Sign-off's timing checks, which time the slices by their views, pass on it (setup +41.4 ps, hold +1.1 ps, clocks, slew and corners). Top-12 remains the top of record. The next run balances the slices at FF as well and holds the slices' input pins to a margin that covers the view's reading. Top-I's global route stage also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine.
+- Flat timing and the slices' clocks in context. Flat, every slice's registers are clocked 13 to 33 ps after the top's at SS and 7 to 36 ps at FF, because the top's taps reached the slice pins with 118 to 165 ps of slew while the view states its latency for a sharp edge, and because columns 2 and 3 reach their slices over wire whose delay shrinks less from SS to FF than buffers do. Top-12's ECO mended the resulting hold misses at the cluster ready ports with buffers, which cost those ports setup, and flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist (`runs/top_clock_context.rst`). Trial top-I on branch `top-13` gives every slice pin a driver of its own beside it, and was taken through routing, ECO and final stage. Flat, it meets setup with 40.9 ps to spare but misses hold at FF by 9.2 ps at eight cluster port paths into the slices of columns 2 and 3, where the slice's FF view reads about 8 ps more hold than flat, and the flow's final stage reads -1.5 ps at those pins. Sign-off's timing checks, which time the slices by their views, pass on it (setup +41.4 ps, hold +1.1 ps, clocks, slew and corners). Top-12 remains the top of record. Trial top-J on branch `top-13j` clocks the slices 12 ps ahead of the top's registers at SS and is the first top within both entry limits at global routing (setup +18.0 ps, hold -2.1 ps at FF); its route, ECO and flat timing have not run. The ECO's last mend should also hold the slices' input pins to a margin that covers the view's reading. Top-I's global route stage also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine.
 - Top IR drop, a `tool:` row. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. Top-12's stages come from three commits (3e065cb up to routing, 5a9a718 for the ECO, 0e142c7 for the final stage), and `ROUTE_PAST_ENTRY` stays in the Makefile, since top-12's global route stage missed hold at FF by 15.2 ps and top-I's misses setup on one shift path, both beyond the entry limits.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
