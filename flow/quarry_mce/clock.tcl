@@ -104,9 +104,20 @@ foreach branch [list $west_branch $east_branch] columns {{0 1} {2 3}} side {west
   foreach column $columns {
     set x [lindex $column_centres $column]
     set tap_net [clock_buffer clock_tap_$column $x $spine_centre $branch_net $trunk_master]
+    # Each slice pin gets a driver of its own beside it, in the spine. Fed straight from the tap, the pins
+    # saw 118 to 165 ps of slew over the wire to them, while the slice's view states its latency for a sharp
+    # edge: in context its registers came 18 to 22 ps later at SS and 9 to 11 ps at FF than the view says,
+    # and the wire, whose delay shrinks less from SS to FF than a buffer's, left the slices of the columns
+    # without slice delay buffers up to 26 ps late at FF (runs/top_clock_context.rst).
     foreach iterm [dict get $sinks $column,slices] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set pin_x [microns $pin_x]
+      set pin_y [microns $pin_y]
+      set driver_y [expr {$pin_y < $spine_centre ? $pin_y + $clock_driver_offset : $pin_y - $clock_driver_offset}]
+      set driver_net [clock_buffer clock_slice_driver_[[$iterm getInst] getName] $pin_x $driver_y $tap_net \
+        $trunk_master]
       $iterm disconnect
-      $iterm connect $tap_net
+      $iterm connect $driver_net
     }
     set register_net [clock_buffer clock_registers_$column $x $spine_centre $tap_net]
     foreach iterm [dict get $sinks $column,registers] {
@@ -145,14 +156,14 @@ proc delay_loads {net loads name x y} {
 }
 
 # mean latency at SS of each column's registers and of its slices' clock pins
-proc column_arrivals {} {
+proc column_arrivals {{corner ss}} {
   global register_column slices
   set scale [sta::time_sta_ui 1.0]
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set name [[[sta::sta_to_db_pin $pin] getInst] getName]
     if {[dict exists $register_column $name]} {
-      dict lappend times [dict get $register_column $name] [expr {[dict get $corners ss] * $scale}]
+      dict lappend times [dict get $register_column $name] [expr {[dict get $corners $corner] * $scale}]
     }
   }
   set arrivals {}
@@ -160,7 +171,7 @@ proc column_arrivals {} {
     set pins {}
     foreach slice [list [lindex $slices $column] [lindex $slices [expr {$column + 4}]]] {
       set pin [get_pins [$slice getName]/core_clk]
-      lappend pins [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk ss]
+      lappend pins [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk $corner]
     }
     lappend arrivals [list [mean [dict get $times $column]] [expr {[mean $pins] * $scale}]]
   }
@@ -338,7 +349,7 @@ for {set column 0} {$column < 4} {incr column} {
 set goal 0.0
 foreach arrival [column_arrivals] {
   lassign $arrival registers pins
-  set goal [expr {max($goal, $registers, $pins + $slice_latency)}]
+  set goal [expr {max($goal, $registers, $pins + $slice_latency + $slice_clock_lead)}]
 }
 set step_tolerance 12.0
 for {set column 0} {$column < 4} {incr column} {
@@ -350,9 +361,9 @@ for {set column 0} {$column < 4} {incr column} {
     if {$goal - $registers > $step_tolerance} {
       set loads [lmap iterm [$register_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       set register_net [delay_loads $register_net $loads clock_delay_${column}_$added $x $spine_centre]
-    } elseif {$goal - $slice_latency - $pins > $step_tolerance} {
+    } elseif {$goal - $slice_latency - $slice_clock_lead - $pins > $step_tolerance} {
       set loads [lmap iterm [$slice_net getITerms] {
-        expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+        expr {[string match clock_slice_driver_* [[$iterm getInst] getName]] && [$iterm isInputSignal] ? $iterm : [continue]}}]
       set slice_net [delay_loads $slice_net $loads clock_slice_delay_${column}_$added $x $spine_centre]
     } else {
       break
@@ -361,6 +372,15 @@ for {set column 0} {$column < 4} {incr column} {
   }
   stage_log [format "column %d: registers %.1f ps, slice pins %.1f ps, slice latency %.1f ps, %d delay buffers" \
     $column $registers $pins $slice_latency $added]
+}
+
+# the same balance at FF, where the slices' latency is that of their FF view
+set slice_latency_ff [slice_clock_latency ff]
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex [column_arrivals ss] $column] registers pins
+  lassign [lindex [column_arrivals ff] $column] registers_ff pins_ff
+  stage_log [format "column %d: slice registers less own registers %+.1f ps at SS, %+.1f ps at FF" $column \
+    [expr {$pins + $slice_latency - $registers}] [expr {$pins_ff + $slice_latency_ff - $registers_ff}]]
 }
 
 # far registers, then every early leaf up to the goal

@@ -28,3 +28,9 @@ mend_hold 2 60.0
 # 70.5 to 91.2 ps at SS, under the 100 ps that the first mend asks. These take one buffer a round while
 # setup keeps 10 ps after the 40 ps that the buffer adds at SS.
 mend_hold 3 10.0
+
+# The slices' FF view reads about 8 ps less hold at their input pins than the flat netlist does (trial top-I:
+# -1.5 ps at the cluster ready pins in the final stage, -9.2 ps flat), so their input pins keep a hold margin
+# of 10 ps here, again while setup keeps 10 ps after the buffer.
+set slice_pin_hold_margin 10.0
+mend_hold 3 10.0 $slice_pin_hold_margin u_slice*/*

@@ -17,13 +17,13 @@ if {[info exists ::env(SLICE_PORTS_ONLY)]} {
 }
 
 # mean latency of the slice's registers at SS, which its clock pin must lead the top's registers by
-proc slice_clock_latency {} {
+proc slice_clock_latency {{corner ss}} {
   global slice_dir
-  set channel [open $slice_dir/quarry_slice_clock_ss.txt]
+  set channel [open $slice_dir/quarry_slice_clock_$corner.txt]
   set text [read $channel]
   close $channel
   if {![regexp {core_clk_latency_ps\s+([0-9.]+)} $text -> latency]} {
-    error "no core_clk latency in $slice_dir/quarry_slice_clock_ss.txt"
+    error "no core_clk latency in $slice_dir/quarry_slice_clock_$corner.txt"
   }
   return $latency
 }
@@ -82,6 +82,12 @@ set hold_margin 10
 # apart saved about 30 ps of the insertion.
 set clock_trunk_cell BUFx24_ASAP7_75t_$vt_main
 set clock_trunk_step 160.0
+# distance from a slice's clock pin into the spine of the driver that feeds that pin alone, in um
+set clock_driver_offset 2.0
+# The slices are clocked this much ahead of the top's registers at SS. Balanced to zero at SS in trial top-I,
+# they came 7 to 13 ps late at FF, and their FF view reads about 8 ps less hold at the cluster ready pins
+# than the flat netlist, so those ports missed hold by 9.2 ps flat while setup kept 40.9 ps at SS.
+set slice_clock_lead 12.0
 set clock_delay_cell BUFx2_ASAP7_75t_$vt_main
 set clock_local_cell BUFx4_ASAP7_75t_$vt_main
 set clock_leaf_reach 40.0
@@ -361,7 +367,7 @@ proc balance_slice_clocks {arrivals goal step} {
 }
 
 # Routed clock wires are slower than the placement estimate, and not alike in every branch, so every leaf
-# is brought to the routed mean from both sides, and the slice pins to that mean less the slice latency.
+# is brought to the routed mean from both sides, and the slice pins to that mean less the slice latency and lead.
 proc balance_routed_clocks {} {
   global clock_delay_routed clock_slice_routed
   set ::clock_delay_buffers 0
@@ -380,23 +386,28 @@ proc balance_routed_clocks {} {
   lassign [balance_clock_leaves core_clk $mean $clock_delay_routed 1 -global_routing] added removed moved
   stage_log [format "core_clk rebalanced: %d leaf delay buffers added, %d removed, mean expected to move %+.1f ps" \
     $added $removed $moved]
-  set slices [balance_slice_clocks $slice_arrivals [expr {$mean + $moved - [slice_clock_latency]}] $clock_slice_routed]
+  set slices [balance_slice_clocks $slice_arrivals [expr {$mean + $moved - [slice_clock_latency] - $::slice_clock_lead}] \
+    $clock_slice_routed]
   return [expr {$added + $removed + $slices}]
 }
 
 # Hold repair gives up on some endpoints (RSZ-0064), mostly scan inputs behind a later gated branch and
 # slice pins with the slice's own hold time. Each gets a small buffer ahead of its pin, one a round, while
 # setup at the pin keeps the margin and the 40 ps that the buffer adds at SS. A hold cell would add over
-# 150 ps at SS for 20 ps at FF.
-proc mend_hold {rounds setup_margin} {
+# 150 ps at SS for 20 ps at FF. A call may ask more than zero hold slack of the endpoints that match a
+# pattern.
+proc mend_hold {rounds setup_margin {hold_target 0.0} {pattern *}} {
   global hold_mend_cell
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     # the paths are read before any timing query, which frees them
     set ends [lmap path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-        -sort_by_slack -slack_max 0.0] {get_full_name [$path pin]}]
+        -sort_by_slack -slack_max $hold_target] {get_full_name [$path pin]}]
     set pins {}
     foreach name [lsort -unique $ends] {
+      if {![string match $pattern $name]} {
+        continue
+      }
       set pin [get_pins $name]
       if {[get_property $pin slack_max] > $setup_margin + 40.0} {
         lappend pins $pin
@@ -433,10 +444,26 @@ set hold_mend_cell BUFx2_ASAP7_75t_R
 # Hold buffers along the spine stopped the last incremental route of the global route stage on GRT-0116.
 # That route may congest, and the whole design is then routed again with the congestion iterations,
 # which stops the stage on any overflow left.
+# The full route that checks congestion moves the clock arrivals, which left hold misses of 15 ps at FF in
+# top-12, so hold is repaired once more on its wires and routed incrementally. The endpoints that this
+# repair leaves in trial top-H, the cluster ready ports into the slices' pins, had 66 to 76 ps of setup at
+# SS, under the 100 ps that the mend asks, so a last mend takes them while setup keeps 10 ps after the
+# 40 ps that its buffer adds at SS.
 proc route_repairs {} {
+  global hold_margin
   mend_hold 3 60.0
   global_route -end_incremental -allow_congestion
   route_overflow
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose
+  set_dont_use $delay_cells
+  detailed_placement
+  mend_hold 2 60.0
+  mend_hold 2 10.0
+  global_route -end_incremental -allow_congestion
 }
 
 # routing and finishing
