@@ -20,10 +20,6 @@ SLICE_LIBS := $(SLICE)/quarry_slice.lib $(SLICE)/quarry_slice_tt.lib $(SLICE)/qu
 SLICE_CLOCKS := $(SLICE)/quarry_slice_clock_ss.txt $(SLICE)/quarry_slice_clock_tt.txt $(SLICE)/quarry_slice_clock_ff.txt
 SLICE_VIEWS := $(SLICE_LIBS) $(SLICE)/quarry_slice.lef $(SLICE_CLOCKS)
 
-# The top misses the entry limits of detailed routing on clock gates enabled from drain_ready (see
-# runs/top_first_signoff.rst), and is routed past them until its clock gates are moved down the tree.
-export ROUTE_PAST_ENTRY := quarry_mce
-
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice gpl-slice place-slice views-slice synth-top gpl-top place-top \
 	check-floorplan check-floorplan-bad clean-slice clean-top \

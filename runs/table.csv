@@ -90,3 +90,14 @@ top-I,quarry_mce,make flat-timing on the final stage (setup +40.9 at SS; hold -9
 top-I,quarry_mce,signoff run --only slack clocks electrical corners parasitics (all five pass),41.4,,1.1,,,,,,,top_clock_context.rst
 top-J,quarry_mce,tree stage with the slices 12 ps ahead at SS (branch top-13j),23.5,,2.7,,,,0.107,43209,,top_clock_context.rst
 top-J,quarry_mce,global route (within both entry limits),18.0,,-2.1,0,,,0.111,44450,,top_clock_context.rst
+top-J,quarry_mce,detailed route within the entry limits (ten threads; 89 min),,,,0,0,,,,,top_clock_context.rst
+top-J,quarry_mce,routed and extracted (ECO's first reading),-2.9,,-13.9,,,,,,,top_clock_context.rst
+top-J,quarry_mce,eco with the slice input pin hold mend (six threads; 207 cells added; commit 32df173),33.1,,1.2,,0,,0.111,44657,,top_clock_context.rst
+top-J,quarry_mce,final stage (hold trim of 2 registers),33.1,,3.0,,,,,,0.003,top_clock_context.rst
+top-J,quarry_mce,flat timing on the final stage (setup +17.7 at SS; hold -12.3 at FF in every mode at 20 cluster port paths),17.7,,-12.3,,,,,,,top_clock_context.rst
+top-13,quarry_mce,place (make final-top THREADS=8 at e5a8c99; equal to top-12's),94.4,0.0,,,,,0.093,37508,0.009,top_fifth_pass.rst
+top-13,quarry_mce,tree stage (equal to top-J's),23.5,,2.7,,,,0.107,43209,,top_fifth_pass.rst
+top-13,quarry_mce,global route (within both entry limits; equal to top-J's),18.0,,-2.1,0,,,0.111,44450,,top_fifth_pass.rst
+top-13,quarry_mce,detailed route within the entry limits (eight threads; 101 min; equal to top-J's),,,,0,0,,,,,top_fifth_pass.rst
+top-13,quarry_mce,eco (eight threads; 108.5 min; equal to top-J's),33.1,,1.2,,0,,0.111,44657,,top_fifth_pass.rst
+top-13,quarry_mce,final stage (equal to top-J's; flat timing as top-J),33.1,,3.0,,,,,,0.003,top_fifth_pass.rst

@@ -1,5 +1,5 @@
-Slice clocks in context (diagnosis and trial top-I)
-====================================================
+Slice clocks in context (diagnosis, trials top-I and top-J)
+===========================================================
 
 Flat timing of top-12 misses setup by 4.6 ps at SS inside ``u_slice7`` and ``u_slice3`` (``runs/top_fourth_pass.rst``), while sign-off, which times the slices by their views, gives every top path at least 32.0 ps. This record finds where the two disagree, and describes trial top-I, the tree change that follows from it.
 
@@ -194,5 +194,67 @@ core_clk latency / skew at SS  750.5 / 78.3 ps                  801.6 / 55.5 ps
 Cells                          44,347                           44,450
 ============================== ================================ ================================
 
-Top-J is the first top within both entry limits of detailed routing (-20 ps setup, -5 ps hold) at the global route stage, although the route stage reads the database again on a fresh global route, which read hold 14 ps lower than the stage for top-I. The lead costs 51 ps of insertion delay at SS. Its route, ECO, final stage and flat timing have not run.
+Top-J is the first top within both entry limits of detailed routing (-20 ps setup, -5 ps hold) at the global route stage, although the route stage reads the database again on a fresh global route, which read hold 14 ps lower than the stage for top-I. The lead costs 51 ps of insertion delay at SS.
 
+Route, ECO and final stage of top-J
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 32df173 adds a last mend to the ECO (``flow/quarry_mce/eco.tcl``): endpoints at the slices' input pins are held to 10 ps of hold slack, one buffer a round while setup keeps 10 ps after the buffer, because the slice's FF view had read about 8 ps more hold than flat at those pins in top-I. A test session on the global route database found the cluster ready and notify pins that it should take, and mended them. The route stage, on ten threads and without ``ROUTE_PAST_ENTRY``, took the database within both entry limits and routed it to 0 violations in 89 minutes. The extraction, the ECO (six threads, 136 minutes) and the final stage then ran as ``make`` runs them:
+
+.. code-block:: text
+
+   stage: routed: SS setup -2.9 hold 18.8 ps, FF hold -13.9 ps
+   stage: 85 nets over the slew limit: 47 drivers resized, 72 buffers added
+   [INFO RSZ-0046] Found 118 endpoints with hold violations.
+       final |       1 |     102 |            0 |    +0.0% |  -3.557 |  -5.679 | u_slice2/cluster_request_ready
+   stage: hold: 0 delay cells ahead of endpoints that repair left
+   stage: hold: 2 delay cells ahead of endpoints that repair left
+   stage: hold: 22 delay cells ahead of endpoints that repair left
+   stage: detailed route violations 0
+   stage 06_eco: SS setup 33.1 hold 20.9 ps, FF setup 209.1 hold 1.2 ps, core_clk ss latency 795.4 skew 62.7 ps
+   stage: 2 launching registers of hold endpoints under 3.0 ps take a slower flavour, FF hold now 3.0 ps
+   stage 06_final: SS setup 33.1 hold 20.9 ps, FF setup 209.1 hold 3.0 ps, core_clk ss latency 795.4 skew 62.7 ps
+
+The 22 cells of the third mend line are the new mend. On the ECO's extraction the slices' input pins kept less than the 10 ps asked, because the mend judges its buffers on estimated wires: ``u_slice7/cluster_request_ready`` +3.0 ps, ``u_slice3`` +4.1 ps and ``u_slice2`` +8.4 ps at FF, with 61.8, 60.6 and 62.3 ps of setup at SS.
+
+Flat timing of top-J
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.sh`` (six threads) on top-J's final netlist and parasitics with slice-13's:
+
+.. code-block:: text
+
+   ok   flat setup in func at SS: worst slack 17.7 ps at u_slice0/cluster_request_address[5]_reg/D
+   ok   flat hold in func at SS: worst slack 15.3 ps at u_slice2/u_bank_buffer.skid_data0[17]_reg/SI
+   FAIL flat hold in func at FF: worst slack -12.3 ps at u_slice7/u_requester.skid_valid_reg/D
+   ok   flat setup in shift at SS: worst slack 70.1 ps at u_core_reset_synchronizer.stage_first_reg/D
+   FAIL flat hold in shift at FF: worst slack -12.3 ps at u_slice7/u_requester.skid_valid_reg/D
+   ok   flat setup in mbist at SS: worst slack 17.7 ps at u_slice0/cluster_request_address[5]_reg/D
+   FAIL flat hold in mbist at FF: worst slack -12.3 ps at u_slice7/u_requester.skid_valid_reg/D
+
+The FF misses, alike in every mode, are 20 paths from cluster ports into slices 2, 3, 6, 7, 1 and 5: the ready ports of slices 7 and 3 into ``u_requester.skid_valid_reg`` and ``cluster_request_valid_reg`` (-12.3 ps at worst), then the notify page ports (-4.2 ps and above) and three response data bits (-1.2 ps and above). The two readings of the worst path at FF, side by side:
+
+================================== ==================================== ====================================
+``cluster7_request_ready``, FF     flow, slice by its view              flat
+================================== ==================================== ====================================
+Reference register clock           503.7 ps (a skid register of node 2) 497.9 ps (``node_data[288]_reg``)
+Data at the slice pin              539.7 ps                             537.4 ps
+Slice clock at its pin             396.9 ps                             about 393 ps
+Hold required, seen at the pin     536.7 ps (view's check 131.8 ps)     549.7 ps (594.0 ps at the register, less 44.3 ps inside)
+Slack                              +3.0 ps                              -12.3 ps
+================================== ==================================== ====================================
+
+The gap is 15.3 ps. About 13 ps of it lies in the slice's own clock path. Flat, ``u_requester.skid_valid_reg`` is clocked about 186 ps after the slice pin, against the 174.9 ps that the FF view states, which is close to what the 5% late derate adds to the slice's own tree, and the slice's first clock buffer sees 65 ps of slew from the wire behind the pin. The rest is the reference, since the flat check counts the input delay from the register nearest the mean of every register, slices included, which is clocked 5.8 ps before the flow's reference at FF. In top-I the gap was 7.7 ps, at another balance of the columns.
+
+================================ ======================== ======================== ========================
+Flat timing                      top-12                   top-I                    top-J
+================================ ======================== ======================== ========================
+Setup at SS, func and mbist      -4.6 ps (14 endpoints)   +40.9 ps                 +17.7 ps
+Setup at SS, shift               +81.7 ps                 +79.1 ps                 +70.1 ps
+Hold at FF, every mode           +2.8 ps                  -9.2 ps (8 endpoints)    -12.3 ps (20 endpoints)
+Hold at SS, every mode           +10.4 ps                 +15.3 ps                 +15.3 ps
+================================ ======================== ======================== ========================
+
+The lead at SS moved the window of the cluster ready ports, but the view still reads hold at the slices' pins 13 to 15 ps more optimistically than flat at FF, and the mend's 10 ps, less what its estimated wires lost, did not cover it. The window is still open on the setup side: the flow reads 60 to 62 ps of setup at the ready pins of columns 2 and 3, and the worst flat setup, 17.7 ps, is at slice 0's ready port, which the mend does not touch. A margin of about 25 ps at the slices' input pins, on the mend's own estimate, would leave about 3 ps flat at about 30 ps of setup at SS. The margin is set in ``flow/quarry_mce/eco.tcl``, on which only the ECO and the final stage depend, so that attempt reruns those two stages of top-13 and not the tree.
+
+Run top-13 (``runs/top_fifth_pass.rst``) is the same flow rebuilt by ``make`` from synthesis, and its stages equal top-J's byte for byte up to the ECO.

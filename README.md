@@ -12,6 +12,8 @@ The design is **not signed off** as a whole. The slice is: `make signoff` (run s
 
 The top, run top-12, is not signed off. In signoff-1 it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power, levels and goals. It failed on its record alone: top-12's figures were recorded before the scan inputs' false path in func and mbist became a bound, which is one more exception, and `--only exceptions --record` has renewed them since. IR stays open as a `tool:` row, tried again in signoff-1 with the same figures: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views, its ECO `make` again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). Of the project's scripts, flat timing misses setup by 4.6 ps inside two slices and the utilization check reads the placed slice, both listed in `signoff/pending`. Every other script passes, and each bad twin fails.
 
+The top of main since commit e5a8c99 is run top-13, which `make final-top` built from synthesis at that commit on slice-13's views, the first top whose every stage comes from one commit and whose route stage found the global route within both entry limits (`runs/top_fifth_pass.rst`). Its flow's final stage reads setup +33.1 ps at SS and hold +3.0 ps at FF. Flat timing, run on trial top-J's final database, which equals top-13's byte for byte, meets setup in every mode (+17.7 ps) and misses hold at FF by 12.3 ps at 20 cluster port paths into the slices. Neither `signoff run` nor the project's other scripts have run on top-13, so the top's figures in the table below are still top-12's, and `runs/signoff.csv` must be renewed with `--record` on top-13 before a whole run can pass its record check.
+
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit 004102a, beside the locked limits, passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
@@ -40,6 +42,7 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest -24.0 ps (core_clk at SS) and +29.8 ps (cfg_clk at SS) | top-12 sign-off, clocks; `make clock-report` |
 | Slew, top | at most 320 ps | within | top-12 sign-off, electrical |
 | Flat timing, slice-13 in top-12, func, shift and mbist | not negative | hold met (worst +2.8 ps at FF); setup met in shift, -4.6 ps at SS in func and mbist at 14 registers inside `u_slice7` and `u_slice3`, missed | `make flat-timing` (`runs/top_fourth_pass.rst`) |
+| Flat timing, slice-13 in top-13, func, shift and mbist | not negative | setup met (worst +17.7 ps at SS); hold -12.3 ps at FF in every mode at 20 cluster port paths, missed | `scripts/flat_timing.sh` on top-J's equal final stage (`runs/top_clock_context.rst`) |
 | BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-12 sign-off, gatesim |
 | DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | DRC (357 of 1,782 windows), LVS, routing, equivalence and gatesim pass; crossings and constrained failed on two items new at this top, mended since and run again with `--only` | top-12 sign-off |
 | Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own worst cell (estimate), open as a `tool:` row | top-12 sign-off, ir |
@@ -68,9 +71,9 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 ## Open
 
 - Top sign-off as a whole. In signoff-1 the top failed only on its record, renewed since, and IR is open (below). A whole run after the renewal would end SIGNOFF OPEN at best.
-- Flat timing and the slices' clocks in context. Flat, every slice's registers are clocked 13 to 33 ps after the top's at SS and 7 to 36 ps at FF, because the top's taps reached the slice pins with 118 to 165 ps of slew while the view states its latency for a sharp edge, and because columns 2 and 3 reach their slices over wire whose delay shrinks less from SS to FF than buffers do. Top-12's ECO mended the resulting hold misses at the cluster ready ports with buffers, which cost those ports setup, and flat timing misses by 4.6 ps inside `u_slice7` and `u_slice3` in func and mbist (`runs/top_clock_context.rst`). Trial top-I on branch `top-13` gives every slice pin a driver of its own beside it, and was taken through routing, ECO and final stage. Flat, it meets setup with 40.9 ps to spare but misses hold at FF by 9.2 ps at eight cluster port paths into the slices of columns 2 and 3, where the slice's FF view reads about 8 ps more hold than flat, and the flow's final stage reads -1.5 ps at those pins. Sign-off's timing checks, which time the slices by their views, pass on it (setup +41.4 ps, hold +1.1 ps, clocks, slew and corners). Top-12 remains the top of record. Trial top-J on branch `top-13j` clocks the slices 12 ps ahead of the top's registers at SS and is the first top within both entry limits at global routing (setup +18.0 ps, hold -2.1 ps at FF); its route, ECO and flat timing have not run. The ECO's last mend should also hold the slices' input pins to a margin that covers the view's reading. Top-I's global route stage also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine.
+- Flat timing and the slices' clocks in context. Flat, every slice's registers were clocked 13 to 33 ps after the top's at SS and 7 to 36 ps at FF in top-12, because the top's taps reached the slice pins with 118 to 165 ps of slew while the view states its latency for a sharp edge, and because columns 2 and 3 reach their slices over wire whose delay shrinks less from SS to FF than buffers do. Three attempts have missed so far (`runs/top_clock_context.rst`). Top-12's ECO mended the hold misses at the cluster ready ports with buffers, which cost those ports setup, and flat timing misses setup by 4.6 ps inside `u_slice7` and `u_slice3`. Trial top-I gives every slice pin a driver of its own beside it, and flat it misses hold at FF by 9.2 ps at eight cluster port paths. Trial top-J, rebuilt by `make` as top-13, adds a 12 ps lead of the slices at SS and an ECO mend that holds the slices' input pins to 10 ps of hold; flat it meets setup by 17.7 ps and misses hold at FF by 12.3 ps at 20 cluster port paths. The slice's FF view reads hold at its input pins 13 to 15 ps more optimistically than flat, from the 5% late derate on the slice's own tree, the slew behind its clock pin and the flat check's reference register, so the mend's 10 ps fell short. The next attempt raises that margin to about 25 ps, which the ready ports' 60 ps of setup at SS allows, and reruns only the ECO and the final stage. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route did not meet it.
 - Top IR drop, a `tool:` row. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
-- `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. Top-12's stages come from three commits (3e065cb up to routing, 5a9a718 for the ECO, 0e142c7 for the final stage), and `ROUTE_PAST_ENTRY` stays in the Makefile, since top-12's global route stage missed hold at FF by 15.2 ps and top-I's misses setup on one shift path, both beyond the entry limits.
+- `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. `ROUTE_PAST_ENTRY` has been removed from the Makefile, since top-13's route stage, by `make`, found its global route within both entry limits.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
