@@ -101,3 +101,4 @@ top-13,quarry_mce,global route (within both entry limits; equal to top-J's),18.0
 top-13,quarry_mce,detailed route within the entry limits (eight threads; 101 min; equal to top-J's),,,,0,0,,,,,top_fifth_pass.rst
 top-13,quarry_mce,eco (eight threads; 108.5 min; equal to top-J's),33.1,,1.2,,0,,0.111,44657,,top_fifth_pass.rst
 top-13,quarry_mce,final stage (equal to top-J's; flat timing as top-J),33.1,,3.0,,,,,,0.003,top_fifth_pass.rst
+top-13,quarry_mce,signoff run --only slack electrical corners parasitics (all four pass),33.7,,2.5,,,,,,,top_fifth_pass.rst

@@ -60,9 +60,38 @@ Flat timing
 
 Flat timing ran on top-J's final stage, which equals top-13's, and is given in ``runs/top_clock_context.rst``: setup met in every mode (+17.7 ps at SS), hold -12.3 ps at FF in every mode at 20 cluster port paths into the slices, where the slice's FF view reads hold at its pins 13 to 15 ps more optimistically than flat. ``make flat-timing`` itself has not run on this build.
 
+Views, clocks and scan shift
+----------------------------
+
+``make views-top`` wrote the top's timing views, with a mean register latency at its clock pin of 778.9 ps at SS, 622.2 ps at TT and 529.9 ps at FF. ``make clock-report`` passed at both levels, every port register within 50 ps of its clock's mean at every corner:
+
+.. code-block:: text
+
+   quarry_mce core_clk at SS: 6165 registers, mean insertion 795.4 ps, skew 62.7 ps, 606 port registers, 0 beyond 50 ps, widest -13.3 ps at u_drain_node6.g_buffer.entry1_beat[160]_reg
+   quarry_mce cfg_clk at SS: 133 registers, mean insertion 672.8 ps, skew 122.1 ps, 112 port registers, 0 beyond 50 ps, widest +27.2 ps at axi_rdata[4]_reg
+   quarry_mce core_clk at FF: 6165 registers, mean insertion 537.4 ps, skew 61.1 ps, 606 port registers, 0 beyond 50 ps, widest +11.9 ps at freeze_request_reg
+
+``scripts/scan_shift_sim.sh --database build/quarry_mce/06_final.odb quarry_mce`` traced the 8 top chains over 6,291 scan flops and the 32 slice chains, and shifted every chain without a mismatch (1,043 cycles at 10 ns).
+
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/quarry_mce.toml --only slack,electrical,corners,parasitics -j 8`` on top-13's final stage, which times the slices by their views (2,225 s):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 2223 s
+   PASS  electrical   19 of 19 items passed, 2224 s
+   PASS  slack        54 of 54 items passed, 2225 s
+           note: timed by the project's Liberty views as given, not flat: quarry_slice
+   PASS  corners      14 of 14 items passed, 2225 s
+   figures: period_ns=1 setup_slack_ns=0.033727 hold_slack_ns=0.002452
+
+Setup (+33.7 ps) and hold (+2.5 ps) are met in every mode and corner by the views. The ``clocks`` group was left out for time; ``make clock-report`` above covers its port spread figures with the project's own script.
+
 Not run
 -------
 
-``signoff run`` has not run on top-13, so its figures in ``runs/signoff.csv`` are still top-12's and the ``record`` check will fail until ``signoff run signoff/quarry_mce.toml --record`` renews them. The top's timing views, ``make clock-report``, ``make scan-sim``, ``make ir-split`` and the other project checks have not run on it either. Top-12's figures stay in the README's table until they do.
+A whole ``signoff run`` has not run on top-13, so its figures in ``runs/signoff.csv`` are still top-12's, and the ``record`` check will fail until ``signoff run signoff/quarry_mce.toml --record`` renews them. ``make flat-timing``, ``make ir-split``, ``make slvt-share`` and ``make sram-power`` have not run on it. Top-12's figures stay in the README's table until they do.
 
 Top-13 is the top of main from commit e5a8c99 on, since it is the first top that ``make`` builds from one commit within the entry limits, and a change to the ECO's margin reruns only its ECO and final stage. Its one known miss is the flat hold at FF above, and the next attempt is a margin of about 25 ps at the slices' input pins.

@@ -12,7 +12,7 @@ The design is **not signed off** as a whole. The slice is: `make signoff` (run s
 
 The top, run top-12, is not signed off. In signoff-1 it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power, levels and goals. It failed on its record alone: top-12's figures were recorded before the scan inputs' false path in func and mbist became a bound, which is one more exception, and `--only exceptions --record` has renewed them since. IR stays open as a `tool:` row, tried again in signoff-1 with the same figures: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views, its ECO `make` again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). Of the project's scripts, flat timing misses setup by 4.6 ps inside two slices and the utilization check reads the placed slice, both listed in `signoff/pending`. Every other script passes, and each bad twin fails.
 
-The top of main since commit e5a8c99 is run top-13, which `make final-top` built from synthesis at that commit on slice-13's views, the first top whose every stage comes from one commit and whose route stage found the global route within both entry limits (`runs/top_fifth_pass.rst`). Its flow's final stage reads setup +33.1 ps at SS and hold +3.0 ps at FF. Flat timing, run on trial top-J's final database, which equals top-13's byte for byte, meets setup in every mode (+17.7 ps) and misses hold at FF by 12.3 ps at 20 cluster port paths into the slices. Neither `signoff run` nor the project's other scripts have run on top-13, so the top's figures in the table below are still top-12's, and `runs/signoff.csv` must be renewed with `--record` on top-13 before a whole run can pass its record check.
+The top of main since commit e5a8c99 is run top-13, which `make final-top` built from synthesis at that commit on slice-13's views, the first top whose every stage comes from one commit and whose route stage found the global route within both entry limits (`runs/top_fifth_pass.rst`). Its flow's final stage reads setup +33.1 ps at SS and hold +3.0 ps at FF. Flat timing, run on trial top-J's final database, which equals top-13's byte for byte, meets setup in every mode (+17.7 ps) and misses hold at FF by 12.3 ps at 20 cluster port paths into the slices. On top-13, `signoff run --only slack,electrical,corners,parasitics` passes (setup +33.7 ps, hold +2.5 ps, by the slices' views), `make clock-report` passes with every port register within 50 ps of its mean at every corner, and the scan shift simulation passes on its final database. A whole `signoff run` and the other scripts have not run on it, so the top's figures in the table below are still top-12's, and `runs/signoff.csv` must be renewed with `--record` on top-13 before a whole run can pass its record check.
 
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit 004102a, beside the locked limits, passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
