@@ -29,8 +29,10 @@ mend_hold 2 60.0
 # setup keeps 10 ps after the 40 ps that the buffer adds at SS.
 mend_hold 3 10.0
 
-# The slices' FF view reads about 8 ps less hold at their input pins than the flat netlist does (trial top-I:
-# -1.5 ps at the cluster ready pins in the final stage, -9.2 ps flat), so their input pins keep a hold margin
-# of 10 ps here, again while setup keeps 10 ps after the buffer.
-set slice_pin_hold_margin 10.0
+# The slices' FF view reads hold at their input pins 15 to 17 ps more optimistically than the flat netlist
+# (top-13: +3.0 ps at u_slice7/cluster_request_ready and +16.1 ps at response data pins, -12.3 and -1.2 ps
+# flat), mostly the late derate on the slice's own tree, and the mend's estimated wires read about 7 ps more
+# than the extraction after it. The slices' input pins therefore keep 30 ps of hold on the mend's estimate,
+# again while setup keeps 10 ps after the buffer.
+set slice_pin_hold_margin 30.0
 mend_hold 3 10.0 $slice_pin_hold_margin u_slice*/*
