@@ -102,3 +102,6 @@ top-13,quarry_mce,detailed route within the entry limits (eight threads; 101 min
 top-13,quarry_mce,eco (eight threads; 108.5 min; equal to top-J's),33.1,,1.2,,0,,0.111,44657,,top_fifth_pass.rst
 top-13,quarry_mce,final stage (equal to top-J's; flat timing as top-J),33.1,,3.0,,,,,,0.003,top_fifth_pass.rst
 top-13,quarry_mce,signoff run --only slack electrical corners parasitics (all four pass),33.7,,2.5,,,,,,,top_fifth_pass.rst
+top-14,quarry_mce,eco with a 30 ps hold margin at the slice pins (make final-top THREADS=14 at 4b3a7ef; 238 cells added; 76.8 min),34.9,,0.8,,0,,0.111,44688,,top_sixth_pass.rst
+top-14,quarry_mce,final stage (hold trim of 2 registers),34.9,,2.6,,,,,,,top_sixth_pass.rst
+top-14,quarry_mce,flat timing (make flat-timing; hold -12.0 at FF in every mode at 19 cluster port paths),16.0,,-12.0,,,,,,,top_sixth_pass.rst

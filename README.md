@@ -10,9 +10,7 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 The design is **not signed off** as a whole. The slice is: `make signoff` (run signoff-1, a clean clone of commit d610de8 on the cached stages, `runs/make_signoff.rst`) gives SIGNOFF PASS for `quarry_slice`, with the figures of runs slice-12 and slice-13. Its database is slice-13's, `make route-slice` and `make final-slice` at commit dff7054 with the final stage and GDS again at commit 0e142c7, and it equals slice-12's byte for byte (`runs/slice_rebuild.rst`). `signoff run signoff/quarry_slice.toml --release` on the same build, from a clean clone of commit e6f22df beside the locked limits, also gives SIGNOFF PASS (29 checks passed, the lock check among them), and `make signoff` now adds the release bars at a level with no pending row.
 
-The top, run top-12, is not signed off. In signoff-1 it meets setup (+32.0 ps), hold (+2.8 ps), slew, capacitance, the clocks' port spread and the die area in every mode and corner, and passes DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power, levels and goals. It failed on its record alone: top-12's figures were recorded before the scan inputs' false path in func and mbist became a bound, which is one more exception, and `--only exceptions --record` has renewed them since. IR stays open as a `tool:` row, tried again in signoff-1 with the same figures: sign-off draws each slice's current at one column of the slice, and the project's grid-only split check stands in. Its stages up to routing are `make final-top` at commit 3e065cb on slice-13's views, its ECO `make` again from the routed database at commit 5a9a718 and its final stage at commit 0e142c7 (`runs/top_fourth_pass.rst`). Of the project's scripts, flat timing misses setup by 4.6 ps inside two slices and the utilization check reads the placed slice, both listed in `signoff/pending`. Every other script passes, and each bad twin fails.
-
-The top of main since commit e5a8c99 is run top-13, which `make final-top` built from synthesis at that commit on slice-13's views, the first top whose every stage comes from one commit and whose route stage found the global route within both entry limits (`runs/top_fifth_pass.rst`). Its flow's final stage reads setup +33.1 ps at SS and hold +3.0 ps at FF. Flat timing, run on trial top-J's final database, which equals top-13's byte for byte, meets setup in every mode (+17.7 ps) and misses hold at FF by 12.3 ps at 20 cluster port paths into the slices. On top-13, `signoff run --only slack,electrical,corners,parasitics` passes (setup +33.7 ps, hold +2.5 ps, by the slices' views), `make clock-report` passes with every port register within 50 ps of its mean at every corner, and the scan shift simulation passes on its final database. A whole `signoff run` and the other scripts have not run on it, so the top's figures in the table below are still top-12's, and `runs/signoff.csv` must be renewed with `--record` on top-13 before a whole run can pass its record check.
+The top is not signed off. The top of main is run top-14, `make final-top` at commit 4b3a7ef on slice-13's views: every stage up to routing is top-13's, which `make` built from synthesis at commit e5a8c99 within both entry limits of detailed routing (`runs/top_fifth_pass.rst`), and the ECO and final stage ran again with a larger hold margin at the slices' input pins (`runs/top_sixth_pass.rst`). `signoff run signoff/quarry_mce.toml --record` on top-14 passes 28 checks: setup +35.1 ps and hold +3.2 ps in every mode and corner by the slices' views, slew, capacitance, the clocks' port spread, DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings and goals. It failed on `levels` alone, because the slice's GDS had been streamed again after the slice's own run had judged it, and without that run the top counted no slice power, so its power (12.4 mW) and IR drop in that run are the top's own logic alone. `signoff run signoff/quarry_slice.toml` on the same slice GDS then passed (SIGNOFF PASS, 29 checks), and `--only levels,power,ir --record` on the top renewed those figures: power 377.0 mW with each slice at the 45.58 mW of its own run, `levels` passes, and IR reads VDD 4.14% and VSS 4.10% at the points where sign-off draws the slices' current, as in top-12, so it stays open as a `tool:` row (below). Flat timing misses hold at FF by 12.0 ps at 19 cluster port paths into the slices of columns 2 and 3, after four attempts, and stays in `signoff/pending`. The utilization check reads the placed slice and is listed there too.
 
 Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit 004102a, beside the locked limits, passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -36,18 +34,18 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Virus power, slice | | 45.6 mW (estimate) | slice-13 sign-off |
 | DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-13 sign-off |
 | Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-13 sign-off |
-| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-12 sign-off |
-| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-12 sign-off, goals |
-| Setup and hold, every mode, top | not negative | +32.0 ps / +2.8 ps (func, shift and mbist at SS, TT and FF) | top-12 sign-off, slack |
-| Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest -24.0 ps (core_clk at SS) and +29.8 ps (cfg_clk at SS) | top-12 sign-off, clocks; `make clock-report` |
-| Slew, top | at most 320 ps | within | top-12 sign-off, electrical |
+| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-14 sign-off |
+| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-14 sign-off, goals |
+| Setup and hold, every mode, top | not negative | +35.1 ps / +3.2 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-14 sign-off, slack |
+| Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest 14.1 ps (core_clk at SS) and 27.1 ps (cfg_clk at SS) | top-14 sign-off, clocks |
+| Slew, top | at most 320 ps | within (worst 310 ps) | top-14 sign-off, electrical |
 | Flat timing, slice-13 in top-12, func, shift and mbist | not negative | hold met (worst +2.8 ps at FF); setup met in shift, -4.6 ps at SS in func and mbist at 14 registers inside `u_slice7` and `u_slice3`, missed | `make flat-timing` (`runs/top_fourth_pass.rst`) |
-| Flat timing, slice-13 in top-13, func, shift and mbist | not negative | setup met (worst +17.7 ps at SS); hold -12.3 ps at FF in every mode at 20 cluster port paths, missed | `scripts/flat_timing.sh` on top-J's equal final stage (`runs/top_clock_context.rst`) |
-| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-12 sign-off, gatesim |
-| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | DRC (357 of 1,782 windows), LVS, routing, equivalence and gatesim pass; crossings and constrained failed on two items new at this top, mended since and run again with `--only` | top-12 sign-off |
-| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own worst cell (estimate), open as a `tool:` row | top-12 sign-off, ir |
+| Flat timing, slice-13 in top-14, func, shift and mbist | not negative | setup met (worst +16.0 ps at SS); hold -12.0 ps at FF in every mode at 19 cluster port paths, missed | `make flat-timing` (`runs/top_sixth_pass.rst`) |
+| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-14 sign-off, gatesim |
+| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of 1,782 windows) | top-14 sign-off |
+| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points (estimate), open as a `tool:` row; 2.44% at the top's own worst cell in top-12 | top-14 sign-off, ir; top-12 sign-off |
 | Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.40 mV | top-12 final stage, `make ir-split` (`runs/ir_split.rst`, ir-split-5) |
-| Virus power, die | | 376.8 mW (estimate) | top-12 sign-off |
+| Virus power, die | | 377.0 mW (estimate) | top-14 sign-off, power |
 | SLVT share, slice / top | at most 35% | 10.4% / 1.3% (final) | `make slvt-share` on slice-13, top-12 final stages |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-13's sign-off |
 | Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `scripts/scan_shift_sim.sh --database` on the final databases of slice-13 and top-12 |
@@ -70,10 +68,11 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 
 ## Open
 
-- Top sign-off as a whole. In signoff-1 the top failed only on its record, renewed since, and IR is open (below). A whole run after the renewal would end SIGNOFF OPEN at best.
-- Flat timing and the slices' clocks in context. Flat, every slice's registers were clocked 13 to 33 ps after the top's at SS and 7 to 36 ps at FF in top-12, because the top's taps reached the slice pins with 118 to 165 ps of slew while the view states its latency for a sharp edge, and because columns 2 and 3 reach their slices over wire whose delay shrinks less from SS to FF than buffers do. Three attempts have missed so far (`runs/top_clock_context.rst`). Top-12's ECO mended the hold misses at the cluster ready ports with buffers, which cost those ports setup, and flat timing misses setup by 4.6 ps inside `u_slice7` and `u_slice3`. Trial top-I gives every slice pin a driver of its own beside it, and flat it misses hold at FF by 9.2 ps at eight cluster port paths. Trial top-J, rebuilt by `make` as top-13, adds a 12 ps lead of the slices at SS and an ECO mend that holds the slices' input pins to 10 ps of hold; flat it meets setup by 17.7 ps and misses hold at FF by 12.3 ps at 20 cluster port paths. The slice's FF view reads hold at its input pins 13 to 15 ps more optimistically than flat, from the 5% late derate on the slice's own tree, the slew behind its clock pin and the flat check's reference register, so the mend's 10 ps fell short. The next attempt raises that margin to about 25 ps, which the ready ports' 60 ps of setup at SS allows, and reruns only the ECO and the final stage. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route did not meet it.
-- Top IR drop, a `tool:` row. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
+- Top sign-off as a whole. On top-14 every check but `levels` passed in one run, and `levels` failed only because the slice's GDS had been streamed again after its own run; the slice's run on that GDS and the top's `levels`, `power` and `ir` were then run again (State above). A whole top run after them has not been made.
+- Flat timing and the slices' clocks in context. Four attempts have missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). Top-12 balanced the tree at SS and mended the cluster ready ports' hold with buffers, and flat it missed setup by 4.6 ps inside `u_slice7` and `u_slice3`. Top-I gave every slice pin a driver of its own beside it (-9.2 ps hold at FF), top-J, rebuilt by `make` as top-13, added a 12 ps lead of the slices at SS and a 10 ps hold margin at the slices' input pins in the ECO (-12.3 ps), and top-14 raised that margin to 30 ps (-12.0 ps). The slice's FF view reads hold at its input pins 15 to 17 ps more optimistically than flat, mostly from the 5% late derate on the slice's own tree. In top-14 the margin did not act, because the ECO's mend took its endpoints from the design's 500 worst, which never reached the ready and notify pins, and judged them on an estimate that reads 14 to 15 ps more hold there than the extraction. Flat, the ready ports of the slices in columns 2 and 3 have 43 to 45 ps of setup at SS and -6.5 to -12.0 ps of hold at FF, and a delay of about 35 ps at SS on those paths meets both in a what-if on top-14. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route did not meet it.
+- Top IR drop, a `tool:` row, tried again on top-14 with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. `ROUTE_PAST_ENTRY` has been removed from the Makefile, since top-13's route stage, by `make`, found its global route within both entry limits.
+- The GDS of a level changes its hash whenever it is streamed again, because the stream carries its date, and the GDS rule of the Makefile follows the date of the final database. A slice GDS streamed again after the slice's own sign-off run fails the top's `levels` check until the slice is run again, as happened to top-14's first run.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
