@@ -105,3 +105,5 @@ top-13,quarry_mce,signoff run --only slack electrical corners parasitics (all fo
 top-14,quarry_mce,eco with a 30 ps hold margin at the slice pins (make final-top THREADS=14 at 4b3a7ef; 238 cells added; 76.8 min),34.9,,0.8,,0,,0.111,44688,,top_sixth_pass.rst
 top-14,quarry_mce,final stage (hold trim of 2 registers),34.9,,2.6,,,,,,,top_sixth_pass.rst
 top-14,quarry_mce,flat timing (make flat-timing; hold -12.0 at FF in every mode at 19 cluster port paths),16.0,,-12.0,,,,,,,top_sixth_pass.rst
+top-K,quarry_mce,eco with the slice pins queried by themselves and held to 35 ps on the estimate (branch top-k; six threads; 539 cells added; 126.5 min),12.5,,3.5,,0,,0.112,44989,,top_sixth_pass.rst
+top-K,quarry_mce,flat timing (func: setup -9.7 at SS at the ready ports of slices 0 and 4; hold -2.4 at FF at slices 3 and 7),-9.7,,-2.4,,,,,,,top_sixth_pass.rst

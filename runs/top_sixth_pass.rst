@@ -113,3 +113,38 @@ Clocks, scan shift and SLVT share
 ---------------------------------
 
 ``make clock-report`` passes at both levels with every port register within 50 ps of its clock's mean at SS, TT and FF (top core_clk at SS: mean insertion 796.5 ps, skew 60.1 ps, widest port register -14.1 ps; cfg_clk widest +27.1 ps). ``scripts/scan_shift_sim.sh --database build/quarry_mce/06_final.odb quarry_mce`` shifts the 8 top chains and the 32 slice chains without a mismatch (1,043 cycles at 10 ns), and ``make slvt-share`` reads 1.3% SLVT in the top (446 of 33,486 cells) and 10.4% in the slice. ``make ir-split`` and ``make sram-power`` were not run on top-14. The grid and the slices are those of top-12, on which both passed.
+
+Trial top-K: the slice pins queried by themselves
+-------------------------------------------------
+
+Commit a81044f (branch ``top-k``, on 4b3a7ef) replaces the last mend of the ECO with one that queries the slices' input pins alone and holds them to 35 ps of hold on the estimate, one BUFx2 a round while setup on the estimate keeps 22 ps after the 35 ps that the buffer adds at SS. The 22 ps stand for the 19 ps by which the view reads setup at the ready pins more optimistically than flat, and the 35 ps for the 14 to 15 ps of the estimate's optimism on top of the view's 17 ps. Extraction, ECO (six threads, 126.5 min), final stage and GDS ran by ``make`` in a build folder of their own, on top-14's routed database:
+
+.. code-block:: text
+
+   stage: hold: 354 delay cells ahead of the slices' input pins
+   stage: detailed route violations 0
+   stage 06_eco: SS setup 12.5 hold 19.2 ps, FF setup 207.6 hold 3.5 ps, core_clk ss latency 798.0 skew 60.2 ps
+   stage: eco: 539 cells added, 1897 nets rerouted, 126.5 min
+   stage 06_final: SS setup 12.5 hold 19.2 ps, FF setup 207.6 hold 3.5 ps, core_clk ss latency 798.0 skew 60.2 ps
+
+The mend reached every slice's ready pin, and the slices' pins left the 40 worst hold endpoints at FF. Setup at the ready pins of column 0, however, fell to 12.5 ps (``u_slice4``) and 13.0 ps (``u_slice0``) in the flow, because the estimate read 71.2 ps of setup there where the extraction had 35.5 ps. Flat timing (``make flat-timing``, nine threads) on top-K:
+
+.. code-block:: text
+
+   FAIL flat setup in func at SS: worst slack -9.7 ps at u_slice4/cluster_request_address[5]_reg/D
+   ok   flat hold in func at SS: worst slack 15.3 ps at u_slice2/u_bank_buffer.skid_data0[17]_reg/SI
+   FAIL flat hold in func at FF: worst slack -2.4 ps at u_slice3/u_requester.skid_valid_reg/D
+
+The notify and response data misses are gone, and hold at FF is missed only at the ready ports of slices 3 and 7 (-2.4 and -2.3 ps), where one buffer gained about 10 ps at FF against the 16 to 19 ps that the Liberty tables give for a buffer beside the pin. Setup at SS is now missed at the ready ports of slices 0 and 4 (-9.7 ps at worst, 19 endpoints or more), which had 16.0 to 16.5 ps flat and 27.7 to 28.5 ps of hold, and took a buffer only because the estimate read their setup 36 ps too high and their hold 20 ps too low.
+
+================================ ======================== ======================== ========================
+Flat timing                      top-13                   top-14                   top-K (trial)
+================================ ======================== ======================== ========================
+Setup at SS, func                +17.7 ps                 +16.0 ps                 -9.7 ps (slices 0, 4)
+Hold at FF, func                 -12.3 ps (20 endpoints)  -12.0 ps (19 endpoints)  -2.4 ps (2 endpoints)
+Hold at SS, func                 +15.3 ps                 +15.3 ps                 +15.3 ps
+Flow's final stage, SS / FF      +33.1 / +3.0 ps          +34.9 / +2.6 ps          +12.5 / +3.5 ps
+ECO cells added                  207                      238                      539
+================================ ======================== ======================== ========================
+
+Top-K is rejected and stays on its branch. It shows that querying the slice pins by themselves fixes the notify and response data ports, and that no decision at the ready pins can rest on the estimate, which misreads their setup and hold by 15 to 36 ps, differently by column. The next attempt takes the slice pins' figures from the extraction that opens the ECO, before any estimate: each pin gets the buffers that its extracted hold needs, in flat terms, while its extracted setup keeps room for them, and no pin whose extracted hold already covers the view's optimism is touched.

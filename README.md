@@ -69,7 +69,7 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 ## Open
 
 - Top sign-off as a whole. On top-14 every check but `levels` passed in one run, and `levels` failed only because the slice's GDS had been streamed again after its own run; the slice's run on that GDS and the top's `levels`, `power` and `ir` were then run again (State above). A whole top run after them has not been made.
-- Flat timing and the slices' clocks in context. Four attempts have missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). Top-12 balanced the tree at SS and mended the cluster ready ports' hold with buffers, and flat it missed setup by 4.6 ps inside `u_slice7` and `u_slice3`. Top-I gave every slice pin a driver of its own beside it (-9.2 ps hold at FF), top-J, rebuilt by `make` as top-13, added a 12 ps lead of the slices at SS and a 10 ps hold margin at the slices' input pins in the ECO (-12.3 ps), and top-14 raised that margin to 30 ps (-12.0 ps). The slice's FF view reads hold at its input pins 15 to 17 ps more optimistically than flat, mostly from the 5% late derate on the slice's own tree. In top-14 the margin did not act, because the ECO's mend took its endpoints from the design's 500 worst, which never reached the ready and notify pins, and judged them on an estimate that reads 14 to 15 ps more hold there than the extraction. Flat, the ready ports of the slices in columns 2 and 3 have 43 to 45 ps of setup at SS and -6.5 to -12.0 ps of hold at FF, and a delay of about 35 ps at SS on those paths meets both in a what-if on top-14. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route did not meet it.
+- Flat timing and the slices' clocks in context. Four attempts have missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). Top-12 balanced the tree at SS and mended the cluster ready ports' hold with buffers, and flat it missed setup by 4.6 ps inside `u_slice7` and `u_slice3`. Top-I gave every slice pin a driver of its own beside it (-9.2 ps hold at FF), top-J, rebuilt by `make` as top-13, added a 12 ps lead of the slices at SS and a 10 ps hold margin at the slices' input pins in the ECO (-12.3 ps), and top-14 raised that margin to 30 ps (-12.0 ps). The slice's FF view reads hold at its input pins 15 to 17 ps more optimistically than flat, mostly from the 5% late derate on the slice's own tree. In top-14 the margin did not act, because the ECO's mend took its endpoints from the design's 500 worst, which never reached the ready and notify pins, and judged them on an estimate that reads 14 to 15 ps more hold there than the extraction. Flat, the ready ports of the slices in columns 2 and 3 have 43 to 45 ps of setup at SS and -6.5 to -12.0 ps of hold at FF, and a delay of about 35 ps at SS on those paths meets both in a what-if on top-14. Trial top-K (branch `top-k`) queried the slice pins by themselves: flat hold at FF rose to -2.4 ps, at the ready ports of slices 3 and 7 alone, but setup at SS fell to -9.7 ps at the ready ports of slices 0 and 4, which took a buffer because the estimate read their setup 36 ps too high. The next attempt takes the slice pins' figures from the extraction that opens the ECO. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route did not meet it.
 - Top IR drop, a `tool:` row, tried again on top-14 with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. `ROUTE_PAST_ENTRY` has been removed from the Makefile, since top-13's route stage, by `make`, found its global route within both entry limits.
 - The GDS of a level changes its hash whenever it is streamed again, because the stream carries its date, and the GDS rule of the Makefile follows the date of the final database. A slice GDS streamed again after the slice's own sign-off run fails the top's `levels` check until the slice is run again, as happened to top-14's first run.
