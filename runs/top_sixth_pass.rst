@@ -134,6 +134,10 @@ The mend reached every slice's ready pin, and the slices' pins left the 40 worst
    FAIL flat setup in func at SS: worst slack -9.7 ps at u_slice4/cluster_request_address[5]_reg/D
    ok   flat hold in func at SS: worst slack 15.3 ps at u_slice2/u_bank_buffer.skid_data0[17]_reg/SI
    FAIL flat hold in func at FF: worst slack -2.4 ps at u_slice3/u_requester.skid_valid_reg/D
+   ok   flat setup in shift at SS: worst slack 63.6 ps at u_core_reset_synchronizer.stage_first_reg/D
+   FAIL flat hold in shift at FF: worst slack -2.4 ps at u_slice3/u_requester.skid_valid_reg/D
+   FAIL flat setup in mbist at SS: worst slack -9.7 ps at u_slice4/cluster_request_address[5]_reg/D
+   FAIL flat hold in mbist at FF: worst slack -2.4 ps at u_slice3/u_requester.skid_valid_reg/D
 
 The notify and response data misses are gone, and hold at FF is missed only at the ready ports of slices 3 and 7 (-2.4 and -2.3 ps), where one buffer gained about 10 ps at FF against the 16 to 19 ps that the Liberty tables give for a buffer beside the pin. Setup at SS is now missed at the ready ports of slices 0 and 4 (-9.7 ps at worst, 19 endpoints or more), which had 16.0 to 16.5 ps flat and 27.7 to 28.5 ps of hold, and took a buffer only because the estimate read their setup 36 ps too high and their hold 20 ps too low.
 

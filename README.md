@@ -73,6 +73,8 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 - Top IR drop, a `tool:` row, tried again on top-14 with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. `ROUTE_PAST_ENTRY` has been removed from the Makefile, since top-13's route stage, by `make`, found its global route within both entry limits.
 - The GDS of a level changes its hash whenever it is streamed again, because the stream carries its date, and the GDS rule of the Makefile follows the date of the final database. A slice GDS streamed again after the slice's own sign-off run fails the top's `levels` check until the slice is run again, as happened to top-14's first run.
+- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. A change there reruns every stage of the top, so it waits for the next full rebuild.
+- The integration notes and their hand-off set (`make handoff`) still give top-12's figures. `make handoff`, `make views-top`, `make ir-split` and `make sram-power` have not run on top-14.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
