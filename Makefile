@@ -103,7 +103,10 @@ $(2)/final.stamp: $(2)/06_eco.odb $(5) FORCE
 $(2)/06_final.odb: $(2)/final.stamp
 	$$(call run_stage,$(1),$(2),$(4),run_final,final)
 
-$(2)/$(1).gds: $(2)/06_final.odb $(6) flow/lib/stream_gds.tcl
+$(2)/gds.stamp: $(2)/06_final.odb $(6) FORCE
+	@$(STAMP) $$@ $$< $(6) flow/lib/kit.tcl flow/lib/stream_gds.tcl flow/lib/untimed_gds.py flow/$(1)/setup.tcl
+
+$(2)/$(1).gds: $(2)/gds.stamp
 	@echo "gds $(1)"
 	@BLOCK=$(1) BUILD_DIR=$(2) BLOCK_GDS="$(6)" tclsh flow/lib/stream_gds.tcl > $(2)/gds.log 2>&1 \
 		|| { grep -h "ERROR\|Error" $(2)/gds.log | head -20; exit 1; }

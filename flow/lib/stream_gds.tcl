@@ -17,4 +17,10 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$design_name -rd in_def=$build_dir/06_final.def \
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$build_dir/$design_name.gds \
   -rd tech_file=$build_dir/klayout.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# The stream carries the time it was written, so each stream would change the file's hash. It is written
+# once more without a time, so that the GDS follows its content alone.
+exec klayout -zz -rd in_file=$build_dir/$design_name.gds -rd out_file=$build_dir/$design_name.untimed.gds \
+  -r $flow_dir/lib/untimed_gds.py >@ stdout 2>@ stderr
+file rename -force $build_dir/$design_name.untimed.gds $build_dir/$design_name.gds
 puts "stage: $design_name.gds written, [file size $build_dir/$design_name.gds] bytes"
