@@ -81,6 +81,61 @@ for {set round 0} {$round < 3} {incr round} {
 stage_log [format "%d launching registers of hold endpoints under %.1f ps take a slower flavour, FF hold now %.1f ps" \
   [llength $trimmed] $hold_trim_margin [corner_slack FF min]]
 
+# The ECO's chains ahead of the slices' ready and notify pins (hold_pin_*) were sized on placement
+# estimates, and in top-L the routed chains gave 2 to 6 ps less hold than expected. Their cells take the
+# next slower flavour, from the pin back, while the pin reads under 20 ps of hold at FF, and a swap that
+# leaves the pin under 22 ps of setup at SS is undone. The margins stand for the 15 to 18 ps of hold and
+# up to 19 ps of setup by which the slice's views read these pins more optimistically than flat timing.
+set chain_hold_target 20.0
+set chain_setup_floor 22.0
+set chain_ends {}
+foreach cell [get_cells -quiet hold_pin_*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {![string match hold_pin_* [get_full_name [get_cells -of_objects $load]]]} {
+      lappend chain_ends $load
+    }
+  }
+}
+set chain_swaps 0
+foreach end $chain_ends {
+  set chain {}
+  set pin $end
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match hold_pin_* [get_full_name [get_cells -of_objects $driver]]]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend chain $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  set before [get_property $end slack_min]
+  foreach round {0 1} {
+    foreach cell $chain {
+      if {[get_property $end slack_min] >= $chain_hold_target} {
+        break
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem tag]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $stem[dict get $slower $tag]]
+      if {[get_property $end slack_max] < $chain_setup_floor} {
+        $inst swapMaster $master
+      } else {
+        incr chain_swaps
+      }
+    }
+  }
+  if {[llength $chain] > 0 && $before < $chain_hold_target} {
+    stage_log [format "%s: hold %.1f ps at FF, now %.1f ps, setup %.1f ps at SS" [get_full_name $end] $before \
+      [get_property $end slack_min] [get_property $end slack_max]]
+  }
+}
+stage_log "$chain_swaps cells of the slice pin chains take a slower flavour"
+
 # fill of every threshold flavour, no decap, since decap placed after routing can break spacing to the wires
 set fill_cells {}
 foreach tag $vt_tags {
