@@ -110,3 +110,16 @@ Run ir-split-5 on top-12's final database
    ok   VSS worst drop 13.40 mV, 2.13% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
 
 Both rails meet the split on the routed top, within 0.4 mV of ir-split-4 on its tree stage. The pictures ``runs/pictures/ir_split_vdd.png`` and ``ir_split_vss.png`` are now those of this run. Sign-off on the same database reads 4.14% and 4.10% at the slices' points and 2.44% at the top's own worst cell (``runs/top_fourth_pass.rst``), where each slice's current enters at one column; this check, which spreads it along the slice's pins, stands in for the top's IR item in ``signoff/pending``.
+
+Run ir-split-6 on top-L's final database
+----------------------------------------
+
+``make ir-split`` on top-L's final stage (``06_final.odb``, commit 6ae4c7d), with the placed slice of slice-13:
+
+.. code-block:: text
+
+   virus estimate: slice 42.54 mW each, top logic 36.00 mW, total 376.3 mW, analysed at 1.25 times (470.4 mW)
+   ok   VDD worst drop 7.97 mV, 1.27% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+   ok   VSS worst drop 13.30 mV, 2.11% of 0.63 V, limit 15.75 mV (2.5%) at 1.25 times virus power
+
+The grid is top-12's, and the ECO's chains and hold cells move the figures by 0.1 mV. The pictures ``runs/pictures/ir_split_vdd.png`` and ``ir_split_vss.png`` are now those of this run.

@@ -107,3 +107,7 @@ top-14,quarry_mce,final stage (hold trim of 2 registers),34.9,,2.6,,,,,,,top_six
 top-14,quarry_mce,flat timing (make flat-timing; hold -12.0 at FF in every mode at 19 cluster port paths),16.0,,-12.0,,,,,,,top_sixth_pass.rst
 top-K,quarry_mce,eco with the slice pins queried by themselves and held to 35 ps on the estimate (branch top-k; six threads; 539 cells added; 126.5 min),12.5,,3.5,,0,,0.112,44989,,top_sixth_pass.rst
 top-K,quarry_mce,flat timing (func: setup -9.7 at SS at the ready ports of slices 0 and 4; hold -2.4 at FF at slices 3 and 7),-9.7,,-2.4,,,,,,,top_sixth_pass.rst
+top-L,quarry_mce,eco with delay chains at the slices' ready and notify pins chosen on the routed extraction (make final-top THREADS=14 at dbbc1d7; 264 cells added; 82.2 min),30.2,,3.9,,0,,0.111,44714,,top_seventh_pass.rst
+top-L,quarry_mce,flat timing before the trim (func and shift; hold -1.8 at FF at the ready port of slice 3),17.2,,-1.8,,,,,,,top_seventh_pass.rst
+top-L,quarry_mce,final stage with the chain trim (7 cells to a slower flavour; make final-top THREADS=14 at 6ae4c7d),22.2,,3.9,,,,,,,top_seventh_pass.rst
+top-L,quarry_mce,flat timing (make flat-timing; met in func, shift and mbist at SS and FF),3.3,,3.5,,,,,,,top_seventh_pass.rst
