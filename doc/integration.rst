@@ -49,7 +49,7 @@ FF               0.77 V     0 C
 
 The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
 
-``make handoff`` wrote the whole set above for slice-13 and top-12 (top-12's final stage at commit 0e142c7), each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
+``make handoff`` wrote the whole set above for slice-13 and top-L (top-L's final stage at commit 6ae4c7d), each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
 
 Clocks
 ------
@@ -71,13 +71,13 @@ Figure                                                              SS       TT 
 =================================================================== ======== ======== ======== ========
 Slice ``core_clk`` latency at its pin, as stated in its timing view 277.7 ps 212.6 ps 174.9 ps slice-13
 Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    420.9 ps 295.5 ps 226.5 ps slice-13
-Top ``core_clk`` latency at its pin, as stated in its timing view   735.9 ps 586.6 ps 499.1 ps top-12
-Top ``core_clk`` mean insertion at the top's registers              751.5 ps 597.0 ps 506.2 ps top-12
-Top ``core_clk`` skew at the top's registers                        52.7 ps  47.8 ps  47.1 ps  top-12
-Top ``cfg_clk`` mean insertion                                      656.3 ps 487.3 ps 392.9 ps top-12
-Top ``cfg_clk`` skew                                                116.8 ps 57.8 ps  40.7 ps  top-12
-Top ``tck`` mean insertion                                          241.1 ps 172.4 ps 135.9 ps top-12
-Top ``tck`` skew                                                    34.3 ps  23.2 ps  17.4 ps  top-12
+Top ``core_clk`` latency at its pin, as stated in its timing view   782.8 ps 625.4 ps 532.8 ps top-L
+Top ``core_clk`` mean insertion at the top's registers              798.6 ps 635.9 ps 540.0 ps top-L
+Top ``core_clk`` skew at the top's registers                        59.9 ps  57.4 ps  57.3 ps  top-L
+Top ``cfg_clk`` mean insertion                                      672.9 ps 500.0 ps 403.4 ps top-L
+Top ``cfg_clk`` skew                                                122.1 ps 60.0 ps  38.2 ps  top-L
+Top ``tck`` mean insertion                                          263.5 ps 188.3 ps 148.0 ps top-L
+Top ``tck`` skew                                                    36.1 ps  25.0 ps  18.9 ps  top-L
 =================================================================== ======== ======== ======== ========
 
 The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's own view gives the mean latency of its registers with an ideal edge at its pin, as the slice's does.
@@ -139,10 +139,10 @@ Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty) 
 Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          slice-13
 One slice, SRAMs included                   45.6 mW                              slice-13
 Eight slices                                364.6 mW                             slice-13
-Whole block                                 376.8 mW                             top-12
+Whole block                                 377.0 mW                             top-L
 =========================================== ==================================== =========
 
-The top's own logic draws about 12 mW in top-12 (376.8 mW less eight slices of slice-13 at 45.6 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
+The top's own logic draws about 12 mW in top-L (377.0 mW less eight slices of slice-13 at 45.6 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
 
 =========================================== ==================================== =========
 Static IR drop at virus power               Measured                             Run
@@ -150,8 +150,8 @@ Static IR drop at virus power               Measured                            
 Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            slice-13
 Top, share 2.0%, before the bump table      VDD 31.0%, VSS 5.4%, missed          top-8
 Top grid only, 2.5% at 1.25 times           VDD 11.4 mV, VSS 14.4 mV, met        top-8 database, new grid
-Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    top-12
-Top grid only, 2.5% at 1.25 times           VDD 7.97 mV, VSS 13.40 mV, met       top-12
+Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    top-L
+Top grid only, 2.5% at 1.25 times           VDD 7.97 mV, VSS 13.30 mV, met       top-L
 =========================================== ==================================== =========
 
 Scan
@@ -163,11 +163,11 @@ Every flop except the synchronizers and the TAP is an ``SDFH`` scan flop on one 
 Chains                       Flops per chain                             Clocks                           Run
 ============================ =========================================== ================================ =======
 4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-13
-32                           786                                         ``cfg_clk``, then ``core_clk``   top-12
-33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     top-12
+32                           786                                         ``cfg_clk``, then ``core_clk``   top-L
+33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     top-L
 ============================ =========================================== ================================ =======
 
-The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases of slice-13 and top-12).
+The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases of slice-13 and top-L).
 
 Memory BIST
 -----------
@@ -253,17 +253,15 @@ After every reset, with ``tck`` stopped too, no control output was unknown in fo
 Open misses
 -----------
 
-The following misses of top-12 and slice-13 bear on integration. Each stands on the pending list of sign-off.
+The following miss of top-L bears on integration. It stands on the pending list of sign-off.
 
 ============================================= ======================================================================= ========
 Check                                         Measured                                                                Run
 ============================================= ======================================================================= ========
-Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own      top-12
-                                              cells, against 2.0%; the grid-only split (VDD 7.97 mV, VSS 13.40 mV at
-                                              1.25 times, against 15.75 mV) stands in, since sign-off draws each
-                                              slice's current at one column
-Flat timing, setup                            -4.6 ps at SS in func and mbist inside ``u_slice7`` and ``u_slice3``,   top-12
-                                              from ``cluster7_request_ready`` and ``cluster3_request_ready``
+Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own      top-L
+                                              cells in top-12, against 2.0%; the grid-only split (VDD 7.97 mV, VSS
+                                              13.30 mV at 1.25 times, against 15.75 mV) stands in, since sign-off
+                                              draws each slice's current at one column
 ============================================= ======================================================================= ========
 
-Timed by the slice's views, the top meets setup (+32.0 ps) and hold (+2.8 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (top-12 sign-off). The flat miss above lies at two of the cluster ready ports, whose hold at FF the top's ECO mended with buffers; the chip's timing of those ports is best read flat.
+Timed by the slice's views, the top meets setup (+21.5 ps) and hold (+3.9 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (top-L sign-off). Flat, with the slices' routed netlists and parasitics, it meets setup (+3.3 ps) and hold (+3.5 ps) in func, shift and mbist at SS and FF (``make flat-timing``). The smallest margins lie at the cluster ready and notify ports of the slices in columns 2 and 3, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to those ports should be read flat.

@@ -111,3 +111,4 @@ top-L,quarry_mce,eco with delay chains at the slices' ready and notify pins chos
 top-L,quarry_mce,flat timing before the trim (func and shift; hold -1.8 at FF at the ready port of slice 3),17.2,,-1.8,,,,,,,top_seventh_pass.rst
 top-L,quarry_mce,final stage with the chain trim (7 cells to a slower flavour; make final-top THREADS=14 at 6ae4c7d),22.2,,3.9,,,,,,,top_seventh_pass.rst
 top-L,quarry_mce,flat timing (make flat-timing; met in func, shift and mbist at SS and FF),3.3,,3.5,,,,,,,top_seventh_pass.rst
+top-L,quarry_mce,signoff run --record (28 pass; OPEN on the IR tool row alone),21.5,,3.9,,0,5088.4,,,0.014,top_seventh_pass.rst

@@ -90,6 +90,25 @@ Flow's final stage, SS / FF      +34.9 / +2.6 ps          +12.5 / +3.5 ps       
 ECO cells added                  238                      539                      264
 ================================ ======================== ======================== ========================
 
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/quarry_slice.toml --record -j 8`` at commit e134cc2, on the slice GDS written without time stamps, gave SIGNOFF PASS (28 checks, its record unchanged). Top-L's build then restreamed the same slice GDS byte for byte. ``signoff run signoff/quarry_mce.toml --record -j 9`` on top-L (2 h 15 min, with ``.ci/run`` beside it for part of the time):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 4034 s
+   PASS  drc          3 of 3 items passed, 6781 s
+   PASS  clocks       33 of 33 items passed, 7753 s
+   OPEN  ir           0 of 2 items passed, 8118 s
+           fail drop/VDD: 4.1422 % (at most 2), 26.1 mV at u_slice3 (529.995, 205.626) [open: tool: ...]
+           fail drop/VSS: 4.1022 % (at most 2), 25.8 mV at u_slice4 (79.995, 61.517) [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=377.03 period_ns=1 setup_slack_ns=0.021466 hold_slack_ns=0.003904 ...
+   SIGNOFF OPEN quarry_mce (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but IR passes in one run, ``levels`` and power included, and IR reads the figures of top-12 and top-14 at the points where sign-off draws each slice's current, so its ``tool:`` row stands. ``make clock-report`` passes at both levels (top core_clk at SS: mean insertion 798.6 ps, skew 59.9 ps, widest port register -14.7 ps). The scan shift simulation of top-L's final database passes through all 40 chains, ``make slvt-share`` reads 1.4% SLVT in the top (471 of 33,512 cells), ``make ir-split`` passes (ir-split-6 in ``runs/ir_split.rst``) and ``make handoff`` wrote both levels' hand-off sets. The slice's final stage ran again in main's build under ``make handoff``, since its script had changed, and wrote the same database.
+
 Not checked
 -----------
 

@@ -10,9 +10,9 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 The design is **not signed off** as a whole. The slice is: `make signoff` (run signoff-1, a clean clone of commit d610de8 on the cached stages, `runs/make_signoff.rst`) gives SIGNOFF PASS for `quarry_slice`, with the figures of runs slice-12 and slice-13. Its database is slice-13's, `make route-slice` and `make final-slice` at commit dff7054 with the final stage and GDS again at commit 0e142c7, and it equals slice-12's byte for byte (`runs/slice_rebuild.rst`). `signoff run signoff/quarry_slice.toml --release` on the same build, from a clean clone of commit e6f22df beside the locked limits, also gives SIGNOFF PASS (29 checks passed, the lock check among them), and `make signoff` now adds the release bars at a level with no pending row.
 
-The top is not signed off. The top of main is run top-14, `make final-top` at commit 4b3a7ef on slice-13's views: every stage up to routing is top-13's, which `make` built from synthesis at commit e5a8c99 within both entry limits of detailed routing (`runs/top_fifth_pass.rst`), and the ECO and final stage ran again with a larger hold margin at the slices' input pins (`runs/top_sixth_pass.rst`). `signoff run signoff/quarry_mce.toml --record` on top-14 passes 28 checks: setup +35.1 ps and hold +3.2 ps in every mode and corner by the slices' views, slew, capacitance, the clocks' port spread, DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings and goals. It failed on `levels` alone, because the slice's GDS had been streamed again after the slice's own run had judged it, and without that run the top counted no slice power, so its power (12.4 mW) and IR drop in that run are the top's own logic alone. `signoff run signoff/quarry_slice.toml` on the same slice GDS then passed (SIGNOFF PASS, 29 checks), and `--only levels,power,ir --record` on the top renewed those figures: power 377.0 mW with each slice at the 45.58 mW of its own run, `levels` passes, and IR reads VDD 4.14% and VSS 4.10% at the points where sign-off draws the slices' current, as in top-12, so it stays open as a `tool:` row (below). Flat timing misses hold at FF by 12.0 ps at 19 cluster port paths into the slices of columns 2 and 3, after four attempts, and stays in `signoff/pending`. The utilization check reads the placed slice and is listed there too.
+The top is not signed off. The top of main is run top-L, on slice-13's views: every stage up to routing is top-13's, which `make` built from synthesis at commit e5a8c99 within both entry limits of detailed routing (`runs/top_fifth_pass.rst`), and `make final-top` ran the ECO at commit dbbc1d7 and the final stage and GDS at commit 6ae4c7d. The ECO puts delay chains ahead of the slices' cluster ready and notify pins, chosen on the routed extraction, and the final stage trims them to a slower flavour where they fell short (`runs/top_seventh_pass.rst`). Flat timing across both levels is met in func, shift and mbist at SS and FF (setup +3.3 ps, hold +3.5 ps), the first time after five attempts. `signoff run signoff/quarry_mce.toml --record` on top-L, after the slice's own run on the same slice GDS (SIGNOFF PASS at commit e134cc2), passes 28 checks in one run: setup +21.5 ps and hold +3.9 ps in every mode and corner by the slices' views, slew, capacitance, the clocks' port spread, DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power (377.0 mW), `levels` and goals. It ends SIGNOFF OPEN on IR alone, which reads VDD 4.14% and VSS 4.10% at the points where sign-off draws the slices' current, as in top-12 and top-14, and stays open as a `tool:` row (below). The GDS of both levels is written without time stamps since commit e134cc2, so a stream of an unchanged design gives the same file and the slice's run keeps judging it. The utilization check reads the placed slice and is listed in `signoff/pending` too.
 
-Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-12's sign-off and stage logs where the table names it, and otherwise from earlier tops as named. A clean clone of commit 004102a, beside the locked limits, passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-L's sign-off, stage logs and project checks where the table names it, and otherwise from earlier tops as named. A clean clone of commit c69d19f, beside the locked limits, passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,21 +34,20 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Virus power, slice | | 45.6 mW (estimate) | slice-13 sign-off |
 | DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-13 sign-off |
 | Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-13 sign-off |
-| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-14 sign-off |
-| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-14 sign-off, goals |
-| Setup and hold, every mode, top | not negative | +35.1 ps / +3.2 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-14 sign-off, slack |
-| Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest 14.1 ps (core_clk at SS) and 27.1 ps (cfg_clk at SS) | top-14 sign-off, clocks |
-| Slew, top | at most 320 ps | within (worst 310 ps) | top-14 sign-off, electrical |
-| Flat timing, slice-13 in top-12, func, shift and mbist | not negative | hold met (worst +2.8 ps at FF); setup met in shift, -4.6 ps at SS in func and mbist at 14 registers inside `u_slice7` and `u_slice3`, missed | `make flat-timing` (`runs/top_fourth_pass.rst`) |
-| Flat timing, slice-13 in top-14, func, shift and mbist | not negative | setup met (worst +16.0 ps at SS); hold -12.0 ps at FF in every mode at 19 cluster port paths, missed | `make flat-timing` (`runs/top_sixth_pass.rst`) |
-| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-14 sign-off, gatesim |
-| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of 1,782 windows) | top-14 sign-off |
-| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points (estimate), open as a `tool:` row; 2.44% at the top's own worst cell in top-12 | top-14 sign-off, ir; top-12 sign-off |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.40 mV | top-12 final stage, `make ir-split` (`runs/ir_split.rst`, ir-split-5) |
-| Virus power, die | | 377.0 mW (estimate) | top-14 sign-off, power |
-| SLVT share, slice / top | at most 35% | 10.4% / 1.3% (final) | `make slvt-share` on slice-13, top-12 final stages |
+| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-L sign-off |
+| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-L sign-off, goals |
+| Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-L sign-off, slack |
+| Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest 14.7 ps (core_clk at SS) and 27.4 ps (cfg_clk at SS) | top-L sign-off, clocks |
+| Slew, top | at most 320 ps | within (worst 312 ps) | top-L sign-off, electrical |
+| Flat timing, slice-13 in top-L, func, shift and mbist | not negative | met: setup +3.3 ps at SS, hold +3.5 ps at FF and +15.3 ps at SS | `make flat-timing` (`runs/top_seventh_pass.rst`) |
+| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-L sign-off, gatesim |
+| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of 1,782 windows) | top-L sign-off |
+| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points (estimate), open as a `tool:` row; 2.44% at the top's own worst cell in top-12 | top-L sign-off, ir; top-12 sign-off |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.30 mV | top-L final stage, `make ir-split` (`runs/ir_split.rst`, ir-split-6) |
+| Virus power, die | | 377.0 mW (estimate) | top-L sign-off, power |
+| SLVT share, slice / top | at most 35% | 10.4% / 1.4% (final) | `make slvt-share` on slice-13, top-L final stages |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-13's sign-off |
-| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `scripts/scan_shift_sim.sh --database` on the final databases of slice-13 and top-12 |
+| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `scripts/scan_shift_sim.sh --database` on the final databases of slice-13 and top-L |
 | Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_slice11_*.png` (slice-11); top before the grid fixes `ir_signoff_top_*.png` (top-8), after them `ir_signoff_top12_*.png` (top-12) | `scripts/ir_map.py` |
 | Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-12's synthesis |
 
@@ -68,13 +67,12 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 
 ## Open
 
-- Top sign-off as a whole. On top-14 every check but `levels` passed in one run, and `levels` failed only because the slice's GDS had been streamed again after its own run; the slice's run on that GDS and the top's `levels`, `power` and `ir` were then run again (State above). A whole top run after them has not been made.
-- Flat timing and the slices' clocks in context. Four attempts have missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). Top-12 balanced the tree at SS and mended the cluster ready ports' hold with buffers, and flat it missed setup by 4.6 ps inside `u_slice7` and `u_slice3`. Top-I gave every slice pin a driver of its own beside it (-9.2 ps hold at FF), top-J, rebuilt by `make` as top-13, added a 12 ps lead of the slices at SS and a 10 ps hold margin at the slices' input pins in the ECO (-12.3 ps), and top-14 raised that margin to 30 ps (-12.0 ps). The slice's FF view reads hold at its input pins 15 to 17 ps more optimistically than flat, mostly from the 5% late derate on the slice's own tree. In top-14 the margin did not act, because the ECO's mend took its endpoints from the design's 500 worst, which never reached the ready and notify pins, and judged them on an estimate that reads 14 to 15 ps more hold there than the extraction. Flat, the ready ports of the slices in columns 2 and 3 have 43 to 45 ps of setup at SS and -6.5 to -12.0 ps of hold at FF, and a delay of about 35 ps at SS on those paths meets both in a what-if on top-14. Trial top-K (branch `top-k`) queried the slice pins by themselves: flat hold at FF rose to -2.4 ps, at the ready ports of slices 3 and 7 alone, but setup at SS fell to -9.7 ps at the ready ports of slices 0 and 4, which took a buffer because the estimate read their setup 36 ps too high. The next attempt takes the slice pins' figures from the extraction that opens the ECO. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route did not meet it.
-- Top IR drop, a `tool:` row, tried again on top-14 with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.40 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
+- Top sign-off. On top-L every check but IR passes in one run (State above), so the top is SIGNOFF OPEN, not PASS, and is not signed off.
+- Flat timing is met on top-L by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). The top has not been rebuilt from synthesis with these scripts, so a different routed database could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route, on which top-L stands, did not meet it.
+- Top IR drop, a `tool:` row, tried again on top-L with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. `ROUTE_PAST_ENTRY` has been removed from the Makefile, since top-13's route stage, by `make`, found its global route within both entry limits.
-- The GDS of a level changes its hash whenever it is streamed again, because the stream carries its date, and the GDS rule of the Makefile follows the date of the final database. A slice GDS streamed again after the slice's own sign-off run fails the top's `levels` check until the slice is run again, as happened to top-14's first run.
-- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. A change there reruns every stage of the top, so it waits for the next full rebuild.
-- The integration notes and their hand-off set (`make handoff`) still give top-12's figures. `make handoff`, `make views-top`, `make ir-split` and `make sram-power` have not run on top-14.
+- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. Top-L's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
+- `make handoff` (with `make views-top`), `make ir-split`, `make clock-report`, `make slvt-share` and the scan shift simulation ran on top-L, and the integration notes give its figures. `make sram-power` reads the slice's sign-off, which has not changed since slice-13, and was not run again.
 - The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
