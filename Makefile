@@ -22,7 +22,7 @@ SLICE_VIEWS := $(SLICE_LIBS) $(SLICE)/quarry_slice.lef $(SLICE_CLOCKS)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice gpl-slice place-slice views-slice synth-top gpl-top place-top \
-	check-floorplan check-floorplan-bad clean-slice clean-top \
+	check-floorplan check-floorplan-routed check-floorplan-bad clean-slice clean-top \
 	cts-slice route-slice eco-slice final-slice cts-top route-top eco-top final-top signoff-layouts
 
 synth-slice: $(SLICE)/synth.v
@@ -201,6 +201,10 @@ signoff:
 CHECK := BLOCK=quarry_slice BUILD_DIR=$(SLICE) $(OPENROAD)
 
 check-floorplan: $(SLICE)/04_place.odb
+	@DATABASE=$< $(CHECK) scripts/check_floorplan.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This\|^Components"
+
+# the same targets on the routed slice, where every cell of the tree and the repairs is in
+check-floorplan-routed: $(SLICE)/06_eco.odb
 	@DATABASE=$< $(CHECK) scripts/check_floorplan.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This\|^Components"
 
 check-floorplan-bad: $(SLICE)/04_place.odb

@@ -12,6 +12,7 @@ proc pass {text} {
 }
 
 # scan inputs, lock-up latches and scan outputs that a net reaches directly or through buffers
+# Hold repair puts HB cells into the routed chains, so they are followed like buffers.
 proc chain_successors {net} {
   set flops {}
   set latches {}
@@ -35,7 +36,7 @@ proc chain_successors {net} {
         lappend flops $inst
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend latches $inst
-      } elseif {[string match BUF* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
