@@ -44,3 +44,52 @@ Release bars of the slice
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+Run signoff-2 at commit aa7b9b3, the release candidate
+------------------------------------------------------
+
+``make signoff`` ran in a clean clone of commit aa7b9b3, placed beside the locked limits, with ``build/`` linked to an empty cache folder, so every stage of both levels ran from the RTL. Commit aa7b9b3 pins 12 threads a stage and runs the slice's command and the floorplan check beside the top's build, and the project's checks beside the top's command. It was started three minutes into a session of this machine, which ends after eight hours.
+
+The slice was rebuilt from its RTL in 1 h 55 min. Every stage equals run slice-13: the synthesized netlist, the route guides, the routed and ECO databases and their SPEF, and the GDS, Liberty, LEF and netlist views are the same files byte for byte (the SPEF headers differ in their date alone). Detailed routing at 12 threads thus gives the same result as slice-13's 8 threads.
+
+.. code-block:: text
+
+   stage: detailed route violations 0                                         (43 min)
+   stage 06_eco: SS setup 21.5 hold 15.1 ps, FF setup 184.7 hold 7.6 ps, core_clk ss latency 420.9 skew 26.1 ps,
+                 core_clk ff latency 226.5 skew 27.4 ps, utilization 0.558, 30703 cells
+   stage: eco: 150 cells added, 439 nets rerouted, 55.0 min
+   stage: quarry_slice.lib written, core_clk latency 277.7 ps at SS
+   pass  layouts-slice (6932 s)
+   pass  floorplan (14 s)
+   pass  floorplan-bad (5 s)
+   pass  signoff-slice (2945 s)
+
+The slice's command ran with the release bars, since the slice has no pending row, and compared the locked limits:
+
+.. code-block:: text
+
+   signoff run signoff/quarry_slice.toml --release -j 3
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The floorplan check now judges utilization on the routed slice, where the tree and the repairs are in (55.8% against 56% +/- 3%), and follows the hold buffers that repair puts into the chains (1279, 1280, 1279 and 1280 scan flops). On the placed slice, where CI runs it, utilization stays at 48.6% and its pending row stays.
+
+The top was rebuilt from synthesis in 3 h 11 min, to the same files as run top-L. Synthesis (21,874 cells), placement (setup +94.4 ps), the tree (SS setup +23.5 ps, FF hold +2.7 ps) and global routing (SS setup +18.0 ps, FF hold -2.1 ps, no overflow) give top-13's stage lines, and the routed SPEF equals top-13's. The ECO read the same routed extraction as top-L, put in the same chains and cells, and the final stage made the same 7 swaps. The final database, the GDS, the Liberty views by corner and the LEF equal top-L's byte for byte.
+
+.. code-block:: text
+
+   stage: detailed route violations 0                                         (57 min)
+   stage: routed: SS setup -2.9 hold 18.8 ps, FF hold -13.9 ps
+   stage: hold: 30 cells ahead of the slices' ready and notify pins
+   stage 06_eco: SS setup 30.2 hold 23.3 ps, FF setup 211.7 hold 3.9 ps, ... utilization 0.111, 44714 cells
+   stage: eco: 264 cells added, 1439 nets rerouted, 63.4 min
+   stage: 7 cells of the slice pin chains take a slower flavour
+   stage 06_final: SS setup 22.2 hold 23.3 ps, FF setup 211.7 hold 3.9 ps, ...
+   pass  layouts-top (11467 s)
+   pass  handoff (234 s)
+   pass  scan-sim (308 s)
+
+Detailed routing and the ECO at 12 threads thus repeat top-13's 8 threads and top-L's 14. Since both levels equal slice-13 and top-L, the figures of their earlier records hold for signoff-2's build, and the run's own figures will replace them as its checks report.
+
+When this record was written, the top's command (``signoff run signoff/quarry_mce.toml -j 9``, with no release bars since the top has a pending row) and the project's checks after the scan shift simulation were still running. Their verdicts, and with them the run's summary line, are still to be added here.

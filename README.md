@@ -8,11 +8,11 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is: `make signoff` (run signoff-1, a clean clone of commit d610de8 on the cached stages, `runs/make_signoff.rst`) gives SIGNOFF PASS for `quarry_slice`, with the figures of runs slice-12 and slice-13. Its database is slice-13's, `make route-slice` and `make final-slice` at commit dff7054 with the final stage and GDS again at commit 0e142c7, and it equals slice-12's byte for byte (`runs/slice_rebuild.rst`). `signoff run signoff/quarry_slice.toml --release` on the same build, from a clean clone of commit e6f22df beside the locked limits, also gives SIGNOFF PASS (29 checks passed, the lock check among them), and `make signoff` now adds the release bars at a level with no pending row.
+The design is **not signed off** as a whole. The slice is. The release candidate is run signoff-2, one `make signoff` from a clean clone of commit aa7b9b3 with an empty build folder, beside the locked limits (`runs/make_signoff.rst`). It rebuilt the slice from its RTL to the same files as run slice-13, byte for byte, GDS and views included, and `signoff run --release` on that build gives SIGNOFF PASS for `quarry_slice` with the lock compared (29 checks). It then rebuilt the top from synthesis to the same final database, GDS and views as run top-L, byte for byte, in 3 h 11 min at 12 threads. When this was written, the top's command and the project's checks of signoff-2 were still running (the hand-off views and the scan shift simulation had passed). Release 1.0 will be named from that run once it has ended.
 
-The top is not signed off. The top of main is run top-L, on slice-13's views: every stage up to routing is top-13's, which `make` built from synthesis at commit e5a8c99 within both entry limits of detailed routing (`runs/top_fifth_pass.rst`), and `make final-top` ran the ECO at commit dbbc1d7 and the final stage and GDS at commit 6ae4c7d. The ECO puts delay chains ahead of the slices' cluster ready and notify pins, chosen on the routed extraction, and the final stage trims them to a slower flavour where they fell short (`runs/top_seventh_pass.rst`). Flat timing across both levels is met in func, shift and mbist at SS and FF (setup +3.3 ps, hold +3.5 ps), the first time after five attempts. `signoff run signoff/quarry_mce.toml --record` on top-L, after the slice's own run on the same slice GDS (SIGNOFF PASS at commit e134cc2), passes 28 checks in one run: setup +21.5 ps and hold +3.9 ps in every mode and corner by the slices' views, slew, capacitance, the clocks' port spread, DRC, LVS, routing, equivalence, gatesim, mutants, coverage, crossings, power (377.0 mW), `levels` and goals. It ends SIGNOFF OPEN on IR alone, which reads VDD 4.14% and VSS 4.10% at the points where sign-off draws the slices' current, as in top-12 and top-14, and stays open as a `tool:` row (below). The GDS of both levels is written without time stamps since commit e134cc2, so a stream of an unchanged design gives the same file and the slice's run keeps judging it. The utilization check reads the placed slice and is listed in `signoff/pending` too.
+The top is not signed off. Its figures below come from run top-L on slice-13's views (`runs/top_seventh_pass.rst`): stages up to routing by `make` at commit e5a8c99 (top-13), the ECO at commit dbbc1d7 and the final stage at commit 6ae4c7d. The ECO puts delay chains ahead of the slices' cluster ready and notify pins, and the final stage trims them where they fell short. `signoff run signoff/quarry_mce.toml --record` on top-L passes 28 checks in one run and ends SIGNOFF OPEN on IR alone, a `tool:` row (below). Flat timing across both levels is met in func, shift and mbist at SS and FF, by +3.3 ps of setup and +3.5 ps of hold.
 
-Slice figures come from run slice-13 where the table names it, or from slice-12, whose figures it repeats: stages, ECO, final stage, GDS and views by `make`, and `signoff run --record` on that build. Slice-10 and slice-11 figures are the earlier runs on the 5.4 um grid and on the half-pitch grid without an ECO. Top figures come from run top-L's sign-off, stage logs and project checks where the table names it, and otherwise from earlier tops as named. A clean clone of commit c69d19f, beside the locked limits, passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Slice figures come from signoff-2, which equal those of slice-12 and slice-13, and top figures from top-L's sign-off, stage logs and project checks unless the table names another run. A clean clone of commit aa7b9b3 passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,16 +24,16 @@ Slice figures come from run slice-13 where the table names it, or from slice-12,
 | Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | slice-10 |
 | Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,874 | top-12 |
 | Slice outline | at most 15,000 um2 | 14,971 um2 (140 x 106.92 um) | slice-10 sign-off |
-| Slice utilization | 56% | 55.8% after the ECO (48.6% placed) | slice-12 stage log |
-| Setup and hold, every mode, slice | not negative | +12.6 ps / +7.6 ps | slice-13 sign-off |
-| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | slice-13 sign-off, slack |
-| Port registers within 50 ps of the mean clock, slice | every corner | all within (16.5 ps) | slice-13 sign-off, clocks |
-| Clock-pin slew at TT, slice | at most 60 ps | within (37.7 ps) | slice-13 sign-off, clocks |
-| Slew, slice | at most 320 ps | within (worst 316.4 ps) | slice-13 sign-off |
-| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate); 0.68% and 0.71% on the earlier grid | slice-13 sign-off; slice-10 sign-off |
-| Virus power, slice | | 45.6 mW (estimate) | slice-13 sign-off |
-| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | slice-13 sign-off |
-| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-13 sign-off |
+| Slice utilization | 56% | 55.8% on the routed slice (48.6% placed, before the tree and repairs) | signoff-2, `make check-floorplan-routed` |
+| Setup and hold, every mode, slice | not negative | +12.6 ps / +7.6 ps | signoff-2 slice sign-off |
+| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | signoff-2 slice sign-off, slack |
+| Port registers within 50 ps of the mean clock, slice | every corner | all within (16.5 ps) | signoff-2 slice sign-off, clocks |
+| Clock-pin slew at TT, slice | at most 60 ps | within (37.7 ps) | signoff-2 slice sign-off, clocks |
+| Slew, slice | at most 320 ps | within (worst 316.4 ps) | signoff-2 slice sign-off |
+| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate); 0.68% and 0.71% on the earlier grid | signoff-2 slice sign-off; slice-10 sign-off |
+| Virus power, slice | | 45.6 mW (estimate) | signoff-2 slice sign-off |
+| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | signoff-2 slice sign-off |
+| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | signoff-2 slice sign-off |
 | Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-L sign-off |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-L sign-off, goals |
 | Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-L sign-off, slack |
@@ -68,12 +68,12 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 ## Open
 
 - Top sign-off. On top-L every check but IR passes in one run (State above), so the top is SIGNOFF OPEN, not PASS, and is not signed off.
-- Flat timing is met on top-L by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). The top has not been rebuilt from synthesis with these scripts, so a different routed database could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route, on which top-L stands, did not meet it.
+- Flat timing is met on top-L by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). Signoff-2 rebuilt the top from synthesis with these scripts to the same database, but any change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route, on which top-L stands, did not meet it.
 - Top IR drop, a `tool:` row, tried again on top-L with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
-- `make signoff` from an empty build folder has not been run. It would take about ten hours, stage by stage as in the records. Signoff-1 ran from a clean clone on the cached stages, whose content stamps equal that commit's inputs. `ROUTE_PAST_ENTRY` has been removed from the Makefile, since top-13's route stage, by `make`, found its global route within both entry limits.
+- `make signoff` from an empty build folder (signoff-2) had rebuilt both levels to the same files as slice-13 and top-L and passed the slice's command when this was written. The top's command (about 2 h 15 min) and the project's checks were still running, so release 1.0 is not yet named. `ROUTE_PAST_ENTRY` has been removed from the Makefile, and signoff-2 routed the top within both entry limits by `make`.
 - `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. Top-L's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
 - `make handoff` (with `make views-top`), `make ir-split`, `make clock-report`, `make slvt-share` and the scan shift simulation ran on top-L, and the integration notes give its figures. `make sram-power` reads the slice's sign-off, which has not changed since slice-13, and was not run again.
-- The slice's utilization check reads the placed database (48.6% in slice-10 to slice-12), before the tree and repairs, while the 56% of the specification is met after the ECO (55.8% in slice-12).
+- The floorplan check in CI reads the placed slice, where utilization is 48.6%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.8% against 56% +/- 3%.
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
 
@@ -105,7 +105,7 @@ The required tools are `signoff` (the project's sign-off command, whose verdict 
 | `make model` | runs both Murphi models (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-slice`, `make final-top`, `make signoff-layouts` | each level to GDS (the slice with its views), and both levels in order |
-| `make signoff` | both levels from RTL to GDS, `signoff run` at each level, and every project check with its bad twin |
+| `make signoff` | both levels from RTL to GDS at 12 threads a stage, `signoff run` at each level (the slice's beside the top's build), the hand-off set, and every project check with its bad twin (the floorplan check on the routed slice) |
 | `make scan-sim`, `make four-state`, `make ir-split`, `make flat-timing`, `make slvt-share`, `make sram-power` | the project's own checks, each with a `-bad` twin that must fail |
 | `make clock-report` | insertion delay, skew and port-register spread of each level at SS, TT and FF |
 | `make bumps-check`, `make bumps-check-bad` | the bump table (`scripts/bumps.py`) matches the top's outline and every slice sees one bump pattern |
