@@ -92,4 +92,12 @@ The top was rebuilt from synthesis in 3 h 11 min, to the same files as run top-L
 
 Detailed routing and the ECO at 12 threads thus repeat top-13's 8 threads and top-L's 14. Since both levels equal slice-13 and top-L, the figures of their earlier records hold for signoff-2's build, and the run's own figures will replace them as its checks report.
 
-When this record was written, the top's command (``signoff run signoff/quarry_mce.toml -j 9``, with no release bars since the top has a pending row) and the project's checks after the scan shift simulation were still running. Their verdicts, and with them the run's summary line, are still to be added here.
+The project's checks then began beside the top's command (``signoff run signoff/quarry_mce.toml -j 9``, with no release bars since the top has a pending row):
+
+.. code-block:: text
+
+   pass  scan-sim-bad (183 s)
+   pass  four-state (131 s)
+   pass  four-state-bad (116 s)
+
+The session's end stopped the run 5 h 37 min after its start, with the top's command and ``make flat-timing`` in progress. The top's command and the rest of the checks are therefore not yet run in signoff-2. A second ``make signoff`` in the same clone at the same commit finds every stage of both levels up to date by its content stamps, runs the slice's command again and then the rest, and gives the run's summary line.

@@ -8,7 +8,7 @@ The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identi
 
 ## State
 
-The design is **not signed off** as a whole. The slice is. The release candidate is run signoff-2, one `make signoff` from a clean clone of commit aa7b9b3 with an empty build folder, beside the locked limits (`runs/make_signoff.rst`). It rebuilt the slice from its RTL to the same files as run slice-13, byte for byte, GDS and views included, and `signoff run --release` on that build gives SIGNOFF PASS for `quarry_slice` with the lock compared (29 checks). It then rebuilt the top from synthesis to the same final database, GDS and views as run top-L, byte for byte, in 3 h 11 min at 12 threads. When this was written, the top's command and the project's checks of signoff-2 were still running (the hand-off views and the scan shift simulation had passed). Release 1.0 will be named from that run once it has ended.
+The design is **not signed off** as a whole. The slice is. The release candidate is run signoff-2, one `make signoff` from a clean clone of commit aa7b9b3 with an empty build folder, beside the locked limits (`runs/make_signoff.rst`). It rebuilt the slice from its RTL to the same files as run slice-13, byte for byte, GDS and views included, and `signoff run --release` on that build gives SIGNOFF PASS for `quarry_slice` with the lock compared (29 checks). It then rebuilt the top from synthesis to the same final database, GDS and views as run top-L, byte for byte, in 3 h 11 min at 12 threads. The hand-off set, the scan shift and four-state simulations and their bad twins passed, and the session's end then stopped the run with the top's command and flat timing in progress. A second `make signoff` in the same clone takes every stage by its content stamp and runs the remaining checks. Release 1.0 will be named from that run once it has ended.
 
 The top is not signed off. Its figures below come from run top-L on slice-13's views (`runs/top_seventh_pass.rst`): stages up to routing by `make` at commit e5a8c99 (top-13), the ECO at commit dbbc1d7 and the final stage at commit 6ae4c7d. The ECO puts delay chains ahead of the slices' cluster ready and notify pins, and the final stage trims them where they fell short. `signoff run signoff/quarry_mce.toml --record` on top-L passes 28 checks in one run and ends SIGNOFF OPEN on IR alone, a `tool:` row (below). Flat timing across both levels is met in func, shift and mbist at SS and FF, by +3.3 ps of setup and +3.5 ps of hold.
 
@@ -70,7 +70,7 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 - Top sign-off. On top-L every check but IR passes in one run (State above), so the top is SIGNOFF OPEN, not PASS, and is not signed off.
 - Flat timing is met on top-L by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). Signoff-2 rebuilt the top from synthesis with these scripts to the same database, but any change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route, on which top-L stands, did not meet it.
 - Top IR drop, a `tool:` row, tried again on top-L with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
-- `make signoff` from an empty build folder (signoff-2) had rebuilt both levels to the same files as slice-13 and top-L and passed the slice's command when this was written. The top's command (about 2 h 15 min) and the project's checks were still running, so release 1.0 is not yet named. `ROUTE_PAST_ENTRY` has been removed from the Makefile, and signoff-2 routed the top within both entry limits by `make`.
+- `make signoff` from an empty build folder (signoff-2) rebuilt both levels to the same files as slice-13 and top-L and passed the slice's command, then stopped at the session's end with the top's command (about 2 h 15 min) and flat timing in progress. The remaining checks wait for a second `make signoff` in the same clone, so release 1.0 is not yet named. `ROUTE_PAST_ENTRY` has been removed from the Makefile, and signoff-2 routed the top within both entry limits by `make`.
 - `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. Top-L's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
 - `make handoff` (with `make views-top`), `make ir-split`, `make clock-report`, `make slvt-share` and the scan shift simulation ran on top-L, and the integration notes give its figures. `make sram-power` reads the slice's sign-off, which has not changed since slice-13, and was not run again.
 - The floorplan check in CI reads the placed slice, where utilization is 48.6%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.8% against 56% +/- 3%.
