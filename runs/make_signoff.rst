@@ -100,4 +100,4 @@ The project's checks then began beside the top's command (``signoff run signoff/
    pass  four-state (131 s)
    pass  four-state-bad (116 s)
 
-The session's end stopped the run 5 h 37 min after its start, with the top's command and ``make flat-timing`` in progress. The top's command and the rest of the checks are therefore not yet run in signoff-2. A second ``make signoff`` in the same clone at the same commit finds every stage of both levels up to date by its content stamps, runs the slice's command again and then the rest, and gives the run's summary line.
+The session's end stopped the run about 5 h 40 min after its start, with the top's command and ``make flat-timing`` in progress. The top's command and the rest of the checks are therefore not yet run in signoff-2. A second ``make signoff`` in the same clone at the same commit finds every stage of both levels up to date by its content stamps, runs the slice's command again and then the rest, and gives the run's summary line.
