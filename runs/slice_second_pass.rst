@@ -1,5 +1,5 @@
 Slice second pass: clock trees by column and a denser grid at the macro edges
-============================================================================
+=============================================================================
 
 Run slice-7 took the two fixes that slice-6's sign-off called for (``runs/slice_first_signoff.rst``) into one build of ``quarry_slice`` from its RTL, in a build folder of its own, so that the top's first pass kept the slice of slice-6. Each fix had first been tried alone on a scratch copy. The run stopped in global routing, and neither fix is in the committed flow.
 

@@ -1,5 +1,5 @@
 Clock balance on global-route wires (top-9 diagnosis)
-====================================================
+=====================================================
 
 The top's ``core_clk`` tree runs from the east edge along the spine to four column taps. Each tap feeds the clock pins of its column's two slices and, through the column's own buffers, the column's registers. Both levels count their port budgets from the mean arrival at their own registers, so the slice pins must lead the top's registers by the mean latency of the slice's registers. The global route stage balances the tree again on global-route wires, because those are slower than the placement estimate and not alike in every branch.
 

@@ -135,12 +135,12 @@ The cluster ready ports on the routed extraction
 
 A timing session on ``06_route.odb`` with ``06_route.spef`` and the flow's constraints, before any ECO edit:
 
-============================== ========== ========== ========== ========== ========== ========== ========== ==========
-Slice pin ``cluster_request_ready``  0     1          2          3          4          5          6          7
-============================== ========== ========== ========== ========== ========== ========== ========== ==========
-Setup at SS (ps)               67.0       78.5       91.2       70.5       88.4       98.8       84.1       70.9
-Hold at FF (ps)                15.9       4.0        -10.8      -5.2       12.1       1.4        -3.2       -5.3
-============================== ========== ========== ========== ========== ========== ========== ========== ==========
+==================================== ======= ======= ======= ======= ======= ======= ======= =======
+Slice of ``cluster_request_ready``   0       1       2       3       4       5       6       7
+==================================== ======= ======= ======= ======= ======= ======= ======= =======
+Setup at SS (ps)                     67.0    78.5    91.2    70.5    88.4    98.8    84.1    70.9
+Hold at FF (ps)                      15.9    4.0     -10.8   -5.2    12.1    1.4     -3.2    -5.3
+==================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 The misses are on columns 2 and 3 (slices 2, 6, 3 and 7), with 70 to 91 ps of setup, under the 100 ps that the ECO's first hold mend asks (its 60 ps margin and the 40 ps that its buffer adds at SS). The same session gives the cause: the top balances its tree at SS only. The mean of the top's registers is 748.7 ps at SS and 504.3 ps at FF. The slices' clock pins plus the view's own latency (277.7 ps at SS, 174.9 ps at FF) lie -6.5 to +17.3 ps from that mean at SS, but +1 to +27 ps at FF, the latest on column 3. The path to a slice's pin is mostly the trunk's long wires, whose delay shrinks less from SS to FF than the buffers and gates ahead of the top's registers, so at FF the slices' registers of columns 2 and 3 are clocked later than the top's, and the top's ports into them lose hold.
 
