@@ -246,11 +246,11 @@ Sizes and budgets
 ================ ================== ================ ============= ========= ======== ======================
 Level            Cells, estimate    Cells, synthesis Cells, routed Macros    IR share Signal layers
 ================ ================== ================ ============= ========= ======== ======================
-``quarry_slice`` 24,000             24,879           28,443        4 + 1     0.4%     M1 to M5, grid M6
-``quarry_mce``   15,000 of its own  20,942           32,052        8 slices  2.0%     up to M7, power M8, M9
+``quarry_slice`` 24,000             24,879           28,491        4 + 1     0.4%     M1 to M5, grid M6
+``quarry_mce``   15,000 of its own  21,874           33,512        8 slices  2.0%     up to M7, power M8, M9
 ================ ================== ================ ============= ========= ======== ======================
 
-The estimates are those of the requirements. The measured counts come from run slice-6 for the slice and from run top-8 for the top's own cells, and the routed counts leave out taps, fill and decap. The top is planned at the 20,942 cells that synthesis gave, in place of its estimate of 15,000. The routed standard cells cover 4,191.5 um2 in the slice and 4,796.9 um2 in the top.
+The estimates are those of the requirements. The measured counts come from run signoff-2, the ``make signoff`` of the release, whose slice and top equal runs slice-13 and top-L, and the routed counts leave out taps, fill and decap. The top was planned at the 20,942 cells that its first synthesis gave, in place of its estimate of 15,000. The RTL changes after the freeze (select copies in the merge nodes, the two-entry output buffer at the drain and the registered done bits) bring it to 21,874. The routed standard cells cover 4,204.8 um2 in the slice and 5,088.4 um2 in the top.
 
 ``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate, and it does not change throughput. Synthesis gave 22,234 cells at 16 entries and 24,879 at 24, so the slice has 24 entries. SLVT cells are at most 35% of each level.
 
@@ -266,53 +266,53 @@ The tables are the output of ``scripts/unit_sizes.tcl``, which reads the synthes
    BLOCK=quarry_slice BUILD_DIR=<slice run> openroad -threads 1 -exit scripts/unit_sizes.tcl
    BLOCK=quarry_mce BUILD_DIR=<top run> SLICE_DIR=<slice run> openroad -threads 1 -exit scripts/unit_sizes.tcl
 
-The slice of run slice-6, against its estimate of 24,000 cells:
+The slice of run signoff-2, against its estimate of 24,000 cells:
 
 ====================================================================== ========= ========= ========= ========= =========
 Unit                                                                       Flops Synthesis Synthesis    Routed    Routed
                                                                                      cells       um2     cells       um2
 ====================================================================== ========= ========= ========= ========= =========
-``quarry_slice`` module                                                        3        24       2.5        21       2.5
-``u_bank0`` to ``u_bank3``, ``u_dirty_map``                                    2      1245     111.1      1089      99.4
-``u_bank_buffer``                                                           1156      3744     542.6      3519     610.9
-``u_bist``                                                                    77       887      96.1       834      98.0
-``u_coalescer``                                                              171       782     116.9       696     123.2
-``u_descriptors``                                                            759      5176     644.7      4032     615.2
-``u_registers``                                                              128       545      76.9       512      83.7
-``u_requester``                                                             1758      5296     810.0      4975     914.9
-``u_tracker``                                                                909      5893     770.8      5305     790.9
-``u_walker``                                                                 155      1244     150.8      1109     152.2
-clock tree                                                                               0       0.0       774     154.3
-hold buffers                                                                             0       0.0      3655     372.6
+``quarry_slice`` module                                                        3        24       2.5        20       2.4
+``u_bank0`` to ``u_bank3``, ``u_dirty_map``                                    2      1245     111.1      1091      99.7
+``u_bank_buffer``                                                           1156      3744     542.6      3519     611.6
+``u_bist``                                                                    77       887      96.1       838      98.4
+``u_coalescer``                                                              171       782     116.9       697     123.3
+``u_descriptors``                                                            759      5176     644.7      4031     615.2
+``u_registers``                                                              128       545      76.9       509      83.6
+``u_requester``                                                             1758      5296     810.0      4976     915.0
+``u_tracker``                                                                909      5893     770.8      5307     791.4
+``u_walker``                                                                 155      1244     150.8      1107     152.2
+clock tree                                                                               0       0.0       897     176.5
+hold buffers                                                                             0       0.0      3304     336.9
 port buffers                                                                             0       0.0       564      41.3
-repair buffers                                                                           0       0.0      1319     130.7
+repair buffers                                                                           0       0.0      1592     155.7
 tie cells at ports                                                                      43       1.9        39       1.7
-Total                                                                       5118     24879    3324.3     28443    4191.5
+Total                                                                       5118     24879    3324.3     28491    4204.8
 ====================================================================== ========= ========= ========= ========= =========
 
-The slice is 879 cells (3.7%) over its estimate. The requester, the tracker and the descriptor table hold 66% of its cells. The flow adds 6,312 cells, 3,655 of them hold buffers.
+The slice is 879 cells (3.7%) over its estimate. The requester, the tracker and the descriptor table hold 66% of its cells. The flow adds 6,357 cells, 3,304 of them hold buffers.
 
-The top of run top-8, against its estimate of 15,000 cells of its own:
+The top of run signoff-2, against its estimate of 15,000 cells of its own:
 
 ====================================================================== ========= ========= ========= ========= =========
 Unit                                                                       Flops Synthesis Synthesis    Routed    Routed
                                                                                      cells       um2     cells       um2
 ====================================================================== ========= ========= ========= ========= =========
-``quarry_mce`` module                                                          1         5       0.6         3       0.6
-``u_axi_lite``                                                               127       830     102.1       775     107.9
-``u_config_bridge``                                                          368      1018     159.9       971     187.1
+``quarry_mce`` module                                                          5         8       1.7         7       2.0
+``u_axi_lite``                                                               127       785      99.4       732     105.5
+``u_config_bridge``                                                          368      1016     159.8       958     184.6
 ``u_core_reset_synchronizer``, ``u_cfg_reset_synchronizer``                    4         6       1.3         6       1.3
-``u_drain_node0`` to ``u_drain_node6``                                      4086     13597    2042.8     12682    2288.4
-``u_drain_stage2``, ``u_drain_stage3``                                      1158      3615     509.2      3484     585.3
-``u_freeze``                                                                 371       910     154.0       865     178.1
-``u_tap``                                                                    262       903     134.8       856     131.4
-clock tree                                                                               0       0.0      1516     253.1
-hold buffers                                                                             0       0.0      6104     622.7
-port buffers                                                                             0       0.0      1826     135.0
+``u_drain_node0`` to ``u_drain_node6``                                      4224     14495    2109.1     13657    2358.6
+``u_drain_stage2``, ``u_drain_stage3``                                      1158      3613     509.1      3484     584.3
+``u_freeze``                                                                 411       994     169.4       938     195.7
+``u_tap``                                                                    262       899     132.9       855     129.7
+clock tree                                                                               0       0.0      1787     282.8
+hold buffers                                                                             0       0.0      4940     501.3
+port buffers                                                                             0       0.0      1826     134.0
 lock-up latches                                                                          0       0.0         1       0.2
-repair buffers                                                                           0       0.0      2913     303.8
+repair buffers                                                                           0       0.0      4271     606.3
 tie cells at ports                                                                      58       2.5        50       2.2
-Total                                                                       6377     20942    3107.1     32052    4796.9
+Total                                                                       6559     21874    3185.1     33512    5088.4
 ====================================================================== ========= ========= ========= ========= =========
 
-The top is 5,942 cells (39.6%) over its estimate, and the difference lies in the drain tree. The seven merge nodes and two spine stages have 17,212 cells and 5,244 flops, more than the whole estimate. Each of these nine stages holds the 290-bit beat (256 data bits, 32 header bits, first and last) in an output register and in a skid register, about 580 flops, with a select in front of each register (Top structure). The control units (``u_config_bridge``, ``u_freeze``, ``u_tap`` and ``u_axi_lite``) have 3,661 cells, and the ties, synchronizers and the reset register 69. After routing the flow has added 12,360 cells, 6,104 of them hold buffers.
+The top is 6,874 cells (45.8%) over its estimate, and the difference lies in the drain tree. The seven merge nodes and two spine stages have 18,108 cells and 5,382 flops, more than the whole estimate. Each of these nine stages holds the 290-bit beat (256 data bits, 32 header bits, first and last) in an output register and in a skid register, about 580 flops, with a select in front of each register (Top structure). The register copies that drive the selects and the read pointer of the drain port add 138 flops to the nodes over the first synthesis. The control units (``u_config_bridge``, ``u_freeze``, ``u_tap`` and ``u_axi_lite``) have 3,694 cells, and the ties, synchronizers and reset registers 72. After routing the flow has added 12,825 cells, 4,940 of them hold buffers.

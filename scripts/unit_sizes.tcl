@@ -18,7 +18,7 @@ set owner_rules(quarry_slice) {
 set owner_rules(quarry_mce) {
   {^(access_read_data|core_reset_seen|config_)} u_config_bridge
   {^(access_|axi_|bist_request|capture_request|slice_enable)} u_axi_lite
-  {^(capture_|column_bist_start|macro_fail|sequence_number|bist_|freeze_|slice_freeze_|start_answer|tap_acknowledge)} u_freeze
+  {^(capture_|column_bist_start|macro_done|macro_fail|sequence_number|bist_|freeze_|slice_freeze_|start_answer|tap_acknowledge)} u_freeze
   {^(tap_request|tdo)} u_tap
   {^drain_} u_drain_node6
   {^node_data\[([0-9]+)\]} {u_drain_node 256 0}
@@ -31,10 +31,10 @@ set owner_rules(quarry_mce) {
 # cells that the flow adds after synthesis
 set flow_groups {
   {^(clkbuf|clkload|delaybuf|clock_|cfg_clock_delay)} {clock tree}
-  {^hold[0-9]+$} {hold buffers}
+  {^hold[0-9]+$|^hold_(mend|pin)_[0-9]+$} {hold buffers}
   {^(input|output)[0-9]+$|^scan_(in|out)_buffer} {port buffers}
   {^scan_lockup} {lock-up latches}
-  {^(place|rebuffer|wire|split|eco_slew_buffer|load_slew)[0-9]+$} {repair buffers}
+  {^(place|rebuffer|wire|split|clone|max_length|eco_slew_buffer|load_slew)[0-9]+$} {repair buffers}
 }
 
 # rows that hold several instances of one module
