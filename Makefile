@@ -236,8 +236,13 @@ ci:
 	bash scripts/ci.sh
 
 # own checks
-.PHONY: scan-sim scan-sim-bad four-state four-state-bad
+.PHONY: scan-sim scan-sim-bad four-state four-state-bad notify-latency notify-latency-bad
 DFT := build/dft
+NOTIFY_LATENCY := build/notify_latency
+NOTIFY_LATENCY_FILES := tb/quarry_dirty_tracker_tb.sv rtl/quarry_dirty_tracker.sv rtl/quarry_sram_dirty_map.sv \
+	macros/fakeregfile_128x64.v
+NOTIFY_LATENCY_BUILD := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	--top-module quarry_dirty_tracker_tb -o quarry_dirty_tracker_tb
 
 scan-sim:
 	@bash scripts/scan_shift_sim.sh quarry_slice quarry_mce
@@ -277,6 +282,30 @@ four-state-bad:
 		echo "four-state simulation rejected drain_valid without reset, as it must"; \
 	else \
 		echo "four-state simulation did not reject drain_valid without reset"; exit 1; \
+	fi
+
+notify-latency:
+	@mkdir -p $(NOTIFY_LATENCY)
+	@$(NOTIFY_LATENCY_BUILD) -Mdir $(NOTIFY_LATENCY)/obj $(NOTIFY_LATENCY_FILES) > $(NOTIFY_LATENCY)/build.log 2>&1 \
+		|| { tail -20 $(NOTIFY_LATENCY)/build.log; exit 1; }
+	@timeout 300 $(NOTIFY_LATENCY)/obj/quarry_dirty_tracker_tb > $(NOTIFY_LATENCY)/sim.log 2>&1; status=$$?; \
+	grep "^FIGURE\|limits\|^FAIL\|^notify-latency\|%Error" $(NOTIFY_LATENCY)/sim.log; \
+	if [ $$status -ne 0 ] || grep -q "^FAIL\|%Error" $(NOTIFY_LATENCY)/sim.log \
+		|| [ "$$(grep -v '^- ' $(NOTIFY_LATENCY)/sim.log | tail -n 1)" != "notify-latency: pass" ]; then \
+		echo "notify latency bench failed, see $(NOTIFY_LATENCY)/sim.log"; exit 1; \
+	fi
+
+# one register more on the notify path puts the walker's data a cycle past the specified three
+notify-latency-bad:
+	@mkdir -p $(NOTIFY_LATENCY)
+	@$(NOTIFY_LATENCY_BUILD) -DLATE_NOTIFY -Mdir $(NOTIFY_LATENCY)/bad_obj $(NOTIFY_LATENCY_FILES) \
+		> $(NOTIFY_LATENCY)/bad_build.log 2>&1 || { tail -20 $(NOTIFY_LATENCY)/bad_build.log; exit 1; }
+	@timeout 300 $(NOTIFY_LATENCY)/bad_obj/quarry_dirty_tracker_tb > $(NOTIFY_LATENCY)/bad.log 2>&1; status=$$?; \
+	grep "^FIGURE\|^FAIL notify_visible_cycles\|^notify-latency" $(NOTIFY_LATENCY)/bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL notify_visible_cycles [0-9]* above the specified 3" $(NOTIFY_LATENCY)/bad.log; then \
+		echo "the notify latency bench rejected the late notifies, as it must"; \
+	else \
+		echo "the notify latency bench did not reject the late notifies"; exit 1; \
 	fi
 
 # target checks

@@ -167,7 +167,7 @@ Page *p* is bit *p* mod 64 of map word *p* / 64. A notify sets its page's bit an
 ===================================================== ========================================================================
 Case                                                  Outcome
 ===================================================== ========================================================================
-Notify sampled at edge *t*                            seen by every walker map read issued at edge *t* + 3 or later
+Notify sampled at edge *t*                            seen by every walker map read issued at edge *t* + 1 or later
 Notify and clear on one bit in one cycle              the bit is set (the notify counts as later)
 Notify, then clear, on one bit                        the bit is clear
 Clear, then notify, on one bit                        the bit is set
@@ -175,7 +175,7 @@ Notify during the map fill                            discarded (the fill sets e
 Clear while the queue has fewer than two free entries not issued in the live pass (skipped, counted); waits in the frozen pass
 ===================================================== ========================================================================
 
-The walker issues no map read of the frozen pass before edge *F* + 2, where *F* is the first edge at which its ``freeze_acknowledge`` is sampled high. With the top's two registers, a notify sampled in the cycle in which ``freeze_acknowledge`` rises at the top port is visible to the frozen pass, and every notify is visible to the walker within 3 cycles, inside the limit of 5.
+The walker issues no map read of the frozen pass before edge *F* + 2, where *F* is the first edge at which its ``freeze_acknowledge`` is sampled high. A map read's data reaches the walker two edges after the read is issued, so a notify sampled at edge *t* is in the walker's data at edge *t* + 3, inside the limit of 5. With the top's two registers, a notify sampled in the cycle in which ``freeze_acknowledge`` rises at the top port is visible to the frozen pass.
 
 After a core reset, and after every BIST run, the tracker writes ones to all 128 map words, so the map reads all-dirty. The fill takes 128 cycles.
 

@@ -30,7 +30,32 @@ TAP synchronizer ``test_mode`` arm                           Used only in scan t
 
 Coverage leaves the walker's wait for clear room in the frozen pass (no notify arrives while ``freeze_acknowledge`` is high) and the ``test_mode`` arms of both synchronizers. No exclusion is used.
 
+Notify latency of the dirty tracker
+-----------------------------------
+
+The top-level bench sees the dirty map only through recopied pages, so it gives the window after ``freeze_acknowledge`` in which a notify is still recopied (``notify_window_cycles``) and not the latency itself. ``make notify-latency`` measures the latency on the tracker, the map wrapper and the macro model alone (``tb/quarry_dirty_tracker_tb.sv``, Verilator). It drives a notify at edge *t* and a map read issued at edge *t* + *k*, for *k* from 0 to 8, from a cleared word each time. It then checks two notifies to one word on consecutive edges, the three orders of a notify and a clear on one bit, and 30 phases of a notify and a map read on every edge against a model that requires every notify up to the edge before the read. At the commit that adds the bench, whose RTL is that of commit aa7b9b3:
+
+.. code-block:: text
+
+   page 165 seen by reads at t+0 to t+8: 011111111
+   notify seen by map reads issued from t+1 on, whose data reaches the walker 2 edges later
+   FIGURE notify_visible_cycles 3
+   pages 323 and 380 seen by reads at t+1+0 to t+1+8: 111111111 and 011111111
+   FIGURE map_forward_cycles 3
+   stress: every notify reaches the walker by t+3
+   notify-latency: pass
+
+A notify is in the walker's data three cycles after the edge that samples it, the interface specification's figure, against the limit of 5. The second of two notifies to one word on consecutive edges reaches the walker as fast as a single one, because it merges into the first one's pending entry. ``make notify-latency-bad`` builds the same bench with one more register between its notify drive and the tracker. The figure becomes 4 and the bench fails, as it must:
+
+.. code-block:: text
+
+   FIGURE notify_visible_cycles 4
+   FAIL notify_visible_cycles 4 above the specified 3
+   the notify latency bench rejected the late notifies, as it must
+
+The bench runs in CI and in ``make signoff`` from the commit that added it. It was not part of run signoff-2, whose commit comes before it.
+
 Not checked here
 ----------------
 
-The BIST fail logic cannot be driven from the ports with good macro models, and no committed test runs a faulty macro model, so the setting of ``bist_fail`` is not checked. Gate-level simulation of the netlists (``gatesim``) has not been run.
+The bench sees done and fail of every macro, and drives a stuck bit in two macro models in ``+test=bist_fail``. The sign-off's gate-level simulation runs the bench on the synthesized and final netlists of both levels. No simulation here has gate or wire delays, so glitches on crossings are left to the crossing check.

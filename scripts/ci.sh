@@ -50,6 +50,10 @@ floorplan_check() {
 step floorplan-slice floorplan_check
 step floorplan-bad make check-floorplan-bad
 
+# notify latency of the dirty tracker, and the bench seen to fail on a late notify
+step notify-latency make notify-latency
+step notify-latency-bad make notify-latency-bad
+
 # bump table of the top
 step bumps make bumps-check
 step bumps-bad make bumps-check-bad

@@ -65,6 +65,8 @@ if [ -f "$verdicts/layouts-top.verdict" ] && [ "$(cat "$verdicts/layouts-top.ver
   step scan-sim-bad "" make scan-sim-bad
   step four-state "" make four-state
   step four-state-bad "" make four-state-bad
+  step notify-latency "" make notify-latency
+  step notify-latency-bad "" make notify-latency-bad
   step flat-timing flat-timing make flat-timing
   step flat-timing-bad "" make flat-timing-bad
   step slvt-share "" make slvt-share

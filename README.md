@@ -100,13 +100,13 @@ The required tools are `signoff` (the project's sign-off command, whose verdict 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the floorplan and scan target check with its bad-input case, early sign-off of both levels, and the bump table check with its bad-input case |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the floorplan and scan target check with its bad-input case, early sign-off of both levels, the bump table check and the notify latency bench, each with its bad-input case |
 | `make bench` | builds the testbench with Verilator and runs the twelve runs of `design.json` |
 | `make model` | runs both Murphi models (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-slice`, `make final-top`, `make signoff-layouts` | each level to GDS (the slice with its views), and both levels in order |
 | `make signoff` | both levels from RTL to GDS at 12 threads a stage, `signoff run` at each level (the slice's beside the top's build), the hand-off set, and every project check with its bad twin (the floorplan check on the routed slice) |
-| `make scan-sim`, `make four-state`, `make ir-split`, `make flat-timing`, `make slvt-share`, `make sram-power` | the project's own checks, each with a `-bad` twin that must fail |
+| `make scan-sim`, `make four-state`, `make notify-latency`, `make ir-split`, `make flat-timing`, `make slvt-share`, `make sram-power` | the project's own checks, each with a `-bad` twin that must fail |
 | `make clock-report` | insertion delay, skew and port-register spread of each level at SS, TT and FF |
 | `make bumps-check`, `make bumps-check-bad` | the bump table (`scripts/bumps.py`) matches the top's outline and every slice sees one bump pattern |
 | `make handoff` | both levels to GDS and the hand-off set of each level in `build/handoff/` (see the integration notes) |
