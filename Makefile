@@ -308,6 +308,20 @@ notify-latency-bad:
 		echo "the notify latency bench did not reject the late notifies"; exit 1; \
 	fi
 
+# per-rail drop maps at virus power from the sign-off of each level, on the scale of the level's share
+IR_SIGNOFF ?= build/signoff
+
+.PHONY: ir-maps
+ir-maps:
+	@for rail in VDD VSS; do \
+		supply=0.63; [ $$rail = VSS ] && supply=0; \
+		name=$$(echo $$rail | tr A-Z a-z); \
+		python3 scripts/ir_map.py $(IR_SIGNOFF)/quarry_slice/ir/$$rail.voltage.csv runs/pictures/ir_final_slice_$$name.png \
+			--supply $$supply --limit-mv 2.52 --um-per-pixel 0.5 || exit 1; \
+		python3 scripts/ir_map.py $(IR_SIGNOFF)/quarry_mce/ir/$$rail.voltage.csv runs/pictures/ir_final_top_$$name.png \
+			--supply $$supply --limit-mv 12.6 || exit 1; \
+	done
+
 # target checks
 .PHONY: ir-split ir-split-bad flat-timing flat-timing-bad slvt-share slvt-share-bad sram-power sram-power-bad
 TARGETS := build/targets

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``quarry_mce`` is a hardened block of 650.052 x 266.76 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 106.92 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Figures of the slice come from run slice-10. Figures of the top come from run top-9, which was built on slice-10, where the table names it, and otherwise from run top-8 on the earlier 140 x 118.8 um slice.
+``quarry_mce`` is a hardened block of 650.052 x 266.76 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 106.92 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Its figures come from run signoff-2, the ``make signoff`` of release 1.0 at commit aa7b9b3, unless a table names another run. That run rebuilt both levels to the same layouts as runs slice-13 and top-L.
 
 The block is not signed off. The misses that concern the chip are listed at the end of this document.
 
@@ -49,7 +49,7 @@ FF               0.77 V     0 C
 
 The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
 
-``make handoff`` wrote the whole set above for slice-13 and top-L (top-L's final stage at commit 6ae4c7d), each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
+``make handoff`` wrote the whole set above in run signoff-2, each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
 
 Clocks
 ------
@@ -69,15 +69,15 @@ The block balances its own registers against the slices' registers and clocks ea
 =================================================================== ======== ======== ======== ========
 Figure                                                              SS       TT       FF       Run
 =================================================================== ======== ======== ======== ========
-Slice ``core_clk`` latency at its pin, as stated in its timing view 277.7 ps 212.6 ps 174.9 ps slice-13
-Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    420.9 ps 295.5 ps 226.5 ps slice-13
-Top ``core_clk`` latency at its pin, as stated in its timing view   782.8 ps 625.4 ps 532.8 ps top-L
-Top ``core_clk`` mean insertion at the top's registers              798.6 ps 635.9 ps 540.0 ps top-L
-Top ``core_clk`` skew at the top's registers                        59.9 ps  57.4 ps  57.3 ps  top-L
-Top ``cfg_clk`` mean insertion                                      672.9 ps 500.0 ps 403.4 ps top-L
-Top ``cfg_clk`` skew                                                122.1 ps 60.0 ps  38.2 ps  top-L
-Top ``tck`` mean insertion                                          263.5 ps 188.3 ps 148.0 ps top-L
-Top ``tck`` skew                                                    36.1 ps  25.0 ps  18.9 ps  top-L
+Slice ``core_clk`` latency at its pin, as stated in its timing view 277.7 ps 212.6 ps 174.9 ps signoff-2
+Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    420.9 ps 295.5 ps 226.5 ps signoff-2
+Top ``core_clk`` latency at its pin, as stated in its timing view   782.8 ps 625.4 ps 532.8 ps signoff-2
+Top ``core_clk`` mean insertion at the top's registers              798.6 ps 635.9 ps 540.0 ps signoff-2
+Top ``core_clk`` skew at the top's registers                        59.9 ps  57.4 ps  57.3 ps  signoff-2
+Top ``cfg_clk`` mean insertion                                      672.9 ps 500.0 ps 403.4 ps signoff-2
+Top ``cfg_clk`` skew                                                122.1 ps 60.0 ps  38.2 ps  signoff-2
+Top ``tck`` mean insertion                                          263.5 ps 188.3 ps 148.0 ps signoff-2
+Top ``tck`` skew                                                    36.1 ps  25.0 ps  18.9 ps  signoff-2
 =================================================================== ======== ======== ======== ========
 
 The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's own view gives the mean latency of its registers with an ideal edge at its pin, as the slice's does.
@@ -116,7 +116,7 @@ Level            Pin      Layer   Shapes
 ``quarry_slice`` ``VSS``  M6      22 straps of 0.288 um
 ================ ======== ======= ======================================================================================
 
-The block is fed from bumps of 16 um pads on a 50 um grid, which the chip's bump array must have over it. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern: VSS pads 33 um and VDD pads 83 um from the slice's spine edge, at 15, 65 and 115 um from its west edge. ``scripts/bumps.py`` generates the pads, the M8 and M9 straps and the feed points of the IR analysis from the outlines in one table (``flow/quarry_mce/bumps.tcl``), and fails if any slice sees another pattern. For the 650.05 x 266.76 um outline of run top-9 (coordinates from the block's south-west corner):
+The block is fed from bumps of 16 um pads on a 50 um grid, which the chip's bump array must have over it. VDD and VSS alternate by row, and the spine's centre line is a VDD row, so every slice, normal or mirrored, sees one bump pattern: VSS pads 33 um and VDD pads 83 um from the slice's spine edge, at 15, 65 and 115 um from its west edge. ``scripts/bumps.py`` generates the pads, the M8 and M9 straps and the feed points of the IR analysis from the outlines in one table (``flow/quarry_mce/bumps.tcl``), and fails if any slice sees another pattern. For the 650.05 x 266.76 um outline (coordinates from the block's south-west corner):
 
 ======= ================================ ================================ =======
 Rail    Rows, y                          Columns, x                       Bumps
@@ -135,24 +135,26 @@ Power is averaged over the virus window of ``+test=virus`` at SS, 0.63 V. Each S
 =========================================== ==================================== =========
 Item                                        Virus power                          Run
 =========================================== ==================================== =========
-Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty)  slice-13
-Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          slice-13
-One slice, SRAMs included                   45.6 mW                              slice-13
-Eight slices                                364.6 mW                             slice-13
-Whole block                                 377.0 mW                             top-L
+Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty)  signoff-2
+Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          signoff-2
+One slice, SRAMs included                   45.6 mW                              signoff-2
+Eight slices                                364.6 mW                             signoff-2
+Whole block                                 377.0 mW                             signoff-2
 =========================================== ==================================== =========
 
-The top's own logic draws about 12 mW in top-L (377.0 mW less eight slices of slice-13 at 45.6 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
+The top's own logic draws about 12 mW (377.0 mW less eight slices at 45.6 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
 
 =========================================== ==================================== =========
 Static IR drop at virus power               Measured                             Run
 =========================================== ==================================== =========
-Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            slice-13
+Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            signoff-2
 Top, share 2.0%, before the bump table      VDD 31.0%, VSS 5.4%, missed          top-8
 Top grid only, 2.5% at 1.25 times           VDD 11.4 mV, VSS 14.4 mV, met        top-8 database, new grid
-Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    top-L
-Top grid only, 2.5% at 1.25 times           VDD 7.97 mV, VSS 13.30 mV, met       top-L
+Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    signoff-2
+Top grid only, 2.5% at 1.25 times           VDD 7.97 mV, VSS 13.30 mV, met       signoff-2
 =========================================== ==================================== =========
+
+``make ir-maps`` draws the drop of each rail at virus power from the sign-off of each level, on the scale of the level's share (``runs/pictures/ir_final_slice_vdd.png`` and the three like it). In the top's maps the slices are grey, and the drop gathers about the point at which sign-off draws each slice's current.
 
 Scan
 ----
@@ -162,12 +164,12 @@ Every flop except the synchronizers and the TAP is an ``SDFH`` scan flop on one 
 ============================ =========================================== ================================ =======
 Chains                       Flops per chain                             Clocks                           Run
 ============================ =========================================== ================================ =======
-4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     slice-13
-32                           786                                         ``cfg_clk``, then ``core_clk``   top-L
-33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     top-L
+4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     signoff-2
+32                           786                                         ``cfg_clk``, then ``core_clk``   signoff-2
+33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     signoff-2
 ============================ =========================================== ================================ =======
 
-The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases of slice-13 and top-L).
+The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases of signoff-2).
 
 Memory BIST
 -----------
@@ -226,7 +228,7 @@ Bits        ``MBIST_STATUS``
 4. Load ``MBIST_STATUS`` and read it by Capture-DR and 82 shifts. The status passes through two-flop synchronizers and trails the core domain by up to three ``tck`` cycles. The first read should come after the handshake and those three cycles.
 5. Repeat the read until busy is 0 and every done bit is 1. A run lasts about 105 ``tck`` cycles of 50 ns. The refused bit clears on a taken start.
 
-A core reset in the middle of a run can show a done bit to the TAP for one sample, because the done bits seen by the TAP are a mask of two registers that the reset clears at the same edge.
+The done and fail bits reach the TAP's synchronizers from registers of the core domain, so a core reset in the middle of a run clears them at one edge and the TAP never samples a done bit of the abandoned run.
 
 Resets
 ------
@@ -253,15 +255,15 @@ After every reset, with ``tck`` stopped too, no control output was unknown in fo
 Open misses
 -----------
 
-The following miss of top-L bears on integration. It stands on the pending list of sign-off.
+The following miss of signoff-2 bears on integration. It stands on the pending list of sign-off.
 
 ============================================= ======================================================================= ========
 Check                                         Measured                                                                Run
 ============================================= ======================================================================= ========
-Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own      top-L
+Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own      signoff-2
                                               cells in top-12, against 2.0%; the grid-only split (VDD 7.97 mV, VSS
                                               13.30 mV at 1.25 times, against 15.75 mV) stands in, since sign-off
                                               draws each slice's current at one column
 ============================================= ======================================================================= ========
 
-Timed by the slice's views, the top meets setup (+21.5 ps) and hold (+3.9 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (top-L sign-off). Flat, with the slices' routed netlists and parasitics, it meets setup (+3.3 ps) and hold (+3.5 ps) in func, shift and mbist at SS and FF (``make flat-timing``). The smallest margins lie at the cluster ready and notify ports of the slices in columns 2 and 3, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to those ports should be read flat.
+Timed by the slice's views, the top meets setup (+21.5 ps) and hold (+3.9 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (signoff-2). Flat, with the slices' routed netlists and parasitics, it meets setup (+3.3 ps) and hold (+3.5 ps) in func, shift and mbist at SS and FF (``make flat-timing``). The smallest margins lie at the cluster ready and notify ports of the slices in columns 2 and 3, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to those ports should be read flat.

@@ -101,3 +101,53 @@ The project's checks then began beside the top's command (``signoff run signoff/
    pass  four-state-bad (116 s)
 
 The session's end stopped the run about 5 h 40 min after its start, with the top's command and ``make flat-timing`` in progress. The top's command and the rest of the checks are therefore not yet run in signoff-2. A second ``make signoff`` in the same clone at the same commit finds every stage of both levels up to date by its content stamps, runs the slice's command again and then the rest, and gives the run's summary line.
+
+The second invocation ran ``make signoff`` in the same clone at the start of the next session (log lines in the order they ended). Every stage of both levels was up to date by its content stamp, so nothing was rebuilt, and the slice's command ran again before the top's:
+
+.. code-block:: text
+
+   pass  layouts-slice (1 s)
+   pass  floorplan-bad (4 s)
+   pass  layouts-top (4 s)
+   pass  floorplan (12 s)
+   pass  signoff-slice (2349 s)
+   pass  handoff (221 s)
+   pass  scan-sim (281 s)
+   pass  scan-sim-bad (141 s)
+   pass  four-state (121 s)
+   pass  four-state-bad (128 s)
+   pass  flat-timing (2075 s)
+   pass  flat-timing-bad (524 s)
+   pass  slvt-share (42 s)
+   pass  slvt-share-bad (3 s)
+   pass  sram-power (1 s)
+   pass  sram-power-bad (1 s)
+   pass  ir-split (955 s)
+   pass  ir-split-bad (837 s)
+   pass  bumps (0 s)
+   pass  bumps-bad (1 s)
+   pass  clock-report (235 s)
+   pass  signoff-top (6697 s)
+   signoff: 22 passed, 0 open, 0 failed, 9047 s
+   SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN quarry_mce (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top's command (``signoff run signoff/quarry_mce.toml -j 9``, without the release bars since the top has a pending row) passes every check but IR, and its record compares 24 figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 3266 s
+   PASS  drc          3 of 3 items passed, 4484 s
+   PASS  power        5 of 5 items passed, 5092 s
+   PASS  clocks       33 of 33 items passed, 5809 s
+   OPEN  ir           0 of 2 items passed, 6672 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   ir drop/VDD fail 4.1422 % (at most 2), 26.1 mV at u_slice3 (529.995, 205.626)
+   ir drop/VSS fail 4.1022 % (at most 2), 25.8 mV at u_slice4 (79.995, 61.517)
+
+Its figures equal top-L's: setup +21.5 ps at SS, hold +3.9 ps at FF, 377.0 mW of virus power, no DRC violation in the 357 windows drawn, LVS clean, 28 of 30 mutants caught. The IR check, a ``tool:`` row, was thus tried again and reads the same drop at the points where it draws each slice's current. The project's checks give the figures of top-L and slice-13 too: flat setup +3.3 ps at SS and hold +3.5 ps at FF in every mode, SLVT share 10.4% and 1.4%, every SRAM at its floor or above, the grid-only split at VDD 7.97 mV and VSS 13.30 mV at 1.25 times virus power, and every clock's port registers within 50 ps of their mean at SS, TT and FF.
+
+Signoff-2 is therefore the run of release 1.0 at commit aa7b9b3. The slice is signed off and the top is not, on its IR row alone. Run in one invocation, ``make signoff`` would take about 7 h at 12 threads a stage: 5 h 7 min of layouts, then the top's command (1 h 52 min) beside the project checks (1 h 33 min in a row).
+
+Not run in signoff-2: ``make notify-latency`` and ``make ir-maps``, which came after the release commit. Both ran on the release's RTL and sign-off afterwards (``runs/function_checks.rst``, README). The top has no release-bar run, because it has a pending row.

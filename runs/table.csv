@@ -110,9 +110,12 @@ top-K,quarry_mce,flat timing (func: setup -9.7 at SS at the ready ports of slice
 top-L,quarry_mce,eco with delay chains at the slices' ready and notify pins chosen on the routed extraction (make final-top THREADS=14 at dbbc1d7; 264 cells added; 82.2 min),30.2,,3.9,,0,,0.111,44714,,top_seventh_pass.rst
 top-L,quarry_mce,flat timing before the trim (func and shift; hold -1.8 at FF at the ready port of slice 3),17.2,,-1.8,,,,,,,top_seventh_pass.rst
 top-L,quarry_mce,final stage with the chain trim (7 cells to a slower flavour; make final-top THREADS=14 at 6ae4c7d),22.2,,3.9,,,,,,,top_seventh_pass.rst
-top-L,quarry_mce,flat timing (make flat-timing; met in func, shift and mbist at SS and FF),3.3,,3.5,,,,,,,top_seventh_pass.rst
+top-L,quarry_mce,"flat timing (make flat-timing; met in func, shift and mbist at SS and FF)",3.3,,3.5,,,,,,,top_seventh_pass.rst
 top-L,quarry_mce,signoff run --record (28 pass; OPEN on the IR tool row alone),21.5,,3.9,,0,5088.4,,,0.014,top_seventh_pass.rst
 signoff-2,quarry_slice,make signoff at aa7b9b3 from an empty build folder: every stage equal to slice-13 byte for byte (1 h 55 min at 12 threads),21.5,,7.6,0,0,,0.558,30703,,make_signoff.rst
 signoff-2,quarry_slice,signoff run --release in make signoff (lock compared): SIGNOFF PASS,12.6,,7.6,,0,4204.8,,,,make_signoff.rst
 signoff-2,quarry_mce,make signoff at aa7b9b3: synthesis to detailed route equal to top-13 (route 57 min at 12 threads),,,,0,0,,,,,make_signoff.rst
 signoff-2,quarry_mce,make signoff at aa7b9b3: ECO and final stage equal to top-L byte for byte (ECO 63.4 min at 12 threads; layouts 3 h 11 min),22.2,,3.9,,0,,0.111,44714,,make_signoff.rst
+signoff-2,quarry_slice,signoff run --release in the second make signoff at aa7b9b3 (no stage rebuilt; lock compared): SIGNOFF PASS,12.6,,7.6,,0,4204.8,,28491,0.104,make_signoff.rst
+signoff-2,quarry_mce,signoff run in the second make signoff at aa7b9b3 (29 pass; OPEN on the IR tool row alone),21.5,,3.9,,0,5088.4,,33512,0.014,make_signoff.rst
+signoff-2,quarry_mce,flat timing in make signoff (met in func and shift and mbist at SS and FF),3.3,,3.5,,,,,,,make_signoff.rst

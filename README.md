@@ -4,52 +4,54 @@ Quarry-MCE is the memory-content capture engine of the emulator compute chip. It
 
 ![routed slice](runs/pictures/quarry_slice_routed.png)
 
-The routed slice (run slice-12, after its ECO, which run slice-13 rebuilt identically) on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
+The routed slice of release 1.0 (run signoff-2, the same layout as runs slice-12 and slice-13) on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
 
 ## State
 
-The design is **not signed off** as a whole. The slice is. The release candidate is run signoff-2, one `make signoff` from a clean clone of commit aa7b9b3 with an empty build folder, beside the locked limits (`runs/make_signoff.rst`). It rebuilt the slice from its RTL to the same files as run slice-13, byte for byte, GDS and views included, and `signoff run --release` on that build gives SIGNOFF PASS for `quarry_slice` with the lock compared (29 checks). It then rebuilt the top from synthesis to the same final database, GDS and views as run top-L, byte for byte, in 3 h 11 min at 12 threads. The hand-off set, the scan shift and four-state simulations and their bad twins passed, and the session's end then stopped the run with the top's command and flat timing in progress. A second `make signoff` in the same clone takes every stage by its content stamp and runs the remaining checks. Release 1.0 will be named from that run once it has ended.
+Release 1.0 is commit aa7b9b3. Its figures come from run signoff-2, one `make signoff` in a clean clone of that commit beside the locked limits, with an empty build folder (`runs/make_signoff.rst`). The run needed two invocations in the one clone, because a session of this machine ends after eight hours. The first built both levels from their RTL to GDS and views and began the checks. The second found every stage up to date by its content stamp and ran both levels' sign-off commands and every project check.
 
-The top is not signed off. Its figures below come from run top-L on slice-13's views (`runs/top_seventh_pass.rst`): stages up to routing by `make` at commit e5a8c99 (top-13), the ECO at commit dbbc1d7 and the final stage at commit 6ae4c7d. The ECO puts delay chains ahead of the slices' cluster ready and notify pins, and the final stage trims them where they fell short. `signoff run signoff/quarry_mce.toml --record` on top-L passes 28 checks in one run and ends SIGNOFF OPEN on IR alone, a `tool:` row (below). Flat timing across both levels is met in func, shift and mbist at SS and FF, by +3.3 ps of setup and +3.5 ps of hold.
+- `quarry_slice` is signed off. `signoff run --release` gives SIGNOFF PASS with the locked limits compared (29 checks).
+- `quarry_mce` is **not signed off**. Its command gives SIGNOFF OPEN, because static IR drop fails and stands in `signoff/pending` as a `tool:` row (see Open). Every other check of the top passes.
+- Every project check passes, and each bad twin fails as it must: scan shift through every chain, four-state, flat timing across both levels, utilization and floorplan on the routed slice, SLVT share, SRAM power floors, the grid-only IR split, the bump table and the clock report.
 
-Slice figures come from signoff-2, which equal those of slice-12 and slice-13, and top figures from top-L's sign-off, stage logs and project checks unless the table names another run. A clean clone of commit aa7b9b3 passed `.ci/run` with an empty HOME (9 of 9 steps). Runs are listed in `runs/table.csv` with a record of each beside it, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Both levels equal runs slice-13 and top-L byte for byte (routed and ECO databases, GDS, Liberty, LEF and netlists), so the records of those runs describe the release's layouts. The table gives signoff-2's figures unless a row names another run. A clean clone of commit aa7b9b3 passed `.ci/run` with an empty HOME. The commits after the release change documents, report scripts and the added notify latency bench, and leave the RTL, constraints, flow and sign-off configurations as they are.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | bench `+test=virus` |
-| Drain page time, every slice busy | at most 16 cycles | 16.00, also with `drain_ready` toggling before | bench `+test=virus`, `+test=drain_toggle` |
-| Notify to dirty bit seen by the walker | at most 5 cycles | a notify up to 6 cycles after `freeze_acknowledge` is still recopied | bench `+test=notify_stream` (`notify_window_cycles`) |
-| Back-to-back updates to one map word | forwarded in one cycle | a pair 5 and 6 cycles after `freeze_acknowledge` both recopied | bench `+test=notify_stream` (`map_forward_window_cycles`) |
-| BIST done and fail per macro, AXI4-Lite and TAP | all 40 macros | fail on exactly the two faulted macros, done on all 40, on RTL and on the slice's synthesized and final netlists | bench `+test=bist_fail`, slice gatesim |
-| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | slice-10 |
-| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,874 | top-12 |
-| Slice outline | at most 15,000 um2 | 14,971 um2 (140 x 106.92 um) | slice-10 sign-off |
+| Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | signoff-2, bench `+test=virus` |
+| Drain page time, every slice busy | at most 16 cycles | 16.00, also with `drain_ready` toggling before | signoff-2, bench `+test=virus` and `+test=drain_toggle` |
+| Notify to dirty bit seen by the walker | at most 5 cycles | 3 cycles from the notify's edge to the walker's map data; a notify up to 6 cycles after `freeze_acknowledge` is still recopied | `make notify-latency` at commit a639ae7 (RTL of aa7b9b3); signoff-2, bench `+test=notify_stream` |
+| Back-to-back updates to one map word | forwarded in one cycle | the second of two notifies on consecutive edges in the walker's data 3 cycles after its edge, as fast as one notify; a pair 5 and 6 cycles after `freeze_acknowledge` both recopied | `make notify-latency` at commit a639ae7; signoff-2, bench `+test=notify_stream` |
+| BIST done and fail per macro, AXI4-Lite and TAP | all 40 macros | fail on exactly the two faulted macros, done on all 40, on the RTL and on the synthesized and final netlists of both levels | signoff-2, bench and gate-level simulation `+test=bist_fail` |
+| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | signoff-2 |
+| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,874 | signoff-2 |
+| Slice outline | at most 15,000 um2 | 14,971 um2 (140.02 x 106.92 um) | signoff-2, goals |
 | Slice utilization | 56% | 55.8% on the routed slice (48.6% placed, before the tree and repairs) | signoff-2, `make check-floorplan-routed` |
-| Setup and hold, every mode, slice | not negative | +12.6 ps / +7.6 ps | signoff-2 slice sign-off |
-| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | signoff-2 slice sign-off, slack |
-| Port registers within 50 ps of the mean clock, slice | every corner | all within (16.5 ps) | signoff-2 slice sign-off, clocks |
-| Clock-pin slew at TT, slice | at most 60 ps | within (37.7 ps) | signoff-2 slice sign-off, clocks |
-| Slew, slice | at most 320 ps | within (worst 316.4 ps) | signoff-2 slice sign-off |
-| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate); 0.68% and 0.71% on the earlier grid | signoff-2 slice sign-off; slice-10 sign-off |
-| Virus power, slice | | 45.6 mW (estimate) | signoff-2 slice sign-off |
-| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | signoff-2 slice sign-off |
-| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | signoff-2 slice sign-off |
-| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | top-L sign-off |
-| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | top-L sign-off, goals |
-| Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-L sign-off, slack |
-| Port registers within 50 ps of the mean clock, top | every corner | all 606 core_clk, 112 cfg_clk and 9 tck port registers within, widest 14.7 ps (core_clk at SS) and 27.4 ps (cfg_clk at SS) | top-L sign-off, clocks |
-| Slew, top | at most 320 ps | within (worst 312 ps) | top-L sign-off, electrical |
-| Flat timing, slice-13 in top-L, func, shift and mbist | not negative | met: setup +3.3 ps at SS, hold +3.5 ps at FF and +15.3 ps at SS | `make flat-timing` (`runs/top_seventh_pass.rst`) |
-| BIST done and fail per macro on the top's netlists | all 40 macros | pass on the synthesized and final netlists | top-L sign-off, gatesim |
-| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of 1,782 windows) | top-L sign-off |
-| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the slices' points (estimate), open as a `tool:` row; 2.44% at the top's own worst cell in top-12 | top-L sign-off, ir; top-12 sign-off |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.30 mV | top-L final stage, `make ir-split` (`runs/ir_split.rst`, ir-split-6) |
-| Virus power, die | | 377.0 mW (estimate) | top-L sign-off, power |
-| SLVT share, slice / top | at most 35% | 10.4% / 1.4% (final) | `make slvt-share` on slice-13, top-L final stages |
-| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above | `make sram-power` on slice-13's sign-off |
-| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | `scripts/scan_shift_sim.sh --database` on the final databases of slice-13 and top-L |
-| Per-rail IR maps | before and after | `runs/pictures/ir_signoff_slice_*.png` (slice-6), `ir_signoff_slice10_*.png` (slice-10), `ir_signoff_slice11_*.png` (slice-11); top before the grid fixes `ir_signoff_top_*.png` (top-8), after them `ir_signoff_top12_*.png` (top-12) | `scripts/ir_map.py` |
-| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | `make four-state` on top-12's synthesis |
+| Setup and hold, every mode, slice | not negative | +12.6 ps / +7.6 ps | signoff-2, slack |
+| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | signoff-2, slack |
+| Port registers within 50 ps of the mean clock, slice | every corner | all 1,454 within, widest 16.5 ps (FF) | signoff-2, clocks |
+| Clock-pin slew at TT, slice | at most 60 ps | 37.7 ps | signoff-2, clocks |
+| Slew, slice | at most 320 ps | worst 316.4 ps | signoff-2, electrical |
+| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate) | signoff-2, ir |
+| Virus power, slice | | 45.6 mW (estimate) | signoff-2, power |
+| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | signoff-2 |
+| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | signoff-2 |
+| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | signoff-2 |
+| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-2, goals |
+| Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-2, slack |
+| Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-2, slack |
+| Port registers within 50 ps of the mean clock, top | every corner | all 606 `core_clk`, 112 `cfg_clk` and 9 `tck` port registers within, widest 14.7 ps (`core_clk` at SS) and 27.4 ps (`cfg_clk` at SS) | signoff-2, clocks |
+| Slew, top | at most 320 ps | worst 312.2 ps | signoff-2, electrical |
+| Flat timing, both levels, func, shift and mbist | not negative | setup +3.3 ps at SS, hold +3.5 ps at FF and +15.3 ps at SS | signoff-2, `make flat-timing` |
+| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of the 1,782 windows that the command draws) | signoff-2 |
+| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the points where sign-off draws each slice's current (estimate), open as a `tool:` row | signoff-2, ir |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.30 mV | signoff-2, `make ir-split` |
+| Virus power, die | | 377.0 mW (estimate) | signoff-2, power |
+| SLVT share, slice / top | at most 35% | 10.4% / 1.4% | signoff-2, `make slvt-share` |
+| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above (banks 6.84 to 6.85 mW, map 7.01 mW) | signoff-2, `make sram-power` |
+| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | signoff-2, `make scan-sim` |
+| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | signoff-2, `make four-state` |
+| Per-rail IR maps | before and after | before the grid fixes `runs/pictures/ir_signoff_slice_*.png` (slice-6) and `ir_signoff_top_*.png` (top-8); after them `ir_final_slice_*.png` and `ir_final_top_*.png` (signoff-2) | `make ir-maps` on signoff-2's sign-off |
 
 ## RTL changes after the freeze
 
@@ -67,13 +69,13 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 
 ## Open
 
-- Top sign-off. On top-L every check but IR passes in one run (State above), so the top is SIGNOFF OPEN, not PASS, and is not signed off.
-- Flat timing is met on top-L by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). Signoff-2 rebuilt the top from synthesis with these scripts to the same database, but any change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine; top-13's route, on which top-L stands, did not meet it.
-- Top IR drop, a `tool:` row, tried again on top-L with the same figures. Sign-off draws each slice's 45.6 mW at the slice's middle column and reads VDD 4.14% and VSS 4.10% there, and 2.44% at the top's own worst cell in the edge band under slice column 3, against 2.0%. The grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times, against 15.75 mV) and stands in (`runs/ir_split.rst`).
-- `make signoff` from an empty build folder (signoff-2) rebuilt both levels to the same files as slice-13 and top-L and passed the slice's command, then stopped at the session's end with the top's command (about 2 h 15 min) and flat timing in progress. The remaining checks wait for a second `make signoff` in the same clone, so release 1.0 is not yet named. `ROUTE_PAST_ENTRY` has been removed from the Makefile, and signoff-2 routed the top within both entry limits by `make`.
-- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. Top-L's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
-- `make handoff` (with `make views-top`), `make ir-split`, `make clock-report`, `make slvt-share` and the scan shift simulation ran on top-L, and the integration notes give its figures. `make sram-power` reads the slice's sign-off, which has not changed since slice-13, and was not run again.
+- Top sign-off. The top is SIGNOFF OPEN, not PASS, and is not signed off. In signoff-2 every check of the top passes but static IR drop.
+- Top IR drop, a `tool:` row, tried again in signoff-2 with signoff 1.6d and the same figures as top-12, top-14 and top-L. Sign-off draws each slice's 45.6 mW into the top's grid at one point in the slice's middle column and reads VDD 4.14% and VSS 4.10% there, against 2.0%. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about those points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`).
+- Flat timing is met by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). Signoff-2 rebuilt the top with these scripts to the same database, but any change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine. Top-13's route, on which the release stands, did not meet it.
+- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. The release's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
 - The floorplan check in CI reads the placed slice, where utilization is 48.6%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.8% against 56% +/- 3%.
+- The whole `make signoff` takes about 7 h at 12 threads a stage (5 h 7 min of layouts, then 1 h 52 min of the top's command beside the project checks). A session of this machine ends after eight hours, so signoff-2 ran in two invocations in one clone, and the second rebuilt nothing.
+- `make notify-latency` was added after the release commit, so signoff-2 did not run it. It runs on the release's RTL, which has not changed since.
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
 
