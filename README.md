@@ -14,7 +14,7 @@ Release 1.0 is commit aa7b9b3. Its figures come from run signoff-2, one `make si
 - `quarry_mce` is **not signed off**. Its command gives SIGNOFF OPEN, because static IR drop fails and stands in `signoff/pending` as a `tool:` row (see Open). Every other check of the top passes.
 - Every project check passes, and each bad twin fails as it must: scan shift through every chain, four-state, flat timing across both levels, utilization and floorplan on the routed slice, SLVT share, SRAM power floors, the grid-only IR split, the bump table and the clock report.
 
-Both levels equal runs slice-13 and top-L byte for byte (routed and ECO databases, GDS, Liberty, LEF and netlists), so the records of those runs describe the release's layouts. The table gives signoff-2's figures unless a row names another run. A clean clone of commit aa7b9b3 passed `.ci/run` with an empty HOME. The commits after the release change documents, report scripts and the added notify latency bench, and leave the RTL, constraints, flow and sign-off configurations as they are.
+Both levels equal runs slice-13 and top-L byte for byte (routed and ECO databases, GDS, Liberty, LEF and netlists), so the records of those runs describe the release's layouts. The table gives signoff-2's figures unless a row names another run. A clean clone of commit aa7b9b3 passed `.ci/run` with an empty HOME (9 of 9 steps), and so did one of commit 5b90dfa (11 of 11, the notify latency bench and its bad twin added). The commits after the release add the notify latency bench and the IR map target to the Makefile, CI and `make signoff`, and mend documents and report scripts. They leave the RTL, constraints, flow stages and sign-off configurations as they are.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
