@@ -260,10 +260,11 @@ The following miss of signoff-2 bears on integration. It stands on the pending l
 ============================================= ======================================================================= ========
 Check                                         Measured                                                                Run
 ============================================= ======================================================================= ========
-Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, 2.44% at the top's own      signoff-2
-                                              cells in top-12, against 2.0%; the grid-only split (VDD 7.97 mV, VSS
-                                              13.30 mV at 1.25 times, against 15.75 mV) stands in, since sign-off
-                                              draws each slice's current at one column
+Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, and VDD 2.44% and VSS       signoff-2
+                                              3.05% at the top's own cells in the edge band below them, against
+                                              2.0%; the grid-only split (VDD 7.97 mV, VSS 13.30 mV at 1.25 times,
+                                              against 15.75 mV) stands in, since sign-off draws each slice's
+                                              current at one point
 ============================================= ======================================================================= ========
 
 Timed by the slice's views, the top meets setup (+21.5 ps) and hold (+3.9 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (signoff-2). Flat, with the slices' routed netlists and parasitics, it meets setup (+3.3 ps) and hold (+3.5 ps) in func, shift and mbist at SS and FF (``make flat-timing``). The smallest margins lie at the cluster ready and notify ports of the slices in columns 2 and 3, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to those ports should be read flat.

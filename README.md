@@ -70,7 +70,7 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 ## Open
 
 - Top sign-off. The top is SIGNOFF OPEN, not PASS, and is not signed off. In signoff-2 every check of the top passes but static IR drop.
-- Top IR drop, a `tool:` row, tried again in signoff-2 with signoff 1.6d and the same figures as top-12, top-14 and top-L. Sign-off draws each slice's 45.6 mW into the top's grid at one point in the slice's middle column and reads VDD 4.14% and VSS 4.10% there, against 2.0%. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about those points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`).
+- Top IR drop, a `tool:` row, tried again in signoff-2 with signoff 1.6d and the same figures as top-12, top-14 and top-L. Sign-off draws each slice's 45.6 mW into the top's grid at one point in the slice's middle column and reads VDD 4.14% and VSS 4.10% there, against 2.0%. The top's own cells read at most VDD 2.44% and VSS 3.05%, in the south edge band below those points. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about the points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`).
 - Flat timing is met by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). Signoff-2 rebuilt the top with these scripts to the same database, but any change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine. Top-13's route, on which the release stands, did not meet it.
 - `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. The release's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
 - The floorplan check in CI reads the placed slice, where utilization is 48.6%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.8% against 56% +/- 3%.
