@@ -78,7 +78,10 @@
       "+test=axi",
       "+test=backpressure",
       "+test=random",
-      "+test=bist_fail +stuck_macro=u_slice5.u_bank2:u_slice2.u_dirty_map +stuck_bit=37"
+      "+test=bist_fail +stuck_macro=u_slice5.u_bank2:u_slice2.u_dirty_map +stuck_bit=37",
+      "+test=capture_end",
+      "+test=live_done_hold",
+      "+test=descriptor_lock"
     ]
   },
   "spec": "doc/interface.rst",

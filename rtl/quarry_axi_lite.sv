@@ -108,8 +108,13 @@ module quarry_axi_lite (
   logic        response_error;
   logic [31:0] register_data;
   logic        done_sticky;
+  logic        status_busy;
   logic        start_refused_sticky;
   logic        bist_refused_sticky;
+
+  // The controller leaves its busy states at the edge that starts the two-cycle done event, and the sticky
+  // DONE is set only at the next cfg_clk edge, so BUSY is held over the event to never read 0 without DONE.
+  assign status_busy = capture_busy || capture_done;
 
   // readies are low while the block is in reset
   assign axi_awready = address_ready && !cfg_reset;
@@ -215,7 +220,7 @@ module quarry_axi_lite (
     case (index)
       3'd0: register_data = IDENTITY;
       3'd1: register_data = {24'd0, slice_enable};
-      3'd2: register_data = {16'd0, capture_sequence, 1'b0, core_reset_seen, start_refused_sticky, done_sticky, freeze_acknowledge, freeze_request, capture_live, capture_busy};
+      3'd2: register_data = {16'd0, capture_sequence, 1'b0, core_reset_seen, start_refused_sticky, done_sticky, freeze_acknowledge, freeze_request, capture_live, status_busy};
       3'd3: register_data = {28'd0, bist_all_done, bist_refused_sticky, bist_running, 1'b0};
       3'd4: register_data = {12'd0, macro_done[19:0]};
       3'd5: register_data = {12'd0, macro_done[39:20]};

@@ -46,6 +46,7 @@ module quarry_slice #(
 
   // walker
   logic         walker_busy;
+  logic         descriptor_locked;
   logic         live_pass;
   logic         frozen_pass;
   logic [4:0]   walker_descriptor_index;
@@ -199,7 +200,7 @@ module quarry_slice #(
     .descriptor_write_strobe (descriptor_write_strobe),
     .descriptor_read_index   (config_descriptor_index),
     .descriptor_read_data    (config_descriptor_data),
-    .walker_busy             (walker_busy),
+    .descriptor_locked       (descriptor_locked),
     .live_pass               (live_pass),
     .capture_live_done       (capture_live_done),
     .frozen_pass             (frozen_pass),
@@ -410,15 +411,20 @@ module quarry_slice #(
 
   // A pass is reported done only once its last request has left for the
   // cluster, because the top unfreezes the emulation clock on the frozen one.
+  // Each level then holds until the walker clears its own at the next start,
+  // so requests of the frozen pass waiting at the port leave the live one set.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       capture_live_done <= 1'b0;
       capture_frozen_done <= 1'b0;
     end else begin
-      capture_live_done <= walker_live_done && request_idle;
-      capture_frozen_done <= walker_frozen_done && request_idle;
+      capture_live_done <= walker_live_done && (request_idle || capture_live_done);
+      capture_frozen_done <= walker_frozen_done && (request_idle || capture_frozen_done);
     end
   end
+
+  // the table stays locked until the frozen pass's last request is accepted at the port
+  assign descriptor_locked = walker_busy || (walker_frozen_done && !capture_frozen_done);
 
   always_ff @(posedge core_clk) begin
     if (core_reset)

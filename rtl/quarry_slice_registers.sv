@@ -20,7 +20,7 @@ module quarry_slice_registers #(
   output logic [3:0]  descriptor_write_strobe,
   output logic [4:0]  descriptor_read_index,
   input  logic [31:0] descriptor_read_data,
-  input  logic        walker_busy,
+  input  logic        descriptor_locked,
   input  logic        live_pass,
   input  logic        capture_live_done,
   input  logic        frozen_pass,
@@ -84,7 +84,7 @@ module quarry_slice_registers #(
   // a start taken at this edge already locks the table
   always_comb begin
     if (access_write) begin
-      access_error = !is_descriptor || walker_busy || capture_start;
+      access_error = !is_descriptor || descriptor_locked || capture_start;
     end else begin
       access_error = !(is_descriptor || is_status || is_copied || is_recopied || is_skipped);
     end

@@ -44,6 +44,10 @@ interface quarry_mce_ports;
   logic tdo;
   logic trst_n;
   bit tck_running;
+  logic [7:0] slice_start;
+  logic [7:0] slice_reset;
+  logic [7:0] live_done;
+  logic [7:0] frozen_done;
 endinterface
 
 package quarry_mce_bench;
@@ -162,6 +166,8 @@ package quarry_mce_bench;
     longint core_reset_change_edge;
     int ack_delay_min;
     int ack_delay_max;
+    int release_delay_min;
+    int release_delay_max;
     longint first_request_edge;
     int copied_count [8];
     int recopied_count [8];
@@ -196,6 +202,22 @@ package quarry_mce_bench;
     int probe_slice;
     int probe_offset [$];
     int probe_page [$];
+
+    // pages written and notified from the edge after a slice's capture_live_done rises
+    int done_notify_slice;
+    int done_notify_page [$];
+
+    // request_ready held low once a pass has requested all but the last word of this page
+    int hold_slice;
+    int hold_page;
+    bit hold_frozen;
+    longint hold_edge;
+
+    // slice done ports
+    bit live_done_previous [8];
+    bit frozen_done_previous [8];
+    bit live_done_may_fall [8];
+    bit frozen_done_may_fall [8];
 
     // virus measurement
     longint packet_ready_edge [$];
@@ -285,6 +307,11 @@ package quarry_mce_bench;
       longint next_edge = cycle + 1;
       for (int s = 0; s < 8; s++) begin
         bit [127:0] data;
+        if (s == done_notify_slice && ports.live_done[s] === 1'b1 && !live_done_previous[s]) begin
+          foreach (done_notify_page[i])
+            memory_write(s, 22'(done_notify_page[i] * 512 + random_range(0, 127) * 4), $urandom, next_edge + i, next_edge);
+          done_notify_slice = -1;
+        end
         next_request_ready[s] = !request_stall[s] && (random_range(0, 99) < request_ready_percent[s]);
         if (ready_after_valid[s] && ports.request_valid[s] !== 1'b1) next_request_ready[s] = 0;
         next_response_valid[s] = model.slices[s].response_for(next_edge, data, fill_upper);
@@ -356,7 +383,7 @@ package quarry_mce_bench;
         if (!freeze_seen || cycle <= acknowledge_edge) fail("freeze_request fell before freeze_acknowledge rose");
         freeze_fell = 1;
         freeze_fall_edge = cycle;
-        acknowledge_release_edge = cycle + random_range(1, 8);
+        acknowledge_release_edge = cycle + random_range(release_delay_min, release_delay_max);
         for (int s = 0; s < 8; s++) if (capture_mask[s]) model.slices[s].frozen_closed = 1;
       end
       if (capture_running && freeze_seen && cycle == acknowledge_edge) begin
@@ -555,6 +582,26 @@ package quarry_mce_bench;
       end
     endfunction
 
+    // capture_live_done and capture_frozen_done, once high, stay high until the slice's next capture_start or core reset
+    function void done_checks();
+      for (int s = 0; s < 8; s++) begin
+        bit live_done = ports.live_done[s] === 1'b1;
+        bit frozen_done = ports.frozen_done[s] === 1'b1;
+        if (live_done_previous[s] && !live_done && !live_done_may_fall[s])
+          fail($sformatf("slice %0d: capture_live_done fell with no capture_start or core reset since it rose", s));
+        if (frozen_done_previous[s] && !frozen_done && !frozen_done_may_fall[s])
+          fail($sformatf("slice %0d: capture_frozen_done fell with no capture_start or core reset since it rose", s));
+        if (live_done && !live_done_previous[s]) live_done_may_fall[s] = 0;
+        if (frozen_done && !frozen_done_previous[s]) frozen_done_may_fall[s] = 0;
+        if (ports.slice_start[s] === 1'b1 || ports.slice_reset[s] !== 1'b0 || !core_ever_released) begin
+          live_done_may_fall[s] = 1;
+          frozen_done_may_fall[s] = 1;
+        end
+        live_done_previous[s] = live_done;
+        frozen_done_previous[s] = frozen_done;
+      end
+    endfunction
+
     // state of every slice and of the freeze handshake, printed when a run stalls
     function void report_state();
       $display("capture running %0b mask %h, freeze seen %0b fell %0b, acknowledge edge %0d state %0b, freeze_request %0b",
@@ -631,6 +678,14 @@ package quarry_mce_bench;
         if (ports.request_valid[s] && core_checking && first_request_edge < 0) first_request_edge = cycle;
         if (ports.notify_valid[s] && ports.core_rst_n) model.slices[s].notify(cycle, int'(ports.notify_page[s]));
       end
+      if (hold_slice >= 0) begin
+        page_record held = model.slices[hold_slice].current;
+        if (held != null && held.frozen == hold_frozen && held.page == hold_page && held.requested == held.words - 1) begin
+          request_stall[hold_slice] = 1;
+          hold_edge = cycle + 1;
+          hold_slice = -1;
+        end
+      end
 
       // drain
       model.drain_step(cycle, ports.drain_valid, ports.drain_ready, ports.drain_data, ports.drain_header, ports.drain_first, ports.drain_last,
@@ -659,6 +714,7 @@ package quarry_mce_bench;
       next_drain_ready = !drain_held_low(cycle + 1) && random_range(0, 99) < drain_ready_percent;
       if (cycle + 1 < drain_toggle_until) next_drain_ready = !drain_held_low(cycle + 1) && (cycle + 1) % 2 == 1;
       acknowledge_inputs(cycle);
+      done_checks();
 
       if (cycle >= watchdog_cycles) begin
         report_state();
@@ -918,7 +974,7 @@ package quarry_mce_bench;
       if (capture_running && issued > capture_start_edge + 16) begin
         if (status[15:8] != 8'(model.sequence_number))
           fail($sformatf("CAPTURE_STATUS.SEQUENCE %0d, expected %0d", status[15:8], model.sequence_number));
-        if (!status[4] && !status[0] && !freeze_fell) fail("CAPTURE_STATUS.BUSY low while a capture runs");
+        if (!status[4] && !status[0]) fail($sformatf("CAPTURE_STATUS %h, BUSY and DONE both low while a capture runs", status));
         if (status[1] && freeze_seen && freeze_rise_edge + 8 < issued) fail("CAPTURE_STATUS.LIVE high after freeze_request");
         for (int s = 0; s < 8; s++)
           if (capture_mask[s] && model.slices[s].live_position < model.slices[s].live.size() && !status[1])
@@ -2418,6 +2474,132 @@ package quarry_mce_bench;
       $display("FIGURE map_forward_window_cycles %0d", pair_window);
     endtask
 
+    // CAPTURE_STATUS is read back to back until DONE. The reads start a few cycles before freeze_request falls,
+    // from the slice's capture_frozen_done, and one core cycle later in each capture, so that every cfg_clk
+    // edge around the end of the capture is sampled.
+    task test_capture_end();
+      watchdog_cycles = 40000;
+      power_on();
+      quiet_traffic();
+      ack_delay_min = 1;
+      ack_delay_max = 1;
+      release_delay_min = 1;
+      release_delay_max = 1;
+      set_descriptor(5, 0, 2400, 2, 2);
+      for (int phase = 0; phase < 8; phase++) begin
+        axi_access reads [$];
+        longint limit = edge_count + 5000;
+        bit ended = 0;
+        expect_write(CAPTURE_STATUS, 32'h10);
+        start_capture(8'h20);
+        while (!frozen_done_previous[5]) begin
+          @(posedge ports.core_clk);
+          if (edge_count > limit) begin
+            fail("slice 5 never raised capture_frozen_done");
+            return;
+          end
+        end
+        cycles(phase);
+
+        // two reads queued at every moment keep the read channel busy
+        while (!ended) begin
+          if (read_queue.size() < 2 && reads.size() < 64) reads.push_back(post_access(0, CAPTURE_STATUS));
+          @(posedge ports.core_clk);
+          while (reads.size() != 0 && reads[0].done) begin
+            axi_access access = reads.pop_front();
+            if (access.response != OKAY) fail("CAPTURE_STATUS read answered SLVERR");
+            else if (!access.read_data[0] && !access.read_data[4])
+              fail($sformatf("CAPTURE_STATUS %h, BUSY and DONE both low, read issued %0d cycles after freeze_request fell",
+                             access.read_data, access.issue_edge - freeze_fall_edge));
+            if (access.read_data[4]) ended = 1;
+          end
+          if (edge_count > limit) begin
+            fail("capture not DONE within 5000 cycles of its start");
+            return;
+          end
+        end
+        foreach (reads[i]) wait_access(reads[i]);
+        finish_capture(60000, 0);
+      end
+    endtask
+
+    // a notify to a page that the live pass has copied, so that the frozen pass copies it again
+    task test_live_done_hold();
+      bit [31:0] status;
+      int frozen_reads = 0;
+      watchdog_cycles = 40000;
+      power_on();
+      quiet_traffic();
+      set_descriptor(0, 0, 700, 3, 2);
+      done_notify_slice = 0;
+      done_notify_page = '{701};
+      start_capture(1);
+      wait_page_started(0, 701, 1, 1);
+      do begin
+        read_value(slice_register(0, SLICE_STATUS), status);
+        if (!status[1]) fail($sformatf("SLICE_STATUS %h shows live done low in the frozen pass", status));
+        if (!status[3]) frozen_reads++;
+      end while (!status[3]);
+      if (frozen_reads == 0) fail("no SLICE_STATUS read landed before frozen done");
+      finish_capture();
+      if (recopied_count[0] != 1) fail($sformatf("PAGES_RECOPIED %0d, expected 1", recopied_count[0]));
+    endtask
+
+    // The last request of a pass is held at the port for 50 cycles, and a descriptor write meanwhile
+    // must be refused. The request must still be waiting when the write is answered.
+    task held_descriptor_write(int s, bit frozen);
+      bit [31:0] status;
+      bit [21:0] last_address = 22'(hold_page * 512 + 31 * 16);
+      longint limit = edge_count + 5000;
+      while (hold_edge < 0) begin
+        @(posedge ports.core_clk);
+        if (edge_count > limit) begin
+          fail($sformatf("slice %0d never reached the last word of page %0d", s, hold_page));
+          return;
+        end
+      end
+      cycles(50);
+      expect_write(slice_register(s, 0), descriptor_value(4000, 5, 1), SLVERR);
+      expect_read(slice_register(s, 0), model.slices[s].descriptor[0]);
+      read_value(slice_register(s, SLICE_STATUS), status);
+      if (status[frozen ? 3 : 1]) fail($sformatf("SLICE_STATUS %h with the last request held", status));
+      if (!(model.slices[s].previous_valid && !model.slices[s].previous_ready &&
+            model.slices[s].previous_address == last_address))
+        fail($sformatf("slice %0d: request %h no longer waiting at the port", s, last_address));
+      request_stall[s] = 0;
+      hold_edge = -1;
+    endtask
+
+    task test_descriptor_lock();
+      watchdog_cycles = 40000;
+      power_on();
+      quiet_traffic();
+      set_descriptor(0, 0, 200, 2, 2);
+      set_descriptor(0, 1, 300, 1, 2);
+
+      // live pass
+      hold_slice = 0;
+      hold_page = 300;
+      hold_frozen = 0;
+      start_capture(1);
+      held_descriptor_write(0, 0);
+      finish_capture();
+
+      // frozen pass, with pages 200 and 300 written after the live pass
+      hold_slice = 0;
+      hold_page = 300;
+      hold_frozen = 1;
+      done_notify_slice = 0;
+      done_notify_page = '{200, 300};
+      start_capture(1);
+      held_descriptor_write(0, 1);
+      finish_capture();
+      if (recopied_count[0] != 2) fail($sformatf("PAGES_RECOPIED %0d, expected 2", recopied_count[0]));
+
+      set_descriptor(0, 0, 4000, 5, 1);
+      expect_read(slice_register(0, 0), descriptor_value(4000, 5, 1));
+    endtask
+
     task run_test();
       case (test_name)
         "virus": test_virus();
@@ -2434,6 +2616,9 @@ package quarry_mce_bench;
         "drain_toggle": test_drain_toggle();
         "bist_reset": test_bist_reset();
         "bist_fail": test_bist_fail();
+        "capture_end": test_capture_end();
+        "live_done_hold": test_live_done_hold();
+        "descriptor_lock": test_descriptor_lock();
         default: fail({"unknown test ", test_name});
       endcase
     endtask
@@ -2512,6 +2697,11 @@ package quarry_mce_bench;
       core_reset_change_edge = 0;
       ack_delay_min = 6;
       ack_delay_max = 40;
+      release_delay_min = 1;
+      release_delay_max = 8;
+      done_notify_slice = -1;
+      hold_slice = -1;
+      hold_edge = -1;
       first_request_edge = -1;
       entries = 16;
       write_current = null;
@@ -2532,6 +2722,10 @@ package quarry_mce_bench;
       for (int s = 0; s < 8; s++) begin
         stream_counter[s] = 0;
         stream_word[s] = 0;
+        live_done_previous[s] = 0;
+        frozen_done_previous[s] = 0;
+        live_done_may_fall[s] = 1;
+        frozen_done_may_fall[s] = 1;
         copied_count[s] = 0;
         recopied_count[s] = 0;
         skipped_count[s] = 0;
@@ -2697,6 +2891,21 @@ module quarry_mce_tb;
     .scan_in(40'b0),
     .scan_out(scan_out)
   );
+
+  // slice ports for the done checks
+  assign ports.slice_start = {dut.u_slice7.capture_start, dut.u_slice6.capture_start, dut.u_slice5.capture_start,
+                             dut.u_slice4.capture_start, dut.u_slice3.capture_start, dut.u_slice2.capture_start,
+                             dut.u_slice1.capture_start, dut.u_slice0.capture_start};
+  assign ports.slice_reset = {dut.u_slice7.core_reset, dut.u_slice6.core_reset, dut.u_slice5.core_reset,
+                             dut.u_slice4.core_reset, dut.u_slice3.core_reset, dut.u_slice2.core_reset,
+                             dut.u_slice1.core_reset, dut.u_slice0.core_reset};
+  assign ports.live_done = {dut.u_slice7.capture_live_done, dut.u_slice6.capture_live_done, dut.u_slice5.capture_live_done,
+                           dut.u_slice4.capture_live_done, dut.u_slice3.capture_live_done, dut.u_slice2.capture_live_done,
+                           dut.u_slice1.capture_live_done, dut.u_slice0.capture_live_done};
+  assign ports.frozen_done = {dut.u_slice7.capture_frozen_done, dut.u_slice6.capture_frozen_done,
+                             dut.u_slice5.capture_frozen_done, dut.u_slice4.capture_frozen_done,
+                             dut.u_slice3.capture_frozen_done, dut.u_slice2.capture_frozen_done,
+                             dut.u_slice1.capture_frozen_done, dut.u_slice0.capture_frozen_done};
 
   // clocks: cfg_clk rises on every second rising edge of core_clk
   initial begin
