@@ -30,22 +30,22 @@ Hand-off views
 ============================================================ ================================================================================
 File                                                         Content
 ============================================================ ================================================================================
-``NAME.gds``                                                 layout, the top with the slices merged and filler cells included
+``NAME.gds``                                                 layout, the top with the slices merged and filler cells included. The SRAM macros are empty cells, which the memory vendor's layout must replace
 ``NAME.lef``                                                 abstract, with the occupied layers blocked, written in the SS session
 ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``            timing views, one corner per file, each written in its own session
 ``NAME.v``                                                   routed netlist without taps, fill and decap
-``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``         parasitics by corner
+``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``         parasitics, one extraction written under each corner's name, since the kit has one set of extraction rules
 ``NAME_clock_ss.txt``, ``_tt.txt``, ``_ff.txt``              mean latency of the block's registers from its ``core_clk`` pin, by corner
 ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_mbist.sdc``    constraints of each mode, read onto the routed database and written out again
 ============================================================ ================================================================================
 
-================ ========== =============
-Corner           Supply     Temperature
-================ ========== =============
-SS               0.63 V     100 C
-TT               0.70 V     25 C
-FF               0.77 V     0 C
-================ ========== =============
+================ ========== ============= ==========
+Corner           Supply     Temperature   RC
+================ ========== ============= ==========
+SS               0.63 V     100 C         nominal
+TT               0.70 V     25 C          nominal
+FF               0.77 V     0 C           nominal
+================ ========== ============= ==========
 
 The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
 

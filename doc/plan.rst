@@ -12,7 +12,7 @@ Software writes up to ``DESCRIPTOR_ENTRIES`` descriptors per slice (base page, p
 
 In the live pass the walker visits every page of every descriptor. Before it reads the first page that a descriptor copies from a map word, it clears the dirty bits of exactly the pages that it will copy from that word. The requester reads each page on the cluster's spare port, on cycles that live accesses leave free. The coalescer packs the returned words behind a page header into 256-bit wide lines, and the bank buffer stores each page as a record and drains it to the top.
 
-When every enabled slice has issued its last live request, the top raises ``freeze_request``. The emulation clock controller stops the emulation clock and raises ``freeze_acknowledge``. Every notify of a live write reaches a cluster port no later than that edge. In the frozen pass the walker scans the dirty map over each descriptor's range, clears each set bit and recopies its page. The top then drops ``freeze_request`` and reports the capture done once every record has drained.
+When the last live request of every enabled slice has been accepted at its cluster port, the top raises ``freeze_request``. The emulation clock controller stops the emulation clock and raises ``freeze_acknowledge``. Every notify of a live write reaches a cluster port no later than that edge. In the frozen pass the walker scans the dirty map over each descriptor's range, clears each set bit and recopies its page. The top then drops ``freeze_request`` and reports the capture done once every record has drained.
 
 A live write to a page after its clear sets the page's dirty bit, whether it lands before, during or after the page's copy. The page is then copied again in the frozen pass, so the last copy of every page that the host receives equals the memory at freeze. A write between a clear and the page's copy costs a recopy but loses nothing.
 
@@ -132,7 +132,7 @@ Clock         Source                                        Period     Domain
 
 ``cfg_clk`` rises on every second rising edge of ``core_clk``, and the two form one synchronous family whose paths are timed. A path from ``core_clk`` to ``cfg_clk`` can have only one core period. The bridge therefore uses request and response toggles that each side samples on its own clock, with no synchronizers. Paths between ``tck`` and the other clocks pass through two-flop synchronizers and are bounded to one core period by maximum-delay constraints.
 
-Uncertainty is 30 ps for setup and 8 ps for hold, and on-chip variation is 5% early and late. Setup is signed off at SS with maximum RC, and hold at SS and at FF with minimum RC.
+Uncertainty is 30 ps for setup and 8 ps for hold, and on-chip variation is 5% early and late. Setup at SS and hold at SS and FF are signed off on the kit's one set of extraction rules, with nominal RC at every corner.
 
 Modes
 ~~~~~
