@@ -204,7 +204,9 @@ check-floorplan: $(SLICE)/04_place.odb
 	@DATABASE=$< $(CHECK) scripts/check_floorplan.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This\|^Components"
 
 # the same targets on the routed slice, where every cell of the tree and the repairs is in
-check-floorplan-routed: $(SLICE)/06_eco.odb
+ROUTED_SLICE ?= $(SLICE)/06_eco.odb
+
+check-floorplan-routed: $(ROUTED_SLICE)
 	@DATABASE=$< $(CHECK) scripts/check_floorplan.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This\|^Components"
 
 check-floorplan-bad: $(SLICE)/04_place.odb
@@ -440,6 +442,25 @@ clock-report:
 				|| { echo "FAIL $$level at $$corner: no figures, see $(TARGETS)/clock_report/$${level}_$$corner.log"; status=1; }; \
 		done; \
 	done; \
+	exit $$status
+
+# setup and hold of the top's paths between core_clk and cfg_clk, and the arrival difference at their pins
+# that they tolerate, in every mode, one corner a session
+.PHONY: clock-skew
+clock-skew:
+	@mkdir -p $(TARGETS)/clock_skew
+	@status=0; \
+	for mode in func shift mbist; do \
+		for corner in SS TT FF; do \
+			MODE=$$mode CORNER=$$corner OUT_DIR=$(TARGETS)/clock_skew sta -no_init -no_splash -exit -threads 4 \
+				scripts/clock_skew.tcl > $(TARGETS)/clock_skew/$${mode}_$$corner.log 2>&1 || status=1; \
+			grep "^$$mode \|^FAIL" $(TARGETS)/clock_skew/$${mode}_$$corner.log \
+				|| { echo "FAIL $$mode at $$corner: no figures, see $(TARGETS)/clock_skew/$${mode}_$$corner.log"; status=1; }; \
+		done; \
+	done; \
+	[ $$status -eq 0 ] && awk '/tolerated/ { late = (late == "" || $$6 < late) ? $$6 : late; early = (early == "" || $$9 < early) ? $$9 : early } \
+		END { printf "quarry_mce tolerates cfg_clk up to %.1f ps late and %.1f ps early at its pin\n", late, early }' \
+		$(TARGETS)/clock_skew/quarry_mce_*.txt; \
 	exit $$status
 
 # the bump table matches the outline, and every slice sees one bump pattern

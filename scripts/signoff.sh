@@ -51,7 +51,7 @@ echo "signoff: $THREADS threads a stage, the slice's command at -j $slice_cores,
 # slice to GDS and views, then its command beside the top's build
 if step layouts-slice "" make final-slice views-slice; then
   step signoff-slice "" level_run quarry_slice "$slice_cores" &
-  step floorplan floorplan.utilization make check-floorplan-routed &
+  step floorplan "" make check-floorplan-routed &
   step floorplan-bad "" make check-floorplan-bad &
   step layouts-top "" make final-top views-top
   wait
@@ -78,6 +78,7 @@ if [ -f "$verdicts/layouts-top.verdict" ] && [ "$(cat "$verdicts/layouts-top.ver
   step bumps "" make bumps-check
   step bumps-bad "" make bumps-check-bad
   step clock-report "" make clock-report
+  step clock-skew "" make clock-skew
   wait
 fi
 
