@@ -44,10 +44,6 @@ interface quarry_mce_ports;
   logic tdo;
   logic trst_n;
   bit tck_running;
-  logic [7:0] slice_start;
-  logic [7:0] slice_reset;
-  logic [7:0] live_done;
-  logic [7:0] frozen_done;
 endinterface
 
 package quarry_mce_bench;
@@ -203,7 +199,10 @@ package quarry_mce_bench;
     int probe_offset [$];
     int probe_page [$];
 
-    // pages written and notified from the edge after a slice's capture_live_done rises
+    // edge at which a slice's port took the last word of its live pass
+    longint live_end_edge [8];
+
+    // pages written and notified from the edge at which a slice's live done rises
     int done_notify_slice;
     int done_notify_page [$];
 
@@ -212,12 +211,6 @@ package quarry_mce_bench;
     int hold_page;
     bit hold_frozen;
     longint hold_edge;
-
-    // slice done ports
-    bit live_done_previous [8];
-    bit frozen_done_previous [8];
-    bit live_done_may_fall [8];
-    bit frozen_done_may_fall [8];
 
     // virus measurement
     longint packet_ready_edge [$];
@@ -307,7 +300,8 @@ package quarry_mce_bench;
       longint next_edge = cycle + 1;
       for (int s = 0; s < 8; s++) begin
         bit [127:0] data;
-        if (s == done_notify_slice && ports.live_done[s] === 1'b1 && !live_done_previous[s]) begin
+        // live done is registered from the requester's idle flag, so it rises two edges after the port takes the last live word
+        if (s == done_notify_slice && live_end_edge[s] >= 0 && cycle == live_end_edge[s] + 2) begin
           foreach (done_notify_page[i])
             memory_write(s, 22'(done_notify_page[i] * 512 + random_range(0, 127) * 4), $urandom, next_edge + i, next_edge);
           done_notify_slice = -1;
@@ -582,26 +576,6 @@ package quarry_mce_bench;
       end
     endfunction
 
-    // capture_live_done and capture_frozen_done, once high, stay high until the slice's next capture_start or core reset
-    function void done_checks();
-      for (int s = 0; s < 8; s++) begin
-        bit live_done = ports.live_done[s] === 1'b1;
-        bit frozen_done = ports.frozen_done[s] === 1'b1;
-        if (live_done_previous[s] && !live_done && !live_done_may_fall[s])
-          fail($sformatf("slice %0d: capture_live_done fell with no capture_start or core reset since it rose", s));
-        if (frozen_done_previous[s] && !frozen_done && !frozen_done_may_fall[s])
-          fail($sformatf("slice %0d: capture_frozen_done fell with no capture_start or core reset since it rose", s));
-        if (live_done && !live_done_previous[s]) live_done_may_fall[s] = 0;
-        if (frozen_done && !frozen_done_previous[s]) frozen_done_may_fall[s] = 0;
-        if (ports.slice_start[s] === 1'b1 || ports.slice_reset[s] !== 1'b0 || !core_ever_released) begin
-          live_done_may_fall[s] = 1;
-          frozen_done_may_fall[s] = 1;
-        end
-        live_done_previous[s] = live_done;
-        frozen_done_previous[s] = frozen_done;
-      end
-    endfunction
-
     // state of every slice and of the freeze handshake, printed when a run stalls
     function void report_state();
       $display("capture running %0b mask %h, freeze seen %0b fell %0b, acknowledge edge %0d state %0b, freeze_request %0b",
@@ -654,6 +628,7 @@ package quarry_mce_bench;
         for (int s = 0; s < 8; s++) begin
           pending_due[s].delete();
           pending_page[s].delete();
+          live_end_edge[s] = -1;
         end
       end
 
@@ -673,8 +648,12 @@ package quarry_mce_bench;
 
       // cluster ports
       for (int s = 0; s < 8; s++) begin
-        void'(model.slices[s].request_step(cycle, ports.request_valid[s], ports.request_ready[s], ports.request_address[s],
-                                           ports.request_width[s], core_checking, latency_for(s)));
+        slice_model slice = model.slices[s];
+        bit accepted = slice.request_step(cycle, ports.request_valid[s], ports.request_ready[s], ports.request_address[s],
+                                          ports.request_width[s], core_checking, latency_for(s));
+        if (accepted && slice.current != null && !slice.current.frozen && slice.live_position == slice.live.size() &&
+            slice.current.requested == slice.current.words)
+          live_end_edge[s] = cycle;
         if (ports.request_valid[s] && core_checking && first_request_edge < 0) first_request_edge = cycle;
         if (ports.notify_valid[s] && ports.core_rst_n) model.slices[s].notify(cycle, int'(ports.notify_page[s]));
       end
@@ -714,7 +693,6 @@ package quarry_mce_bench;
       next_drain_ready = !drain_held_low(cycle + 1) && random_range(0, 99) < drain_ready_percent;
       if (cycle + 1 < drain_toggle_until) next_drain_ready = !drain_held_low(cycle + 1) && (cycle + 1) % 2 == 1;
       acknowledge_inputs(cycle);
-      done_checks();
 
       if (cycle >= watchdog_cycles) begin
         report_state();
@@ -870,8 +848,17 @@ package quarry_mce_bench;
       if (captured[0] != 0) fail("MBIST_CONTROL Capture-DR loaded 1");
     endtask
 
-    // power-on: every reset low from time zero, tms high while trst_n rises
+    // Power-on: every reset low from time zero, tms high while trst_n rises. A later test in the same run
+    // asserts every reset again and starts from the bench's defaults.
     task power_on();
+      if (core_ever_released) begin
+        @(negedge ports.core_clk);
+        while (!ports.cfg_clk) @(negedge ports.core_clk);
+        ports.core_rst_n = 0;
+        ports.cfg_rst_n = 0;
+        ports.trst_n = 0;
+        bench_defaults();
+      end
       cycles(24);
       ports.tms = 1;
       #5 ports.trst_n = 1;
@@ -928,7 +915,10 @@ package quarry_mce_bench;
     function void prepare_capture(int mask);
       model.clear_image();
       model.sequence_number = (model.sequence_number + 1) % 256;
-      for (int s = 0; s < 8; s++) if (mask[s]) model.slices[s].begin_capture(edge_count, model.sequence_number);
+      for (int s = 0; s < 8; s++) if (mask[s]) begin
+        model.slices[s].begin_capture(edge_count, model.sequence_number);
+        live_end_edge[s] = -1;
+      end
       capture_running = 1;
       capture_mask = mask;
       capture_start_edge = edge_count;
@@ -1062,6 +1052,27 @@ package quarry_mce_bench;
       drain_ready_percent = 100;
       drain_hold_after_freeze = 0;
       fixed_latency = 0;
+    endfunction
+
+    // settings that tests change, at their power-on values
+    function void bench_defaults();
+      ack_delay_min = 6;
+      ack_delay_max = 40;
+      release_delay_min = 1;
+      release_delay_max = 8;
+      done_notify_slice = -1;
+      hold_slice = -1;
+      hold_edge = -1;
+      probe_slice = -1;
+      drain_toggle_until = 0;
+      drain_probe = 0;
+      stale_latency_until = 0;
+      drain_hold_low = 0;
+      drain_hold_after_freeze = 0;
+      final_write_enabled = 1;
+      fill_upper = 1;
+      for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
+      quiet_traffic();
     endfunction
 
     task core_reset_pulse(int length);
@@ -2474,11 +2485,11 @@ package quarry_mce_bench;
       $display("FIGURE map_forward_window_cycles %0d", pair_window);
     endtask
 
-    // CAPTURE_STATUS is read back to back until DONE. The reads start a few cycles before freeze_request falls,
-    // from the slice's capture_frozen_done, and one core cycle later in each capture, so that every cfg_clk
-    // edge around the end of the capture is sampled.
+    // CAPTURE_STATUS is read back to back until DONE, from the acknowledge edge and one core cycle later in each
+    // capture, so that every cfg_clk edge around the end of the capture is sampled. Slice 5 has no page to recopy,
+    // so the end of its frozen pass shows at no port, and the reads start at the edge that begins the pass.
     task test_capture_end();
-      watchdog_cycles = 40000;
+      watchdog_cycles = edge_count + 40000;
       power_on();
       quiet_traffic();
       ack_delay_min = 1;
@@ -2492,10 +2503,10 @@ package quarry_mce_bench;
         bit ended = 0;
         expect_write(CAPTURE_STATUS, 32'h10);
         start_capture(8'h20);
-        while (!frozen_done_previous[5]) begin
+        while (!(freeze_seen && edge_count >= acknowledge_edge)) begin
           @(posedge ports.core_clk);
           if (edge_count > limit) begin
-            fail("slice 5 never raised capture_frozen_done");
+            fail("freeze_request never rose");
             return;
           end
         end
@@ -2523,25 +2534,64 @@ package quarry_mce_bench;
       end
     endtask
 
-    // a notify to a page that the live pass has copied, so that the frozen pass copies it again
+    // A notify to a page that the live pass has copied, so that the frozen pass copies it again. SLICE_STATUS
+    // is read back to back from the end of the live pass until the capture has drained, and live done and
+    // frozen done must never fall once read high.
     task test_live_done_hold();
+      axi_access reads [$];
       bit [31:0] status;
+      bit live_seen = 0;
+      bit frozen_seen = 0;
+      bit drained = 0;
       int frozen_reads = 0;
-      watchdog_cycles = 40000;
+      longint limit;
+      watchdog_cycles = edge_count + 40000;
       power_on();
       quiet_traffic();
       set_descriptor(0, 0, 700, 3, 2);
       done_notify_slice = 0;
       done_notify_page = '{701};
       start_capture(1);
-      wait_page_started(0, 701, 1, 1);
-      do begin
-        read_value(slice_register(0, SLICE_STATUS), status);
-        if (!status[1]) fail($sformatf("SLICE_STATUS %h shows live done low in the frozen pass", status));
-        if (!status[3]) frozen_reads++;
-      end while (!status[3]);
+      limit = edge_count + 5000;
+      while (live_end_edge[0] < 0) begin
+        @(posedge ports.core_clk);
+        if (edge_count > limit) begin
+          fail("slice 0 never finished its live pass");
+          return;
+        end
+      end
+
+      // two reads queued at every moment keep the read channel busy
+      while (!drained || reads.size() != 0) begin
+        if (!drained && read_queue.size() < 2 && reads.size() < 64)
+          reads.push_back(post_access(0, slice_register(0, SLICE_STATUS)));
+        @(posedge ports.core_clk);
+        drained = freeze_fell && model.drained(capture_mask);
+        while (reads.size() != 0 && reads[0].done) begin
+          axi_access access = reads.pop_front();
+          if (access.response != OKAY) fail("SLICE_STATUS read answered SLVERR");
+          if (live_seen && !access.read_data[1])
+            fail($sformatf("SLICE_STATUS %h, live done fell, read issued %0d cycles after the live pass ended",
+                           access.read_data, access.issue_edge - live_end_edge[0]));
+          if (frozen_seen && !access.read_data[3])
+            fail($sformatf("SLICE_STATUS %h, frozen done fell, read issued %0d cycles after the live pass ended",
+                           access.read_data, access.issue_edge - live_end_edge[0]));
+          if (access.read_data[1] && !access.read_data[3]) frozen_reads++;
+          live_seen |= access.read_data[1];
+          frozen_seen |= access.read_data[3];
+        end
+        if (edge_count > limit) begin
+          fail("capture not drained within 5000 cycles of its start");
+          return;
+        end
+      end
+      if (!frozen_seen) fail("no SLICE_STATUS read showed frozen done");
       if (frozen_reads == 0) fail("no SLICE_STATUS read landed before frozen done");
       finish_capture();
+
+      // both levels hold until the next start
+      read_value(slice_register(0, SLICE_STATUS), status);
+      if (status[3:0] != 4'b1010) fail($sformatf("SLICE_STATUS %h after the capture", status));
       if (recopied_count[0] != 1) fail($sformatf("PAGES_RECOPIED %0d, expected 1", recopied_count[0]));
     endtask
 
@@ -2571,7 +2621,7 @@ package quarry_mce_bench;
     endtask
 
     task test_descriptor_lock();
-      watchdog_cycles = 40000;
+      watchdog_cycles = edge_count + 40000;
       power_on();
       quiet_traffic();
       set_descriptor(0, 0, 200, 2, 2);
@@ -2603,14 +2653,21 @@ package quarry_mce_bench;
     task run_test();
       case (test_name)
         "virus": test_virus();
-        "live": test_live();
+        "live": begin
+          test_live();
+          test_live_done_hold();
+          test_descriptor_lock();
+        end
         "notify_stream": test_notify_stream();
         "widths": test_widths();
         "mbist": test_mbist();
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();
         "tap": test_tap();
-        "axi": test_axi();
+        "axi": begin
+          test_axi();
+          test_capture_end();
+        end
         "backpressure": test_backpressure();
         "random": test_random();
         "drain_toggle": test_drain_toggle();
@@ -2655,11 +2712,8 @@ package quarry_mce_bench;
       ports.tdi = 0;
       ports.tck_running = 1;
       tap_shifting = 0;
-      drain_toggle_until = 0;
-      drain_probe = 0;
       toggle_ready_cycles = 0;
       toggle_idle_cycles = 0;
-      probe_slice = -1;
       period_ns = 1.0;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
       quarter_period = period_ns / 4.0;
@@ -2695,13 +2749,6 @@ package quarry_mce_bench;
       freeze_change_edge = 0;
       acknowledge_change_edge = 0;
       core_reset_change_edge = 0;
-      ack_delay_min = 6;
-      ack_delay_max = 40;
-      release_delay_min = 1;
-      release_delay_max = 8;
-      done_notify_slice = -1;
-      hold_slice = -1;
-      hold_edge = -1;
       first_request_edge = -1;
       entries = 16;
       write_current = null;
@@ -2713,19 +2760,10 @@ package quarry_mce_bench;
       previous_rready = 0;
       previous_rdata = 0;
       previous_rresp = 0;
-      stale_latency_until = 0;
-      drain_hold_low = 0;
-      drain_hold_after_freeze = 0;
-      final_write_enabled = 1;
-      fill_upper = 1;
-      for (int w = 0; w < 128; w++) stream_excluded_word[w] = 0;
       for (int s = 0; s < 8; s++) begin
         stream_counter[s] = 0;
         stream_word[s] = 0;
-        live_done_previous[s] = 0;
-        frozen_done_previous[s] = 0;
-        live_done_may_fall[s] = 1;
-        frozen_done_may_fall[s] = 1;
+        live_end_edge[s] = -1;
         copied_count[s] = 0;
         recopied_count[s] = 0;
         skipped_count[s] = 0;
@@ -2740,7 +2778,7 @@ package quarry_mce_bench;
         ports.notify_valid[s] = 0;
         ports.notify_page[s] = '0;
       end
-      quiet_traffic();
+      bench_defaults();
       next_drain_ready = 0;
       next_freeze_acknowledge = 0;
       next_awvalid = 0;
@@ -2891,21 +2929,6 @@ module quarry_mce_tb;
     .scan_in(40'b0),
     .scan_out(scan_out)
   );
-
-  // slice ports for the done checks
-  assign ports.slice_start = {dut.u_slice7.capture_start, dut.u_slice6.capture_start, dut.u_slice5.capture_start,
-                             dut.u_slice4.capture_start, dut.u_slice3.capture_start, dut.u_slice2.capture_start,
-                             dut.u_slice1.capture_start, dut.u_slice0.capture_start};
-  assign ports.slice_reset = {dut.u_slice7.core_reset, dut.u_slice6.core_reset, dut.u_slice5.core_reset,
-                             dut.u_slice4.core_reset, dut.u_slice3.core_reset, dut.u_slice2.core_reset,
-                             dut.u_slice1.core_reset, dut.u_slice0.core_reset};
-  assign ports.live_done = {dut.u_slice7.capture_live_done, dut.u_slice6.capture_live_done, dut.u_slice5.capture_live_done,
-                           dut.u_slice4.capture_live_done, dut.u_slice3.capture_live_done, dut.u_slice2.capture_live_done,
-                           dut.u_slice1.capture_live_done, dut.u_slice0.capture_live_done};
-  assign ports.frozen_done = {dut.u_slice7.capture_frozen_done, dut.u_slice6.capture_frozen_done,
-                             dut.u_slice5.capture_frozen_done, dut.u_slice4.capture_frozen_done,
-                             dut.u_slice3.capture_frozen_done, dut.u_slice2.capture_frozen_done,
-                             dut.u_slice1.capture_frozen_done, dut.u_slice0.capture_frozen_done};
 
   // clocks: cfg_clk rises on every second rising edge of core_clk
   initial begin
