@@ -39,6 +39,50 @@ foreach line [split $slew_log "\n"] {
 }
 stage_log "[llength $swapped] drivers of nets over the slew limit take a faster flavour"
 
+# Endpoints that still miss setup at SS on the ECO's extraction take the next faster flavour on the cells of
+# their worst path, again with the same footprint and pins. In slice-14 the ECO's repair judged its edits on
+# estimated wires, which read a reset path 28 ps faster than the routed one. A cell is swapped only while
+# every path through its pins keeps 20 ps of hold, and the hold trim below leaves these cells as they are.
+set setup_swap_hold_floor 20.0
+set setup_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  # the paths are read out first, since a swap invalidates them
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack \
+      -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 1} {
+        dict set names [get_full_name $cell] 1
+      }
+    }
+  }
+  set added 0
+  foreach name [dict keys $names] {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[lsearch -exact $swapped [$inst getName]] >= 0 || ![regexp {^(.*_ASAP7_75t_)(R|L)$} \
+        [[$inst getMaster] getName] -> stem tag]} {
+      continue
+    }
+    set hold [tcl::mathfunc::min {*}[lmap p [get_pins -of_objects $cell] {
+      set slack [get_property $p slack_min]
+      expr {[string is double -strict $slack] ? $slack : [continue]}}] 1e9]
+    if {$hold <= $setup_swap_hold_floor} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stem[dict get $faster $tag]]
+    lappend swapped [$inst getName]
+    incr added
+  }
+  incr setup_swaps $added
+  if {$added == 0} {
+    break
+  }
+}
+stage_log [format "%d cells on paths that miss setup take a faster flavour, SS setup now %.1f ps" $setup_swaps \
+  [corner_slack SS max]]
+
 # Endpoints that miss hold, or meet it by less than the trim margin, take the next slower flavour on their
 # launching register, which has the same footprint and pins, so that no wire moves. In top-12 the ECO's
 # full reroute brought a clock leaf's wire back 17 ps slower and left 13 endpoints of drain stage 3 at up
