@@ -41,8 +41,11 @@ if {[llength [info procs balance_routed_clocks]]} {
     route_overflow
     estimate_parasitics -global_routing
   }
-  # the port budgets count from the register nearest the mean, which the balance has moved, and the
-  # parasitics are estimated again after the SDC, or the repairs stop on EST-0104
+  # The port budgets count from the register nearest the mean, which the balance has moved, and the
+  # parasitics are estimated again after the SDC, or the repairs stop on EST-0104. When the loop ends on its
+  # third change, the last estimate comes from the global route as well, and repair_design stopped on
+  # EST-0104 in top-15 all the same, so the estimate returns to placement before the SDC is read.
+  estimate_parasitics -placement
   read_constraints
   estimate_parasitics -global_routing
 }
