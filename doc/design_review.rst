@@ -146,3 +146,18 @@ The plan was reviewed before design work by reading it against the requirements.
      - With the DR-23 fix, ``drain_ready`` still reaches 288 hold selects through a buffer tree. Its path must fit between a hold bound of about 110 ps (the drain registers' clock lead and the derate on 740 ps of insertion) and a setup bound of about 320 ps, and the spread of the buffer tree left no room: top-11's ECO ended at -3.2 ps of hold at ``drain_header[15]_reg`` with setup at its limit.
      - The port node holds two beats in two entries written and read in turn, and the port shows the entry that its read pointer names. A beat never moves between entries, so ``drain_ready`` reaches only the read pointer and its copies, the count and the readies. Each 29-bit group of the port takes its select from its own copy of the read pointer. The drain latency and the page time are unchanged.
      - ``drain_toggle``, ``backpressure``, ``virus`` (drain page time), assertions on the count and pointers, top sign-off timing
+   * - DR-28
+     - minor
+     - The capture controller leaves its busy states at the edge that starts its two-cycle done event, and the sticky ``DONE`` is set at the next ``cfg_clk`` edge. A ``CAPTURE_STATUS`` read at that edge returns ``BUSY`` 0 with ``DONE`` 0, so a driver that polls ``BUSY`` concludes that the capture ended unfinished.
+     - ``BUSY`` reads the controller's busy states or the done event. The MBIST ``BUSY`` and ``DONE`` bits are both ``core_clk`` levels, and the refused bits come from the register that releases the start's write response, so neither has the window.
+     - ``axi`` (scenario ``capture_end``), the status poll of every run
+   * - DR-29
+     - minor
+     - A slice registers ``capture_live_done`` each cycle from the walker's level and an idle requester, so a request of the frozen pass waiting at the cluster port clears it for as long as the port holds the request. ``SLICE_STATUS`` bit 1 reads 0 in that time, and ``capture_frozen_done`` has the same form.
+     - Each done level holds once set, until the walker's own level falls after the next ``capture_start`` or at a core reset.
+     - ``live`` (scenario ``live_done_hold``)
+   * - DR-30
+     - minor
+     - The slice refuses descriptor writes while the walker is busy, and the walker leaves busy when it hands the frozen pass's last word to the requester. With ``cluster_request_ready`` low at that request, a descriptor write is answered ``OKAY`` and changes the table before ``capture_frozen_done``.
+     - Writes are refused while the walker is busy or its frozen done has not yet reached the slice's ``capture_frozen_done``.
+     - ``live`` (scenario ``descriptor_lock``)

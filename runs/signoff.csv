@@ -30,15 +30,15 @@ quarry_slice,bench_page_cycles_64bit,65
 quarry_slice,bench_slice_page_cycles,33.76
 quarry_slice,bench_virus_end_ns,1540.5
 quarry_slice,bench_virus_start_ns,540.5
-quarry_slice,cell_area_um2,4204.78
+quarry_slice,cell_area_um2,4195.58
 quarry_slice,core_area_um2,14705.6
 quarry_slice,die_area_um2,14971.2
 quarry_slice,excepted_endpoints,0
 quarry_slice,exceptions,4
-quarry_slice,hold_slack_ns,0.007644
+quarry_slice,hold_slack_ns,0.006502
 quarry_slice,period_ns,1
-quarry_slice,power_mw,45.5809
-quarry_slice,setup_slack_ns,0.012593
-quarry_slice,synth_cells,24879
+quarry_slice,power_mw,45.3035
+quarry_slice,setup_slack_ns,0.016829
+quarry_slice,synth_cells,24837
 quarry_slice,timed_endpoints,33945
-quarry_slice,wire_length_um,229345
+quarry_slice,wire_length_um,215166

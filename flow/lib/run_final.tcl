@@ -180,6 +180,22 @@ foreach end $chain_ends {
 }
 stage_log "$chain_swaps cells of the slice pin chains take a slower flavour"
 
+# A repair that stopped on GRT-0703 can leave the cell of its unfinished move with no signal pin connected
+# (slice-14: hold5160, after an unbuffering move). Such a cell serves nothing and is removed before fill.
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set signal_pins [lmap pin [$inst getITerms] {
+    expr {[[$pin getMTerm] getSigType] in {POWER GROUND} ? [continue] : $pin}}]
+  if {[llength $signal_pins] == 0} {
+    continue
+  }
+  if {[llength [lmap pin $signal_pins {expr {[$pin getNet] eq "NULL" ? [continue] : $pin}}]] == 0} {
+    lappend floating [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+stage_log "[llength $floating] cells with no signal pin connected removed: $floating"
+
 # fill of every threshold flavour, no decap, since decap placed after routing can break spacing to the wires
 set fill_cells {}
 foreach tag $vt_tags {

@@ -1,0 +1,124 @@
+Release 1.2: status and lock faults, and both levels rebuilt (slice-14, top-15)
+===============================================================================
+
+Three faults at the registers and status ports were found against the interface specification, one in the top and two in the slice. None loses or corrupts captured data. Each was mended at its cause, with a bench scenario that fails on the RTL of commit a33d4ee and passes after the mend (commits bee4094 and 64689cb), and both levels were then built again from the mended RTL on an empty build folder.
+
+Faults and bench scenarios
+--------------------------
+
+========================================================= ========================================================= =======================================================================
+Fault                                                     Mend                                                      Scenario and result on the old RTL
+========================================================= ========================================================= =======================================================================
+``CAPTURE_STATUS`` read BUSY 0 with DONE 0 for one        BUSY is ``capture_busy`` or the two-cycle done event      ``capture_end`` (in ``+test=axi``): eight captures of slice 5 with reads
+``cfg_clk`` cycle at the end of a capture. The            (``quarry_axi_lite``).                                    back to back from the freeze acknowledge plus 0 to 7 cycles. Two of the
+controller leaves its busy states at the edge that                                                                  eight read ``00000500`` and ``00000600`` (BUSY 0, DONE 0).
+starts the done event, and the sticky DONE is set at
+the next ``cfg_clk`` edge.
+A slice's ``capture_live_done`` fell while requests of    Both done levels hold once set until the walker clears    ``live_done_hold`` (in ``+test=live``): page 701 written and notified
+the frozen pass waited at the cluster port, since it      its own at the next start (``quarry_slice``).             two edges after the live pass's last request is accepted, and slice 0's
+was registered as ``walker_live_done && request_idle``                                                              ``SLICE_STATUS`` read back to back. It reads ``18000004`` (live done low)
+each cycle. ``capture_frozen_done`` had the same form.                                                              46 and 68 cycles after the live pass's end.
+A descriptor write was accepted in the last cycles of     Writes are refused on ``descriptor_locked``, the          ``descriptor_lock`` (in ``+test=live``): ``cluster_request_ready`` held
+the frozen pass. The register block refused on            walker's busy level or its frozen done without the        low at the frozen pass's last request (address 0x259F0) and
+``walker_busy``, which falls when the walker hands the    slice's (``quarry_slice``, ``quarry_slice_registers``).   ``DESCRIPTOR[0]`` written 50 cycles later: answered OKAY and the table
+last word to the requester, not when the port takes it.                                                             changed. The same hold in the live pass gives SLVERR on both RTL versions.
+========================================================= ========================================================= =======================================================================
+
+The MBIST ``BUSY`` and ``DONE`` bits were checked for the same window and have none, because both are ``core_clk`` levels (``bist_running``, and the registered all-done masked by it). ``REFUSED`` and ``START_REFUSED`` are set from the register that also gives the start answer, which releases the write response, so a read after the response sees them. The status poll of every run now fails on BUSY 0 with DONE 0 during a capture.
+
+The first form of the scenarios (commit bee4094) read the slices' done ports through hierarchical references and added three runs. Sign-off's design check refused it:
+
+.. code-block:: text
+
+   FAIL  design       12 of 14 items passed, 17 s
+           fail bench/runs: 15 runs (at most 12)
+           fail bench/inside: 32 places where the bench reaches inside the design: tb/quarry_mce_tb.sv:2896 dut.u_slice7, ...
+
+The scenarios therefore run inside ``+test=axi`` and ``+test=live``, after a new power-on, and see the slices only through the top's ports. Each also runs alone by its name. On the RTL of a33d4ee each fails alone with its own line, and ``axi`` and ``live`` fail. On the mended RTL the twelve runs pass at both levels in 15.8 s. ``signoff run --only lock,design,bench,coverage,mutants -j 3`` on the mended RTL:
+
+======== ======================= ======================= ================ ================
+Level    Mutants, all            Mutants, control        Lines            Branches
+======== ======================= ======================= ================ ================
+slice    29 of 30 (bar 26)       20 of 20 (bar 14)       100%             99.7%
+top      28 of 30 (bar 26)       18 of 20 (bar 14)       100%             99.5%
+======== ======================= ======================= ================ ================
+
+The survivors are those listed in ``runs/function_checks.rst``: the tracker's ``entry_valid[1]`` in the slice, and at the top the tracker's ``write_word == map_read_word`` and ``notify_word == clear_word``, the bank buffer's ``bank_write[3]`` and the TAP synchronizer's ``test_mode`` arm.
+
+Routed floorplan step of make signoff
+-------------------------------------
+
+``make signoff`` ran the routed slice's floorplan and scan check under the key ``floorplan.utilization``, which ``signoff/pending`` lists for CI's placed slice alone. Every miss of the routed check was therefore reported as open. The step now takes no key, since the routed slice meets 56%, and ``ROUTED_SLICE`` names the database that it reads.
+
+Shown on slice-14's routed database (the ECO stage's), with the step function of ``scripts/signoff.sh`` and ``make check-floorplan-routed``, and on a copy of it with bank 0 turned from MY to R0 by ``scripts/check_floorplan_bad.tcl``:
+
+.. code-block:: text
+
+   pass  floorplan (6 s)
+   ok   utilization 0.557 against 0.56 +/- 0.03
+   check_floorplan: quarry_slice meets its floorplan and scan targets
+   FAIL  floorplan-routed-bad (7 s)
+   MISS u_bank0.u_macro is R0, expected MY
+   check_floorplan: 1 miss(es) in .../bad_routed.odb
+
+Slice-14
+--------
+
+``make final-slice views-slice THREADS=12`` from an empty build folder at commit 64689cb. Synthesis gave 24,837 cells (24,879 in slice-13). Placement, the tree and global routing came out close to slice-13, and detailed routing ended with no violation:
+
+.. code-block:: text
+
+   stage 04_place: worst setup slack 56.1 ps, tns 0.0 ps, utilization 0.485, 26181 cells, 8.7% SLVT
+   stage 05_cts: SS setup 2.1 hold 11.9 ps, FF setup 218.4 hold 8.4 ps, core_clk ss latency 388.3 skew 34.0 ps
+   stage: global route overflow 0
+   stage 06_groute: SS setup 0.1 hold 16.2 ps, FF setup 161.9 hold 10.0 ps, utilization 0.555, 30542 cells
+   stage: detailed route violations 0
+   stage: routed: SS setup -23.1 hold 9.5 ps, FF hold -6.8 ps
+
+The routed slice missed setup by 23.1 ps at ``u_bist.compare_banks_reg/D``, on a path from ``core_reset`` (450 ps of input delay) through the reset net's ``BUFx16f`` at (83.9, 82.6) um to an ``AND3x1`` at (7.9, 96.1) um, beside bank 0's BIST write register that feeds its other input, and back through three wire buffers to the register at (83.0, 34.3) um. The wires into the AND3 and into the register took 95.8 ps and 55.6 ps. In slice-13 the routed slice had +21.9 ps. The ECO's ``repair_timing`` read the path at -22.6 ps, at +5.3 ps after seven iterations on the estimated wires of its edits, went on without gain for 400 iterations and then stopped on GRT-0703, which ended the stage (commit 19ffd03 has the first attempt's lines).
+
+Two mends followed, in commit 19ffd03. The slice's ECO keeps what a stopped repair did and routes it, as the top's ECO has since top-9. The final stage gives the cells on the worst paths of every endpoint that still misses setup the next faster flavour, with the same footprint, while every path through them keeps 20 ps of hold. On the routed database alone this took the path to +3.5 ps with 25 swaps. With both, the ECO ended at -14.4 ps and the final stage at +12.3 ps:
+
+.. code-block:: text
+
+   stage: open: repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose stopped: GRT-0703
+   stage: detailed route violations 0
+   stage 06_eco: SS setup -14.4 hold 7.5 ps, FF setup 143.8 hold -1.0 ps, utilization 0.557, 30652 cells
+   stage: eco: 110 cells added, 346 nets rerouted, 26.6 min
+   stage: 14 cells on paths that miss setup take a faster flavour, SS setup now 12.3 ps
+   stage: 1 launching registers of hold endpoints under 3.0 ps take a slower flavour, FF hold now 6.5 ps
+   stage 06_final: SS setup 12.3 hold 7.5 ps, FF setup 152.7 hold 6.5 ps
+
+Sign-off's structure check then failed on that database: ``hold5160.A`` was undriven. The stopped repair had left ``hold5160`` (an ``HB4xp67`` of the global route stage's hold repair) with no signal pin connected, in the middle of an unbuffering move, while its former load was already joined to its former source. The final stage now removes every cell with no signal pin connected, before fill. Run again on the same ECO database, it removed ``hold5160`` alone, and the slice's Liberty views changed only in their area (9,975.484 to 9,975.382 um2), which still started the top again.
+
+``signoff run signoff/quarry_slice.toml --record -j 3`` on slice-14, beside the top's build, wrote the slice's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  slack        54 of 54 items passed, 673 s
+   PASS  ir           2 of 2 items passed, 910 s
+   PASS  drc          3 of 3 items passed, 1406 s
+   PASS  gatesim      24 of 24 items passed, 1415 s
+   PASS  mutants      2 of 2 items passed, 1513 s
+   figures: ... synth_cells=24837 die_area_um2=14971 core_area_um2=14706 cell_area_um2=4195.6 power_mw=45.303
+            setup_slack_ns=0.016829 hold_slack_ns=0.006502 timed_endpoints=33945 exceptions=4
+   SIGNOFF PASS quarry_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ======================= =======================
+Figure                              slice-13 (release 1.0)  slice-14
+=================================== ======================= =======================
+Cells at synthesis                  24,879                  24,837
+Setup, hold (sign-off, ps)          +12.6, +7.6             +16.8, +6.5
+Cell area (um2)                     4,204.8                 4,195.6
+Virus power (mW, estimate)          45.6                    45.3
+IR drop VDD, VSS (estimate)         0.27%, 0.27%            0.27%, 0.27%
+Worst slew (ps)                     316.4                   304.2
+Port registers, widest spread (ps)  16.5 (FF)               14.0 (FF)
+Clock slew at TT (ps)               37.7                    35.1
+Insertion at SS (views, ps)         277.7                   286.3
+=================================== ======================= =======================
+
+DRC ran on 36 of the die's 165 windows with no violation. A run with ``--record`` is not a release run, so the release bars wait for ``make signoff``.
+
+The global route stage was changed after slice-14 was built (commit 69ee52c, for the top's routed clock balance, which the slice does not run), so the slice's stamps from global route on differ from that commit's inputs, and the next ``make`` builds those stages again. The top was built on slice-14's views with ``make -o build/quarry_slice/06_groute.odb``.

@@ -55,13 +55,16 @@ Both levels equal runs slice-13 and top-L byte for byte (routed and ECO database
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, a third after run top-9 and two more after run top-11, each for a reason from a sign-off report or a listed weakness, and each with a bench run (design review rows DR-23 to DR-27):
+The RTL was frozen at commit 508ed5c. Two changes followed at commit ac405eb, a third after run top-9, two more after run top-11 and three for release 1.2 (commit bee4094), each for a reason from a sign-off report, a listed weakness or a rule of the interface specification, and each with a bench run (design review rows DR-23 to DR-30, `runs/release_1_2.rst`):
 
 - `drain_ready` reaches flops only. Run top-8 missed setup by 238.8 ps at SS from `drain_ready` into the enable of the last merge node's clock gate. That node's clock gates now open on registered state, and `drain_ready` only selects whether its output register holds. Bench `+test=drain_toggle`.
 - The BIST done bits cross to `tck` from registers. A core reset in the middle of a run cleared the mask and the done bits at one edge, so their combinational mask could show a done bit of the voided run to the TAP. Bench `+test=bist_reset` (which cannot show the old glitch, since the simulations have no delays, and passes on both).
 - A reset register per column. In run top-9 the single `core_reset_reg` in the east region missed setup by 134.9 ps at SS on global-route wires at the reset pins of the slices. Each column now has its own copy (`g_column[0].core_reset_copy_reg` to `g_column[3].core_reset_copy_reg`), loaded from the synchronizer and kept in synthesis, for its two slices and its merge node. Bench `+test=core_reset` and the full bench. Run top-11 is the first layout built on it.
 - Select copies in the merge nodes (commit 39b76a5). In run top-11 the grant register of a merge node drove 290 mux selects along the spine and missed setup by 58.2 ps at SS after routing. Each 29-bit group of a beat now takes the grant, and in the inner nodes the skid's valid flag, from a register of its own, loaded with the same next value and kept in synthesis. An assertion compares every copy with its register in every bench run.
 - A two-entry output buffer at the drain port (commits 296f52a, bf6b56e and 3886b96). With the earlier fix `drain_ready` still reached 288 hold selects through a buffer tree, whose spread left no room between its setup and hold bounds in top-11's ECO. The port node now writes its two entries in turn and shows the one that its read pointer names, so `drain_ready` reaches only the pointer and its copies, the count and the readies. The drain latency and page time are unchanged. The read pointer is copied for every 16 bits of the port, since the port's output paths now start at those copies and pass a mux. The floorplan packs the drain pins three tracks apart from the spine up and puts the node's two ready registers beside the `drain_ready` pin (commits 7120304 and 3e065cb). Bench `+test=drain_toggle`, `+test=backpressure` and `+test=virus`, with assertions on the count and pointers, and bench checks of the drain rules under any `drain_ready` pattern (commit 0f9a971).
+- `CAPTURE_STATUS.BUSY` is held over the done event. The controller leaves its busy states at the edge that starts the two-cycle done event, and DONE is set at the next `cfg_clk` edge, so one read could show BUSY 0 and DONE 0. Bench `+test=axi` (scenario `capture_end`).
+- A slice's `capture_live_done` and `capture_frozen_done` hold once set until the next start. They were registered each cycle with the requester idle, so requests of the frozen pass waiting at the cluster port cleared the live level. Bench `+test=live` (scenario `live_done_hold`).
+- Descriptor writes are refused until `capture_frozen_done`. The register block refused on the walker's busy level, which falls when the pass's last word is handed to the requester, before the port accepts it. Bench `+test=live` (scenario `descriptor_lock`).
 
 ## Constraints after the freeze
 
@@ -110,6 +113,7 @@ The required tools are `signoff` (the project's sign-off command, whose verdict 
 | `make signoff` | both levels from RTL to GDS at 12 threads a stage, `signoff run` at each level (the slice's beside the top's build), the hand-off set, and every project check with its bad twin (the floorplan check on the routed slice) |
 | `make scan-sim`, `make four-state`, `make notify-latency`, `make ir-split`, `make flat-timing`, `make slvt-share`, `make sram-power` | the project's own checks, each with a `-bad` twin that must fail |
 | `make clock-report` | insertion delay, skew and port-register spread of each level at SS, TT and FF |
+| `make clock-skew` | setup and hold of the top's paths between `core_clk` and `cfg_clk` in every mode at SS, TT and FF, and the arrival difference between the two clock pins that they tolerate |
 | `make bumps-check`, `make bumps-check-bad` | the bump table (`scripts/bumps.py`) matches the top's outline and every slice sees one bump pattern |
 | `make handoff` | both levels to GDS and the hand-off set of each level in `build/handoff/` (see the integration notes) |
 
