@@ -122,3 +122,31 @@ Insertion at SS (views, ps)         277.7                   286.3
 DRC ran on 36 of the die's 165 windows with no violation. A run with ``--record`` is not a release run, so the release bars wait for ``make signoff``.
 
 The global route stage was changed after slice-14 was built (commit 69ee52c, for the top's routed clock balance, which the slice does not run), so the slice's stamps from global route on differ from that commit's inputs, and the next ``make`` builds those stages again. The top was built on slice-14's views with ``make -o build/quarry_slice/06_groute.odb``.
+
+Top-15
+------
+
+``make final-top views-top THREADS=12`` on slice-14's views. Synthesis gave 21,862 cells (21,874 in top-L), and placement and the tree came out close to top-L:
+
+.. code-block:: text
+
+   stage 04_place: worst setup slack 8.3 ps, tns 0.0 ps, utilization 0.093, 37381 cells, 0.7% SLVT
+   stage 05_cts: SS setup 9.6 hold 7.8 ps, FF setup 189.4 hold 2.0 ps, core_clk ss latency 723.0 skew 39.5 ps
+
+The global route stage stopped in ``repair_design`` on EST-0104 (inconsistent parasitics state). Its routed clock balance had changed the tree in each of its three passes (10, 88 and 1 leaf delay buffers), so that the loop ended on an estimate from the global route, and the stage read the SDC again and estimated once more from the global route, as it stood. A copy of the stage on top-15's tree database, stopped at ``repair_design`` and run three ways at one thread, gave the same three passes, and:
+
+================================================================ ===========
+Before the SDC is read again                                     Result
+================================================================ ===========
+nothing (the stage as it stood)                                  EST-0104
+a timing query (``report_worst_slack``)                          EST-0104
+an estimate from placement (``estimate_parasitics -placement``)  no error
+================================================================ ===========
+
+The stage now estimates from placement there (commit 69ee52c), and global routing passed:
+
+.. code-block:: text
+
+   stage: global route overflow 0
+   stage 06_groute: SS setup 8.8 hold 21.8 ps, FF setup 191.1 hold -1.4 ps, core_clk ss latency 813.8 skew 53.0 ps,
+                    cfg_clk ss latency 727.0 skew 106.0 ps, utilization 0.111, 44421 cells

@@ -119,3 +119,12 @@ signoff-2,quarry_mce,make signoff at aa7b9b3: ECO and final stage equal to top-L
 signoff-2,quarry_slice,signoff run --release in the second make signoff at aa7b9b3 (no stage rebuilt; lock compared): SIGNOFF PASS,12.6,,7.6,,0,4204.8,,28491,0.104,make_signoff.rst
 signoff-2,quarry_mce,signoff run in the second make signoff at aa7b9b3 (29 pass; OPEN on the IR tool row alone),21.5,,3.9,,0,5088.4,,33512,0.014,make_signoff.rst
 signoff-2,quarry_mce,flat timing in make signoff (met in func and shift and mbist at SS and FF),3.3,,3.5,,,,,,,make_signoff.rst
+slice-14,quarry_slice,place on the RTL of release 1.2 (make final-slice at 64689cb),56.1,0.0,,,,,0.485,26181,0.087,release_1_2.rst
+slice-14,quarry_slice,global route,0.1,,16.2,0,,,0.555,30542,,release_1_2.rst
+slice-14,quarry_slice,detailed route,-23.1,,-6.8,,0,,,,,release_1_2.rst
+slice-14,quarry_slice,eco stopped on GRT-0703 in repair_timing (stage ended),,,,,,,,,,release_1_2.rst
+slice-14,quarry_slice,eco with the stopped repair kept (19ffd03),-14.4,,-1.0,0,0,,0.557,30652,,release_1_2.rst
+slice-14,quarry_slice,final with the setup flavour swap (14 cells) and hold5160 removed,12.3,,6.5,,0,,,,,release_1_2.rst
+slice-14,quarry_slice,signoff run --record: SIGNOFF PASS,16.8,,6.5,,0,4195.6,,,,release_1_2.rst
+top-15,quarry_mce,global route stopped on EST-0104 after three routed balance passes,,,,0,,,,,,release_1_2.rst
+top-15,quarry_mce,global route with the placement estimate before the SDC (69ee52c),8.8,,-1.4,0,,,0.111,44421,,release_1_2.rst
