@@ -64,20 +64,33 @@ Clock         Period   Source
 
 ``core_clk`` and ``cfg_clk`` must come from one controller with the phase above, because the configuration bridge crosses between them without synchronizers and its paths are timed. In shift mode both run at 10 ns.
 
+Registers of the bridge, the register block and the capture controller are loaded across the two clocks in both directions, each path with one core period. Both clocks are defined ideal and aligned at their pins, and the timing views have no arc between the two pins, so chip timing cannot see a difference between their arrivals. The block tolerates ``cfg_clk`` up to 67.4 ps later than ``core_clk`` at its pins and up to 3.8 ps earlier, and the clock controller must hold the two pins within that window. The limits are the worst slacks of the register-to-register paths between the two clocks in the routed top of run top-15 (``make clock-skew``, func, shift and mbist at each corner):
+
+====================================== ========== ========== ==========
+Worst slack                            SS         TT         FF
+====================================== ========== ========== ==========
+``core_clk`` to ``cfg_clk``, setup     +196.1 ps  +347.8 ps  +439.9 ps
+``core_clk`` to ``cfg_clk``, hold      +112.5 ps  +117.2 ps  +111.0 ps
+``cfg_clk`` to ``core_clk``, setup     +67.4 ps   +397.5 ps  +575.7 ps
+``cfg_clk`` to ``core_clk``, hold      +184.8 ps  +69.8 ps   +3.8 ps
+====================================== ========== ========== ==========
+
+A later ``cfg_clk`` adds its delay to the setup of paths into ``cfg_clk`` registers and takes it from their hold, and does the reverse on paths out of them. The setup figures are those of func and mbist, and shift's 10 ns cycle leaves about 9 ns more. The limiting paths are ``bist_request_reg`` into ``macro_done[24]_reg`` for a late ``cfg_clk`` (setup at SS) and ``access_write_data[4]_reg`` into ``config_write_data[100]_reg`` for an early one (hold at FF).
+
 The block balances its own registers against the slices' registers and clocks each slice pin early by the slice's insertion delay. The port budgets count from the mean clock arrival at the block's registers, which lies the insertion delay below after the block's clock pin. The chip's registers on paths to and from the block must be balanced against that arrival, in the same way.
 
 =================================================================== ======== ======== ======== ========
 Figure                                                              SS       TT       FF       Run
 =================================================================== ======== ======== ======== ========
-Slice ``core_clk`` latency at its pin, as stated in its timing view 277.7 ps 212.6 ps 174.9 ps signoff-2
-Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    420.9 ps 295.5 ps 226.5 ps signoff-2
-Top ``core_clk`` latency at its pin, as stated in its timing view   782.8 ps 625.4 ps 532.8 ps signoff-2
-Top ``core_clk`` mean insertion at the top's registers              798.6 ps 635.9 ps 540.0 ps signoff-2
-Top ``core_clk`` skew at the top's registers                        59.9 ps  57.4 ps  57.3 ps  signoff-2
-Top ``cfg_clk`` mean insertion                                      672.9 ps 500.0 ps 403.4 ps signoff-2
-Top ``cfg_clk`` skew                                                122.1 ps 60.0 ps  38.2 ps  signoff-2
-Top ``tck`` mean insertion                                          263.5 ps 188.3 ps 148.0 ps signoff-2
-Top ``tck`` skew                                                    36.1 ps  25.0 ps  18.9 ps  signoff-2
+Slice ``core_clk`` latency at its pin, as stated in its timing view 286.3 ps 220.5 ps 182.4 ps slice-14
+Slice ``core_clk`` mean insertion with a BUFx2 driver at the pin    428.8 ps 301.8 ps 232.3 ps slice-14
+Top ``core_clk`` latency at its pin, as stated in its timing view   780.4 ps 620.8 ps 527.2 ps top-15
+Top ``core_clk`` mean insertion at the top's registers              795.7 ps 630.9 ps 534.2 ps top-15
+Top ``core_clk`` skew at the top's registers                        88.0 ps  83.4 ps  79.8 ps  top-15
+Top ``cfg_clk`` mean insertion                                      662.7 ps 491.7 ps 396.2 ps top-15
+Top ``cfg_clk`` skew                                                109.1 ps 47.3 ps  20.1 ps  top-15
+Top ``tck`` mean insertion                                          265.0 ps 188.3 ps 148.0 ps top-15
+Top ``tck`` skew                                                    23.3 ps  22.0 ps  19.6 ps  top-15
 =================================================================== ======== ======== ======== ========
 
 The first row is the figure that the slice's view writer logs at each corner, with an ideal edge at the pin. The other rows come from ``scripts/clock_report.tcl`` on the routed netlist and parasitics of each run, with the mode ``func`` constraints, which drive every input from a BUFx2. The top's own view gives the mean latency of its registers with an ideal edge at its pin, as the slice's does.
@@ -147,7 +160,7 @@ The top's own logic draws about 12 mW (377.0 mW less eight slices at 45.6 mW). T
 =========================================== ==================================== =========
 Static IR drop at virus power               Measured                             Run
 =========================================== ==================================== =========
-Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            signoff-2
+Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            slice-14
 Top, share 2.0%, before the bump table      VDD 31.0%, VSS 5.4%, missed          top-8
 Top grid only, 2.5% at 1.25 times           VDD 11.4 mV, VSS 14.4 mV, met        top-8 database, new grid
 Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    signoff-2

@@ -246,13 +246,13 @@ Sizes and budgets
 ================ ================== ================ ============= ========= ======== ======================
 Level            Cells, estimate    Cells, synthesis Cells, routed Macros    IR share Signal layers
 ================ ================== ================ ============= ========= ======== ======================
-``quarry_slice`` 24,000             24,879           28,491        4 + 1     0.4%     M1 to M5, grid M6
-``quarry_mce``   15,000 of its own  21,874           33,512        8 slices  2.0%     up to M7, power M8, M9
+``quarry_slice`` 24,000             24,837           28,439        4 + 1     0.4%     M1 to M5, grid M6
+``quarry_mce``   15,000 of its own  21,862           33,679        8 slices  2.0%     up to M7, power M8, M9
 ================ ================== ================ ============= ========= ======== ======================
 
-The estimates are those of the requirements. The measured counts come from run signoff-2, the ``make signoff`` of the release, whose slice and top equal runs slice-13 and top-L, and the routed counts leave out taps, fill and decap. The top was planned at the 20,942 cells that its first synthesis gave, in place of its estimate of 15,000. The RTL changes after the freeze (select copies in the merge nodes, the two-entry output buffer at the drain and the registered done bits) bring it to 21,874. The routed standard cells cover 4,204.8 um2 in the slice and 5,088.4 um2 in the top.
+The estimates are those of the requirements. The measured counts come from runs slice-14 and top-15, built on the RTL of release 1.2, and the routed counts leave out taps, fill and decap. The top was planned at the 20,942 cells that its first synthesis gave, in place of its estimate of 15,000. The RTL changes after the freeze (select copies in the merge nodes, the two-entry output buffer at the drain and the registered done bits) bring it to 21,862. The routed standard cells cover 4,195.6 um2 in the slice and 5,100.5 um2 in the top.
 
-``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate, and it does not change throughput. Synthesis gave 22,234 cells at 16 entries and 24,879 at 24, so the slice has 24 entries. SLVT cells are at most 35% of each level.
+``DESCRIPTOR_ENTRIES`` (8 to 24) is set to bring the slice nearest its estimate, and it does not change throughput. Synthesis gave 22,234 cells at 16 entries and 24,837 at 24, so the slice has 24 entries. SLVT cells are at most 35% of each level.
 
 Sizes by unit
 ~~~~~~~~~~~~~
@@ -266,53 +266,53 @@ The tables are the output of ``scripts/unit_sizes.tcl``, which reads the synthes
    BLOCK=quarry_slice BUILD_DIR=<slice run> openroad -threads 1 -exit scripts/unit_sizes.tcl
    BLOCK=quarry_mce BUILD_DIR=<top run> SLICE_DIR=<slice run> openroad -threads 1 -exit scripts/unit_sizes.tcl
 
-The slice of run signoff-2, against its estimate of 24,000 cells:
+The slice of run slice-14, against its estimate of 24,000 cells:
 
 ====================================================================== ========= ========= ========= ========= =========
 Unit                                                                       Flops Synthesis Synthesis    Routed    Routed
                                                                                      cells       um2     cells       um2
 ====================================================================== ========= ========= ========= ========= =========
-``quarry_slice`` module                                                        3        24       2.5        20       2.4
-``u_bank0`` to ``u_bank3``, ``u_dirty_map``                                    2      1245     111.1      1091      99.7
-``u_bank_buffer``                                                           1156      3744     542.6      3519     611.6
-``u_bist``                                                                    77       887      96.1       838      98.4
-``u_coalescer``                                                              171       782     116.9       697     123.3
-``u_descriptors``                                                            759      5176     644.7      4031     615.2
-``u_registers``                                                              128       545      76.9       509      83.6
-``u_requester``                                                             1758      5296     810.0      4976     915.0
-``u_tracker``                                                                909      5893     770.8      5307     791.4
-``u_walker``                                                                 155      1244     150.8      1107     152.2
-clock tree                                                                               0       0.0       897     176.5
-hold buffers                                                                             0       0.0      3304     336.9
+``quarry_slice`` module                                                        3        23       2.6        20       2.6
+``u_bank0`` to ``u_bank3``, ``u_dirty_map``                                    2      1255     112.0      1091      99.7
+``u_bank_buffer``                                                           1156      3737     542.2      3520     611.9
+``u_bist``                                                                    77       886      95.8       835      97.9
+``u_coalescer``                                                              171       784     116.9       699     123.4
+``u_descriptors``                                                            759      5219     646.1      4022     613.0
+``u_registers``                                                              128       541      76.5       499      82.6
+``u_requester``                                                             1758      5303     810.5      4978     915.2
+``u_tracker``                                                                909      5831     766.8      5231     787.6
+``u_walker``                                                                 155      1215     149.0      1104     152.1
+clock tree                                                                               0       0.0       895     176.5
+hold buffers                                                                             0       0.0      3436     350.5
 port buffers                                                                             0       0.0       564      41.3
-repair buffers                                                                           0       0.0      1592     155.7
+repair buffers                                                                           0       0.0      1506     139.5
 tie cells at ports                                                                      43       1.9        39       1.7
-Total                                                                       5118     24879    3324.3     28491    4204.8
+Total                                                                       5118     24837    3320.2     28439    4195.6
 ====================================================================== ========= ========= ========= ========= =========
 
-The slice is 879 cells (3.7%) over its estimate. The requester, the tracker and the descriptor table hold 66% of its cells. The flow adds 6,357 cells, 3,304 of them hold buffers.
+The slice is 837 cells (3.5%) over its estimate. The requester, the tracker and the descriptor table hold 66% of its cells. The flow adds 6,401 cells, 3,436 of them hold buffers.
 
-The top of run signoff-2, against its estimate of 15,000 cells of its own:
+The top of run top-15, against its estimate of 15,000 cells of its own:
 
 ====================================================================== ========= ========= ========= ========= =========
 Unit                                                                       Flops Synthesis Synthesis    Routed    Routed
                                                                                      cells       um2     cells       um2
 ====================================================================== ========= ========= ========= ========= =========
 ``quarry_mce`` module                                                          5         8       1.7         7       2.0
-``u_axi_lite``                                                               127       785      99.4       732     105.5
-``u_config_bridge``                                                          368      1016     159.8       958     184.6
+``u_axi_lite``                                                               127       774      98.2       727     104.6
+``u_config_bridge``                                                          368      1015     159.4       956     184.3
 ``u_core_reset_synchronizer``, ``u_cfg_reset_synchronizer``                    4         6       1.3         6       1.3
-``u_drain_node0`` to ``u_drain_node6``                                      4224     14495    2109.1     13657    2358.6
-``u_drain_stage2``, ``u_drain_stage3``                                      1158      3613     509.1      3484     584.3
-``u_freeze``                                                                 411       994     169.4       938     195.7
-``u_tap``                                                                    262       899     132.9       855     129.7
-clock tree                                                                               0       0.0      1787     282.8
-hold buffers                                                                             0       0.0      4940     501.3
+``u_drain_node0`` to ``u_drain_node6``                                      4224     14495    2109.0     13657    2358.2
+``u_drain_stage2``, ``u_drain_stage3``                                      1158      3614     509.2      3484     584.3
+``u_freeze``                                                                 411       992     169.2       938     195.6
+``u_tap``                                                                    262       900     132.9       856     129.7
+clock tree                                                                               0       0.0      1691     275.5
+hold buffers                                                                             0       0.0      5333     538.9
 port buffers                                                                             0       0.0      1826     134.0
 lock-up latches                                                                          0       0.0         1       0.2
-repair buffers                                                                           0       0.0      4271     606.3
+repair buffers                                                                           0       0.0      4147     589.7
 tie cells at ports                                                                      58       2.5        50       2.2
-Total                                                                       6559     21874    3185.1     33512    5088.4
+Total                                                                       6559     21862    3183.4     33679    5100.5
 ====================================================================== ========= ========= ========= ========= =========
 
-The top is 6,874 cells (45.8%) over its estimate, and the difference lies in the drain tree. The seven merge nodes and two spine stages have 18,108 cells and 5,382 flops, more than the whole estimate. Each of these nine stages holds the 290-bit beat (256 data bits, 32 header bits, first and last) in an output register and in a skid register, about 580 flops, with a select in front of each register (Top structure). The register copies that drive the selects and the read pointer of the drain port add 138 flops to the nodes over the first synthesis. The control units (``u_config_bridge``, ``u_freeze``, ``u_tap`` and ``u_axi_lite``) have 3,694 cells, and the ties, synchronizers and reset registers 72. After routing the flow has added 12,825 cells, 4,940 of them hold buffers.
+The top is 6,862 cells (45.7%) over its estimate, and the difference lies in the drain tree. The seven merge nodes and two spine stages have 18,109 cells and 5,382 flops, more than the whole estimate. Each of these nine stages holds the 290-bit beat (256 data bits, 32 header bits, first and last) in an output register and in a skid register, about 580 flops, with a select in front of each register (Top structure). The register copies that drive the selects and the read pointer of the drain port add 138 flops to the nodes over the first synthesis. The control units (``u_config_bridge``, ``u_freeze``, ``u_tap`` and ``u_axi_lite``) have 3,681 cells, and the ties, synchronizers and reset registers 72. After routing the flow has added 12,998 cells, 5,333 of them hold buffers.

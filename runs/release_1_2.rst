@@ -150,3 +150,34 @@ The stage now estimates from placement there (commit 69ee52c), and global routin
    stage: global route overflow 0
    stage 06_groute: SS setup 8.8 hold 21.8 ps, FF setup 191.1 hold -1.4 ps, core_clk ss latency 813.8 skew 53.0 ps,
                     cfg_clk ss latency 727.0 skew 106.0 ps, utilization 0.111, 44421 cells
+
+Detailed routing ended with no violation. The ECO took the cluster ready and notify pins of the slices to their hold target with its chains (61 cells), mended 110 nets over the slew limit, added 70 delay cells where repair left hold misses, and routed every signal net again with no violation. Every chain met its target, and neither repair stopped. The final stage swapped no cell for setup and one chain cell for hold:
+
+.. code-block:: text
+
+   stage: routed: SS setup 10.2 hold 24.2 ps, FF hold -13.1 ps
+   stage: hold: 61 cells ahead of the slices' ready and notify pins
+   stage: 110 nets over the slew limit: 50 drivers resized, 80 buffers added
+   stage: hold: 70 delay cells ahead of endpoints that repair left
+   stage 06_eco: SS setup 36.4 hold 24.7 ps, FF setup 193.0 hold 3.6 ps, core_clk ss latency 795.7 skew 88.0 ps,
+                 cfg_clk ss latency 662.7 skew 109.1 ps, utilization 0.112, 44881 cells
+   stage: eco: 460 cells added, 2754 nets rerouted, 44.2 min
+   stage: 0 cells on paths that miss setup take a faster flavour, SS setup now 36.4 ps
+   stage: u_slice6/cluster_notify_page[9]: hold 20.0 ps at FF, now 21.3 ps, setup 186.0 ps at SS
+   stage 06_final: SS setup 36.4 hold 24.7 ps, FF setup 193.0 hold 3.6 ps
+   stage: quarry_mce.lib written, core_clk latency 780.4 ps at SS
+
+Against top-L (release 1.0, final stage +22.2 ps and +3.9 ps) the top's own setup is 14.2 ps better and its hold at FF 0.3 ps worse, in the flow's timing. The skew of ``core_clk`` at the top's own registers rose from 59.9 to 88.0 ps at SS (``make clock-report``), within the port spread, which stays under 50 ps at every port register (widest 18.1 ps).
+
+Tolerated skew between the clock pins
+-------------------------------------
+
+``make clock-skew`` on top-15 times the register-to-register paths between ``core_clk`` and ``cfg_clk`` with the sign-off SDCs of each mode, one corner a session. Its first form took every path between the two clocks, ports included, and multiplied a slack already in ps by the time unit, so it printed figures of 10^15 ps. It now takes registers alone and the slack as read. The func and mbist figures are equal, and shift differs only in setup:
+
+.. code-block:: text
+
+   func SS cfg_clk to core_clk setup +67.4 ps, from bist_request_reg/QN to macro_done[24]_reg/D
+   func FF cfg_clk to core_clk hold +3.8 ps, from access_write_data[4]_reg/QN to config_write_data[100]_reg/D
+   quarry_mce tolerates cfg_clk up to 67.4 ps late and 3.8 ps early at its pin
+
+The integration notes (Clocks) give the table by corner. A ``cfg_clk`` that arrives early by more than 3.8 ps at FF breaks hold on the bridge's write data into the configuration bus, so the window is narrow on that side.

@@ -36,15 +36,16 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# worst slack of the paths launched by one clock and captured by the other, in ps
-set scale [sta::time_sta_ui 1.0]
+# Worst slack, in ps, of the paths from a register of one clock to a register of the other. Ports are left
+# out, since their budgets count from the mean arrival of their own clock at its registers.
 proc worst {from to delay} {
-  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+  set paths [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
+    -path_delay $delay -group_path_count 1]
   if {[llength $paths] == 0} {
-    fail "no $delay path from $from to $to"
+    fail "no $delay path from a $from register to a $to register"
   }
   set path [lindex $paths 0]
-  return [list [expr {[get_property $path slack] * $::scale}] [get_full_name [get_property $path startpoint]] \
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
 }
 

@@ -4,39 +4,42 @@ Quarry-MCE is the memory-content capture engine of the emulator compute chip. It
 
 ![routed slice](runs/pictures/quarry_slice_routed.png)
 
-The routed slice of release 1.0 (run signoff-2, the same layout as runs slice-12 and slice-13) on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
+The routed slice of run slice-14, on the RTL of release 1.2, on its 140 x 106.92 um outline: banks 0 to 3 from west to east, column A between banks 0 and 1, column B between banks 2 and 3 with the dirty map at its north end, cluster pins on the north edge.
 
 ## State
 
-Release 1.0 is commit aa7b9b3. Its figures come from run signoff-2, one `make signoff` in a clean clone of that commit beside the locked limits, with an empty build folder (`runs/make_signoff.rst`). The run needed two invocations in the one clone, because a session of this machine ends after eight hours. The first built both levels from their RTL to GDS and views and began the checks. The second found every stage up to date by its content stamp and ran both levels' sign-off commands and every project check.
+Release 1.0 is commit aa7b9b3, signed off at the slice and open at the top by run signoff-2, one `make signoff` in a clean clone of that commit beside the locked limits, with an empty build folder (`runs/make_signoff.rst`).
 
-- `quarry_slice` is signed off. `signoff run --release` gives SIGNOFF PASS with the locked limits compared (29 checks).
-- `quarry_mce` is **not signed off**. Its command gives SIGNOFF OPEN, because static IR drop fails and stands in `signoff/pending` as a `tool:` row (see Open). Every other check of the top passes.
-- Every project check passes, and each bad twin fails as it must: scan shift through every chain, four-state, flat timing across both levels, utilization and floorplan on the routed slice, SLVT share, SRAM power floors, the grid-only IR split, the bump table and the clock report.
+Release 1.2 is in progress on main. It mends three faults at the registers and status ports (see RTL changes after the freeze), and both levels were built again from that RTL in runs slice-14 and top-15 (`runs/release_1_2.rst`). No `make signoff` has run on them yet, so release 1.2 is not named.
 
-Both levels equal runs slice-13 and top-L byte for byte (routed and ECO databases, GDS, Liberty, LEF and netlists), so the records of those runs describe the release's layouts. The table gives signoff-2's figures unless a row names another run. A clean clone of commit aa7b9b3 passed `.ci/run` with an empty HOME (9 of 9 steps), and so did one of commit 5b90dfa (11 of 11, the notify latency bench and its bad twin added). The commits after the release add the notify latency bench and the IR map target to the Makefile, CI and `make signoff`, and mend documents and report scripts. They leave the RTL, constraints, flow stages and sign-off configurations as they are.
+- `quarry_slice` (slice-14) gives SIGNOFF PASS in `signoff run --record`, with every check run, the locked limits compared and the figures written to `runs/signoff.csv` (28 checks). The release bars come with `make signoff`.
+- `quarry_mce` (top-15) is **not signed off**. Its command has run only in part on top-15 (see the table). In signoff-2 it gave SIGNOFF OPEN on the static IR drop `tool:` row alone, and that row has not been tried again on top-15.
+- On top-15, `make flat-timing` and `make clock-skew` ran and pass (see the table and the integration notes, Clocks). The other project checks last ran in signoff-2, on the RTL of release 1.0.
+- The global route stage changed after slice-14 was built, for the top alone, so the next `make` builds the slice again from global route (`runs/release_1_2.rst`).
+
+A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=3`). The table gives the figures of slice-14 and top-15 where a row names them, and those of signoff-2 (release 1.0) elsewhere.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | signoff-2, bench `+test=virus` |
+| Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | slice-14 sign-off, bench `+test=virus` |
 | Drain page time, every slice busy | at most 16 cycles | 16.00, also with `drain_ready` toggling before | signoff-2, bench `+test=virus` and `+test=drain_toggle` |
 | Notify to dirty bit seen by the walker | at most 5 cycles | 3 cycles from the notify's edge to the walker's map data; a notify up to 6 cycles after `freeze_acknowledge` is still recopied | `make notify-latency` at commit a639ae7 (RTL of aa7b9b3); signoff-2, bench `+test=notify_stream` |
 | Back-to-back updates to one map word | forwarded in one cycle | the second of two notifies on consecutive edges in the walker's data 3 cycles after its edge, as fast as one notify; a pair 5 and 6 cycles after `freeze_acknowledge` both recopied | `make notify-latency` at commit a639ae7; signoff-2, bench `+test=notify_stream` |
 | BIST done and fail per macro, AXI4-Lite and TAP | all 40 macros | fail on exactly the two faulted macros, done on all 40, on the RTL and on the synthesized and final netlists of both levels | signoff-2, bench and gate-level simulation `+test=bist_fail` |
-| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,879 | signoff-2 |
-| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,874 | signoff-2 |
-| Slice outline | at most 15,000 um2 | 14,971 um2 (140.02 x 106.92 um) | signoff-2, goals |
-| Slice utilization | 56% | 55.8% on the routed slice (48.6% placed, before the tree and repairs) | signoff-2, `make check-floorplan-routed` |
-| Setup and hold, every mode, slice | not negative | +12.6 ps / +7.6 ps | signoff-2, slack |
-| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | signoff-2, slack |
-| Port registers within 50 ps of the mean clock, slice | every corner | all 1,454 within, widest 16.5 ps (FF) | signoff-2, clocks |
-| Clock-pin slew at TT, slice | at most 60 ps | 37.7 ps | signoff-2, clocks |
-| Slew, slice | at most 320 ps | worst 316.4 ps | signoff-2, electrical |
-| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate) | signoff-2, ir |
-| Virus power, slice | | 45.6 mW (estimate) | signoff-2, power |
-| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass | signoff-2 |
-| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | signoff-2 |
-| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | signoff-2 |
+| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,837 | slice-14 |
+| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,862 | top-15 |
+| Slice outline | at most 15,000 um2 | 14,971 um2 (140.02 x 106.92 um) | slice-14, goals |
+| Slice utilization | 56% | 55.7% on the routed slice (48.5% placed, before the tree and repairs) | slice-14, `make check-floorplan-routed` |
+| Setup and hold, every mode, slice | not negative | +16.8 ps / +6.5 ps | slice-14, slack |
+| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | slice-14, slack |
+| Port registers within 50 ps of the mean clock, slice | every corner | all 1,454 within, widest 14.0 ps (FF) | slice-14, clocks |
+| Clock-pin slew at TT, slice | at most 60 ps | 35.1 ps | slice-14, clocks |
+| Slew, slice | at most 320 ps | worst 304.2 ps | slice-14, electrical |
+| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate) | slice-14, ir |
+| Virus power, slice | | 45.3 mW (estimate) | slice-14, power |
+| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass (DRC on 36 of the 165 windows that the command draws) | slice-14 |
+| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-14 |
+| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only lock,design,bench,coverage,mutants` at commit 64689cb |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-2, goals |
 | Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-2, slack |
 | Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-2, slack |
