@@ -1,7 +1,7 @@
 Function checks: bench, coverage and mutants
 ============================================
 
-The testbench ``quarry_mce_tb`` has twelve runs and takes about 21 s on the RTL at both levels, the slice being tested where it stands as ``dut.u_slice0`` to ``dut.u_slice7``. The slice's figures come from its sign-off on run slice-13 (commit 3e065cb's bench, ``runs/slice_rebuild.rst``), and the top's from ``signoff run --only design,bench,coverage,mutants`` at commit 1823473, the bench that catches survivor 109 below.
+The testbench ``quarry_mce_tb`` has twelve runs and takes about 16 s on the RTL at both levels, the slice being tested where it stands as ``dut.u_slice0`` to ``dut.u_slice7``. The figures below come from ``signoff run --only lock,design,bench,coverage,mutants`` at commit 64689cb, on the RTL of release 1.2, whose ``axi`` and ``live`` runs also hold the scenarios of its three faults (``runs/release_1_2.rst``). The slice's sign-off on slice-14 gave the same.
 
 ======== ======================= ======================= ================ ================
 Level    Mutants, all            Mutants, control        Lines            Branches

@@ -42,10 +42,12 @@ A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 st
 | Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only lock,design,bench,coverage,mutants` at commit 64689cb |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-2, goals |
 | Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-2, slack |
+| Setup and hold of the top's own paths, flow timing | not negative | +36.4 ps at SS / +3.6 ps at FF (final stage, slices by their views) | top-15 |
+| Skew between the `core_clk` and `cfg_clk` pins that the top tolerates | stated | `cfg_clk` up to 67.4 ps late and 3.8 ps early | top-15, `make clock-skew` |
 | Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-2, slack |
 | Port registers within 50 ps of the mean clock, top | every corner | all 606 `core_clk`, 112 `cfg_clk` and 9 `tck` port registers within, widest 14.7 ps (`core_clk` at SS) and 27.4 ps (`cfg_clk` at SS) | signoff-2, clocks |
 | Slew, top | at most 320 ps | worst 312.2 ps | signoff-2, electrical |
-| Flat timing, both levels, func, shift and mbist | not negative | setup +3.3 ps at SS, hold +3.5 ps at FF and +15.3 ps at SS | signoff-2, `make flat-timing` |
+| Flat timing, both levels, func, shift and mbist | not negative | setup +11.6 ps at SS, hold +3.2 ps at FF and +7.7 ps at SS | slice-14 and top-15, `make flat-timing` |
 | DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of the 1,782 windows that the command draws) | signoff-2 |
 | Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the points where sign-off draws each slice's current (estimate), open as a `tool:` row | signoff-2, ir |
 | Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.30 mV | signoff-2, `make ir-split` |
@@ -75,15 +77,17 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 
 ## Open
 
-- Top sign-off. The top is SIGNOFF OPEN, not PASS, and is not signed off. In signoff-2 every check of the top passes but static IR drop.
-- Top IR drop, a `tool:` row, tried again in signoff-2 with signoff 1.6d and the same figures as top-12, top-14 and top-L. Sign-off draws each slice's 45.6 mW into the top's grid at one point in the slice's middle column and reads VDD 4.14% and VSS 4.10% there, against 2.0%. The top's own cells read at most VDD 2.44% and VSS 3.05%, in the south edge band below those points. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about the points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`).
-- Flat timing is met by small margins (+3.3 ps of setup at the ready port of slice 7, +3.5 ps of hold at the notify pages of slice 2), after five attempts had missed (`runs/top_clock_context.rst`, `runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`). The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database, and the routed chains gave 2 to 6 ps less hold than that table, which the final stage's trim made up (`runs/top_seventh_pass.rst`). Signoff-2 rebuilt the top with these scripts to the same database, but any change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine. Top-13's route, on which the release stands, did not meet it.
-- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. The release's chains do not use it, but a change there reruns every stage of the top, so it waits for the next full rebuild.
-- The floorplan check in CI reads the placed slice, where utilization is 48.6%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.8% against 56% +/- 3%.
-- The whole `make signoff` takes about 7 h at 12 threads a stage (5 h 7 min of layouts, then 1 h 52 min of the top's command beside the project checks). A session of this machine ends after eight hours, so signoff-2 ran in two invocations in one clone, and the second rebuilt nothing.
-- `make notify-latency` was added after the release commit, so signoff-2 did not run it. It runs on the release's RTL, which has not changed since.
+- Release 1.2 needs one `make signoff` on its RTL. Slice-14 and top-15 are built, slice-14 passes sign-off in a record run, and top-15 has passed flat timing, the clock skew report and the flow's own timing. The top's sign-off command, the release bars at the slice and the other project checks (scan shift, four-state, SLVT share, SRAM floors, grid-only IR split, hand-off set) have not run on them. Since the global route stage changed after slice-14 (`runs/release_1_2.rst`), that `make signoff` builds the slice again from global route, and the top again only if the slice's views change.
+- Top sign-off. The top is not signed off. In signoff-2 (release 1.0) every check of the top passed but static IR drop, and its command gave SIGNOFF OPEN.
+- Top IR drop, a `tool:` row, last tried in signoff-2 with signoff 1.6d, with the same figures as top-12, top-14 and top-L. Sign-off draws each slice's 45.6 mW into the top's grid at one point in the slice's middle column and reads VDD 4.14% and VSS 4.10% there, against 2.0%. The top's own cells read at most VDD 2.44% and VSS 3.05%, in the south edge band below those points. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about the points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`). It has not been tried on top-15.
+- Flat timing on slice-14 and top-15 holds +3.2 ps of hold at FF, at the notify pages of slice 2, and +11.6 ps of setup at SS. The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database (`runs/top_seventh_pass.rst`), and on top-15 every chain met its target. A change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine. Neither top-13 nor top-15 met it.
+- The top tolerates `cfg_clk` only 3.8 ps earlier than `core_clk` at its pins (hold at FF from the bridge's write data into the configuration bus), against 67.4 ps later (integration notes, Clocks).
+- `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. Top-15's chains do not use it, and it was left as it is in the rebuild of release 1.2, which changed nothing but the three faults and the flow's stops.
+- The floorplan check in CI reads the placed slice, where utilization is 48.5%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.7% against 56% +/- 3%, with no pending key.
+- The ECO's `repair_timing` can stop on GRT-0703 at both levels. The stage keeps what the repair did, and the final stage removes any cell that the stopped move left unconnected and swaps flavours on paths that still miss setup (slice-14). A stopped repair leaves its other endpoints to those rules.
+- The whole `make signoff` took about 7 h at 12 threads a stage in signoff-2 (5 h 7 min of layouts, then 1 h 52 min of the top's command beside the project checks). A session of this machine ends after eight hours, and a new machine starts with an empty build folder.
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
-- A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it.
+- A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it. Top-15's global route stage met EST-0104 in `repair_design` after its routed clock balance, and now estimates from placement before it reads the SDC again.
 
 ## Layout of the repository
 
