@@ -181,3 +181,27 @@ Tolerated skew between the clock pins
    quarry_mce tolerates cfg_clk up to 67.4 ps late and 3.8 ps early at its pin
 
 The integration notes (Clocks) give the table by corner. A ``cfg_clk`` that arrives early by more than 3.8 ps at FF breaks hold on the bridge's write data into the configuration bus, so the window is narrow on that side.
+
+Checks on slice-14 and top-15
+-----------------------------
+
+The project's own checks that need no sign-off report ran on the two layouts, each beside its bad twin:
+
+=============================== ============================================================= ======================================
+Check                           slice-14 and top-15                                           Bad twin
+=============================== ============================================================= ======================================
+``make flat-timing``            setup +11.6 ps at SS, hold +3.2 ps at FF and +7.7 ps at SS,   fails without the slice's parasitics
+                                func, shift and mbist (signoff-2: +3.3 and +3.5 ps)           (-67.2 ps of hold)
+``make scan-sim``               4 slice and 8 top chains shift with no mismatch               fails on swapped chains
+``make four-state``             no control output unknown after any reset                     fails on an unreset ``drain_valid``
+``make slvt-share``             9.1% of the slice's cells, 1.3% of the top's                  fails on a slice swapped to SLVT
+``make ir-split``               VDD 7.88 mV, VSS 13.70 mV at 1.25 times, against 15.75 mV     fails at four times the slice power
+``make clock-report``           every port register within 50 ps of its clock's mean          (a report)
+``make clock-skew``             67.4 ps late, 3.8 ps early                                    fails with no routed top (a report)
+=============================== ============================================================= ======================================
+
+Flat timing gains 8.3 ps of setup over signoff-2 and loses 0.3 ps of hold. Its worst hold is at slice 2's notify pages, as before, and its worst setup moved from the ready port of slice 7 to ``u_slice4/u_registers.clears_skipped[0]_reg``.
+
+``signoff run signoff/quarry_mce.toml --only slack,clocks,electrical,corners,parasitics,structure -j 6`` on top-15 passed structure, parasitics, electrical, slack and corners: setup +36.5 ps at SS and hold +10.0 ps at FF (the worst slack of each mode's reports, func, shift and mbist alike), against +21.5 and +3.9 ps in signoff-2.
+
+Not run on these layouts: the top's whole sign-off command (so its IR drop, DRC, LVS, gate-level simulation, equivalence and crossings), the slice's release bars, ``make sram-power`` (which reads the sign-off power reports), the hand-off set and ``make signoff`` itself.

@@ -14,7 +14,7 @@ Release 1.2 is in progress on main. It mends three faults at the registers and s
 
 - `quarry_slice` (slice-14) gives SIGNOFF PASS in `signoff run --record`, with every check run, the locked limits compared and the figures written to `runs/signoff.csv` (28 checks). The release bars come with `make signoff`.
 - `quarry_mce` (top-15) is **not signed off**. Its command has run only in part on top-15 (see the table). In signoff-2 it gave SIGNOFF OPEN on the static IR drop `tool:` row alone, and that row has not been tried again on top-15.
-- On top-15, `make flat-timing` and `make clock-skew` ran and pass (see the table and the integration notes, Clocks). The other project checks last ran in signoff-2, on the RTL of release 1.0.
+- On slice-14 and top-15, flat timing, scan shift, four-state, SLVT share, the grid-only IR split, the clock report and the clock skew report ran and pass, each bad twin failing as it must. The top's command passed structure, parasitics, electrical, slack and corners in a partial run. `make sram-power` and the hand-off set last ran in signoff-2, on the RTL of release 1.0.
 - The global route stage changed after slice-14 was built, for the top alone, so the next `make` builds the slice again from global route (`runs/release_1_2.rst`).
 
 A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=3`). The table gives the figures of slice-14 and top-15 where a row names them, and those of signoff-2 (release 1.0) elsewhere.
@@ -42,7 +42,7 @@ A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 st
 | Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only lock,design,bench,coverage,mutants` at commit 64689cb |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-2, goals |
 | Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-2, slack |
-| Setup and hold of the top's own paths, flow timing | not negative | +36.4 ps at SS / +3.6 ps at FF (final stage, slices by their views) | top-15 |
+| Setup and hold, every mode, top, on the RTL of release 1.2 | not negative | +36.5 ps / +10.0 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-15, `signoff run --only slack,...` |
 | Skew between the `core_clk` and `cfg_clk` pins that the top tolerates | stated | `cfg_clk` up to 67.4 ps late and 3.8 ps early | top-15, `make clock-skew` |
 | Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-2, slack |
 | Port registers within 50 ps of the mean clock, top | every corner | all 606 `core_clk`, 112 `cfg_clk` and 9 `tck` port registers within, widest 14.7 ps (`core_clk` at SS) and 27.4 ps (`cfg_clk` at SS) | signoff-2, clocks |
@@ -50,12 +50,12 @@ A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 st
 | Flat timing, both levels, func, shift and mbist | not negative | setup +11.6 ps at SS, hold +3.2 ps at FF and +7.7 ps at SS | slice-14 and top-15, `make flat-timing` |
 | DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of the 1,782 windows that the command draws) | signoff-2 |
 | Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the points where sign-off draws each slice's current (estimate), open as a `tool:` row | signoff-2, ir |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.97 mV, VSS 13.30 mV | signoff-2, `make ir-split` |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.88 mV, VSS 13.70 mV | slice-14 and top-15, `make ir-split` |
 | Virus power, die | | 377.0 mW (estimate) | signoff-2, power |
-| SLVT share, slice / top | at most 35% | 10.4% / 1.4% | signoff-2, `make slvt-share` |
+| SLVT share, slice / top | at most 35% | 9.1% / 1.3% | slice-14 and top-15, `make slvt-share` |
 | SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above (banks 6.84 to 6.85 mW, map 7.01 mW) | signoff-2, `make sram-power` |
-| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | signoff-2, `make scan-sim` |
-| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | signoff-2, `make four-state` |
+| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | slice-14 and top-15, `make scan-sim` |
+| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | slice-14 and top-15, `make four-state` |
 | Per-rail IR maps | before and after | before the grid fixes `runs/pictures/ir_signoff_slice_*.png` (slice-6) and `ir_signoff_top_*.png` (top-8); after them `ir_final_slice_*.png` and `ir_final_top_*.png` (signoff-2) | `make ir-maps` on signoff-2's sign-off |
 
 ## RTL changes after the freeze
