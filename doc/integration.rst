@@ -280,4 +280,4 @@ Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices
                                               current at one point
 ============================================= ======================================================================= ========
 
-Timed by the slice's views, the top meets setup (+36.5 ps) and hold (+10.0 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (run top-15, the sign-off command's timing checks alone). Flat, with the slices' routed netlists and parasitics, it meets setup (+11.6 ps) and hold (+3.2 ps) in func, shift and mbist at SS and FF (``make flat-timing`` on slice-14 and top-15). The smallest hold margins lie at the notify ports of slice 2, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to the cluster ports should be read flat.
+Timed by the slice's views, the top meets setup (+36.5 ps) and hold (+3.6 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (run top-15, the sign-off command's timing checks alone). Flat, with the slices' routed netlists and parasitics, it meets setup (+11.6 ps) and hold (+3.2 ps) in func, shift and mbist at SS and FF (``make flat-timing`` on slice-14 and top-15). The smallest hold margins lie at the notify ports of slice 2, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to the cluster ports should be read flat.

@@ -202,6 +202,6 @@ Check                           slice-14 and top-15                             
 
 Flat timing gains 8.3 ps of setup over signoff-2 and loses 0.3 ps of hold. Its worst hold is at slice 2's notify pages, as before, and its worst setup moved from the ready port of slice 7 to ``u_slice4/u_registers.clears_skipped[0]_reg``.
 
-``signoff run signoff/quarry_mce.toml --only slack,clocks,electrical,corners,parasitics,structure -j 6`` on top-15 passed structure, parasitics, electrical, slack and corners: setup +36.5 ps at SS and hold +10.0 ps at FF (the worst slack of each mode's reports, func, shift and mbist alike), against +21.5 and +3.9 ps in signoff-2.
+``signoff run signoff/quarry_mce.toml --only slack,clocks,electrical,corners,parasitics,structure -j 6`` on top-15 (49 min) passed all six: setup +36.5 ps and hold +3.6 ps in every mode and corner (signoff-2: +21.5 and +3.9 ps), worst slew 319.8 ps at SS against 320 ps, every port register within 50 ps of its clock's mean (widest 18.1 ps, ``core_clk`` at SS), clock slew at TT 36.5 ps.
 
 Not run on these layouts: the top's whole sign-off command (so its IR drop, DRC, LVS, gate-level simulation, equivalence and crossings), the slice's release bars, ``make sram-power`` (which reads the sign-off power reports), the hand-off set and ``make signoff`` itself.

@@ -42,7 +42,7 @@ A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 st
 | Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only lock,design,bench,coverage,mutants` at commit 64689cb |
 | Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-2, goals |
 | Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-2, slack |
-| Setup and hold, every mode, top, on the RTL of release 1.2 | not negative | +36.5 ps / +10.0 ps (func, shift and mbist at SS, TT and FF, slices by their views) | top-15, `signoff run --only slack,...` |
+| Setup and hold, every mode, top, on the RTL of release 1.2 | not negative | +36.5 ps / +3.6 ps (func, shift and mbist at SS, TT and FF, slices by their views); slew worst 319.8 ps against 320; every port register within 50 ps, widest 18.1 ps | top-15, `signoff run --only slack,clocks,electrical,...` |
 | Skew between the `core_clk` and `cfg_clk` pins that the top tolerates | stated | `cfg_clk` up to 67.4 ps late and 3.8 ps early | top-15, `make clock-skew` |
 | Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-2, slack |
 | Port registers within 50 ps of the mean clock, top | every corner | all 606 `core_clk`, 112 `cfg_clk` and 9 `tck` port registers within, widest 14.7 ps (`core_clk` at SS) and 27.4 ps (`cfg_clk` at SS) | signoff-2, clocks |
