@@ -128,3 +128,8 @@ slice-14,quarry_slice,final with the setup flavour swap (14 cells) and hold5160 
 slice-14,quarry_slice,signoff run --record: SIGNOFF PASS,16.8,,6.5,,0,4195.6,,,,release_1_2.rst
 top-15,quarry_mce,global route stopped on EST-0104 after three routed balance passes,,,,0,,,,,,release_1_2.rst
 top-15,quarry_mce,global route with the placement estimate before the SDC (69ee52c),8.8,,-1.4,0,,,0.111,44421,,release_1_2.rst
+top-15,quarry_mce,detailed route,10.2,,-13.1,,0,,,,,release_1_2.rst
+top-15,quarry_mce,eco (every signal net in one detailed route; 44.2 min),36.4,,3.6,0,0,,0.112,44881,,release_1_2.rst
+top-15,quarry_mce,final (no setup swap; one chain cell slower),36.4,,3.6,,0,,,,0.013,release_1_2.rst
+top-15,quarry_mce,"signoff run --only slack,clocks,electrical,corners,parasitics,structure: 6 of 6 pass",36.5,,3.6,,,5100.5,,33679,,release_1_2.rst
+top-15,quarry_mce,flat timing with slice-14 (func and shift and mbist at SS and FF),11.6,,3.2,,,,,,,release_1_2.rst

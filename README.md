@@ -14,7 +14,7 @@ Release 1.2 is in progress on main. It mends three faults at the registers and s
 
 - `quarry_slice` (slice-14) gives SIGNOFF PASS in `signoff run --record`, with every check run, the locked limits compared and the figures written to `runs/signoff.csv` (28 checks). The release bars come with `make signoff`.
 - `quarry_mce` (top-15) is **not signed off**. Its command has run only in part on top-15 (see the table). In signoff-2 it gave SIGNOFF OPEN on the static IR drop `tool:` row alone, and that row has not been tried again on top-15.
-- On slice-14 and top-15, flat timing, scan shift, four-state, SLVT share, the grid-only IR split, the clock report and the clock skew report ran and pass, each bad twin failing as it must. The top's command passed structure, parasitics, electrical, slack and corners in a partial run. `make sram-power` and the hand-off set last ran in signoff-2, on the RTL of release 1.0.
+- On slice-14 and top-15, flat timing, scan shift, four-state, SLVT share, the grid-only IR split, the clock report and the clock skew report ran and pass, each bad twin failing as it must. The top's command passed structure, parasitics, electrical, slack, corners and clocks in a partial run. `make sram-power` and the hand-off set last ran in signoff-2, on the RTL of release 1.0.
 - The global route stage changed after slice-14 was built, for the top alone, so the next `make` builds the slice again from global route (`runs/release_1_2.rst`).
 
 A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=3`). The commits after it change the global route stage and the clock skew report, neither of which CI runs, and documents and run records. The table gives the figures of slice-14 and top-15 where a row names them, and those of signoff-2 (release 1.0) elsewhere.
