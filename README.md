@@ -10,7 +10,7 @@ The routed slice of run slice-14, on the RTL of release 1.2, on its 140 x 106.92
 
 Release 1.0 is commit aa7b9b3, signed off at the slice and open at the top by run signoff-2, one `make signoff` in a clean clone of that commit beside the locked limits, with an empty build folder (`runs/make_signoff.rst`).
 
-Release 1.2 is in progress on main. It mends three faults at the registers and status ports (see RTL changes after the freeze), and both levels were built again from that RTL in runs slice-14 and top-15 (`runs/release_1_2.rst`). No `make signoff` has run on them yet, so release 1.2 is not named.
+Release 1.2 is in progress on main. It mends three faults at the registers and status ports (see RTL changes after the freeze), and both levels were built again from that RTL in runs slice-14 and top-15 (`runs/release_1_2.rst`). Slice-14 was built at commit 64689cb, with its ECO and final stage run again at 19ffd03 and b840fe3, and top-15 at commit 69ee52c on slice-14's views. No `make signoff` has run on them yet, so release 1.2 is not named.
 
 - `quarry_slice` (slice-14) gives SIGNOFF PASS in `signoff run --record`, with every check run, the locked limits compared and the figures written to `runs/signoff.csv` (28 checks). The release bars come with `make signoff`.
 - `quarry_mce` (top-15) is **not signed off**. Its command has run only in part on top-15 (see the table). In signoff-2 it gave SIGNOFF OPEN on the static IR drop `tool:` row alone, and that row has not been tried again on top-15.
