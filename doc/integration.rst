@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``quarry_mce`` is a hardened block of 650.052 x 266.76 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 106.92 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Its figures come from run signoff-2, the ``make signoff`` of release 1.0 at commit aa7b9b3, unless a table names another run. That run rebuilt both levels to the same layouts as runs slice-13 and top-L.
+``quarry_mce`` is a hardened block of 650.052 x 266.76 um in ASAP7. It holds eight ``quarry_slice`` partitions of 140.022 x 106.92 um in two rows of four about a 34 um spine, the north slices placed R0 and the south slices mirrored about the x axis. It is built for a ``core_clk`` of 1.0 GHz at SS (0.63 V, 100 C). Its ports, registers and protocols are specified in the interface specification, and its structure and floorplan in the design plan (Top structure, Floorplan). Its figures come from run signoff-3, the ``make signoff`` of release 1.2 at commit 62102b9 on the layouts of runs slice-14 and top-15, unless a table names another run.
 
 The block is not signed off. The misses that concern the chip are listed at the end of this document.
 
@@ -49,7 +49,7 @@ FF               0.77 V     0 C           nominal
 
 The SRAM views exist at one corner only, and every timing view of the slice times its SRAMs with that one view.
 
-``make handoff`` wrote the whole set above in run signoff-2, each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
+``make handoff`` wrote the whole set above in run signoff-3, each level's 15 files in ``build/handoff/quarry_slice`` and ``build/handoff/quarry_mce``.
 
 Clocks
 ------
@@ -148,23 +148,23 @@ Power is averaged over the virus window of ``+test=virus`` at SS, 0.63 V. Each S
 =========================================== ==================================== =========
 Item                                        Virus power                          Run
 =========================================== ==================================== =========
-Bank ``u_bank0`` to ``u_bank3``, each       6.84 to 6.85 mW (2.84 from Liberty)  signoff-2
-Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          signoff-2
-One slice, SRAMs included                   45.6 mW                              signoff-2
-Eight slices                                364.6 mW                             signoff-2
-Whole block                                 377.0 mW                             signoff-2
+Bank ``u_bank0`` to ``u_bank3``, each       6.84 mW (2.84 from Liberty)          signoff-3
+Dirty map ``u_dirty_map``                   7.01 mW (5.51 from Liberty)          signoff-3
+One slice, SRAMs included                   45.3 mW                              signoff-3
+Eight slices                                362.4 mW                             signoff-3
+Whole block                                 374.8 mW                             signoff-3
 =========================================== ==================================== =========
 
-The top's own logic draws about 12 mW (377.0 mW less eight slices at 45.6 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
+The top's own logic draws about 12 mW (374.8 mW less eight slices at 45.3 mW). The SRAM lines come from ``make sram-power``, the others from the sign-off power check.
 
 =========================================== ==================================== =========
 Static IR drop at virus power               Measured                             Run
 =========================================== ==================================== =========
-Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            slice-14
+Slice, share 0.4%                           VDD 0.27%, VSS 0.27%, met            signoff-3
 Top, share 2.0%, before the bump table      VDD 31.0%, VSS 5.4%, missed          top-8
 Top grid only, 2.5% at 1.25 times           VDD 11.4 mV, VSS 14.4 mV, met        top-8 database, new grid
-Top, share 2.0%, slices at one column       VDD 4.14%, VSS 4.10%, open (tool)    signoff-2
-Top grid only, 2.5% at 1.25 times           VDD 7.97 mV, VSS 13.30 mV, met       signoff-2
+Top, share 2.0%, slices at one column       VDD 4.11%, VSS 4.08%, open (tool)    signoff-3
+Top grid only, 2.5% at 1.25 times           VDD 7.88 mV, VSS 13.70 mV, met       signoff-3
 =========================================== ==================================== =========
 
 ``make ir-maps`` draws the drop of each rail at virus power from the sign-off of each level, on the scale of the level's share (``runs/pictures/ir_final_slice_vdd.png`` and the three like it). In the top's maps the slices are grey, and the drop gathers about the point at which sign-off draws each slice's current.
@@ -177,12 +177,12 @@ Every flop except the synchronizers and the TAP is an ``SDFH`` scan flop on one 
 ============================ =========================================== ================================ =======
 Chains                       Flops per chain                             Clocks                           Run
 ============================ =========================================== ================================ =======
-4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     signoff-2
-32                           786                                         ``cfg_clk``, then ``core_clk``   signoff-2
-33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     signoff-2
+4 *s* to 4 *s* + 3           1,279, 1,280, 1,279, 1,280                  ``core_clk``                     signoff-3
+32                           786                                         ``cfg_clk``, then ``core_clk``   signoff-3
+33 to 39                     786, 787, 786, 786, 787, 786, 787           ``core_clk``                     signoff-3
 ============================ =========================================== ================================ =======
 
-The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases of signoff-2).
+The scan flop has only an inverting output. The data therefore inverts at every flop, and a chain of odd length returns its input inverted. Chain 32 passes from ``cfg_clk`` to ``core_clk`` through the block's one lock-up latch (``scan_lockup_0``, a ``DLLx3_ASAP7_75t_L`` clocked by ``cfg_clk``). The slices have none. Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins. The TAP is tested through its own port. A shift through every chain of both levels matched in simulation (``scripts/scan_shift_sim.sh --database`` on the final databases, in signoff-3).
 
 Memory BIST
 -----------
@@ -268,16 +268,16 @@ After every reset, with ``tck`` stopped too, no control output was unknown in fo
 Open misses
 -----------
 
-The following miss of signoff-2 bears on integration. It stands on the pending list of sign-off.
+The following miss of signoff-3 bears on integration. It stands on the pending list of sign-off.
 
 ============================================= ======================================================================= ========
 Check                                         Measured                                                                Run
 ============================================= ======================================================================= ========
-Static IR drop, top                           VDD 4.14%, VSS 4.10% at the slices' points, and VDD 2.44% and VSS       signoff-2
-                                              3.05% at the top's own cells in the edge band below them, against
-                                              2.0%; the grid-only split (VDD 7.97 mV, VSS 13.30 mV at 1.25 times,
+Static IR drop, top                           VDD 4.11%, VSS 4.08% at the slices' points, and VDD 2.42% and VSS       signoff-3
+                                              3.03% at the top's own cells in the edge band below them, against
+                                              2.0%; the grid-only split (VDD 7.88 mV, VSS 13.70 mV at 1.25 times,
                                               against 15.75 mV) stands in, since sign-off draws each slice's
                                               current at one point
 ============================================= ======================================================================= ========
 
-Timed by the slice's views, the top meets setup (+36.5 ps) and hold (+3.6 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (run top-15, the sign-off command's timing checks alone). Flat, with the slices' routed netlists and parasitics, it meets setup (+11.6 ps) and hold (+3.2 ps) in func, shift and mbist at SS and FF (``make flat-timing`` on slice-14 and top-15). The smallest hold margins lie at the notify ports of slice 2, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to the cluster ports should be read flat.
+Timed by the slice's views, the top meets setup (+36.5 ps) and hold (+3.6 ps) in every mode at SS, TT and FF, and slew and capacitance everywhere (run signoff-3). Flat, with the slices' routed netlists and parasitics, it meets setup (+11.6 ps) and hold (+3.2 ps) in func, shift and mbist at SS and FF (``make flat-timing`` in signoff-3). The smallest hold margins lie at the notify ports of slice 2, where the top's ECO placed delay chains ahead of the slice pins, so the chip's own paths to the cluster ports should be read flat.

@@ -151,3 +151,79 @@ Its figures equal top-L's: setup +21.5 ps at SS, hold +3.9 ps at FF, 377.0 mW of
 Signoff-2 is therefore the run of release 1.0 at commit aa7b9b3. The slice is signed off and the top is not, on its IR row alone. Run in one invocation, ``make signoff`` would take about 7 h at 12 threads a stage: 5 h 7 min of layouts, then the top's command (1 h 52 min) beside the project checks (1 h 33 min in a row).
 
 Not run in signoff-2: ``make notify-latency`` and ``make ir-maps``, which came after the release commit. Both ran on the release's RTL and sign-off afterwards (``runs/function_checks.rst``, README). The top has no release-bar run, because it has a pending row.
+
+
+Run signoff-3 at commit 62102b9, release 1.2
+--------------------------------------------
+
+``make signoff`` ran in the main checkout at commit 62102b9, with a clean tree, on the build folder that holds slice-14 and top-15. The global route stage had changed after slice-14 was built (commit 69ee52c), so its stamp no longer matched and the slice's global route ran again. It gave the same ``06_groute.odb`` byte for byte, and every later stage of both levels then matched its stamp, so no other stage ran:
+
+.. code-block:: text
+
+   stage 06_groute: SS setup 0.1 hold 16.2 ps, FF setup 161.9 hold 10.0 ps, core_clk ss latency 437.4 skew 53.6 ps, ...
+   pass  layouts-slice (183 s)
+   pass  layouts-top (2 s)
+   pass  floorplan-bad (3 s)
+   pass  floorplan (11 s)
+   pass  signoff-slice (1784 s)
+   pass  handoff (172 s)
+   pass  scan-sim (239 s)
+   pass  scan-sim-bad (122 s)
+   pass  four-state (99 s)
+   pass  four-state-bad (88 s)
+   pass  notify-latency (17 s)
+   pass  notify-latency-bad (17 s)
+   pass  flat-timing (1366 s)
+   pass  flat-timing-bad (295 s)
+   pass  slvt-share (27 s)
+   pass  slvt-share-bad (2 s)
+   pass  sram-power (1 s)
+   pass  sram-power-bad (0 s)
+   pass  ir-split (567 s)
+   pass  ir-split-bad (556 s)
+   pass  bumps (0 s)
+   pass  bumps-bad (1 s)
+   pass  clock-report (169 s)
+   pass  clock-skew (266 s)
+   pass  signoff-top (4629 s)
+   signoff: 25 passed, 0 open, 0 failed, 6596 s
+   SIGNOFF PASS quarry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN quarry_mce (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The databases judged are therefore slice-14 and top-15 (``runs/release_1_2.rst``). The routed floorplan step ran with no pending key and passed (55.7%). The slice's command ran with the release bars and compared the locked limits (lock 2 of 2, record 23 of 23). The top's command ran without them, since the top has a pending row, and its record compared 24 figures with ``runs/signoff.csv``, which then still held release 1.0's top figures, within 2%:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 2247 s
+   PASS  drc          3 of 3 items passed, 2914 s
+   PASS  clocks       33 of 33 items passed, 3872 s
+   OPEN  ir           0 of 2 items passed, 4376 s
+           fail drop/VDD: 4.1124 % (at most 2), 25.9 mV at u_slice3 (529.995, 205.626) [open: tool: ...]
+           fail drop/VSS: 4.0776 % (at most 2), 25.7 mV at u_slice4 (79.995, 61.517) [open: tool: ...]
+   PASS  routing      6 of 6 items passed, 4617 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+
+The verdicts equal those of signoff-2 (release 1.0) at both levels. The figures against signoff-2:
+
+======================================== ======================= =======================
+Figure                                   signoff-2 (1.0)         signoff-3 (1.2)
+======================================== ======================= =======================
+Slice setup / hold                       +12.6 / +7.6 ps         +16.8 / +6.5 ps
+Slice virus power, IR drop               45.58 mW, 0.27%         45.30 mW, 0.27%
+Top setup / hold (slices by their views) +21.5 / +3.9 ps         +36.5 / +3.6 ps
+Top worst slew                           312.2 ps                319.8 ps
+Top port registers, widest               14.7 ps                 18.1 ps
+Die virus power                          377.0 mW                374.8 mW
+Top IR drop at the slices' points        4.14% / 4.10%           4.11% / 4.08%
+Top IR drop at the top's own cells       2.44% / 3.05%           2.42% / 3.03%
+Flat setup / hold                        +3.3 / +3.5 ps          +11.6 / +3.2 ps
+Grid-only split at 1.25 times            7.97 / 13.30 mV         7.88 / 13.70 mV
+SLVT share, slice / top                  10.4% / 1.4%            9.1% / 1.3%
+Mutants, top                             28 of 30, 18 of 20      28 of 30, 18 of 20
+DRC, LVS                                 0 in 357 windows, clean 0 in 357 windows, clean
+======================================== ======================= =======================
+
+The IR check, a ``tool:`` row, was thus tried again with signoff 1.6d and reads a drop 0.03 points lower, since each slice now draws 45.3 mW. The top's own worst cells are fillers in the south edge band below slice columns 3 (VDD, 15.3 mV at (530.3, 6.8)) and 0 (VSS, 19.1 mV at (76.5, 6.5)), read from the check's voltage files. Every SRAM sits at its floor or above (banks 6.84 mW, map 7.01 mW), and scan shifts through the 4 slice chains (1,279 and 1,280 flops) and 8 top chains (786 and 787 flops) with no mismatch.
+
+Not run in signoff-3: the stages after the slice's global route, which were up to date by their content stamps (their own runs are slice-14 and top-15), and ``make ir-maps``, which ran afterwards on its sign-off reports and drew the maps ``runs/pictures/ir_final_*.png``. The run used the main checkout and its build folder, not a clean clone on an empty folder as in signoff-2, so the whole chain from an empty folder has run only for release 1.0.

@@ -204,4 +204,9 @@ Flat timing gains 8.3 ps of setup over signoff-2 and loses 0.3 ps of hold. Its w
 
 ``signoff run signoff/quarry_mce.toml --only slack,clocks,electrical,corners,parasitics,structure -j 6`` on top-15 (49 min) passed all six: setup +36.5 ps and hold +3.6 ps in every mode and corner (signoff-2: +21.5 and +3.9 ps), worst slew 319.8 ps at SS against 320 ps, every port register within 50 ps of its clock's mean (widest 18.1 ps, ``core_clk`` at SS), clock slew at TT 36.5 ps.
 
-Not run on these layouts: the top's whole sign-off command (so its IR drop, DRC, LVS, gate-level simulation, equivalence and crossings), the slice's release bars, ``make sram-power`` (which reads the sign-off power reports), the hand-off set and ``make signoff`` itself.
+The checks above were run by hand before any ``make signoff`` of the new layouts. The top's whole command (so its IR drop, DRC, LVS, gate-level simulation, equivalence and crossings), the slice's release bars, ``make sram-power`` and the hand-off set first ran in run signoff-3.
+
+Sign-off of release 1.2
+-----------------------
+
+Run signoff-3, one ``make signoff`` at commit 62102b9 on slice-14 and top-15, gives SIGNOFF PASS at the slice with the release bars and SIGNOFF OPEN at the top on its IR ``tool:`` row alone, the verdicts of release 1.0, and every project check and bad twin passes (``runs/make_signoff.rst``). Its global route stage rebuilt the slice's ``06_groute.odb`` byte for byte, so no later stage ran. Release 1.2 is commit 62102b9.

@@ -133,3 +133,7 @@ top-15,quarry_mce,eco (every signal net in one detailed route; 44.2 min),36.4,,3
 top-15,quarry_mce,final (no setup swap; one chain cell slower),36.4,,3.6,,0,,,,0.013,release_1_2.rst
 top-15,quarry_mce,"signoff run --only slack,clocks,electrical,corners,parasitics,structure: 6 of 6 pass",36.5,,3.6,,,5100.5,,33679,,release_1_2.rst
 top-15,quarry_mce,flat timing with slice-14 (func and shift and mbist at SS and FF),11.6,,3.2,,,,,,,release_1_2.rst
+signoff-3,quarry_slice,make signoff at 62102b9 on slice-14: global route rebuilt byte for byte and no later stage run,0.1,,16.2,0,0,,0.555,30542,,make_signoff.rst
+signoff-3,quarry_slice,signoff run --release in make signoff (lock compared): SIGNOFF PASS,16.8,,6.5,,0,4195.6,,28439,0.091,make_signoff.rst
+signoff-3,quarry_mce,signoff run in make signoff at 62102b9 on top-15 (29 pass; OPEN on the IR tool row alone),36.5,,3.6,,0,5100.5,,33679,0.013,make_signoff.rst
+signoff-3,quarry_mce,flat timing in make signoff (met in func and shift and mbist at SS and FF),11.6,,3.2,,,,,,,make_signoff.rst

@@ -8,55 +8,53 @@ The routed slice of run slice-14, on the RTL of release 1.2, on its 140 x 106.92
 
 ## State
 
-Release 1.0 is commit aa7b9b3, signed off at the slice and open at the top by run signoff-2, one `make signoff` in a clean clone of that commit beside the locked limits, with an empty build folder (`runs/make_signoff.rst`).
+Release 1.2 is commit 62102b9 (tag `release-1.2`). It mends three faults at the registers and status ports of release 1.0 (see RTL changes after the freeze), on layouts built again from that RTL in runs slice-14 and top-15 (`runs/release_1_2.rst`). Run signoff-3, one `make signoff` at commit 62102b9 on those layouts, gave the verdicts of release 1.0 (`runs/make_signoff.rst`):
 
-Release 1.2 is in progress on main. It mends three faults at the registers and status ports (see RTL changes after the freeze), and both levels were built again from that RTL in runs slice-14 and top-15 (`runs/release_1_2.rst`). Slice-14 was built at commit 64689cb, with its ECO and final stage run again at 19ffd03 and b840fe3, and top-15 at commit 69ee52c on slice-14's views. No `make signoff` has run on them yet, so release 1.2 is not named.
+- `quarry_slice` is signed off: SIGNOFF PASS with the release bars and the locked limits compared (29 checks).
+- `quarry_mce` is **not signed off**: SIGNOFF OPEN, with 29 checks passed and the static IR drop `tool:` row open, tried again in this run.
+- Every project check passed and each bad twin failed as it must: the floorplan on the routed slice, scan shift, four-state, notify latency, flat timing, SLVT share, SRAM floors, grid-only IR split, bump table, clock report, clock skew and the hand-off set.
 
-- `quarry_slice` (slice-14) gives SIGNOFF PASS in `signoff run --record`, with every check run, the locked limits compared and the figures written to `runs/signoff.csv` (28 checks). The release bars come with `make signoff`.
-- `quarry_mce` (top-15) is **not signed off**. Its command has run only in part on top-15 (see the table). In signoff-2 it gave SIGNOFF OPEN on the static IR drop `tool:` row alone, and that row has not been tried again on top-15.
-- On slice-14 and top-15, flat timing, scan shift, four-state, SLVT share, the grid-only IR split, the clock report and the clock skew report ran and pass, each bad twin failing as it must. The top's command passed structure, parasitics, electrical, slack, corners and clocks in a partial run. `make sram-power` and the hand-off set last ran in signoff-2, on the RTL of release 1.0.
-- The global route stage changed after slice-14 was built, for the top alone, so the next `make` builds the slice again from global route (`runs/release_1_2.rst`).
+The global route stage changed after slice-14 was built, for the top alone. In signoff-3 it rebuilt the slice's global route to the same database byte for byte, and every later stage of both levels was up to date. Signoff-3 ran in the main checkout on the build folder of slice-14 and top-15. Release 1.0 (commit aa7b9b3, run signoff-2) is the last release built by `make signoff` in a clean clone from an empty build folder.
 
-A clean clone of commit b840fe3 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=3`). The commits after it change the global route stage and the clock skew report, neither of which CI runs, and documents and run records. The table gives the figures of slice-14 and top-15 where a row names them, and those of signoff-2 (release 1.0) elsewhere.
+A clean clone of commit 62102b9 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=8`). The table gives the figures of signoff-3 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | slice-14 sign-off, bench `+test=virus` |
-| Drain page time, every slice busy | at most 16 cycles | 16.00, also with `drain_ready` toggling before | signoff-2, bench `+test=virus` and `+test=drain_toggle` |
-| Notify to dirty bit seen by the walker | at most 5 cycles | 3 cycles from the notify's edge to the walker's map data; a notify up to 6 cycles after `freeze_acknowledge` is still recopied | `make notify-latency` at commit a639ae7 (RTL of aa7b9b3); signoff-2, bench `+test=notify_stream` |
-| Back-to-back updates to one map word | forwarded in one cycle | the second of two notifies on consecutive edges in the walker's data 3 cycles after its edge, as fast as one notify; a pair 5 and 6 cycles after `freeze_acknowledge` both recopied | `make notify-latency` at commit a639ae7; signoff-2, bench `+test=notify_stream` |
-| BIST done and fail per macro, AXI4-Lite and TAP | all 40 macros | fail on exactly the two faulted macros, done on all 40, on the RTL and on the synthesized and final netlists of both levels | signoff-2, bench and gate-level simulation `+test=bist_fail` |
-| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,837 | slice-14 |
-| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,862 | top-15 |
-| Slice outline | at most 15,000 um2 | 14,971 um2 (140.02 x 106.92 um) | slice-14, goals |
-| Slice utilization | 56% | 55.7% on the routed slice (48.5% placed, before the tree and repairs) | slice-14, `make check-floorplan-routed` |
-| Setup and hold, every mode, slice | not negative | +16.8 ps / +6.5 ps | slice-14, slack |
-| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | slice-14, slack |
-| Port registers within 50 ps of the mean clock, slice | every corner | all 1,454 within, widest 14.0 ps (FF) | slice-14, clocks |
-| Clock-pin slew at TT, slice | at most 60 ps | 35.1 ps | slice-14, clocks |
-| Slew, slice | at most 320 ps | worst 304.2 ps | slice-14, electrical |
-| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate) | slice-14, ir |
-| Virus power, slice | | 45.3 mW (estimate) | slice-14, power |
-| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass (DRC on 36 of the 165 windows that the command draws) | slice-14 |
-| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | slice-14 |
-| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | `signoff run --only lock,design,bench,coverage,mutants` at commit 64689cb |
-| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-2, goals |
-| Setup and hold, every mode, top | not negative | +21.5 ps / +3.9 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-2, slack |
-| Setup and hold, every mode, top, on the RTL of release 1.2 | not negative | +36.5 ps / +3.6 ps (func, shift and mbist at SS, TT and FF, slices by their views); slew worst 319.8 ps against 320; every port register within 50 ps, widest 18.1 ps | top-15, `signoff run --only slack,clocks,electrical,...` |
-| Skew between the `core_clk` and `cfg_clk` pins that the top tolerates | stated | `cfg_clk` up to 67.4 ps late and 3.8 ps early | top-15, `make clock-skew` |
-| Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-2, slack |
-| Port registers within 50 ps of the mean clock, top | every corner | all 606 `core_clk`, 112 `cfg_clk` and 9 `tck` port registers within, widest 14.7 ps (`core_clk` at SS) and 27.4 ps (`cfg_clk` at SS) | signoff-2, clocks |
-| Slew, top | at most 320 ps | worst 312.2 ps | signoff-2, electrical |
-| Flat timing, both levels, func, shift and mbist | not negative | setup +11.6 ps at SS, hold +3.2 ps at FF and +7.7 ps at SS | slice-14 and top-15, `make flat-timing` |
-| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of the 1,782 windows that the command draws) | signoff-2 |
-| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.14%, VSS 4.10% at the points where sign-off draws each slice's current (estimate), open as a `tool:` row | signoff-2, ir |
-| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.88 mV, VSS 13.70 mV | slice-14 and top-15, `make ir-split` |
-| Virus power, die | | 377.0 mW (estimate) | signoff-2, power |
-| SLVT share, slice / top | at most 35% | 9.1% / 1.3% | slice-14 and top-15, `make slvt-share` |
-| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above (banks 6.84 to 6.85 mW, map 7.01 mW) | signoff-2, `make sram-power` |
-| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | slice-14 and top-15, `make scan-sim` |
-| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | slice-14 and top-15, `make four-state` |
-| Per-rail IR maps | before and after | before the grid fixes `runs/pictures/ir_signoff_slice_*.png` (slice-6) and `ir_signoff_top_*.png` (top-8); after them `ir_final_slice_*.png` and `ir_final_top_*.png` (signoff-2) | `make ir-maps` on signoff-2's sign-off |
+| Slice page time, 128-bit words, port free | at most 34 cycles | 33.76 | signoff-3, bench `+test=virus` |
+| Drain page time, every slice busy | at most 16 cycles | 16.00, also with `drain_ready` toggling before | signoff-3, bench `+test=virus` and `+test=drain_toggle` |
+| Notify to dirty bit seen by the walker | at most 5 cycles | 3 cycles from the notify's edge to the walker's map data; a notify up to 6 cycles after `freeze_acknowledge` is still recopied | signoff-3, `make notify-latency` and bench `+test=notify_stream` |
+| Back-to-back updates to one map word | forwarded in one cycle | the second of two notifies on consecutive edges in the walker's data 3 cycles after its edge, as fast as one notify; a pair 5 and 6 cycles after `freeze_acknowledge` both recopied | signoff-3, `make notify-latency` and bench `+test=notify_stream` |
+| BIST done and fail per macro, AXI4-Lite and TAP | all 40 macros | fail on exactly the two faulted macros, done on all 40, on the RTL and on the synthesized and final netlists of both levels | signoff-3, bench and gate-level simulation `+test=bist_fail` |
+| Slice cells at synthesis (`DESCRIPTOR_ENTRIES` 24) | 24,000 (estimate) | 24,837 | signoff-3, structure |
+| Top cells of its own at synthesis | 15,000 (estimate), 20,942 planned | 21,862 | signoff-3, structure |
+| Slice outline | at most 15,000 um2 | 14,971 um2 (140.02 x 106.92 um) | signoff-3, goals |
+| Slice utilization | 56% | 55.7% on the routed slice (48.5% placed, before the tree and repairs) | signoff-3, `make check-floorplan-routed` |
+| Setup and hold, every mode, slice | not negative | +16.8 ps / +6.5 ps | signoff-3, slack |
+| Port budgets at the slice pins (cluster 400, drain 550, freeze 500 ps) | met | met in every mode and corner | signoff-3, slack |
+| Port registers within 50 ps of the mean clock, slice | every corner | all 1,454 within, widest 14.0 ps (FF) | signoff-3, clocks |
+| Clock-pin slew at TT, slice | at most 60 ps | 35.1 ps | signoff-3, clocks |
+| Slew, slice | at most 320 ps | worst 304.2 ps | signoff-3, electrical |
+| Static IR drop at virus power, slice | 0.4% of 0.63 V | VDD 0.27%, VSS 0.27% (estimate) | signoff-3, ir |
+| Virus power, slice | | 45.3 mW (estimate) | signoff-3, power |
+| DRC, LVS, equivalence, gate-level simulation, crossings, slice | pass | pass (DRC on 36 of the 165 windows that the command draws) | signoff-3 |
+| Mutants caught, coverage, slice | 26 of 30 and 14 of 20, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.7% | signoff-3 |
+| Mutants caught, coverage, top | 26 of 30 and 14 of 20, 90% | 28 of 30, 18 of 20; lines 100%, branches 99.5% | signoff-3 |
+| Top outline | at most 174,000 um2 | 173,408 um2 (650.05 x 266.76 um) | signoff-3, goals |
+| Setup and hold, every mode, top | not negative | +36.5 ps / +3.6 ps (func, shift and mbist at SS, TT and FF, slices by their views) | signoff-3, slack |
+| Skew between the `core_clk` and `cfg_clk` pins that the top tolerates | stated | `cfg_clk` up to 67.4 ps late and 3.8 ps early | signoff-3, `make clock-skew` |
+| Port budgets at the top's ports (cluster 400, drain 550, freeze 500, AXI4-Lite 900 ps) | met | met in every mode and corner | signoff-3, slack |
+| Port registers within 50 ps of the mean clock, top | every corner | all 606 `core_clk`, 112 `cfg_clk` and 9 `tck` port registers within, widest 18.1 ps (`core_clk` at SS) and 11.1 ps (`cfg_clk` at SS) | signoff-3, clocks |
+| Slew, top | at most 320 ps | worst 319.8 ps | signoff-3, electrical |
+| Flat timing, both levels, func, shift and mbist | not negative | setup +11.6 ps at SS, hold +3.2 ps at FF and +7.7 ps at SS | signoff-3, `make flat-timing` |
+| DRC, LVS, equivalence, gate-level simulation, crossings, top | pass | pass (DRC on 357 of the 1,782 windows that the command draws) | signoff-3 |
+| Static IR drop at virus power, top | 2.0% of 0.63 V | VDD 4.11%, VSS 4.08% at the points where sign-off draws each slice's current (estimate), open as a `tool:` row | signoff-3, ir |
+| Grid-only IR drop of the top at 1.25 times | 2.5% (15.75 mV) | VDD 7.88 mV, VSS 13.70 mV | signoff-3, `make ir-split` |
+| Virus power, die | | 374.8 mW (estimate) | signoff-3, power |
+| SLVT share, slice / top | at most 35% | 9.1% / 1.3% | signoff-3, `make slvt-share` |
+| SRAM power floors in the virus power | 4 mW and 1.5 mW | every SRAM at its floor or above (banks 6.84 mW, map 7.01 mW) | signoff-3, `make sram-power` |
+| Scan shift through every chain | no mismatch | 4 slice and 8 top chains pass | signoff-3, `make scan-sim` |
+| Control outputs after every reset, `tck` stopped too | none unknown | none unknown | signoff-3, `make four-state` |
+| Per-rail IR maps | before and after | before the grid fixes `runs/pictures/ir_signoff_slice_*.png` (slice-6) and `ir_signoff_top_*.png` (top-8); after them `ir_final_slice_*.png` and `ir_final_top_*.png` (signoff-3) | `make ir-maps` on signoff-3's sign-off |
 
 ## RTL changes after the freeze
 
@@ -77,15 +75,14 @@ The top's scan ports are timed for data in shift mode only. In func and mbist `s
 
 ## Open
 
-- Release 1.2 needs one `make signoff` on its RTL. Slice-14 and top-15 are built, slice-14 passes sign-off in a record run, and top-15 has passed flat timing, the clock skew report and the flow's own timing. The top's sign-off command, the release bars at the slice and the other project checks (scan shift, four-state, SLVT share, SRAM floors, grid-only IR split, hand-off set) have not run on them. Since the global route stage changed after slice-14 (`runs/release_1_2.rst`), that `make signoff` builds the slice again from global route, and the top again only if the slice's views change.
-- Top sign-off. The top is not signed off. In signoff-2 (release 1.0) every check of the top passed but static IR drop, and its command gave SIGNOFF OPEN.
-- Top IR drop, a `tool:` row, last tried in signoff-2 with signoff 1.6d, with the same figures as top-12, top-14 and top-L. Sign-off draws each slice's 45.6 mW into the top's grid at one point in the slice's middle column and reads VDD 4.14% and VSS 4.10% there, against 2.0%. The top's own cells read at most VDD 2.44% and VSS 3.05%, in the south edge band below those points. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about the points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.97 mV, VSS 13.30 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`). It has not been tried on top-15.
-- Flat timing on slice-14 and top-15 holds +3.2 ps of hold at FF, at the notify pages of slice 2, and +11.6 ps of setup at SS. The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database (`runs/top_seventh_pass.rst`), and on top-15 every chain met its target. A change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine. Neither top-13 nor top-15 met it.
+- Top sign-off. The top is not signed off. In signoff-3 (release 1.2), as in signoff-2 (release 1.0), every check of the top passed but static IR drop, and its command gave SIGNOFF OPEN.
+- Top IR drop, a `tool:` row, tried again in signoff-3 with signoff 1.6d. Sign-off draws each slice's 45.3 mW into the top's grid at one point in the slice's middle column and reads VDD 4.11% and VSS 4.08% there, against 2.0%. The top's own cells read at most VDD 2.42% and VSS 3.03%, in the south edge band below those points. The maps `runs/pictures/ir_final_top_*.png` show the drop gathering about the points and in the edge bands beside them. A slice takes its current through every crossing of its 21 M6 supply pins with the top's M7 straps, and the grid-only split check, which spreads each slice's current along its pins, passes on the same database (VDD 7.88 mV, VSS 13.70 mV at 1.25 times virus power, against 15.75 mV) and stands in (`runs/ir_split.rst`).
+- Flat timing holds +3.2 ps of hold at FF, at the notify pages of slice 2, and +11.6 ps of setup at SS. The ECO's chains at the slices' ready and notify pins come from a table of chains measured on placement estimates on top-14's database (`runs/top_seventh_pass.rst`), and on top-15 every chain met its target. A change that moves the routes could ask for chains beyond the table. The global route stage of top-I also missed setup by 28.0 ps on one shift path, because the chain order takes the clocks by name and so runs one chain from the east region to the west end of the spine. Neither top-13 nor top-15 met it.
 - The top tolerates `cfg_clk` only 3.8 ps earlier than `core_clk` at its pins (hold at FF from the bridge's write data into the configuration bus), against 67.4 ps later (integration notes, Clocks).
 - `mend_hold` in `flow/quarry_mce/setup.tcl` applies its pin pattern after a query capped at the design's 500 worst endpoints, which is why top-14's margin missed the ready and notify pins. Top-15's chains do not use it, and it was left as it is in the rebuild of release 1.2, which changed nothing but the three faults and the flow's stops.
 - The floorplan check in CI reads the placed slice, where utilization is 48.5%, before the tree and repairs, so `floorplan.utilization` stays in `signoff/pending`. `make signoff` judges it on the routed slice, where it is 55.7% against 56% +/- 3%, with no pending key.
 - The ECO's `repair_timing` can stop on GRT-0703 at both levels. The stage keeps what the repair did, and the final stage removes any cell that the stopped move left unconnected and swaps flavours on paths that still miss setup (slice-14). A stopped repair leaves its other endpoints to those rules.
-- The whole `make signoff` took about 7 h at 12 threads a stage in signoff-2 (5 h 7 min of layouts, then 1 h 52 min of the top's command beside the project checks). A session of this machine ends after eight hours, and a new machine starts with an empty build folder.
+- From an empty build folder, `make signoff` took about 7 h at 12 threads a stage in signoff-2 (5 h 7 min of layouts, then 1 h 52 min of the top's command beside the project checks). A session of this machine ends after eight hours, and a new machine starts with an empty build folder. Release 1.2's layouts were built by separate `make` runs (slice-14, then top-15), and `make signoff` has not built them from an empty folder.
 - `+test=bist_reset` cannot show the old done-bit glitch, because no simulation here has delays. The fix is structural and is checked by the crossing check, which now sees registers.
 - A limit of the resizer, seen in slice-10's ECO: it stops on extracted parasitics (EST-0104) when `insert_buffer` follows a `replace_cell` or names every load of a net, so the slew rule orders its edits around it. Top-15's global route stage met EST-0104 in `repair_design` after its routed clock balance, and now estimates from placement before it reads the SDC again.
 
