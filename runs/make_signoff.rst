@@ -227,3 +227,14 @@ DRC, LVS                                 0 in 357 windows, clean 0 in 357 window
 The IR check, a ``tool:`` row, was thus tried again with signoff 1.6d and reads a drop 0.03 points lower, since each slice now draws 45.3 mW. The top's own worst cells are fillers in the south edge band below slice columns 3 (VDD, 15.3 mV at (530.3, 6.8)) and 0 (VSS, 19.1 mV at (76.5, 6.5)), read from the check's voltage files. Every SRAM sits at its floor or above (banks 6.84 mW, map 7.01 mW), and scan shifts through the 4 slice chains (1,279 and 1,280 flops) and 8 top chains (786 and 787 flops) with no mismatch.
 
 Not run in signoff-3: the stages after the slice's global route, which were up to date by their content stamps (their own runs are slice-14 and top-15), and ``make ir-maps``, which ran afterwards on its sign-off reports and drew the maps ``runs/pictures/ir_final_*.png``. The run used the main checkout and its build folder, not a clean clone on an empty folder as in signoff-2, so the whole chain from an empty folder has run only for release 1.0.
+
+The top's figures in ``runs/signoff.csv`` were then renewed from the same build by ``signoff run signoff/quarry_mce.toml --record -j 12`` (82 min), which gave the verdict and figures of signoff-3's top run:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 3799 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=21862 cell_area_um2=5100.5 wire_length_um=5.8946e+05 power_mw=374.8 setup_slack_ns=0.036535 hold_slack_ns=0.003593 ...
+   SIGNOFF OPEN quarry_mce (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's figures there are those of slice-14's own record run, which signoff-3's slice run matched (23 of 23).

@@ -137,3 +137,4 @@ signoff-3,quarry_slice,make signoff at 62102b9 on slice-14: global route rebuilt
 signoff-3,quarry_slice,signoff run --release in make signoff (lock compared): SIGNOFF PASS,16.8,,6.5,,0,4195.6,,28439,0.091,make_signoff.rst
 signoff-3,quarry_mce,signoff run in make signoff at 62102b9 on top-15 (29 pass; OPEN on the IR tool row alone),36.5,,3.6,,0,5100.5,,33679,0.013,make_signoff.rst
 signoff-3,quarry_mce,flat timing in make signoff (met in func and shift and mbist at SS and FF),11.6,,3.2,,,,,,,make_signoff.rst
+signoff-3,quarry_mce,signoff run --record on top-15 after signoff-3 (figures of signoff-3; OPEN on the IR tool row alone),36.5,,3.6,,0,5100.5,,33679,,make_signoff.rst
