@@ -16,7 +16,7 @@ Release 1.2 is commit 62102b9 (tag `release-1.2`). It mends three faults at the 
 
 The global route stage changed after slice-14 was built, for the top alone. In signoff-3 it rebuilt the slice's global route to the same database byte for byte, and every later stage of both levels was up to date. Signoff-3 ran in the main checkout on the build folder of slice-14 and top-15. Release 1.0 (commit aa7b9b3, run signoff-2) is the last release built by `make signoff` in a clean clone from an empty build folder.
 
-A record run of the top on the same build then renewed its figures in `runs/signoff.csv`, so that file now holds release 1.2's figures at both levels. A clean clone of commit 62102b9 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=8`), and the commits after it change only documents, run records, `runs/signoff.csv` and the text of the IR row in `signoff/pending`. The table gives the figures of signoff-3 unless a row names another run.
+A record run of the top on the same build then renewed its figures in `runs/signoff.csv`, so that file now holds release 1.2's figures at both levels. Clean clones of commits 62102b9 and fb81f47 passed `.ci/run` with an empty HOME (11 of 11 steps, `CI_CORES=8`, 17 and 16 min). Between them only documents, run records, `runs/signoff.csv` and the text of the IR row in `signoff/pending` changed, and after fb81f47 only this README. The table gives the figures of signoff-3 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
